@@ -1,0 +1,304 @@
+Orache-RAST interface
+=====================
+
+This note specifies what is seen at the ports and registers of ``orache_rast``, the
+rasterizer of one raster engine. It is written so that a testbench can be built from it
+alone. Internal structure is in the specification (``doc/specification.rst``).
+
+Ports
+-----
+
+===============  =========  =====  ========  ===========================================
+port             direction  width  clock     use
+===============  =========  =====  ========  ===========================================
+core_clk         in         1                core clock, 1.1 GHz
+cfg_clk          in         1                register clock, core_clk divided by two
+core_rst_n       in         1      async     core reset, active low
+cfg_rst_n        in         1      async     register file reset, active low
+tri_valid        in         1      core_clk  triangle offered
+tri_ready        out        1      core_clk  triangle taken when both are high
+tri_data         in         448    core_clk  triangle word
+depth_valid      in         1      core_clk  depth update offered
+depth_ready      out        1      core_clk  depth update taken when both are high
+depth_data       in         64     core_clk  depth update word
+stamp0_valid     out        1      core_clk  stamp from evaluator 0
+stamp0_ready     in         1      core_clk  stamp taken when both are high
+stamp0_data      out        64     core_clk  stamp word
+stamp1_valid     out        1      core_clk  stamp from evaluator 1
+stamp1_ready     in         1      core_clk
+stamp1_data      out        64     core_clk
+axi_aw*          in/out            cfg_clk   awvalid, awready, awaddr[11:0], awprot[2:0]
+axi_w*           in/out            cfg_clk   wvalid, wready, wdata[31:0], wstrb[3:0]
+axi_b*           in/out            cfg_clk   bvalid, bready, bresp[1:0]
+axi_ar*          in/out            cfg_clk   arvalid, arready, araddr[11:0], arprot[2:0]
+axi_r*           in/out            cfg_clk   rvalid, rready, rdata[31:0], rresp[1:0]
+scan_en          in         1                scan shift enable, low in functional mode
+scan_in          in         8                scan chain inputs
+scan_out         out        8                scan chain outputs
+===============  =========  =====  ========  ===========================================
+
+Every valid/ready port follows the usual rule: a transfer happens at a rising clock edge
+where valid and ready are both high. Once the engine raises a stamp valid, that valid and
+its data hold until the transfer. ``stamp*_data`` reads zero while its valid is low. The
+engine's ready outputs do not depend on the valid inputs in the same cycle.
+
+Clocks
+------
+
+``cfg_clk`` is ``core_clk`` divided by two outside the block, with its rising edges on every
+other rising edge of ``core_clk``. The two clocks are synchronous, and signals between the
+register file and the core cross without synchronizers.
+
+Triangle word
+-------------
+
+=========  ======  =========================================================
+bits       field   meaning
+=========  ======  =========================================================
+31:0       e0a     edge 0 coefficient a, 32-bit two's complement
+63:32      e0b     edge 0 coefficient b
+95:64      e0c     edge 0 coefficient c
+127:96     e1a     edge 1 a
+159:128    e1b     edge 1 b
+191:160    e1c     edge 1 c
+223:192    e2a     edge 2 a
+255:224    e2b     edge 2 b
+287:256    e2c     edge 2 c
+319:288    za      depth a
+351:320    zb      depth b
+383:352    zc      depth c
+395:384    x0      bounding box, first column (inclusive)
+407:396    y0      first row
+419:408    x1      last column (inclusive)
+431:420    y1      last row
+447:432    id      triangle ID
+=========  ======  =========================================================
+
+A plane value at pixel (x, y) is ``a*x + b*y + c`` in 32-bit two's complement arithmetic,
+with x and y taken as non-negative integers. The set-up unit guarantees that every edge and
+depth value of the triangle stays within 32 bits for 0 <= x, y <= 4096 and that the box
+holds every covered pixel.
+
+A pixel is **covered** by a triangle when all of the following hold:
+
+* ``e0(x, y) >= 0``, ``e1(x, y) >= 0`` and ``e2(x, y) >= 0``;
+* the pixel lies inside the active viewport (``vx0 <= x <= vx1``, ``vy0 <= y <= vy1``), whose
+  last column and row are clamped to 3839 and 2159 when it is applied;
+* the pixel's 16x16 block is owned by this engine: ``x[5:4] == engine[1:0]`` and
+  ``y[4] == engine[2]``.
+
+The depth of a pixel is ``depth16(z) = (z < 0) ? 0 : z[31:16]``, taken from the depth plane
+value z at the pixel. Depth grows with distance.
+
+A triangle whose clamped box is empty (x0 > x1 or y0 > y1 after clamping to the viewport)
+is taken and dropped, and counted in DROP_COUNT. A triangle that breaks the 32-bit rule is
+evaluated with wrapping arithmetic. Its stamps are then undefined in coverage, but each
+still lies in an owned block inside the viewport, appears at most once, and the engine
+keeps working on other triangles. A box that does not hold all covered pixels can lose the
+pixels outside it.
+
+Triangles are taken at up to one per cycle while ``tri_ready`` is high. ``tri_ready`` is
+low while the core is in reset, until the first APPLY after a core reset has completed,
+while a command is pending or running, and while the intake or the triangle store is full.
+
+Stamp word
+----------
+
+=======  ========  ======================================================
+bits     field     meaning
+=======  ========  ======================================================
+10:0     qx        quad column, x / 2
+21:11    qy        quad row, y / 2
+25:22    coverage  bit 0 (x, y), bit 1 (x+1, y), bit 2 (x, y+1), bit 3 (x+1, y+1)
+41:26    id        triangle ID
+42       epoch     clear epoch in force when the stamp was formed
+63:43    zero
+=======  ========  ======================================================
+
+For each triangle, the engine sends at most one stamp per 2x2 quad, and only for a quad
+with at least one covered pixel. The coverage field equals the set of covered pixels of the
+quad exactly. Every stamp lies in an owned block inside the viewport.
+
+The nearest depth of a quad is the smallest ``depth16`` over its four pixel positions,
+covered or not. A quad may be left out only when its nearest depth is greater than the
+hierarchical-Z value of its block (see below). Every other quad with coverage must be sent.
+
+All stamps of one triangle leave on the same port. The order of stamps is free: stamps of
+one triangle come in any order, and stamps of different triangles interleave in any way,
+within a port and across the two ports. Downstream units that need submission order use
+the triangle ID.
+
+Depth update word
+-----------------
+
+=======  ======  ===================================================
+bits     field   meaning
+=======  ======  ===================================================
+5:0      lbx     local block column, bx >> 2 (0 to 59)
+12:6     lby     local block row, by >> 1 (0 to 67)
+16:13    region  4x4-pixel region in the block, column + 4 * row
+32:17    depth   farthest depth written in the region, rounded up
+33       epoch   epoch bit copied from the stamps that caused the update
+63:34    ignored
+=======  ======  ===================================================
+
+The local block (lbx, lby) of engine e is the target block (4*lbx + e[1:0], 2*lby + e[2]).
+An update with lbx > 59 or lby > 67 is taken and has no effect. ``depth_ready`` is low while
+the core is in reset and during the 256-cycle initialization after it. Otherwise the engine
+takes an update at most every other cycle.
+
+Hierarchical-Z values
+---------------------
+
+Each owned block B holds a 16-bit block maximum. For a verifier, the lower bound that the
+engine guarantees is defined per region r of B:
+
+* ``R(B, r)`` is the depth of the newest current-epoch update for (B, r) taken at least
+  10 core_clk cycles ago, or the clear value in force if there is none since the last clear;
+* ``Rlow(B, r, t)`` is the smallest of ``R(B, r)`` and the depths of the current-epoch updates
+  for (B, r) taken in the last 10 cycles;
+* ``Flow(B, t)`` is the largest ``Rlow(B, r, t)`` over the 16 regions.
+
+At every cycle t the block maximum of B is at least ``Flow(B, t)``. A quad of a triangle
+may be left out only if its nearest depth is greater than ``Flow(B, t)`` at some cycle t
+between the cycle the triangle was taken and the cycle its last stamp left. A verifier that
+takes the smallest ``Flow`` over that window, or over the whole run when updates only move
+nearer, has a sound must-send rule.
+
+After a core reset and after every clear, every block maximum equals the clear value
+(0xFFFF after a core reset). The engine also lowers a block maximum to the largest depth
+reported for that block once all 16 regions have reported since the block entered the
+combine cache, so a block that is fully written nearer culls later triangles behind it.
+How much it culls beyond the rule above is not specified.
+
+Register map
+------------
+
+All registers are 32 bits. Addresses not listed read zero and ignore writes. Every response
+is OKAY. ``axi_awprot`` and ``axi_arprot`` are ignored. Write strobes select the bytes written
+to read-write registers.
+
+=======  ============  ====  ==============  ==================================================
+offset   name          type  reset           fields
+=======  ============  ====  ==============  ==================================================
+0x000    ID            RO    0x52415354      identification value
+0x004    CONTROL       WO    0               bit 0 APPLY, bit 1 CLEAR
+0x008    STATUS        RO                    see below
+0x00C    ENGINE        RW    0               [2:0] engine index
+0x010    VIEWPORT_X    RW    0x0EFF0000      [11:0] vx0, [27:16] vx1
+0x014    VIEWPORT_Y    RW    0x086F0000      [11:0] vy0, [27:16] vy1
+0x018    CLEAR_VALUE   RW    0x0000FFFF      [15:0] depth written by a clear
+0x020    TRI_COUNT     RO    0               triangles taken
+0x024    DROP_COUNT    RO    0               triangles dropped at the intake
+0x028    EVAL_COUNT    RO    0               tile evaluations, both evaluators
+0x02C    STAMP_COUNT   RO    0               stamps sent, both ports
+0x030    CULL_COUNT    RO    0               quadrants and quads rejected by the depth test
+0x034    UPDATE_COUNT  RO    0               current-epoch depth updates taken
+0x038    STALE_COUNT   RO    0               depth updates dropped for an old epoch or a clear
+=======  ============  ====  ==============  ==================================================
+
+STATUS fields:
+
+====  ==============  =============================================================
+bit   name            meaning
+====  ==============  =============================================================
+0     COMMAND_BUSY    a CONTROL command is pending or running
+1     CONFIGURED      an APPLY has completed since the last core reset
+2     IDLE            no triangle in the intake, the queues or the evaluators
+3     CLEAR_BUSY      a clear or the initialization after a core reset is running
+4     EPOCH           current clear epoch
+5     CORE_RESET      the core is in reset
+6     UPDATE_READY    the initialization after the last core reset has finished
+====  ==============  =============================================================
+
+The counters are 32 bits, wrap, and are cleared only by a core reset. An evaluation is one
+child tile evaluated by an evaluator, quads included. A read returns the value that the
+counter held just before the cfg_clk edge that accepts the read address, so it includes
+every event up to the core_clk cycle before that edge.
+
+One write and one read are handled at a time. AW and W are taken independently, in either
+order or together, and the B response follows once both are in. ``axi_awready`` and
+``axi_wready`` stay low until B is taken, and ``axi_arready`` stays low until R is taken. A
+read and a write accepted at the same edge on the same register return the value from
+before the write.
+
+Commands
+--------
+
+Software writes ENGINE, VIEWPORT_X, VIEWPORT_Y and CLEAR_VALUE, then writes CONTROL. The core
+keeps its own copy of these values and uses only that copy.
+
+* **APPLY** stops triangle intake, waits until no triangle is in flight, and loads the copy.
+  An APPLY that changes the engine index then runs a clear, since every block address then
+  names another block.
+* **CLEAR** stops triangle intake and keeps taking and folding depth updates. Once no
+  triangle is in flight and both stamp queues are empty, it flips the epoch, writes the
+  clear value into every block maximum and empties the combine cache, which takes 256
+  cycles. Updates taken from the flip until the end are dropped and counted in STALE_COUNT.
+  After it, updates whose epoch differs from the new epoch are dropped and counted there too.
+* Both bits together run APPLY and then CLEAR.
+
+A write to CONTROL while COMMAND_BUSY is set is ignored. COMMAND_BUSY rises at the edge that
+takes the write and falls after the command has finished in the core. Software must not
+write ENGINE, VIEWPORT_X, VIEWPORT_Y or CLEAR_VALUE while COMMAND_BUSY is set. If it does, the
+core may take the old or the new value of each field. ``tri_ready`` is low from the second
+core_clk edge after the CONTROL write is accepted until the command has finished. A
+triangle taken before that is processed under the old configuration.
+
+Resets
+------
+
+Each reset port passes through a two-flop synchronizer, so a reset takes effect at the
+second rising edge of its clock after the port falls and ends at the second edge after it
+rises. Outputs reach their reset values one edge later.
+
+**core_rst_n alone.** The core drops every triangle, queue entry and stamp in flight, sets
+its configuration copy to the reset values of the registers (engine 0, full viewport,
+clear value 0xFFFF) and clears the epoch and the counters. ``tri_ready``, ``depth_ready`` and
+both stamp valids are low during the reset. When it ends, the core writes 0xFFFF into every
+block maximum and empties the combine cache, which takes 256 cycles, and then raises
+``depth_ready``. ``tri_ready`` stays low until an APPLY completes. The register file keeps its
+values and keeps answering. Counters read zero and STATUS shows CORE_RESET during the reset.
+A command that is pending in the register file when the core reset ends runs after the
+initialization. A command that was running in the core is lost and COMMAND_BUSY falls.
+
+**cfg_rst_n alone.** The register file returns to its reset values and the AXI ready and
+valid outputs are low during the reset. The core keeps working on its own copy of the
+configuration, and no reset value reaches it. A command that the core had already started
+runs to its end. A command written but not yet started by the core is lost.
+
+**First access after a reset.** A triangle or update offered in the first cycle after
+core_rst_n is released is held off by the low ready. An AXI request offered in the first
+cfg_clk cycle after cfg_rst_n is released is taken once the synchronizer has released the
+register file, two cfg_clk edges after the port rises.
+
+Where requests meet
+-------------------
+
+=====================================================  ==================================================
+case                                                   outcome
+=====================================================  ==================================================
+both evaluators read one depth bank in one cycle       one is served, the other skips its depth test and
+                                                       tries again one level down; neither stalls
+combine cache reads or writes a bank an evaluator      the combine cache is served; the evaluator skips its
+reads                                                  test as above
+combine write and evaluator read of one block          the evaluator reads the old or the new maximum; both
+                                                       are at least ``Flow``
+two updates to one cache index or one store word       taken in arrival order, each sees the other's effect
+a clear against updates                                updates are folded until the epoch flips and dropped
+                                                       from the flip to the end of the write
+a clear against triangles                              intake stops; triangles in flight finish first
+an AXI read of a counter as it counts                  value just before the accepting cfg_clk edge
+an AXI read and write of one register at one edge      the read returns the old value
+stamps of different triangles                          order free, see above
+core reset against AXI traffic                         AXI continues; counters read zero during the reset
+cfg reset against triangle and update traffic          traffic continues under the core's copy
+=====================================================  ==================================================
+
+Throughput
+----------
+
+The intake takes up to one triangle per cycle. Each evaluator makes up to one tile
+evaluation per cycle, and each stamp port sends up to one stamp per cycle. A walk of one
+triangle stays on one evaluator, so two evaluations per cycle need triangles for both.
+The measured sustained rate is given in the README with the run that made it.

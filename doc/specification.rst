@@ -1,0 +1,247 @@
+Orache-RAST specification
+=========================
+
+Orache-RAST is the rasterizer of one of the GPU's eight raster engines. It takes set-up
+triangles, walks each one from a root tile down to 2x2 quads by recursive descent, and
+emits a stamp for every quad that may be covered and visible. Quadrants that lie outside an
+edge, outside the viewport, outside the engine's own blocks or behind the hierarchical-Z
+value of their 16x16 block are dropped on the way down. The depth unit downstream reports
+the farthest depth of each 4x4 region it writes, and the engine folds those reports into
+its block maxima.
+
+The ports, registers and visible behaviour are in ``doc/interface.rst``. This note covers
+the structure behind them: the traversal, the units and their timing, the stack bound, the
+floorplan and the clock, power and scan plan. The traversal, the incremental plane
+arithmetic, parent-depth reuse and the combine cache follow the status slides *Recursive
+Rasterization / Hierarchical Z Buffer* (week 226, sections "Recursive Rasterization" and
+"Hierarchical Z Buffer"), with the fully associative combine cache made direct-mapped.
+
+Tiles and levels
+----------------
+
+A tile of level l is a square of 2^l pixels on a side at an origin aligned to 2^l. Level 1 is
+a quad, level 4 a block. A queue entry of level E stands for a tile of level E whose
+children are its four level E-1 tiles. Its mask selects the children still to be walked.
+A root entry is the one exception to the alignment rule: it has level L+1 but its origin is
+aligned only to 2^L, so that its four children cover the box.
+
+Ownership. Engine e owns block (bx, by) when ``bx mod 4 = e[1:0]`` and ``by mod 2 = e[2]``.
+For a tile at (x, y):
+
+* level 6 and above always holds owned blocks;
+* level 5 holds one when ``x[5] == e[1]``;
+* level 4 and below is owned when ``x[5:4] == e[1:0]`` and ``y[4] == e[2]``.
+
+An owned tile of level 5 or below touches exactly one owned block, whose local address is
+``lbx = x[11:6]``, ``lby = y[11:5]`` whatever the level. The largest number of owned quadrants
+of a tile therefore depends on the quadrant level q: four for q >= 6, two for q = 5, one for
+q = 4 and four below.
+
+Intake
+------
+
+The intake registers the triangle word at the port, clamps the box to the active viewport
+and drops the triangle if the result is empty. It picks the root level L as the smallest
+L >= 1 with 2^L at least the larger side of the clamped box, and the root origin
+``(x0 & ~(2^L-1), y0 & ~(2^L-1))``. Child k (kx = k[0], ky = k[1]) at
+``origin + (kx, ky) * 2^L`` enters the mask when it meets the clamped box and, for L <= 5,
+holds an owned block. A triangle with an empty mask is dropped.
+
+The root corner values are ``c + a*ox + b*oy`` for the three edges and depth, formed by
+pipelined 32x12 multipliers. The slopes go to the triangle store at the index taken from
+its free list. The root entry (level L+1, origin, mask, corners, triangle ID, store index)
+goes to the root queue of the evaluator with fewer roots queued, evaluator 0 on a tie.
+The intake takes one triangle per cycle while the store has a free index and the chosen
+root queue has room.
+
+Evaluation
+----------
+
+Each evaluator holds TRIS_PER_EVAL walks in flight, one per slot. A slot keeps the
+triangle's eight slopes (a and b of the three edges and depth), its ID and its store index
+in flip-flops. It is loaded from the triangle store when the walk's root is started.
+
+Every cycle the evaluator takes the next child of its current entry (lowest mask bit first)
+and evaluates it. For an entry of level E at (x, y) with corner values V and the slot's
+slopes a and b, the child k has level c = E-1, origin ``(cx, cy) = (x + kx*2^c, y + ky*2^c)``
+and corner values ``Vc = V + kx*(a << c) + ky*(b << c)`` per plane. With h = 2^(c-1) the
+evaluator forms the 3x3 grid ``G[i][j] = Vc + i*(a << (c-1)) + j*(b << (c-1))`` for
+i, j in 0 to 2. Quadrant (qx, qy) of the child has origin ``(cx + qx*h, cy + qy*h)`` and
+the grid points ``G[qx..qx+1][qy..qy+1]`` as its corners.
+
+For c >= 2 a quadrant is rejected when
+
+* for one edge all four corner values are negative,
+* its pixels ``[qx0, qx0+h-1] x [qy0, qy0+h-1]`` miss the viewport,
+* its level c-1 is 5 or below and it holds no owned block, or
+* a bound is in use and the quadrant's nearest depth, the smallest ``depth16`` of its four
+  corners, is greater than the bound.
+
+The grid points at ``+2h`` lie on the next tile's first row or column, so each test uses
+a box slightly larger than the quadrant's pixels and stays conservative. The survivors are
+pushed as one entry of level c at (cx, cy) with corner values Vc, the survivor mask, the
+bound and the slot index.
+
+For c = 1 the child is a quad and its quadrants are pixels. Pixel (i, j) for i, j in 0 and 1
+is covered when its three edge values ``G[i][j]`` are non-negative and it lies in the
+viewport. The quad's nearest depth is the smallest ``depth16`` of its four pixels. A stamp is
+sent when the coverage is not zero and the quad passes the depth test.
+
+Depth test and parent-depth reuse. An entry carries a 16-bit bound and its valid bit. An
+evaluation of a child at level c <= 5 whose entry has no valid bound requests the block
+maximum of the owned block it touches. If the request is granted, the value read is the
+bound for the test and for the pushed entry. If it is not granted, the test is skipped and
+the pushed entry's bound stays invalid, so the next level tries again. Each walk therefore
+reads a block once in the normal case, at the level-5 or level-4 child.
+
+Loop timing. The evaluation is a pipeline of seven stages, from the read of the current
+entry to the write of the pushed entry, and a pushed entry can be taken as the current entry
+in the next cycle. One possible split, with the work per stage at 0.909 ns:
+
+=====  =====================================================================
+stage  work
+=====  =====================================================================
+0      pick the child, read the slot slopes, form the child origin
+1      child corner values (two shifted adds per plane), depth-read address
+2      grid row and column (four adds per plane), depth read issued
+3      inner grid points (four adds per plane)
+4      sign tests, viewport and ownership tests, depth16 and the minima
+5      depth read data, bank select and 16-bit compare, survivor mask
+6      push entry or stamp-queue write
+=====  =====================================================================
+
+There are ten 32-bit adds per plane, forty in all. A 32-bit add with its sign test fits in
+one stage at the slow corner. The SRAM read (218 ps, plus the 10% derate of a typical-only
+view) leaves about 500 ps for the crossbar and the compare in stage 5.
+
+Tile queue
+----------
+
+Each evaluator has a tile queue of 64 entries of 192 bits in three 64x64 two-port register
+files. Entries 0 to 7 form the root FIFO and entries 8 to 63 the traversal stack, a
+last-in first-out store of 56 entries. The macros have one read and one write port. Pushes
+from the evaluator take the write port first, and a root write from the intake waits a
+cycle. The queue keeps the head of the root FIFO and the top of the stack in registers, so
+that either can be taken in any cycle, and refills them through the read port.
+
+Stack bound
+-----------
+
+The stack must neither overflow nor deadlock, and the bound must not depend on how walks
+interleave. We count, for each walk, a weight W that bounds the number of stack entries the
+walk can ever hold from now on, whatever the order in which the stack is served.
+
+Let ``mw(E)`` be the most stack entries that one entry of level E can bring into existence at
+once below it. An entry of level 2 has quads as children, which push nothing, so
+``mw(2) = 1`` counts only the entry itself. An entry of level E > 2 has at most ``M(E)``
+children, where ``M(E)`` is the largest number of owned quadrants given above (4 for
+E - 1 >= 6, 2 for E = 6, 1 for E = 5, 4 for E <= 4). Each child can become an entry of
+level E-1. Counting every entry that may be alive at one time in the worst order gives
+
+``mw(2) = 1, mw(3) = 4, mw(4) = 16, mw(5) = 16, mw(6) = 32, mw(7) = 128``
+
+and so on. The weight of a walk is the sum over its live items:
+
+* an entry of level E on the stack with k mask bits: ``k * mw(E-1)`` for E > 2, and 1 for E = 2;
+* the current entry with j children left: ``j * mw(E-1)`` for E > 2, and 0 for E = 2;
+* an evaluation in the loop that may push an entry of level c: ``mw(c)``.
+
+The weight never grows. Evaluating a child moves ``mw(c)`` from the current entry to the
+loop. When the result lands, ``mw(c)`` is replaced by the weight of the pushed entry, which
+is at most ``mw(c)``, or by zero if nothing survived. Popping an entry moves its weight to the
+current entry unchanged, except that a level-2 entry drops from 1 to 0. The number of stack
+entries plus pushing evaluations in the loop never exceeds W, since every such item has a
+weight of at least one.
+
+A root is started only when a slot is free and the sum of the weights of all walks in the
+evaluator plus the new root's weight ``m * mw(L)`` is at most 56. The stack therefore never
+overflows. The evaluator never waits on the stack, so it cannot deadlock on it: every cycle
+it either evaluates a child of the current entry, takes the top of the stack or a landing
+result, or starts a root.
+
+This bound is tight for small walks but large for big ones (``mw(7) = 128``). Walks with a
+root level L >= 6 are therefore run depth-first. An entry of such a walk is taken from the
+stack only when none of the walk's evaluations that may push is in the loop, and its weight
+is the depth-first bound ``B(L, m) = max(m, m - 1 + D(L))`` with ``D(2) = 0`` and
+``D(E) = max(M(E), M(E) - 1 + D(E-1))``, which gives D(3) = 4, D(4) = 7, D(5) = 7, D(6) = 8
+and three more per level up to D(12) = 26. A full-target root needs at most 29 entries.
+While its top entry waits for its own results, the evaluator waits at most seven cycles, so
+this rule cannot deadlock either. A large walk keeps its weight until it ends.
+
+The split of 8 roots and 56 stack entries follows from these weights: an owned 64-pixel
+triangle (L = 4, one child) starts with weight 16, so three such walks can start at once
+and more as the weights fall, and a full-target walk (29) fits beside one small walk. Roots
+arrive from the intake at most one per cycle, and eight entries cover the loop latency.
+
+Stamp queue. Each evaluator sends stamps through an eight-entry output queue, one entry
+deeper than the loop. A level-1 child is evaluated only while the free entries of the queue
+exceed the quads already in the loop, so no quad is lost to a stalled port.
+
+A slot is released when its walk has no entry on the stack, in the current register or in
+the loop. The store index is freed at the same time.
+
+Depth store
+-----------
+
+Four single-port 256x64 banks hold the 4,080 block maxima of the engine, a 2x2 group of
+blocks per word, in the map of ``block_location`` in the package: lane ``{lby[0], lbx[0]}``,
+bank ``{gy[0], gx[0]}`` and word ``(gy >> 1) * 15 + (gx >> 1)`` with ``gx = lbx >> 1`` and
+``gy = lby >> 1``. Every word from 0 to 254 of every bank is used and no two blocks share a
+lane.
+
+Each cycle each bank serves one access. The clear sequencer comes first, then the combine
+cache, then the two evaluators, which alternate priority when both ask for one bank. An
+evaluator's request is granted or refused in the cycle it is made, and the granted lane
+reaches the evaluator's compare in the next cycle through the two-by-four crossbar.
+
+The banks have no write mask, so the combine cache writes a whole word that it has read.
+Two updates that touch one word are ordered so that the second reads the word after the
+first has written it, or takes the pending word from the first.
+
+A clear writes the clear value into all four banks at once, one word per cycle, in 256
+cycles.
+
+Combine cache
+-------------
+
+One 256x64 macro holds 256 direct-mapped entries. The block number ``lby * 60 + lbx`` (12
+bits) gives the index (low 8 bits) and the tag (high 4 bits). An entry holds a valid bit,
+the tag, the running maximum of the updates it has taken, a 16-bit region mask and a copy
+of the stored block maximum. For an update (block B, region r, depth d) with the current
+epoch the cache:
+
+* allocates the entry on a miss by reading the store for B, dropping any previous owner of
+  the index,
+* raises the store at once when d is farther than the stored copy,
+* adds d to the running maximum and sets bit r,
+* writes the running maximum to the store and frees the entry when all 16 bits are set.
+
+The store is raised at every update and lowered only when all 16 regions have reported
+since the entry was allocated, so a block maximum is never nearer than the farthest depth
+reported in its block. Dropping a partial entry loses culling, never correctness. The
+cache takes one update every two cycles, with forwarding between updates to the same index
+and to the same store word, and an update reaches the store within ten cycles of being
+taken.
+
+Control
+-------
+
+The core control holds the configuration copy, the epoch and the counters, runs the
+command handshake with the register file and the initialization after a core reset, and
+decides when the engine is drained. The register file raises a request level with the
+command bits, the core takes the command when it sees the request without its own
+acknowledge, raises the acknowledge when the command is done, and drops it once the request
+has fallen. A reset on either side drops its own level, so neither reset can start a
+command on the other side.
+
+Reset values of the core copy are those of the registers: engine 0, viewport 0 to 3839 and
+0 to 2159, clear value 0xFFFF.
+
+Clock gating
+------------
+
+Clock gates sit near the root of core_clk for the intake, each evaluator, each slot, the
+depth store and the combine cache. Each gate is enabled while its unit has work or is in
+reset, so an idle engine stops almost every branch. No register sits behind two gates in
+series. The gates are the kit's integrated clock gate behind ``orache_clock_gate``, with
+the test enable driven by ``scan_en`` so that every register shifts.
