@@ -1,0 +1,42 @@
+Design review
+=============
+
+The plan was reviewed in three independent passes before any design work, each given only
+the requirements and the plan: one worked normal traffic through it, one the limits, errors
+and mode changes, and one the budgets. Every finding below came with a failing case, and
+the plan was changed before the RTL was written. Runs named ``test=...`` are runs of the
+top-level testbench.
+
+====  ========  =========================================================  ========================================================  ===============================================
+ID    severity  failing case                                               fix                                                       covered by
+====  ========  =========================================================  ========================================================  ===============================================
+R1    high      Engine 1, triangle (10,2) (22,2) (10,12): the level-5      Every quadrant at level 5 or below is kept only if it     ``test=ownership``: boundary-straddling
+                root's child block (0,0) belongs to engine 0, was not      holds an owned block, and the intake masks the root's     triangles for several engine indices, no stamp
+                tested for ownership and was emitted by both engines.      children the same way.                                    outside owned blocks, every owned quad once.
+R2    high      A clear with a full-target triangle in flight dropped      Updates keep being folded while the engine drains. The    ``test=clear``: clear in mid-traffic with
+                depth_ready, the depth unit stalled and the clear never    clear starts with no triangle in flight and both stamp    updates outstanding, and 16 old-epoch updates
+                started. Stale updates after a clear lowered a block.      queues empty, flips an epoch bit carried by stamps and    after a clear followed by a quad that must not
+                                                                           updates, and drops old-epoch updates.                     be culled.
+R3    high      A cfg_rst_n pulse reset the engine index the core used,    The core keeps its own copy, loaded by APPLY while no     ``test=resets``: cfg_rst_n alone in mid-traffic
+                so engine 5 dropped its own quads and emitted others.      triangle is in flight and reset by core_rst_n only.       at engine 5, stamps against the model, AXI
+                                                                           tri_ready stays low until the first APPLY.                access in the first cycle after each reset.
+R4    high      The triangle ID and store index had no place to live:      A root entry carries the ID and store index in the        ``test=registers``: 64 triangles in the store
+                stamps could not carry their ID.                           bits that a root does not use, and the slot takes them.   at once, the ID of every stamp checked.
+R5    high      A stalled stamp port lost up to seven quads already in     A quad is issued only while the stamp queue's free        ``test=backpressure``: random long and short
+                the loop.                                                  entries exceed the quads in the loop, and the queue is    not-ready periods on each port.
+                                                                           one entry deeper than the loop.
+R6    medium    Two read-modify-writes of one store word two cycles        Updates are ordered and forwarded on the bank and word    ``test=word_hazard``: back-to-back updates to
+                apart wrote back an old neighbour and culled a visible     address as well as on the cache index.                    the four blocks of one word, then quads that
+                fragment.                                                                                                            the raised maxima must keep.
+R7    medium    The estimate could not reach the planned size and the      Estimate recounted, TRIS_PER_EVAL set from the first      First synthesis run record (runs/), with the
+                outline was drawn for the wrong count (66% utilization).   synthesis and the throughput run, outline drawn from the  cell count at the chosen parameter.
+                                                                           first synthesis at 54%.
+R8    medium    Two clock gates in series and a separate macro tree gave   No register behind two gates; SRAM clock pins hung on     Clock-tree run with the insertion and skew
+                370 to 400 ps of insertion and 165 ps of skew.             the register tree after it is built; freeze target of     script per clock.
+                                                                           320 ps on core_clk.
+R9    medium    Reserving a 16-entry worst case per walk held throughput   Reservation by root level and mask as a weight that       ``test=workload`` (evaluations per cycle) and
+                below two evaluations per cycle.                           falls as the walk proceeds; depth-first walks for root    ``test=stress`` (full-target triangles, no
+                                                                           levels of 6 and above; TRIS_PER_EVAL from both figures.   overflow or deadlock).
+R10   low       Four block maxima along a row needed 272 words per bank.   A word holds a 2x2 group of blocks; 255 words per bank.   Address-map check over all 4,080 blocks
+                                                                                                                                     (``make check-address-map``).
+====  ========  =========================================================  ========================================================  ===============================================

@@ -1,0 +1,55 @@
+Integration notes
+=================
+
+Orache-RAST is one raster engine. The GPU instantiates eight of them, each with its own
+engine index, and each owns an interleaved eighth of the 3840x2160 target in 16x16 blocks.
+These notes list what the surrounding units and the chip must provide.
+
+Clocks and resets
+-----------------
+
+* ``cfg_clk`` must be ``core_clk`` divided by two, with its rising edges on rising edges of
+  ``core_clk``. The register file and the core exchange signals without synchronizers, so
+  the two clock ports must arrive with the skew that the block's timing model assumes.
+* ``core_rst_n`` and ``cfg_rst_n`` are asynchronous. Each passes through a two-flop
+  synchronizer inside the block, and either can be pulsed alone.
+* After a core reset the engine needs an APPLY before it takes triangles, and the
+  register file keeps its values through that reset, so software only writes CONTROL.
+
+Set-up unit
+-----------
+
+* Plane coefficients must keep every edge and depth value within 32 bits over
+  0 <= x, y <= 4096. The pixel-centre offset and the tie rule are applied before the word
+  reaches the engine.
+* The box must hold every covered pixel. The engine clamps it to the viewport but does
+  not grow it.
+* Every engine sees every triangle. An engine drops a triangle with no owned block in its
+  box at the intake, so the broadcast costs one intake cycle per engine.
+
+Depth unit
+----------
+
+* Each update reports one 4x4 region with its farthest depth rounded up, in local block
+  coordinates of this engine.
+* The update must carry the epoch bit of the stamps it was computed from. After a clear,
+  updates of the old epoch are dropped, so a depth unit that does not copy the bit loses
+  culling after every clear.
+* The engine keeps taking updates while a clear waits for the engine to drain. A depth unit
+  that stops taking stamps until its updates are taken cannot deadlock the clear.
+* After a core reset of the engine alone, the depth unit should be reset too or drained,
+  because the engine then takes epoch-0 updates as current.
+
+Stamp consumers
+---------------
+
+* Stamps of one triangle leave on one port. Their order, and the order of stamps of
+  different triangles, is free. Units that need submission order use the triangle ID.
+
+Physical
+--------
+
+* The block's supply pins are its M9 straps. M8 and M9 carry power only, and signals stop
+  at M7.
+* Triangle and depth inputs are on the west edge, stamps on the east, AXI and cfg_clk on
+  the south, core_clk, the resets and the scan ports on the north.
