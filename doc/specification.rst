@@ -94,25 +94,31 @@ bound for the test and for the pushed entry. If it is not granted, the test is s
 the pushed entry's bound stays invalid, so the next level tries again. Each walk therefore
 reads a block once in the normal case, at the level-5 or level-4 child.
 
-Loop timing. The evaluation is a pipeline of seven stages, from the read of the current
+Loop timing. The evaluation is a pipeline of five stages, from the read of the current
 entry to the write of the pushed entry, and a pushed entry can be taken as the current entry
-in the next cycle. One possible split, with the work per stage at 0.909 ns:
+in the next cycle. The requirement allows seven.
 
 =====  =====================================================================
 stage  work
 =====  =====================================================================
-0      pick the child, read the slot slopes, form the child origin
-1      child corner values (two shifted adds per plane), depth-read address
-2      grid row and column (four adds per plane), depth read issued
-3      inner grid points (four adds per plane)
-4      sign tests, viewport and ownership tests, depth16 and the minima
-5      depth read data, bank select and 16-bit compare, survivor mask
-6      push entry or stamp-queue write
+0      pick the child, read the slot slopes, child origin, shifted slopes
+1      child corners (one three-input add per plane), a+b, 2a+b and a+2b,
+       viewport and ownership tests, depth-read address
+2      the 3x3 grid (one add per point), depth read issued
+3      depth read data, bank select and 16-bit compare, edge tests, nearest
+       depths, survivor mask or quad coverage
+4      push entry or stamp-queue write
 =====  =====================================================================
 
-There are ten 32-bit adds per plane, forty in all. A 32-bit add with its sign test fits in
-one stage at the slow corner. The SRAM read (218 ps, plus the 10% derate of a typical-only
-view) leaves about 500 ps for the crossbar and the compare in stage 5.
+Stage 1 forms the sums a+b, 2a+b and a+2b so that every grid point in stage 2 is one add
+from the child corner. That takes twelve adds per plane, 48 in all, in place of ten adds in
+a longer chain, and saves two stages of 128-bit pipeline registers. The SRAM read (218 ps,
+plus the 10% derate of a typical-only view) leaves about 500 ps for the crossbar and the
+compare in stage 3.
+
+A started root moves into a staging register while its slot loads from the triangle store,
+so the next root can be taken meanwhile. The evaluator's ``idle`` output includes an empty
+stamp queue.
 
 Tile queue
 ----------
@@ -120,9 +126,12 @@ Tile queue
 Each evaluator has a tile queue of 64 entries of 192 bits in three 64x64 two-port register
 files. Entries 0 to 7 form the root FIFO and entries 8 to 63 the traversal stack, a
 last-in first-out store of 56 entries. The macros have one read and one write port. Pushes
-from the evaluator take the write port first, and a root write from the intake waits a
-cycle. The queue keeps the head of the root FIFO and the top of the stack in registers, so
-that either can be taken in any cycle, and refills them through the read port.
+from the evaluator take the write port first, and a root write from the intake that loses
+the port waits in a register of its own, so ``root_ready`` depends on registers only. The
+queue keeps the head of the root FIFO and the top of the stack in registers, so that either
+can be taken in any cycle, and refills them through the read port. The root head is
+refilled in a cycle in which the evaluator signals that it will not pop the stack
+(``top_hold``).
 
 Stack bound
 -----------
@@ -149,7 +158,8 @@ and so on. The weight of a walk is the sum over its live items:
 The weight never grows. Evaluating a child moves ``mw(c)`` from the current entry to the
 loop. When the result lands, ``mw(c)`` is replaced by the weight of the pushed entry, which
 is at most ``mw(c)``, or by zero if nothing survived. Popping an entry moves its weight to the
-current entry unchanged, except that a level-2 entry drops from 1 to 0. The number of stack
+current entry unchanged, except that a level-2 entry drops from 1 to 0. The hardware
+applies the decreases one cycle late, which only overstates the sum. The number of stack
 entries plus pushing evaluations in the loop never exceeds W, since every such item has a
 weight of at least one.
 
@@ -165,7 +175,7 @@ stack only when none of the walk's evaluations that may push is in the loop, and
 is the depth-first bound ``B(L, m) = max(m, m - 1 + D(L))`` with ``D(2) = 0`` and
 ``D(E) = max(M(E), M(E) - 1 + D(E-1))``, which gives D(3) = 4, D(4) = 7, D(5) = 7, D(6) = 8
 and three more per level up to D(12) = 26. A full-target root needs at most 29 entries.
-While its top entry waits for its own results, the evaluator waits at most seven cycles, so
+While its top entry waits for its own results, the evaluator waits at most five cycles, so
 this rule cannot deadlock either. A large walk keeps its weight until it ends.
 
 The split of 8 roots and 56 stack entries follows from these weights: an owned 64-pixel

@@ -15,7 +15,7 @@ package orache_pkg;
   localparam int QUEUE_DEPTH   = 64;
   localparam int QUEUE_ROOTS   = 8;                           // root FIFO entries
   localparam int QUEUE_STACK   = QUEUE_DEPTH - QUEUE_ROOTS;   // traversal stack entries
-  localparam int LOOP_CYCLES   = 7;                           // queue read to requeue write
+  localparam int LOOP_CYCLES   = 5;                           // queue read to requeue write
   localparam int BANK_WORDS    = 255;
   localparam int COUNTERS      = 7;
 

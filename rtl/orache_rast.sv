@@ -290,6 +290,8 @@ module orache_rast
   logic [1:0]              top_valid;
   tile_entry_t [1:0]       top_entry;
   logic [1:0]              top_pop;
+  logic [1:0]              top_hold;
+  logic [1:0]              eval_busy;
   logic [1:0][6:0]         stack_count;
   logic [1:0]              stamp_valid;
   logic [1:0]              stamp_ready;
@@ -311,6 +313,8 @@ module orache_rast
     .top_valid       (top_valid[0]),
     .top_entry       (top_entry[0]),
     .top_pop         (top_pop[0]),
+    .top_hold        (top_hold[0]),
+    .eval_busy       (eval_busy[0]),
     .stack_count     (stack_count[0])
   );
 
@@ -330,6 +334,8 @@ module orache_rast
     .top_valid         (top_valid[0]),
     .top_entry         (top_entry[0]),
     .top_pop           (top_pop[0]),
+    .top_hold          (top_hold[0]),
+    .busy              (eval_busy[0]),
     .stack_count       (stack_count[0]),
     .load_valid        (load_valid[0]),
     .load_index        (load_index[0]),
@@ -368,6 +374,8 @@ module orache_rast
     .top_valid       (top_valid[1]),
     .top_entry       (top_entry[1]),
     .top_pop         (top_pop[1]),
+    .top_hold        (top_hold[1]),
+    .eval_busy       (eval_busy[1]),
     .stack_count     (stack_count[1])
   );
 
@@ -387,6 +395,8 @@ module orache_rast
     .top_valid         (top_valid[1]),
     .top_entry         (top_entry[1]),
     .top_pop           (top_pop[1]),
+    .top_hold          (top_hold[1]),
+    .busy              (eval_busy[1]),
     .stack_count       (stack_count[1]),
     .load_valid        (load_valid[1]),
     .load_index        (load_index[1]),
