@@ -205,7 +205,8 @@ bit   name            meaning
 0     COMMAND_BUSY    a CONTROL command is pending or running
 1     CONFIGURED      an APPLY has completed since the last core reset
 2     IDLE            no triangle in the intake, the queues or the evaluators
-3     CLEAR_BUSY      a clear or the initialization after a core reset is running
+3     CLEAR_BUSY      a CLEAR command (its drain included) or the initialization
+                      after a core reset is running
 4     EPOCH           current clear epoch
 5     CORE_RESET      the core is in reset
 6     UPDATE_READY    the initialization after the last core reset has finished
@@ -213,8 +214,9 @@ bit   name            meaning
 
 The counters are 32 bits, wrap, and are cleared only by a core reset. An evaluation is one
 child tile evaluated by an evaluator, quads included. A read returns the value that the
-counter held just before the cfg_clk edge that accepts the read address, so it includes
-every event up to the core_clk cycle before that edge.
+counter held just before the cfg_clk edge that accepts the read address. TRI_COUNT and
+STAMP_COUNT count at the handshake edge, so they include every transfer before that edge.
+The other five count from registered events and lag by one more core_clk cycle.
 
 One write and one read are handled at a time. AW and W are taken independently, in either
 order or together, and the B response follows once both are in. ``axi_awready`` and
@@ -236,9 +238,11 @@ keeps its own copy of these values and uses only that copy.
   clear value into every block maximum and empties the combine cache, which takes 256
   cycles. Updates taken from the flip until the end are dropped and counted in STALE_COUNT.
   After it, updates whose epoch differs from the new epoch are dropped and counted there too.
-* Both bits together run APPLY and then CLEAR.
+* Both bits together run APPLY and then CLEAR. If the APPLY changes the engine index, two
+  clears run and the epoch flips twice.
 
-A write to CONTROL while COMMAND_BUSY is set is ignored. COMMAND_BUSY rises at the edge that
+A CONTROL write starts a command only when ``wstrb[0]`` is set. A write to CONTROL while
+COMMAND_BUSY is set is ignored. COMMAND_BUSY rises at the edge that
 takes the write and falls after the command has finished in the core. Software must not
 write ENGINE, VIEWPORT_X, VIEWPORT_Y or CLEAR_VALUE while COMMAND_BUSY is set. If it does, the
 core may take the old or the new value of each field. ``tri_ready`` is low from the second
@@ -269,8 +273,9 @@ runs to its end. A command written but not yet started by the core is lost.
 
 **First access after a reset.** A triangle or update offered in the first cycle after
 core_rst_n is released is held off by the low ready. An AXI request offered in the first
-cfg_clk cycle after cfg_rst_n is released is taken once the synchronizer has released the
-register file, two cfg_clk edges after the port rises.
+cfg_clk cycle after cfg_rst_n is released is held off and taken once the register file
+has left reset. The ready outputs come from registers, so the request is taken at the
+fourth cfg_clk edge after the port rises.
 
 Where requests meet
 -------------------

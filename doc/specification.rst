@@ -238,7 +238,9 @@ Control
 
 The core control holds the configuration copy, the epoch and the counters, runs the
 command handshake with the register file and the initialization after a core reset, and
-decides when the engine is drained. The register file raises a request level with the
+decides when the engine is drained. It shows a running command to the register file as
+well, so that COMMAND_BUSY stays set after a cfg reset until a command the core had already
+taken has finished, and a new command cannot be acknowledged by the old one. The register file raises a request level with the
 command bits, the core takes the command when it sees the request without its own
 acknowledge, raises the acknowledge when the command is done, and drops it once the request
 has fallen. A reset on either side drops its own level, so neither reset can start a
@@ -250,8 +252,8 @@ Reset values of the core copy are those of the registers: engine 0, viewport 0 t
 Clock gating
 ------------
 
-Clock gates sit near the root of core_clk for the intake, each evaluator, each slot, the
-depth store and the combine cache. Each gate is enabled while its unit has work or is in
+Clock gates sit near the root of core_clk for the intake, the triangle store's free list,
+each evaluator, each tile queue, each slot, the depth store and the combine cache. Each gate is enabled while its unit has work or is in
 reset, so an idle engine stops almost every branch. No register sits behind two gates in
 series. The gates are the kit's integrated clock gate behind ``orache_clock_gate``, with
 the test enable driven by ``scan_en`` so that every register shifts.

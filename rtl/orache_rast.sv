@@ -155,7 +155,6 @@ module orache_rast
     .store_empty        (store_empty),
     .eval_idle          (eval_idle),
     .stamp_queue_empty  (stamp_queue_empty),
-    .combine_idle       (combine_idle),
     .tri_accepted       (tri_accepted),
     .tri_dropped        (tri_dropped),
     .eval_fire          (eval_fire),
@@ -200,7 +199,6 @@ module orache_rast
     .root_ready        (root_ready),
     .root_entry        (root_entry),
     .root_count        (root_count),
-    .eval_idle         (eval_idle),
     .intake_idle       (intake_idle),
     .tri_accepted      (tri_accepted),
     .tri_dropped       (tri_dropped)

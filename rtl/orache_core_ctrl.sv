@@ -1,0 +1,249 @@
+// Core control: configuration copy, epoch, commands, initialization and event counters.
+module orache_core_ctrl
+  import orache_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst,
+
+  input  config_t                   reg_config,
+  input  logic                      command_request,
+  input  logic                      command_apply,
+  input  logic                      command_clear,
+  output logic                      command_ack,
+  output logic [7:0]                core_status,
+  output logic [COUNTERS-1:0][31:0] counters,
+
+  output config_t                   core_config,
+  output logic                      epoch,
+  output logic                      intake_enable,
+  output logic                      update_enable,
+  output logic                      clear_start,
+  input  logic                      clear_busy,
+  input  logic                      combine_clear_busy,
+
+  input  logic                      intake_idle,
+  input  logic                      store_empty,
+  input  logic [1:0]                eval_idle,
+  input  logic [1:0]                stamp_queue_empty,
+
+  input  logic                      tri_accepted,
+  input  logic                      tri_dropped,
+  input  logic [1:0]                eval_fire,
+  input  logic [1:0][2:0]           depth_culls,
+  input  logic [1:0]                stamp_fire,
+  input  logic                      update_accepted,
+  input  logic                      update_stale
+);
+
+  typedef enum logic [2:0] {
+    INIT_START,      // clear pulse after a core reset
+    INIT_WAIT,
+    READY,
+    TAKEN,           // one cycle for the last triangle let in to reach the intake
+    APPLY_DRAIN,
+    CLEAR_DRAIN,
+    CLEAR_WAIT,
+    DONE             // acknowledge raised, waiting for the request to fall
+  } state_t;
+
+  state_t  state;
+  config_t pending_config;
+  logic    pending_apply;
+  logic    pending_clear;       // clear asked by the command
+  logic    engine_clear;        // clear owed to an engine change
+  logic    configured;
+  logic    initialized;
+
+  // DRAIN CONDITIONS
+  logic no_triangles;
+  logic clear_settled;
+
+  assign no_triangles  = intake_idle & eval_idle[0] & eval_idle[1] & store_empty;
+  assign clear_settled = ~clear_start & ~clear_busy & ~combine_clear_busy;
+
+  // VIEWPORT CLAMP
+  config_t clamped_config;
+
+  always_comb begin
+    clamped_config     = reg_config;
+    clamped_config.vx1 = (reg_config.vx1 > TARGET_X_LAST) ? TARGET_X_LAST : reg_config.vx1;
+    clamped_config.vy1 = (reg_config.vy1 > TARGET_Y_LAST) ? TARGET_Y_LAST : reg_config.vy1;
+  end
+
+  // COMMAND SEQUENCE
+  // The copy of the register values is taken with the command, so a register
+  // file reset during the drain cannot reach the core.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state                      <= INIT_START;
+      core_config.engine         <= 3'd0;
+      core_config.vx0            <= 12'd0;
+      core_config.vx1            <= TARGET_X_LAST;
+      core_config.vy0            <= 12'd0;
+      core_config.vy1            <= TARGET_Y_LAST;
+      core_config.clear_value    <= DEPTH_FAR;
+      pending_apply              <= 1'b0;
+      pending_clear              <= 1'b0;
+      engine_clear               <= 1'b0;
+      configured                 <= 1'b0;
+      initialized                <= 1'b0;
+      epoch                      <= 1'b0;
+      clear_start                <= 1'b0;
+      command_ack                <= 1'b0;
+    end else begin
+      clear_start <= 1'b0;
+      case (state)
+        INIT_START: begin
+          clear_start <= 1'b1;
+          state       <= INIT_WAIT;
+        end
+
+        INIT_WAIT: begin
+          if (clear_settled) begin
+            initialized <= 1'b1;
+            state       <= READY;
+          end
+        end
+
+        READY: begin
+          if (command_request & ~command_ack) begin
+            pending_config <= clamped_config;
+            pending_apply  <= command_apply;
+            pending_clear  <= command_clear;
+            state          <= TAKEN;
+          end
+        end
+
+        TAKEN: begin
+          state <= pending_apply ? APPLY_DRAIN : CLEAR_DRAIN;
+        end
+
+        APPLY_DRAIN: begin
+          if (no_triangles) begin
+            core_config  <= pending_config;
+            configured   <= 1'b1;
+            engine_clear <= pending_config.engine != core_config.engine;
+            if ((pending_config.engine != core_config.engine) | pending_clear) begin
+              state <= CLEAR_DRAIN;
+            end else begin
+              command_ack <= 1'b1;
+              state       <= DONE;
+            end
+          end
+        end
+
+        CLEAR_DRAIN: begin
+          if (no_triangles & stamp_queue_empty[0] & stamp_queue_empty[1]) begin
+            epoch       <= ~epoch;
+            clear_start <= 1'b1;
+            state       <= CLEAR_WAIT;
+          end
+        end
+
+        CLEAR_WAIT: begin
+          if (clear_settled) begin
+            if (engine_clear) begin
+              engine_clear <= 1'b0;
+            end else begin
+              pending_clear <= 1'b0;
+            end
+            if (engine_clear & pending_clear) begin
+              state <= CLEAR_DRAIN;
+            end else begin
+              command_ack <= 1'b1;
+              state       <= DONE;
+            end
+          end
+        end
+
+        DONE: begin
+          if (~command_request) begin
+            command_ack <= 1'b0;
+            state       <= READY;
+          end
+        end
+
+        default: begin
+          state <= INIT_START;
+        end
+      endcase
+    end
+  end
+
+  assign intake_enable = configured & ((state == READY) | (state == DONE));
+  assign update_enable = initialized;
+
+  // STATUS
+  logic command_running;
+  logic clear_running;
+  logic idle_seen;
+
+  assign command_running = (state == TAKEN) | (state == APPLY_DRAIN) | (state == CLEAR_DRAIN) | (state == CLEAR_WAIT);
+  assign clear_running   = (state == INIT_START) | (state == INIT_WAIT) | (state == CLEAR_DRAIN) | (state == CLEAR_WAIT);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle_seen <= 1'b0;
+    end else begin
+      idle_seen <= no_triangles;
+    end
+  end
+
+  assign core_status[0] = command_running;
+  assign core_status[1] = configured;
+  assign core_status[2] = idle_seen;
+  assign core_status[3] = clear_running;
+  assign core_status[4] = epoch;
+  assign core_status[5] = rst;
+  assign core_status[6] = initialized;
+  assign core_status[7] = 1'b0;
+
+  // EVENT COUNTERS
+  // Triangle and stamp handshakes count at the edge they happen. Both sums are
+  // formed from the counter alone and the late handshake only selects one.
+  // Events from inside the core are registered before they are added.
+  localparam int TRI_COUNTER   = 0;
+  localparam int STAMP_COUNTER = 3;
+
+  logic [COUNTERS-1:0][3:0] event_count;
+  logic [31:0]              tri_plus_one;
+  logic [31:0]              stamp_plus_one;
+  logic [31:0]              stamp_plus_two;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_count <= '0;
+    end else begin
+      event_count[1] <= 4'(tri_dropped);
+      event_count[2] <= 4'(eval_fire[0]) + 4'(eval_fire[1]);
+      event_count[4] <= 4'(depth_culls[0]) + 4'(depth_culls[1]);
+      event_count[5] <= 4'(update_accepted);
+      event_count[6] <= 4'(update_stale);
+    end
+  end
+
+  assign tri_plus_one   = counters[TRI_COUNTER] + 32'd1;
+  assign stamp_plus_one = counters[STAMP_COUNTER] + 32'd1;
+  assign stamp_plus_two = counters[STAMP_COUNTER] + 32'd2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      counters <= '0;
+    end else begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        if (i != TRI_COUNTER && i != STAMP_COUNTER) begin
+          counters[i] <= counters[i] + 32'(event_count[i]);
+        end
+      end
+      if (tri_accepted) begin
+        counters[TRI_COUNTER] <= tri_plus_one;
+      end
+      if (stamp_fire == 2'b11) begin
+        counters[STAMP_COUNTER] <= stamp_plus_two;
+      end else if (stamp_fire != 2'b00) begin
+        counters[STAMP_COUNTER] <= stamp_plus_one;
+      end
+    end
+  end
+
+endmodule
