@@ -59,3 +59,31 @@ reason = "resets are held inactive while chains shift"
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# SHIFT-MODE PORT BUDGETS
+# Functional ports keep their functional budgets while the chains shift, since they still
+# reach the macros and the clock-gate enables in that mode.
+
+[[timing.port]]
+name = "tri_*"
+modes = ["shift"]
+input_ns = [0.0, 0.364]
+output_ns = [0.0, 0.364]
+
+[[timing.port]]
+name = "depth_*"
+modes = ["shift"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = "stamp*"
+modes = ["shift"]
+input_ns = [0.0, 0.409]
+output_ns = [0.0, 0.409]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
