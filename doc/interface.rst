@@ -214,9 +214,9 @@ bit   name            meaning
 
 The counters are 32 bits, wrap, and are cleared only by a core reset. An evaluation is one
 child tile evaluated by an evaluator, quads included. A read returns the value that the
-counter held just before the cfg_clk edge that accepts the read address. TRI_COUNT and
-STAMP_COUNT count at the handshake edge, so they include every transfer before that edge.
-The other five count from registered events and lag by one more core_clk cycle.
+counter held just before the cfg_clk edge that accepts the read address. Every counter
+counts from registered events, so the value includes every event at a core_clk edge two or
+more cycles before the accepting edge, and no later one.
 
 One write and one read are handled at a time. AW and W are taken independently, in either
 order or together, and the B response follows once both are in. ``axi_awready`` and

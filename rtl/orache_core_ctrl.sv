@@ -199,49 +199,31 @@ module orache_core_ctrl
   assign core_status[7] = 1'b0;
 
   // EVENT COUNTERS
-  // Triangle and stamp handshakes count at the edge they happen. Both sums are
-  // formed from the counter alone and the late handshake only selects one.
-  // Events from inside the core are registered before they are added.
-  localparam int TRI_COUNTER   = 0;
-  localparam int STAMP_COUNTER = 3;
-
+  // Every event is registered before it is added. The stamp and triangle
+  // handshakes come from ports at the far edges of the block, and adding them
+  // in the same cycle missed timing after placement.
   logic [COUNTERS-1:0][3:0] event_count;
-  logic [31:0]              tri_plus_one;
-  logic [31:0]              stamp_plus_one;
-  logic [31:0]              stamp_plus_two;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       event_count <= '0;
     end else begin
+      event_count[0] <= 4'(tri_accepted);
       event_count[1] <= 4'(tri_dropped);
       event_count[2] <= 4'(eval_fire[0]) + 4'(eval_fire[1]);
+      event_count[3] <= 4'(stamp_fire[0]) + 4'(stamp_fire[1]);
       event_count[4] <= 4'(depth_culls[0]) + 4'(depth_culls[1]);
       event_count[5] <= 4'(update_accepted);
       event_count[6] <= 4'(update_stale);
     end
   end
 
-  assign tri_plus_one   = counters[TRI_COUNTER] + 32'd1;
-  assign stamp_plus_one = counters[STAMP_COUNTER] + 32'd1;
-  assign stamp_plus_two = counters[STAMP_COUNTER] + 32'd2;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       counters <= '0;
     end else begin
       for (int i = 0; i < COUNTERS; i++) begin
-        if (i != TRI_COUNTER && i != STAMP_COUNTER) begin
-          counters[i] <= counters[i] + 32'(event_count[i]);
-        end
-      end
-      if (tri_accepted) begin
-        counters[TRI_COUNTER] <= tri_plus_one;
-      end
-      if (stamp_fire == 2'b11) begin
-        counters[STAMP_COUNTER] <= stamp_plus_two;
-      end else if (stamp_fire != 2'b00) begin
-        counters[STAMP_COUNTER] <= stamp_plus_one;
+        counters[i] <= counters[i] + 32'(event_count[i]);
       end
     end
   end

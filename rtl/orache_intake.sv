@@ -42,6 +42,8 @@ module orache_intake
   logic [15:0]              plan_id;
   logic [COORD_W-1:0]       plan_x;
   logic [COORD_W-1:0]       plan_y;
+  logic [3:0][COORD_W-1:0]  product_x_copy;       // one copy per plane for the multipliers
+  logic [3:0][COORD_W-1:0]  product_y_copy;
   logic [COORD_W-1:0]       plan_x_last;
   logic [COORD_W-1:0]       plan_y_last;
   logic [COORD_W-1:0]       plan_low_mask;
@@ -209,6 +211,8 @@ module orache_intake
       plan_id         <= port_tri.id;
       plan_x          <= x_first & ~low_mask;
       plan_y          <= y_first & ~low_mask;
+      product_x_copy  <= {4{x_first & ~low_mask}};
+      product_y_copy  <= {4{y_first & ~low_mask}};
       plan_x_last     <= x_last;
       plan_y_last     <= y_last;
       plan_low_mask   <= low_mask;
@@ -292,7 +296,7 @@ module orache_intake
       .clk          (intake_clk),
       .enable       (advance),
       .multiplicand (slope_a[p]),
-      .coordinate   (plan_x),
+      .coordinate   (product_x_copy[p]),
       .addend       (offset[p]),
       .result       (x_part[p])
     );
@@ -301,7 +305,7 @@ module orache_intake
       .clk          (intake_clk),
       .enable       (advance),
       .multiplicand (slope_b[p]),
-      .coordinate   (plan_y),
+      .coordinate   (product_y_copy[p]),
       .addend       (32'd0),
       .result       (y_part[p])
     );
