@@ -49,13 +49,26 @@
   "bench": {
     "top": "orache_tb",
     "files": [
+      "model/orache_model_pkg.sv",
+      "tb/orache_bench_if.sv",
+      "tb/orache_bench_pkg.sv",
       "tb/orache_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=peak",
+      "+test=ownership",
+      "+test=clear",
+      "+test=resets",
+      "+test=backpressure",
+      "+test=word_hazard",
+      "+test=stress",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

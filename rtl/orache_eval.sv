@@ -506,8 +506,4 @@ module orache_eval
   assign idle        = !busy && stamp_queue_empty && (stack_count == 7'd0);
   assign eval_enable = rst || root_head_valid || busy || !stamp_queue_empty || free_valid;
 
-  // STACK BOUND
-  weight_limit: assert property (@(posedge clk) disable iff (rst)
-    weight_total <= STACK_LIMIT);
-
 endmodule

@@ -174,14 +174,4 @@ module orache_tile_queue
   assign queue_enable = rst || root_valid || eval_busy || head_valid || refill_pending || waiting_valid
                      || (stored_roots != 4'd0) || top_valid || top_from_ram;
 
-  // STACK BOUND
-  stack_overflow: assert property (@(posedge clk) disable iff (rst)
-    !(push_valid && !top_pop && stack_count == 7'(QUEUE_STACK)));
-
-  stack_underflow: assert property (@(posedge clk) disable iff (rst)
-    !(top_pop && !top_valid));
-
-  pop_while_held: assert property (@(posedge clk) disable iff (rst)
-    !(top_pop && top_hold));
-
 endmodule

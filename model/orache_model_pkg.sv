@@ -1,0 +1,585 @@
+`timescale 1ns / 1ps
+
+package orache_model_pkg;
+
+  localparam int     FLOW_WINDOW   = 10;        // core_clk cycles before an update counts as settled
+  localparam int     NO_DEPTH      = 'h10000;
+  localparam int     RESET_LATENCY = 3;         // synchronizer plus the output register
+  localparam longint NEVER         = 64'h7fff_ffff_ffff_ffff;
+
+  // CORE CONFIGURATION COPY
+  typedef struct {
+    int engine;
+    int vx0;
+    int vx1;
+    int vy0;
+    int vy1;
+    int clear_value;
+  } core_setup_t;
+
+  typedef struct {
+    longint cycle;
+    int     region;
+    int     depth;
+  } update_record_t;
+
+  function automatic core_setup_t reset_setup();
+    core_setup_t setup;
+    setup.engine      = 0;
+    setup.vx0         = 0;
+    setup.vx1         = 3839;
+    setup.vy0         = 0;
+    setup.vy1         = 2159;
+    setup.clear_value = 'hffff;
+    return setup;
+  endfunction
+
+  // The last column and row are clamped when the copy is loaded
+  function automatic core_setup_t setup_from_registers(int engine, int viewport_x, int viewport_y,
+                                                        int clear_value);
+    core_setup_t setup;
+    setup.engine      = engine & 7;
+    setup.vx0         = viewport_x & 'hfff;
+    setup.vx1         = (viewport_x >> 16) & 'hfff;
+    setup.vy0         = viewport_y & 'hfff;
+    setup.vy1         = (viewport_y >> 16) & 'hfff;
+    setup.clear_value = clear_value & 'hffff;
+    if (setup.vx1 > 3839) setup.vx1 = 3839;
+    if (setup.vy1 > 2159) setup.vy1 = 2159;
+    return setup;
+  endfunction
+
+  function automatic string setup_text(core_setup_t setup);
+    return $sformatf("engine %0d viewport x %0d..%0d y %0d..%0d clear 0x%04h", setup.engine,
+                     setup.vx0, setup.vx1, setup.vy0, setup.vy1, setup.clear_value);
+  endfunction
+
+  // PIXEL RULES
+  function automatic int depth16(int z);
+    if (z < 0) return 0;
+    return (z >> 16) & 'hffff;
+  endfunction
+
+  function automatic bit owned(int engine, int x, int y);
+    return (((x >> 4) & 3) == (engine & 3)) && (((y >> 4) & 1) == ((engine >> 2) & 1));
+  endfunction
+
+  function automatic bit in_viewport(core_setup_t setup, int x, int y);
+    return x >= setup.vx0 && x <= setup.vx1 && y >= setup.vy0 && y <= setup.vy1;
+  endfunction
+
+  function automatic int block_key(int lbx, int lby);
+    return lby * 64 + lbx;
+  endfunction
+
+  function automatic int min_int(int a, int b);
+    return (a < b) ? a : b;
+  endfunction
+
+  function automatic int max_int(int a, int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // UPDATE HISTORY OF ONE CLEAR PERIOD
+  class block_history;
+    update_record_t updates[$];
+  endclass
+
+  class era_record;
+    int           clear_value;
+    int           number;
+    block_history blocks[int];
+
+    function new(int clear_value, int number);
+      this.clear_value = clear_value;
+      this.number      = number;
+    endfunction
+
+    function void add(int key, longint cycle, int region, int depth);
+      update_record_t record;
+      if (!blocks.exists(key)) blocks[key] = new();
+      record.cycle  = cycle;
+      record.region = region;
+      record.depth  = depth;
+      blocks[key].updates.push_back(record);
+    endfunction
+
+    function int newest(int key, int region);
+      int value;
+      value = clear_value;
+      if (blocks.exists(key)) begin
+        block_history history;
+        history = blocks[key];
+        foreach (history.updates[i]) begin
+          if (history.updates[i].region == region) value = history.updates[i].depth;
+        end
+      end
+      return value;
+    endfunction
+
+    // Flow(B, t): largest over regions of the settled value and the recent updates
+    function int flow_at(int key, longint t);
+      int settled[16];
+      int recent[16];
+      int flow;
+      for (int r = 0; r < 16; r++) begin
+        settled[r] = clear_value;
+        recent[r]  = NO_DEPTH;
+      end
+      if (blocks.exists(key)) begin
+        block_history history;
+        history = blocks[key];
+        foreach (history.updates[i]) begin
+          update_record_t record;
+          record = history.updates[i];
+          if (record.cycle > t) break;
+          if (t - record.cycle >= FLOW_WINDOW) settled[record.region] = record.depth;
+          else recent[record.region] = min_int(recent[record.region], record.depth);
+        end
+      end
+      flow = 0;
+      for (int r = 0; r < 16; r++) flow = max_int(flow, min_int(settled[r], recent[r]));
+      return flow;
+    endfunction
+
+    // Smallest Flow over [start, finish]; Flow only changes at t_update and t_update + window
+    function int min_flow(int key, longint start, longint finish);
+      int           result;
+      block_history history;
+      result = flow_at(key, start);
+      if (!blocks.exists(key)) return result;
+      history = blocks[key];
+      foreach (history.updates[i]) begin
+        longint change;
+        change = history.updates[i].cycle;
+        if (change > start && change <= finish) result = min_int(result, flow_at(key, change));
+        change = change + FLOW_WINDOW;
+        if (change > start && change <= finish) result = min_int(result, flow_at(key, change));
+      end
+      return result;
+    endfunction
+  endclass
+
+  // ONE TRIANGLE AS SENT
+  class triangle_record;
+    int          id;
+    int          a[4];      // planes 0 to 2 are the edges, plane 3 the depth
+    int          b[4];
+    int          c[4];
+    int          x0;        // box after clamping to the viewport
+    int          y0;
+    int          x1;
+    int          y1;
+    bit          dropped;
+    bit          intake_drop;   // empty box, or no root child holds an owned block
+    bit          exact;     // every plane value fits in 32 bits over the target
+    core_setup_t setup;
+    bit          epoch;
+    era_record   era;
+    longint      take_cycle;
+    longint      last_stamp_cycle;
+    longint      abort_cycle;
+    bit          aborted;
+    bit          checked;
+    int          port;
+    int          stamp_count;
+    bit [3:0]    received[int];
+
+    function new(bit [447:0] word, core_setup_t setup, bit epoch, era_record era, longint cycle);
+      for (int p = 0; p < 4; p++) begin
+        a[p] = int'(word[96*p +: 32]);
+        b[p] = int'(word[96*p + 32 +: 32]);
+        c[p] = int'(word[96*p + 64 +: 32]);
+      end
+      id               = int'(word[447:432]);
+      x0               = max_int(int'(word[395:384]), setup.vx0);
+      y0               = max_int(int'(word[407:396]), setup.vy0);
+      x1               = min_int(int'(word[419:408]), setup.vx1);
+      y1               = min_int(int'(word[431:420]), setup.vy1);
+      dropped          = (x0 > x1) || (y0 > y1);
+      this.setup       = setup;
+      intake_drop      = dropped || !root_mask_nonempty();
+      this.epoch       = epoch;
+      this.era         = era;
+      take_cycle       = cycle;
+      last_stamp_cycle = -1;
+      abort_cycle      = NEVER;
+      aborted          = 0;
+      checked          = 0;
+      port             = -1;
+      stamp_count      = 0;
+      exact            = 1;
+      for (int p = 0; p < 4; p++) begin
+        for (int corner = 0; corner < 4; corner++) begin
+          longint value;
+          value = longint'(a[p]) * ((corner & 1) ? 4096 : 0) + longint'(b[p]) * ((corner & 2) ? 4096 : 0)
+                + longint'(c[p]);
+          if (value > 64'sh7fff_ffff || value < -64'sh8000_0000) exact = 0;
+        end
+      end
+    endfunction
+
+    // Root level and child mask of the intake
+    function bit root_mask_nonempty();
+      int level;
+      int side;
+      int origin_x;
+      int origin_y;
+      int engine;
+      engine = setup.engine;
+      side   = max_int(x1 - x0 + 1, y1 - y0 + 1);
+      level  = 1;
+      while ((1 << level) < side) level++;
+      origin_x = x0 & ~((1 << level) - 1);
+      origin_y = y0 & ~((1 << level) - 1);
+      for (int k = 0; k < 4; k++) begin
+        int child_x;
+        int child_y;
+        child_x = origin_x + (k & 1) * (1 << level);
+        child_y = origin_y + (k >> 1) * (1 << level);
+        if (child_x > x1 || child_y > y1) continue;
+        if (level >= 6) return 1;
+        if (level == 5 && ((child_x >> 5) & 1) == ((engine >> 1) & 1)) return 1;
+        if (level <= 4 && owned(engine, child_x, child_y)) return 1;
+      end
+      return 0;
+    endfunction
+
+    function int plane(int p, int x, int y);
+      return a[p] * x + b[p] * y + c[p];
+    endfunction
+
+    function longint plane_exact(int p, int x, int y);
+      return longint'(a[p]) * x + longint'(b[p]) * y + longint'(c[p]);
+    endfunction
+
+    function bit covered(int x, int y);
+      if (plane(0, x, y) < 0 || plane(1, x, y) < 0 || plane(2, x, y) < 0) return 0;
+      if (!in_viewport(setup, x, y)) return 0;
+      return owned(setup.engine, x, y);
+    endfunction
+
+    function bit [3:0] quad_coverage(int qx, int qy);
+      bit [3:0] coverage;
+      for (int k = 0; k < 4; k++) coverage[k] = covered(2 * qx + (k & 1), 2 * qy + (k >> 1));
+      return coverage;
+    endfunction
+
+    function int quad_nearest(int qx, int qy);
+      int nearest;
+      nearest = NO_DEPTH;
+      for (int k = 0; k < 4; k++) nearest = min_int(nearest, depth16(plane(3, 2 * qx + (k & 1), 2 * qy + (k >> 1))));
+      return nearest;
+    endfunction
+
+    function string text();
+      string suffix;
+      suffix = "";
+      if (dropped) suffix = " (dropped)";
+      return $sformatf("triangle id 0x%04h taken at cycle %0d, box x %0d..%0d y %0d..%0d%s", id, take_cycle,
+                       x0, x1, y0, y1, suffix);
+    endfunction
+  endclass
+
+  // SCOREBOARD
+  class orache_model;
+    core_setup_t    setup;
+    bit             epoch;
+    era_record      era;
+    int             era_count;
+
+    bit             command_pending;
+    longint         command_switch_cycle;
+    core_setup_t    command_setup;
+    int             command_flips;
+
+    longint         reset_cycle;
+    triangle_record triangles[int];
+    triangle_record open_triangles[$];
+
+    longint         tri_count;
+    longint         drop_count;
+    longint         stamp_count;
+    longint         update_count;
+    longint         stale_count;
+    bit             update_counts_exact;
+
+    int             errors;
+    int             error_limit;
+    longint         must_send_quads;
+    longint         checked_triangles;
+    int             partial_triangles;
+    int             quad_budget;     // candidate quads examined per triangle
+    longint         stamps_seen[2];
+
+    function new();
+      error_limit = 30;
+      quad_budget = 40000;
+      era_count   = 0;
+      reset_cycle = -100;
+      core_reset(-100);
+      stamps_seen[0] = 0;
+      stamps_seen[1] = 0;
+    endfunction
+
+    function void error(string message);
+      errors++;
+      if (errors <= error_limit) $display("ERROR at %0.3f ns, %s", $realtime, message);
+      if (errors == error_limit) $display("ERROR further messages suppressed");
+    endfunction
+
+    function void core_reset(longint cycle);
+      foreach (open_triangles[i]) begin
+        open_triangles[i].aborted     = 1;
+        open_triangles[i].abort_cycle = cycle;
+      end
+      open_triangles.delete();
+      setup               = reset_setup();
+      epoch               = 0;
+      era_count++;
+      era                 = new(setup.clear_value, era_count);
+      command_pending     = 0;
+      reset_cycle         = cycle;
+      tri_count           = 0;
+      drop_count          = 0;
+      stamp_count         = 0;
+      update_count        = 0;
+      stale_count         = 0;
+      update_counts_exact = 1;
+    endfunction
+
+    // COMMANDS
+    // APPLY with a new engine index runs a clear of its own before a CLEAR in the same write
+    function void command_written(longint cycle, bit apply, bit clear, core_setup_t registers);
+      if (command_pending) apply_command();
+      command_pending      = 1;
+      command_switch_cycle = cycle + 2;
+      command_setup        = apply ? registers : setup;
+      command_flips        = int'(clear) + int'(apply && registers.engine != setup.engine);
+    endfunction
+
+    function void apply_command();
+      setup = command_setup;
+      if (command_flips > 0) begin
+        if (command_flips == 1) epoch = !epoch;
+        era_count++;
+        era = new(setup.clear_value, era_count);
+      end
+      command_pending = 0;
+    endfunction
+
+    function void command_done();
+      if (command_pending) apply_command();
+    endfunction
+
+    function bit clear_expected();
+      return command_pending && command_flips > 0;
+    endfunction
+
+    // TRIANGLE TAKEN
+    function void triangle_taken(bit [447:0] word, longint cycle);
+      triangle_record record;
+      if (command_pending && cycle > command_switch_cycle) apply_command();
+      record = new(word, setup, epoch, era, cycle);
+      if (triangles.exists(record.id) && !triangles[record.id].aborted && !triangles[record.id].checked)
+        error($sformatf("bench reused ID 0x%04h while it was in flight", record.id));
+      triangles[record.id] = record;
+      if (cycle <= reset_cycle + RESET_LATENCY) begin
+        record.aborted     = 1;
+        record.abort_cycle = reset_cycle;
+        return;
+      end
+      tri_count++;
+      if (record.intake_drop) drop_count++;
+      open_triangles.push_back(record);
+    endfunction
+
+    // UPDATE TAKEN
+    function void update_taken(bit [63:0] word, longint cycle);
+      int lbx;
+      int lby;
+      int region;
+      int depth;
+      bit update_epoch;
+      int key;
+      lbx          = int'(word[5:0]);
+      lby          = int'(word[12:6]);
+      region       = int'(word[16:13]);
+      depth        = int'(word[32:17]);
+      update_epoch = word[33];
+      key          = block_key(lbx, lby);
+      if (cycle <= reset_cycle + RESET_LATENCY) return;
+      if (lbx > 59 || lby > 67) begin
+        update_counts_exact = 0;
+        return;
+      end
+      if (update_epoch != epoch) begin
+        stale_count++;
+        return;
+      end
+
+      // Around a clear an update may be folded or dropped, so keep only its lowering effect
+      if (clear_expected()) begin
+        update_counts_exact = 0;
+        era.add(key, cycle, region, min_int(depth, era.newest(key, region)));
+        return;
+      end
+      update_count++;
+      era.add(key, cycle, region, depth);
+    endfunction
+
+    // STAMP RECEIVED
+    function void stamp_received(int port, bit [63:0] word, longint cycle);
+      int             qx;
+      int             qy;
+      bit [3:0]       coverage;
+      int             id;
+      bit             stamp_epoch;
+      int             key;
+      triangle_record record;
+      bit [3:0]       expected;
+      string          where;
+      qx          = int'(word[10:0]);
+      qy          = int'(word[21:11]);
+      coverage    = word[25:22];
+      id          = int'(word[41:26]);
+      stamp_epoch = word[42];
+      key         = qy * 2048 + qx;
+      where       = $sformatf("stamp port %0d cycle %0d quad (%0d,%0d) pixel (%0d,%0d) coverage %b id 0x%04h epoch %0d",
+                              port, cycle, qx, qy, 2 * qx, 2 * qy, coverage, id, stamp_epoch);
+      stamps_seen[port]++;
+      if (cycle > reset_cycle + RESET_LATENCY) stamp_count++;
+
+      if (word[63:43] != 0) error($sformatf("%s: upper bits 0x%06h not zero", where, word[63:43]));
+      if (!triangles.exists(id)) begin
+        error($sformatf("%s: no triangle with this ID was taken", where));
+        return;
+      end
+      record = triangles[id];
+      if (record.aborted && cycle > record.abort_cycle + RESET_LATENCY) begin
+        error($sformatf("%s: triangle was dropped by the core reset at cycle %0d", where, record.abort_cycle));
+        return;
+      end
+      if (record.intake_drop)
+        error($sformatf("%s: the intake drops %s, so it has no stamps", where, record.text()));
+      if (stamp_epoch != record.epoch)
+        error($sformatf("%s: epoch should be %0d (%s)", where, record.epoch, record.text()));
+      if (record.port < 0) record.port = port;
+      else if (record.port != port)
+        error($sformatf("%s: earlier stamps of this triangle left on port %0d", where, record.port));
+      if (record.received.exists(key))
+        error($sformatf("%s: quad already sent for %s", where, record.text()));
+      if (!owned(record.setup.engine, 2 * qx, 2 * qy))
+        error($sformatf("%s: block (%0d,%0d) not owned by engine %0d", where, qx >> 3, qy >> 3,
+                        record.setup.engine));
+      if (coverage == 0) error($sformatf("%s: empty coverage", where));
+      for (int k = 0; k < 4; k++) begin
+        if (coverage[k] && !in_viewport(record.setup, 2 * qx + (k & 1), 2 * qy + (k >> 1)))
+          error($sformatf("%s: pixel %0d outside the viewport (%s)", where, k, setup_text(record.setup)));
+      end
+      if (record.exact) begin
+        expected = record.quad_coverage(qx, qy);
+        if (expected != coverage)
+          error($sformatf("%s: expected coverage %b for %s", where, expected, record.text()));
+      end
+      record.received[key] = coverage;
+      record.last_stamp_cycle = cycle;
+      record.stamp_count++;
+    endfunction
+
+    // MUST-SEND CHECK
+    // Every triangle taken before the drain point has finished by then, so the
+    // window of its walk lies inside [take, finish].
+    function void checkpoint(longint finish);
+      triangle_record waiting[$];
+      foreach (open_triangles[i]) begin
+        if (open_triangles[i].take_cycle < finish) begin
+          check_triangle(open_triangles[i], finish);
+          open_triangles[i].checked = 1;
+          checked_triangles++;
+        end else begin
+          waiting.push_back(open_triangles[i]);
+        end
+      end
+      open_triangles = waiting;
+    endfunction
+
+    function void check_triangle(triangle_record record, longint finish);
+      int engine;
+      int examined;
+      int missing;
+      if (record.dropped || !record.exact) return;
+      engine   = record.setup.engine;
+      examined = 0;
+      missing  = 0;
+      for (int by = record.y0 >> 4; by <= record.y1 >> 4; by++) begin
+        if ((by & 1) != ((engine >> 2) & 1)) continue;
+        for (int bx = record.x0 >> 4; bx <= record.x1 >> 4; bx++) begin
+          int     px0;
+          int     px1;
+          int     py0;
+          int     py1;
+          bit     outside;
+          longint z_min;
+          int     threshold;
+          if ((bx & 3) != (engine & 3)) continue;
+          px0 = max_int(bx * 16, record.x0 & ~1);
+          px1 = min_int(bx * 16 + 15, record.x1 | 1);
+          py0 = max_int(by * 16, record.y0 & ~1);
+          py1 = min_int(by * 16 + 15, record.y1 | 1);
+
+          // Planes are linear, so the corners bound the block
+          outside = 0;
+          for (int p = 0; p < 3; p++) begin
+            if (record.plane_exact(p, px0, py0) < 0 && record.plane_exact(p, px1, py0) < 0 &&
+                record.plane_exact(p, px0, py1) < 0 && record.plane_exact(p, px1, py1) < 0) outside = 1;
+          end
+          if (outside) continue;
+          z_min = record.plane_exact(3, px0, py0);
+          if (record.plane_exact(3, px1, py0) < z_min) z_min = record.plane_exact(3, px1, py0);
+          if (record.plane_exact(3, px0, py1) < z_min) z_min = record.plane_exact(3, px0, py1);
+          if (record.plane_exact(3, px1, py1) < z_min) z_min = record.plane_exact(3, px1, py1);
+          threshold = record.era.min_flow(block_key(bx >> 2, by >> 1), record.take_cycle, finish);
+          if (depth16(int'(z_min)) > threshold) continue;
+
+          if (examined >= quad_budget) begin
+            partial_triangles++;
+            return;
+          end
+          for (int qy = py0 >> 1; qy <= py1 >> 1; qy++) begin
+            for (int qx = px0 >> 1; qx <= px1 >> 1; qx++) begin
+              bit [3:0] coverage;
+              int       nearest;
+              examined++;
+              coverage = record.quad_coverage(qx, qy);
+              if (coverage == 0) continue;
+              nearest = record.quad_nearest(qx, qy);
+              if (nearest > threshold) continue;
+              must_send_quads++;
+              if (!record.received.exists(qy * 2048 + qx)) begin
+                missing++;
+                if (missing <= 4)
+                  error($sformatf("missing quad (%0d,%0d) pixel (%0d,%0d) coverage %b nearest 0x%04h, block (%0d,%0d) Flow bound 0x%04h over cycles %0d..%0d, %s, %0d stamps received, last at cycle %0d",
+                                  qx, qy, 2 * qx, 2 * qy, coverage, nearest, bx, by, threshold,
+                                  record.take_cycle, finish, record.text(), record.stamp_count,
+                                  record.last_stamp_cycle));
+              end
+            end
+          end
+        end
+      end
+      if (missing > 4) error($sformatf("%0d quads missing in all for %s", missing, record.text()));
+    endfunction
+
+    // QUADS OF ONE TRIANGLE, FOR GENERATORS AND SUMMARIES
+    function int covered_quads(triangle_record record);
+      int count;
+      count = 0;
+      for (int qy = record.y0 >> 1; qy <= record.y1 >> 1; qy++)
+        for (int qx = record.x0 >> 1; qx <= record.x1 >> 1; qx++)
+          if (record.quad_coverage(qx, qy) != 0) count++;
+      return count;
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,1944 @@
+`timescale 1ns / 1ps
+
+package orache_bench_pkg;
+  import orache_model_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID           = 12'h000;
+  localparam logic [11:0] REG_CONTROL      = 12'h004;
+  localparam logic [11:0] REG_STATUS       = 12'h008;
+  localparam logic [11:0] REG_ENGINE       = 12'h00c;
+  localparam logic [11:0] REG_VIEWPORT_X   = 12'h010;
+  localparam logic [11:0] REG_VIEWPORT_Y   = 12'h014;
+  localparam logic [11:0] REG_CLEAR_VALUE  = 12'h018;
+  localparam logic [11:0] REG_TRI_COUNT    = 12'h020;
+  localparam logic [11:0] REG_DROP_COUNT   = 12'h024;
+  localparam logic [11:0] REG_EVAL_COUNT   = 12'h028;
+  localparam logic [11:0] REG_STAMP_COUNT  = 12'h02c;
+  localparam logic [11:0] REG_CULL_COUNT   = 12'h030;
+  localparam logic [11:0] REG_UPDATE_COUNT = 12'h034;
+  localparam logic [11:0] REG_STALE_COUNT  = 12'h038;
+
+  localparam logic [31:0] ID_VALUE = 32'h5241_5354;
+
+  localparam int COMMAND_BUSY = 0;
+  localparam int CONFIGURED   = 1;
+  localparam int IDLE         = 2;
+  localparam int CLEAR_BUSY   = 3;
+  localparam int EPOCH        = 4;
+  localparam int CORE_RESET   = 5;
+  localparam int UPDATE_READY = 6;
+
+  localparam int READY_ALWAYS  = 0;
+  localparam int READY_RANDOM  = 1;
+  localparam int READY_BLOCKED = 2;
+  localparam int READY_SPARSE  = 3;
+
+  localparam int INIT_CYCLES = 256;
+
+  class orache_bench;
+    virtual orache_bench_if vif;
+    real             period_ns;
+    real             drive_skew_ns;
+    orache_model     model;
+    string           test_name;
+    int              seed;
+    longint unsigned random_state;
+    longint          watchdog_limit;
+    bit              run_finished;
+
+    bit [447:0]      tri_queue[$];
+    bit              tri_pause;
+    int              tri_gap_percent;
+    longint          tris_taken;
+    bit [63:0]       depth_queue[$];
+    longint          updates_taken;
+    longint          last_update_cycle;
+    int              ready_mode[2];
+    int              ready_hold[2];
+    bit              ready_level[2];
+
+    bit              checks_armed;
+    bit              core_port_low;
+    longint          core_fall_cycle;
+    longint          core_rise_cycle;
+    bit              cfg_port_low;
+    longint          cfg_fall_cycle;
+    longint          cfg_rise_cycle;
+    bit              apply_since_reset;
+
+    bit              axi_lock;
+    bit              expect_command;   // the next CONTROL write starts a command
+    int              shadow_engine;
+    int              shadow_viewport_x;
+    int              shadow_viewport_y;
+    int              shadow_clear_value;
+
+    int              id_counter;
+    int              id_offset;
+    int              block_level[int];
+
+    bit              peak_armed;
+    int              stamp_history[16];
+    int              history_index;
+    int              window_sum;
+    int              peak_window;
+
+    // PORT DRIVES FOR THE NEXT EDGE
+    bit              next_tri_valid;
+    bit [447:0]      next_tri_data;
+    bit              next_depth_valid;
+    bit [63:0]       next_depth_data;
+    bit              next_stamp_ready[2];
+    longint          last_stamp_cycle[2];
+    longint          last_take_cycle;
+    logic            last_valid[2];
+    logic            last_ready[2];
+    logic [63:0]     last_data[2];
+
+    // AXI MONITOR
+    // Tasks drive the AXI inputs a little after the edge and learn of transfers from here.
+    longint      aw_events;
+    longint      w_events;
+    longint      b_events;
+    longint      ar_events;
+    longint      r_events;
+    longint      aw_event_cycle;
+    longint      w_event_cycle;
+    longint      ar_event_cycle;
+    longint      aw_event_cfg;
+    longint      ar_event_cfg;
+    logic [1:0]  b_event_resp;
+    logic [31:0] r_event_data;
+    logic [1:0]  r_event_resp;
+    bit aw_held;
+    bit w_held;
+    bit ar_held;
+    bit last_bvalid;
+    bit last_bready;
+    bit last_rvalid;
+    bit last_rready;
+    logic [31:0] last_rdata;
+
+    // ERRORS
+    function void fail(string message);
+      model.error($sformatf("cycle %0d: %s", vif.core_cycle, message));
+    endfunction
+
+    // RANDOM NUMBERS
+    // A generator of our own keeps the stimulus the same in every simulator.
+    function int unsigned random32();
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 7);
+      random_state = random_state ^ (random_state << 17);
+      return random_state[63:32];
+    endfunction
+
+    function int range(int low, int high);
+      if (high <= low) return low;
+      return low + int'(random32() % (high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return range(0, 99) < percent;
+    endfunction
+
+    // RESET WINDOWS
+    // Outputs are judged from the third edge after a port falls to the third edge after it rises.
+    function bit core_outputs_in_reset(longint cycle);
+      if (core_fall_cycle < 0) return 0;
+      if (core_port_low) return cycle >= core_fall_cycle + 4;
+      return cycle >= core_fall_cycle + 4 && cycle <= core_rise_cycle + 3;
+    endfunction
+
+    function bit core_reset_window(longint cycle);
+      if (core_fall_cycle < 0) return 0;
+      if (core_port_low) return cycle > core_fall_cycle;
+      return cycle > core_fall_cycle && cycle <= core_rise_cycle + 3;
+    endfunction
+
+    function bit cfg_outputs_in_reset(longint cycle);
+      if (cfg_fall_cycle < 0) return 0;
+      if (cfg_port_low) return cycle >= cfg_fall_cycle + 4;
+      return cycle >= cfg_fall_cycle + 4 && cycle <= cfg_rise_cycle + 3;
+    endfunction
+
+    function bit cfg_reset_window(longint cycle);
+      if (cfg_fall_cycle < 0) return 0;
+      if (cfg_port_low) return cycle > cfg_fall_cycle;
+      return cycle > cfg_fall_cycle && cycle <= cfg_rise_cycle + 3;
+    endfunction
+
+    // WAITING
+    task core_cycles(int count);
+      repeat (count) @(posedge vif.core_clk);
+    endtask
+
+    task cfg_cycles(int count);
+      repeat (count) @(posedge vif.cfg_clk);
+    endtask
+
+    // A short time after the edge, when every register has settled
+    task step_cfg();
+      @(posedge vif.cfg_clk);
+      #(drive_skew_ns);
+    endtask
+
+    task step_core();
+      @(posedge vif.core_clk);
+      #(drive_skew_ns);
+    endtask
+
+    task abort_run(string message);
+      fail(message);
+      $display("state at cycle %0d: %0d triangles queued, offer %b, tri_ready %b, %0d taken; %0d updates queued, depth_ready %b; stamp valid %b%b ready %b%b, modes %0d %0d; %0d and %0d stamps",
+               vif.core_cycle, tri_queue.size(), vif.tri_valid, vif.tri_ready, tris_taken, depth_queue.size(),
+               vif.depth_ready, vif.stamp1_valid, vif.stamp0_valid, vif.stamp1_ready, vif.stamp0_ready,
+               ready_mode[0], ready_mode[1], model.stamps_seen[0], model.stamps_seen[1]);
+      $display("last stamps at cycles %0d and %0d, last triangle taken at cycle %0d", last_stamp_cycle[0],
+               last_stamp_cycle[1], last_take_cycle);
+      finish_run();
+    endtask
+
+    // AXI MASTER
+    function void shadow_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+      logic [31:0] mask;
+      mask = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+      case (address)
+        REG_ENGINE:      shadow_engine      = ((shadow_engine & ~mask) | (data & mask)) & 32'h7;
+        REG_VIEWPORT_X:  shadow_viewport_x  = ((shadow_viewport_x & ~mask) | (data & mask)) & 32'h0fff_0fff;
+        REG_VIEWPORT_Y:  shadow_viewport_y  = ((shadow_viewport_y & ~mask) | (data & mask)) & 32'h0fff_0fff;
+        REG_CLEAR_VALUE: shadow_clear_value = ((shadow_clear_value & ~mask) | (data & mask)) & 32'hffff;
+        default: ;
+      endcase
+    endfunction
+
+    function void shadow_reset();
+      shadow_engine      = 0;
+      shadow_viewport_x  = 32'h0eff_0000;
+      shadow_viewport_y  = 32'h086f_0000;
+      shadow_clear_value = 32'h0000_ffff;
+    endfunction
+
+    function int shadow_read(logic [11:0] address);
+      case (address)
+        REG_ID:          return ID_VALUE;
+        REG_ENGINE:      return shadow_engine;
+        REG_VIEWPORT_X:  return shadow_viewport_x;
+        REG_VIEWPORT_Y:  return shadow_viewport_y;
+        REG_CLEAR_VALUE: return shadow_clear_value;
+        default:         return 0;
+      endcase
+    endfunction
+
+    function core_setup_t shadow_setup();
+      return setup_from_registers(shadow_engine, shadow_viewport_x, shadow_viewport_y, shadow_clear_value);
+    endfunction
+
+    task axi_acquire();
+      while (axi_lock) @(posedge vif.cfg_clk);
+      axi_lock = 1;
+    endtask
+
+    // order 0 sends AW and W together, 1 sends AW first, 2 sends W first
+    task axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                             input int order, output longint accept_cycle);
+      bit     aw_started;
+      bit     w_started;
+      bit     aw_done;
+      bit     w_done;
+      int     gap;
+      int     waited;
+      longint aw_start;
+      longint w_start;
+      longint b_start;
+      axi_acquire();
+      aw_started   = 0;
+      w_started    = 0;
+      aw_done      = 0;
+      w_done       = 0;
+      waited       = 0;
+      gap          = range(0, 3);
+      accept_cycle = -1;
+      step_cfg();
+      aw_start = aw_events;
+      w_start  = w_events;
+      b_start  = b_events;
+      if (order != 2) begin
+        vif.axi_awvalid = 1'b1;
+        vif.axi_awaddr  = address;
+        vif.axi_awprot  = 3'(range(0, 7));
+        aw_started  = 1;
+      end
+      if (order != 1) begin
+        vif.axi_wvalid = 1'b1;
+        vif.axi_wdata  = data;
+        vif.axi_wstrb  = strobe;
+        w_started  = 1;
+      end
+      while (!(aw_done && w_done)) begin
+        step_cfg();
+        waited++;
+        if (waited > 2000) abort_run($sformatf("AXI write to 0x%03h not taken", address));
+        if (aw_started && !aw_done && aw_events != aw_start) begin
+          aw_done      = 1;
+          accept_cycle = (accept_cycle > aw_event_cycle) ? accept_cycle : aw_event_cycle;
+          vif.axi_awvalid  = 1'b0;
+          vif.axi_awaddr   = '0;
+        end
+        if (w_started && !w_done && w_events != w_start) begin
+          w_done       = 1;
+          accept_cycle = (accept_cycle > w_event_cycle) ? accept_cycle : w_event_cycle;
+          vif.axi_wvalid   = 1'b0;
+          vif.axi_wdata    = '0;
+          vif.axi_wstrb    = '0;
+        end
+        if (!w_started && aw_done) begin
+          if (gap == 0) begin
+            vif.axi_wvalid = 1'b1;
+            vif.axi_wdata  = data;
+            vif.axi_wstrb  = strobe;
+            w_started  = 1;
+          end else gap--;
+        end
+        if (!aw_started && w_done) begin
+          if (gap == 0) begin
+            vif.axi_awvalid = 1'b1;
+            vif.axi_awaddr  = address;
+            aw_started  = 1;
+          end else gap--;
+        end
+      end
+      shadow_write(address, data, strobe);
+
+      // A command takes effect from the accepting edge, before B arrives
+      if (address == REG_CONTROL && expect_command) begin
+        model.command_written(accept_cycle, data[0], data[1], shadow_setup());
+        if (data[0]) apply_since_reset = 1;
+        expect_command = 0;
+      end
+      repeat (range(0, 2)) step_cfg();
+      vif.axi_bready = 1'b1;
+      waited = 0;
+      while (b_events == b_start) begin
+        step_cfg();
+        waited++;
+        if (waited > 2000) abort_run($sformatf("AXI write to 0x%03h got no response", address));
+      end
+      vif.axi_bready = 1'b0;
+      if (b_event_resp !== 2'b00) fail($sformatf("write to 0x%03h answered %b", address, b_event_resp));
+      axi_lock = 0;
+    endtask
+
+    task axi_read(input logic [11:0] address, output logic [31:0] data, output longint accept_cycle);
+      int     waited;
+      longint ar_start;
+      longint r_start;
+      axi_acquire();
+      waited = 0;
+      step_cfg();
+      ar_start    = ar_events;
+      r_start     = r_events;
+      vif.axi_arvalid = 1'b1;
+      vif.axi_araddr  = address;
+      vif.axi_arprot  = 3'(range(0, 7));
+      while (ar_events == ar_start) begin
+        step_cfg();
+        waited++;
+        if (waited > 2000) abort_run($sformatf("AXI read of 0x%03h not taken", address));
+      end
+      accept_cycle = ar_event_cycle;
+      vif.axi_arvalid  = 1'b0;
+      vif.axi_araddr   = '0;
+      repeat (range(0, 2)) step_cfg();
+      vif.axi_rready = 1'b1;
+      waited = 0;
+      while (r_events == r_start) begin
+        step_cfg();
+        waited++;
+        if (waited > 2000) abort_run($sformatf("AXI read of 0x%03h got no data", address));
+      end
+      vif.axi_rready = 1'b0;
+      data = r_event_data;
+      if (r_event_resp !== 2'b00) fail($sformatf("read of 0x%03h answered %b", address, r_event_resp));
+      axi_lock = 0;
+    endtask
+
+    task write_register(logic [11:0] address, logic [31:0] data);
+      longint accept_cycle;
+      axi_write(address, data, 4'hf, range(0, 2), accept_cycle);
+    endtask
+
+    task read_register(input logic [11:0] address, output logic [31:0] data);
+      longint accept_cycle;
+      axi_read(address, data, accept_cycle);
+    endtask
+
+    task expect_register(logic [11:0] address, logic [31:0] expected, string label);
+      logic [31:0] data;
+      read_register(address, data);
+      if (data !== expected) fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", label, address, data, expected));
+    endtask
+
+    task read_status(output logic [31:0] status);
+      read_register(REG_STATUS, status);
+    endtask
+
+    task wait_status(int bit_index, bit value, int limit, string label);
+      logic [31:0] status;
+      int          polls;
+      polls = 0;
+      forever begin
+        read_status(status);
+        if (status[bit_index] === value) break;
+        polls++;
+        if (polls > limit) abort_run($sformatf("%s: STATUS bit %0d stayed %b (STATUS 0x%08h)", label, bit_index, !value, status));
+      end
+    endtask
+
+    // COMMANDS
+    task command(bit apply, bit clear);
+      longint      accept_cycle;
+      logic [31:0] status;
+      expect_command = 1;
+      axi_write(REG_CONTROL, {30'd0, clear, apply}, 4'hf, 0, accept_cycle);
+      wait_status(COMMAND_BUSY, 1'b0, 20000, "command");
+      model.command_done();
+      read_status(status);
+      if (apply_since_reset && status[CONFIGURED] !== 1'b1) fail($sformatf("CONFIGURED low after APPLY (STATUS 0x%08h)", status));
+      if (status[EPOCH] !== model.epoch) fail($sformatf("STATUS.EPOCH %b after the command, expected %b", status[EPOCH], model.epoch));
+      if (status[UPDATE_READY] !== 1'b1) wait_status(UPDATE_READY, 1'b1, 2000, "update ready");
+    endtask
+
+    task configure(int engine, int viewport_x, int viewport_y, int clear_value, bit clear);
+      write_register(REG_ENGINE, engine);
+      write_register(REG_VIEWPORT_X, viewport_x);
+      write_register(REG_VIEWPORT_Y, viewport_y);
+      write_register(REG_CLEAR_VALUE, clear_value);
+      command(1'b1, clear);
+      $display("configured at cycle %0d: %s, epoch %0d", vif.core_cycle, setup_text(model.setup), model.epoch);
+    endtask
+
+    task configure_full(int engine);
+      configure(engine, 32'h0eff_0000, 32'h086f_0000, 32'hffff, 1'b0);
+    endtask
+
+    // RESETS
+    task reset_both();
+      vif.core_rst_n      = 1'b0;
+      vif.cfg_rst_n       = 1'b0;
+      core_port_low   = 1;
+      cfg_port_low    = 1;
+      core_fall_cycle = 0;
+      cfg_fall_cycle  = 0;
+      core_cycles(12);
+      step_cfg();
+      vif.core_rst_n      = 1'b1;
+      vif.cfg_rst_n       = 1'b1;
+      core_port_low   = 0;
+      cfg_port_low    = 0;
+      core_rise_cycle = vif.core_cycle - 1;
+      cfg_rise_cycle  = vif.cfg_cycle - 1;
+      model.core_reset(core_rise_cycle);
+      shadow_reset();
+      core_cycles(4);
+      checks_armed = 1;
+      wait_status(UPDATE_READY, 1'b1, 1000, "initialization");
+    endtask
+
+    task pulse_core_reset(int cycles);
+      step_core();
+      vif.core_rst_n        = 1'b0;
+      core_port_low     = 1;
+      core_fall_cycle   = vif.core_cycle - 1;
+      apply_since_reset = 0;
+      model.core_reset(core_fall_cycle);
+      repeat (cycles) step_core();
+      vif.core_rst_n      = 1'b1;
+      core_port_low   = 0;
+      core_rise_cycle = vif.core_cycle - 1;
+      $display("core reset from cycle %0d to %0d", core_fall_cycle, core_rise_cycle);
+    endtask
+
+    // TRIANGLE BUILDING
+    function longint floor_div(longint value, longint divisor);
+      if (value >= 0) return value / divisor;
+      return -((-value + divisor - 1) / divisor);
+    endfunction
+
+    function bit fits32(longint a, longint b, longint c);
+      for (int corner = 0; corner < 4; corner++) begin
+        longint value;
+        value = a * ((corner & 1) ? 4096 : 0) + b * ((corner & 2) ? 4096 : 0) + c;
+        if (value > 64'sh7fff_ffff || value < -64'sh8000_0000) return 0;
+      end
+      return 1;
+    endfunction
+
+    function int next_id();
+      id_counter++;
+      return (id_counter * 40503 + id_offset) & 16'hffff;
+    endfunction
+
+    // Vertices are in units of 1/scale pixel; the depth plane is per pixel
+    function bit [447:0] build_triangle(longint ax, longint ay, longint bx, longint by, longint cx,
+                                                  longint cy, int scale, longint za, longint zb, longint zc,
+                                                  int pad);
+      longint     vx[3];
+      longint     vy[3];
+      longint     area;
+      longint     swap;
+      longint     a[3];
+      longint     b[3];
+      longint     c[3];
+      longint     box[4];
+      bit [447:0] word;
+      vx[0] = ax;
+      vy[0] = ay;
+      vx[1] = bx;
+      vy[1] = by;
+      vx[2] = cx;
+      vy[2] = cy;
+      area  = (vx[1] - vx[0]) * (vy[2] - vy[0]) - (vx[2] - vx[0]) * (vy[1] - vy[0]);
+      if (area < 0) begin
+        swap  = vx[1];
+        vx[1] = vx[2];
+        vx[2] = swap;
+        swap  = vy[1];
+        vy[1] = vy[2];
+        vy[2] = swap;
+      end
+      if (area == 0) fail("bench built a triangle without area");
+      for (int i = 0; i < 3; i++) begin
+        int j;
+        j    = (i + 1) % 3;
+        a[i] = -(vy[j] - vy[i]) * scale;
+        b[i] = (vx[j] - vx[i]) * scale;
+        c[i] = (vy[j] - vy[i]) * vx[i] - (vx[j] - vx[i]) * vy[i];
+        if (!fits32(a[i], b[i], c[i])) fail($sformatf("bench built edge %0d outside 32 bits", i));
+      end
+      if (!fits32(za, zb, zc)) fail("bench built a depth plane outside 32 bits");
+      box[0] = floor_div((vx[0] < vx[1]) ? ((vx[0] < vx[2]) ? vx[0] : vx[2]) : ((vx[1] < vx[2]) ? vx[1] : vx[2]), scale) - pad;
+      box[1] = floor_div((vy[0] < vy[1]) ? ((vy[0] < vy[2]) ? vy[0] : vy[2]) : ((vy[1] < vy[2]) ? vy[1] : vy[2]), scale) - pad;
+      box[2] = floor_div((vx[0] > vx[1]) ? ((vx[0] > vx[2]) ? vx[0] : vx[2]) : ((vx[1] > vx[2]) ? vx[1] : vx[2]), scale) + pad;
+      box[3] = floor_div((vy[0] > vy[1]) ? ((vy[0] > vy[2]) ? vy[0] : vy[2]) : ((vy[1] > vy[2]) ? vy[1] : vy[2]), scale) + pad;
+      for (int k = 0; k < 4; k++) begin
+        if (box[k] < 0) box[k] = 0;
+        if (box[k] > 4095) box[k] = 4095;
+      end
+      word = '0;
+      for (int i = 0; i < 3; i++) begin
+        word[96*i +: 32]      = a[i][31:0];
+        word[96*i + 32 +: 32] = b[i][31:0];
+        word[96*i + 64 +: 32] = c[i][31:0];
+      end
+      word[319:288] = za[31:0];
+      word[351:320] = zb[31:0];
+      word[383:352] = zc[31:0];
+      word[395:384] = box[0][11:0];
+      word[407:396] = box[1][11:0];
+      word[419:408] = box[2][11:0];
+      word[431:420] = box[3][11:0];
+      word[447:432] = 16'(next_id());
+      return word;
+    endfunction
+
+    // Depth plane through depth16 value `depth` at (x, y), with slopes in z units per pixel
+    function bit [447:0] triangle_at_depth(longint ax, longint ay, longint bx, longint by, longint cx,
+                                                     longint cy, int scale, int depth, int center_x, int center_y,
+                                                     longint slope_x, longint slope_y, int pad);
+      longint zc;
+      zc = (longint'(depth) <<< 16) + 32768 - slope_x * center_x - slope_y * center_y;
+      return build_triangle(ax, ay, bx, by, cx, cy, scale, slope_x, slope_y, zc, pad);
+    endfunction
+
+    function int block_origin_x(int engine, int lbx);
+      return 16 * (4 * lbx + (engine & 3));
+    endfunction
+
+    function int block_origin_y(int engine, int lby);
+      return 16 * (2 * lby + ((engine >> 2) & 1));
+    endfunction
+
+    function int last_local_row(int engine);
+      return ((engine >> 2) & 1) ? 66 : 67;
+    endfunction
+
+    // About 64 pixels inside one owned block
+    function bit [447:0] small_triangle(int engine, int lbx, int lby, int depth);
+      int     width;
+      int     height;
+      int     ox;
+      int     oy;
+      int     corner;
+      longint x[4];
+      longint y[4];
+      width  = range(8, 13);
+      height = range(8, 13);
+      ox     = block_origin_x(engine, lbx) + range(0, 15 - width);
+      oy     = block_origin_y(engine, lby) + range(0, 15 - height);
+      x[0]   = 16 * ox + range(0, 6);
+      y[0]   = 16 * oy + range(0, 6);
+      x[1]   = 16 * (ox + width) - range(0, 6);
+      y[1]   = 16 * oy + range(0, 6);
+      x[2]   = 16 * ox + range(0, 6);
+      y[2]   = 16 * (oy + height) - range(0, 6);
+      x[3]   = 16 * (ox + width) - range(0, 6);
+      y[3]   = 16 * (oy + height) - range(0, 6);
+      corner = range(0, 3);
+      return triangle_at_depth(x[corner], y[corner], x[corner ^ 1], y[corner ^ 1], x[corner ^ 2], y[corner ^ 2], 16,
+                               depth, ox + width / 2, oy + height / 2, range(-2048, 2048), range(-2048, 2048), 0);
+    endfunction
+
+    // Near a block corner, so that it may touch up to four blocks of different engines
+    function bit [447:0] straddling_triangle(int depth);
+      int     center_x;
+      int     center_y;
+      int     size;
+      longint x[3];
+      longint y[3];
+      center_x = 16 * range(1, 239) + range(-3, 3);
+      center_y = 16 * range(1, 134) + range(-3, 3);
+      size     = range(2, 40);
+      for (int k = 0; k < 3; k++) begin
+        x[k] = 16 * center_x + range(-16 * size, 16 * size);
+        y[k] = 16 * center_y + range(-16 * size, 16 * size);
+        if (x[k] < 0) x[k] = 0;
+        if (y[k] < 0) y[k] = 0;
+      end
+      if ((x[1] - x[0]) * (y[2] - y[0]) == (x[2] - x[0]) * (y[1] - y[0])) x[2] = x[2] + 16;
+      return triangle_at_depth(x[0], y[0], x[1], y[1], x[2], y[2], 16, depth, center_x, center_y,
+                               range(-4096, 4096), range(-4096, 4096), range(0, 1) * range(0, 3));
+    endfunction
+
+    // Anywhere on the target, sides up to `size` pixels
+    function bit [447:0] sized_triangle(int low, int high, int depth);
+      int     size;
+      int     ox;
+      int     oy;
+      int     scale;
+      longint x[3];
+      longint y[3];
+      size  = range(low, high);
+      scale = (size <= 300) ? 16 : 1;
+      ox    = range(0, 3839 - size);
+      oy    = range(0, 2159 - ((size < 2159) ? size : 2158));
+      for (int k = 0; k < 3; k++) begin
+        x[k] = scale * ox + range(0, scale * size);
+        y[k] = scale * oy + range(0, scale * size);
+      end
+      // Make it a broad triangle most of the time
+      if (chance(70)) begin
+        x[0] = scale * ox + range(0, scale * size / 4);
+        y[0] = scale * oy + range(0, scale * size / 4);
+        x[1] = scale * (ox + size) - range(0, scale * size / 4);
+        y[1] = scale * oy + range(0, scale * size / 2);
+        x[2] = scale * ox + range(0, scale * size / 2);
+        y[2] = scale * (oy + size) - range(0, scale * size / 4);
+      end
+      if ((x[1] - x[0]) * (y[2] - y[0]) == (x[2] - x[0]) * (y[1] - y[0])) x[2] = x[2] + scale;
+      return triangle_at_depth(x[0], y[0], x[1], y[1], x[2], y[2], scale, depth, ox + size / 2, oy + size / 2,
+                               range(-512, 512), range(-512, 512), 0);
+    endfunction
+
+    // A thin strip across the target
+    function bit [447:0] sliver_triangle(int depth);
+      longint x[3];
+      longint y[3];
+      x[0] = 4 * range(0, 200);
+      y[0] = 4 * range(0, 200);
+      x[1] = 4 * range(3600, 3839);
+      y[1] = 4 * range(1900, 2159);
+      x[2] = x[1] + range(2, 12);
+      y[2] = y[1] - range(2, 12);
+      if (chance(50)) begin
+        x[0] = 4 * 3839 - x[0];
+        x[1] = 4 * 3839 - x[1];
+        x[2] = 4 * 3839 - x[2];
+      end
+      return triangle_at_depth(x[0], y[0], x[1], y[1], x[2], y[2], 4, depth, 1900, 1000, 0, range(-64, 64), 0);
+    endfunction
+
+    // Whole target; the depth plane rises from one target corner, so only that corner is near
+    function bit [447:0] full_target_triangle(int corner_depth, longint slope);
+      int     corner;
+      longint za;
+      longint zb;
+      longint zc;
+      corner = range(0, 3);
+      za     = (corner & 1) ? -slope : slope;
+      zb     = (corner & 2) ? -slope : slope;
+      zc     = longint'(corner_depth) <<< 16;
+      if (corner & 1) zc = zc + slope * 3839;
+      if (corner & 2) zc = zc + slope * 2159;
+      return build_triangle(0, 0, 8200, 0, 0, 8200, 1, za, zb, zc, 0);
+    endfunction
+
+    // Large box, half of it covered
+    function bit [447:0] near_full_triangle(int corner_depth, longint slope);
+      int x0;
+      int y0;
+      int x1;
+      int y1;
+      x0 = range(0, 60);
+      y0 = range(0, 60);
+      x1 = range(3700, 3839);
+      y1 = range(2000, 2159);
+      return build_triangle(x0, y0, x1, y0, x0, y1, 1, slope, slope, (longint'(corner_depth) <<< 16) - slope * (x0 + y0), 0);
+    endfunction
+
+    // Box outside the viewport or inverted, so the intake drops it
+    function bit [447:0] empty_box_triangle();
+      bit [447:0] word;
+      word = sized_triangle(4, 20, 16'h1000);
+      if (chance(50)) begin
+        word[395:384] = 12'd200;
+        word[419:408] = 12'd100;
+      end else begin
+        word[407:396] = 12'd2500;
+        word[431:420] = 12'd2600;
+      end
+      return word;
+    endfunction
+
+    // Plane values that break the 32-bit rule, in a small box
+    function bit [447:0] wild_triangle();
+      bit [447:0] word;
+      int         x0;
+      int         y0;
+      for (int k = 0; k < 12; k++) word[32*k +: 32] = random32();
+      x0 = range(0, 3800);
+      y0 = range(0, 2120);
+      word[395:384] = 12'(x0);
+      word[407:396] = 12'(y0);
+      word[419:408] = 12'(x0 + range(0, 30));
+      word[431:420] = 12'(y0 + range(0, 30));
+      word[447:432] = 16'(next_id());
+      return word;
+    endfunction
+
+    // DEPTH UPDATES
+    function bit [63:0] update_word(int lbx, int lby, int region, int depth, bit epoch);
+      bit [63:0] word;
+      word        = '0;
+      word[5:0]   = 6'(lbx);
+      word[12:6]  = 7'(lby);
+      word[16:13] = 4'(region);
+      word[32:17] = 16'(depth);
+      word[33]    = epoch;
+      return word;
+    endfunction
+
+    function void push_update(int lbx, int lby, int region, int depth, bit epoch);
+      depth_queue.push_back(update_word(lbx, lby, region, depth, epoch));
+    endfunction
+
+    // Updates for the regions a triangle's box touches, each a little nearer than the last
+    function void updates_for_triangle(bit [447:0] word, int limit, int step);
+      int engine;
+      int regions_x[$];
+      int regions_y[$];
+      engine = model.setup.engine;
+      for (int y = int'(word[407:396]) & ~3; y <= int'(word[431:420]); y += 4) begin
+        for (int x = int'(word[395:384]) & ~3; x <= int'(word[419:408]); x += 4) begin
+          if (!owned(engine, x, y) || x > 3839 || y > 2159) continue;
+          regions_x.push_back(x);
+          regions_y.push_back(y);
+        end
+      end
+
+      // A random few of the touched regions, so that every region of a block gets reported
+      for (int count = 0; count < limit && regions_x.size() > 0 && depth_queue.size() <= 48; count++) begin
+        int pick;
+        int x;
+        int y;
+        int key;
+        pick = range(0, regions_x.size() - 1);
+        x    = regions_x[pick];
+        y    = regions_y[pick];
+        regions_x.delete(pick);
+        regions_y.delete(pick);
+        key  = block_key(x >> 6, y >> 5);
+        if (!block_level.exists(key)) block_level[key] = range(16'h6800, 16'h7fff);
+        if (block_level[key] > 16'h1000) block_level[key] = block_level[key] - range(0, step);
+        push_update(x >> 6, y >> 5, ((x >> 2) & 3) + 4 * ((y >> 2) & 3), block_level[key], model.epoch);
+      end
+    endfunction
+
+    // Sixteen regions of one block
+    function void fill_block(int lbx, int lby, int depth, bit epoch);
+      for (int region = 0; region < 16; region++) push_update(lbx, lby, region, depth, epoch);
+    endfunction
+
+    // Two triangles over one owned block at one depth
+    function void cover_block(int engine, int lbx, int lby, int depth);
+      int x;
+      int y;
+      x = block_origin_x(engine, lbx);
+      y = block_origin_y(engine, lby);
+      tri_queue.push_back(triangle_at_depth(x, y, x + 15, y, x, y + 15, 1, depth, x, y, 0, 0, 0));
+      tri_queue.push_back(triangle_at_depth(x + 15, y + 1, x + 15, y + 15, x + 1, y + 15, 1, depth, x, y, 0, 0, 0));
+    endfunction
+
+    // TRAFFIC
+    task wait_queue_taken(int limit);
+      int waited;
+      waited = 0;
+      while (tri_queue.size() > 0 || vif.tri_valid) begin
+        @(posedge vif.core_clk);
+        waited++;
+        if (waited > limit) abort_run($sformatf("%0d triangles not taken after %0d cycles", tri_queue.size(), limit));
+      end
+    endtask
+
+    task wait_updates_taken(int limit);
+      int waited;
+      waited = 0;
+      while (depth_queue.size() > 0 || vif.depth_valid) begin
+        @(posedge vif.core_clk);
+        waited++;
+        if (waited > limit) abort_run($sformatf("%0d updates not taken after %0d cycles", depth_queue.size(), limit));
+      end
+    endtask
+
+    // A random mix; kind weights are given in percent
+    function bit [447:0] mixed_triangle(int small_weight, int straddle_weight, int medium_weight,
+                                                  int large_weight, int odd_weight, int depth_low, int depth_high);
+      int pick;
+      int engine;
+      int depth;
+      engine = model.setup.engine;
+      depth  = range(depth_low, depth_high);
+      pick   = range(0, small_weight + straddle_weight + medium_weight + large_weight + odd_weight - 1);
+      if (pick < small_weight) return small_triangle(engine, range(0, 59), range(0, last_local_row(engine)), depth);
+      pick -= small_weight;
+      if (pick < straddle_weight) return straddling_triangle(depth);
+      pick -= straddle_weight;
+      if (pick < medium_weight) return sized_triangle(20, 120, depth);
+      pick -= medium_weight;
+      if (pick < large_weight) return sized_triangle(120, 400, depth);
+      case (range(0, 2))
+        0:       return empty_box_triangle();
+        1:       return wild_triangle();
+        default: return sized_triangle(1, 4, depth);
+      endcase
+    endfunction
+
+    task traffic(int count, int small_weight, int straddle_weight, int medium_weight, int large_weight,
+                           int odd_weight, int update_limit);
+      tri_pause = 0;
+      for (int n = 0; n < count; n++) begin
+        bit [447:0] word;
+        while (tri_queue.size() >= 8) @(posedge vif.core_clk);
+        word = mixed_triangle(small_weight, straddle_weight, medium_weight, large_weight, odd_weight, 16'h0400, 16'h6800);
+        tri_queue.push_back(word);
+        updates_for_triangle(word, update_limit, 16'h0080);
+      end
+    endtask
+
+    task stop_triangles();
+      int waited;
+      tri_pause = 1;
+      waited = 0;
+      @(posedge vif.core_clk);
+      while (vif.tri_valid) begin
+        @(posedge vif.core_clk);
+        waited++;
+        if (waited > 100000) abort_run("a triangle offer was never taken");
+      end
+    endtask
+
+    // Stop offering, let every walk finish and check every triangle taken so far
+    task drain(string label);
+      int quiet;
+      int waited;
+      wait_queue_taken(100000);
+      stop_triangles();
+      wait_updates_taken(20000);
+      ready_mode[0] = READY_ALWAYS;
+      ready_mode[1] = READY_ALWAYS;
+      core_cycles(4);
+      wait_status(IDLE, 1'b1, 50000, {label, " drain"});
+      quiet  = 0;
+      waited = 0;
+      while (quiet < 40) begin
+        @(posedge vif.core_clk);
+        waited++;
+        if (vif.stamp0_valid === 1'b1 || vif.stamp1_valid === 1'b1) quiet = 0;
+        else quiet++;
+        if (waited > 20000) abort_run({label, ": stamps kept coming after IDLE"});
+      end
+      model.checkpoint(vif.core_cycle);
+      $display("%s: drained at cycle %0d, %0d triangles taken, %0d stamps, %0d must-send quads checked, %0d errors",
+               label, vif.core_cycle, tris_taken, model.stamps_seen[0] + model.stamps_seen[1], model.must_send_quads,
+               model.errors);
+    endtask
+
+    task check_counters(string label, bit updates_exact);
+      logic [31:0] value;
+      read_register(REG_TRI_COUNT, value);
+      if (value !== 32'(model.tri_count)) fail($sformatf("%s: TRI_COUNT %0d, expected %0d", label, value, model.tri_count));
+      read_register(REG_DROP_COUNT, value);
+      if (value !== 32'(model.drop_count)) fail($sformatf("%s: DROP_COUNT %0d, expected %0d", label, value, model.drop_count));
+      read_register(REG_STAMP_COUNT, value);
+      if (value !== 32'(model.stamp_count)) fail($sformatf("%s: STAMP_COUNT %0d, expected %0d", label, value, model.stamp_count));
+      read_register(REG_EVAL_COUNT, value);
+      if (model.stamp_count > 0 && (value == 0 || value < model.stamp_count))
+        fail($sformatf("%s: EVAL_COUNT %0d with %0d stamps sent", label, value, model.stamp_count));
+      if (updates_exact && model.update_counts_exact) begin
+        read_register(REG_UPDATE_COUNT, value);
+        if (value !== 32'(model.update_count)) fail($sformatf("%s: UPDATE_COUNT %0d, expected %0d", label, value, model.update_count));
+        read_register(REG_STALE_COUNT, value);
+        if (value !== 32'(model.stale_count)) fail($sformatf("%s: STALE_COUNT %0d, expected %0d", label, value, model.stale_count));
+      end
+      read_register(REG_CULL_COUNT, value);
+      $display("%s: counters checked, %0d triangles, %0d dropped, %0d stamps, %0d updates, %0d stale, %0d culls",
+               label, model.tri_count, model.drop_count, model.stamp_count, model.update_count, model.stale_count, value);
+    endtask
+
+    function int random_engine();
+      return range(0, 7);
+    endfunction
+
+    // TEST: WORKLOAD
+    task test_workload();
+      int          engine;
+      int          working_lbx[48];
+      int          working_lby[48];
+      int          warm_up;
+      int          window;
+      int          total;
+      logic [31:0] eval_start;
+      logic [31:0] eval_end;
+      longint      cycle_start;
+      longint      cycle_end;
+      real         load_start_ns;
+      real         load_end_ns;
+      real         idle_start_ns;
+      real         idle_end_ns;
+      longint      taken_start;
+      real         rate;
+      engine  = random_engine();
+      warm_up = 150;
+      window  = 900;
+      total   = warm_up + window + 100;
+      configure_full(engine);
+      tri_pause = 0;
+      for (int k = 0; k < 48; k++) begin
+        working_lbx[k] = range(0, 59);
+        working_lby[k] = range(0, last_local_row(engine));
+      end
+      fork
+        begin
+          for (int n = 0; n < total; n++) begin
+            bit [447:0] word;
+            int         k;
+            while (tri_queue.size() >= 8) @(posedge vif.core_clk);
+            k    = range(0, 47);
+            word = small_triangle(engine, working_lbx[k], working_lby[k], range(16'h0800, 16'h7400));
+            tri_queue.push_back(word);
+            updates_for_triangle(word, 4, 16'h0060);
+          end
+        end
+        begin
+          while (tris_taken < warm_up) @(posedge vif.core_clk);
+          axi_read(REG_EVAL_COUNT, eval_start, cycle_start);
+          load_start_ns = $realtime;
+          taken_start   = tris_taken;
+          while (tris_taken < warm_up + window) @(posedge vif.core_clk);
+          axi_read(REG_EVAL_COUNT, eval_end, cycle_end);
+          load_end_ns = $realtime;
+        end
+      join
+      rate = real'(eval_end - eval_start) / real'(cycle_end - cycle_start);
+      $display("workload window: cycles %0d to %0d (%0d cycles), %0d evaluations, %0d triangles taken, engine %0d",
+               cycle_start, cycle_end, cycle_end - cycle_start, eval_end - eval_start, tris_taken - taken_start, engine);
+      $display("FIGURE tile_evaluations_per_cycle %.3f", rate);
+      drain("workload");
+      check_counters("workload", 1);
+
+      // Idle with clocks running
+      core_cycles(50);
+      idle_start_ns = $realtime;
+      core_cycles(2000);
+      idle_end_ns = $realtime;
+      $display("FIGURE load_start_ns %.1f", load_start_ns);
+      $display("FIGURE load_end_ns %.1f", load_end_ns);
+      $display("FIGURE idle_start_ns %.1f", idle_start_ns);
+      $display("FIGURE idle_end_ns %.1f", idle_end_ns);
+    endtask
+
+    // TEST: PEAK STAMPS
+    task test_peak();
+      int engine;
+      engine = random_engine();
+      configure_full(engine);
+      peak_armed = 1;
+      tri_pause  = 0;
+      for (int n = 0; n < 40; n++) begin
+        while (tri_queue.size() >= 4) @(posedge vif.core_clk);
+        tri_queue.push_back(sized_triangle(60, 200, range(16'h0400, 16'h6000)));
+      end
+      drain("peak");
+      peak_armed = 0;
+      $display("peak: %0d stamps in the busiest 16 cycles", peak_window);
+      $display("FIGURE peak_stamps_per_cycle %.3f", real'(peak_window) / 16.0);
+      check_counters("peak", 1);
+    endtask
+
+    // TEST: OWNERSHIP
+    task test_ownership();
+      int engines[6];
+      engines[0] = 1;
+      engines[1] = 2;
+      engines[2] = 5;
+      engines[3] = 7;
+      engines[4] = 0;
+      engines[5] = 4;
+      for (int k = 0; k < 6; k++) begin
+        int engine;
+        engine = engines[k];
+        case (k)
+          2:       configure(engine, 32'h0bb8_0005, 32'h07d1_0003, 32'hffff, 1'b0);   // 5..3000, 3..2001
+          3:       configure(engine, 32'h0fff_0000, 32'h0fff_0000, 32'hffff, 1'b0);   // clamped on apply
+          5:       configure(engine, 32'h0e00_0101, 32'h0800_0007, 32'hffff, 1'b1);
+          default: configure_full(engine);
+        endcase
+        tri_pause = 0;
+
+        // Design review case: engine 1 owns the right half of this box only
+        tri_queue.push_back(build_triangle(10, 2, 22, 2, 10, 12, 1, 0, 0, 32'h1000_0000, 0));
+        if (k == 3) begin
+          for (int n = 0; n < 20; n++) begin
+            int x;
+            int y;
+            x = range(3800, 3835);
+            y = range(2120, 2155);
+            tri_queue.push_back(build_triangle(16 * x, 16 * y, 16 * (x + range(8, 60)), 16 * y + range(0, 50),
+                                               16 * x + range(0, 50), 16 * (y + range(8, 60)), 16, 0, 0,
+                                               32'h2000_0000, 0));
+          end
+        end
+        for (int n = 0; n < 120; n++) begin
+          while (tri_queue.size() >= 8) @(posedge vif.core_clk);
+          if (n % 10 == 9) tri_queue.push_back(sized_triangle(40, 130, range(16'h0400, 16'h6000)));
+          else tri_queue.push_back(straddling_triangle(range(16'h0400, 16'h6000)));
+        end
+        drain($sformatf("ownership engine %0d", engine));
+      end
+      check_counters("ownership", 1);
+    endtask
+
+    // TEST: CLEAR
+    task test_clear();
+      int          engine;
+      int          lbx;
+      int          lby;
+      bit          old_epoch;
+      logic [31:0] status;
+      logic [31:0] stale_before;
+      logic [31:0] stale_after;
+      longint      updates_before;
+      longint      accept_cycle;
+
+      // Design review case B: old-epoch updates after a clear must not lower the block
+      engine = 3;
+      configure_full(engine);
+      lbx = range(0, 59);
+      lby = range(0, last_local_row(engine));
+      tri_pause = 0;
+      cover_block(engine, lbx, lby, 16'h2000);
+      drain("clear directed, near triangle");
+      fill_block(lbx, lby, 16'h2000, model.epoch);
+      wait_updates_taken(1000);
+      core_cycles(30);
+      tri_pause = 0;
+      cover_block(engine, lbx, lby, 16'h3000);
+      drain("clear directed, hidden triangle");
+      old_epoch = model.epoch;
+      command(1'b0, 1'b1);
+      if (model.epoch == old_epoch) fail("epoch did not change at the clear");
+      read_register(REG_STALE_COUNT, stale_before);
+      fill_block(lbx, lby, 16'h2000, old_epoch);
+      wait_updates_taken(1000);
+      core_cycles(30);
+      read_register(REG_STALE_COUNT, stale_after);
+      if (stale_after - stale_before != 16)
+        fail($sformatf("STALE_COUNT rose by %0d for 16 old-epoch updates", stale_after - stale_before));
+      tri_pause = 0;
+      cover_block(engine, lbx, lby, 16'h4000);
+      drain("clear directed, middle triangle");
+
+      // Clear in mid-traffic, stamps held back so that walks are in flight
+      ready_mode[0] = READY_RANDOM;
+      ready_mode[1] = READY_RANDOM;
+      traffic(150, 40, 30, 20, 5, 5, 6);
+      ready_mode[0] = READY_BLOCKED;
+      ready_mode[1] = READY_BLOCKED;
+      tri_queue.push_back(sized_triangle(300, 400, 16'h2000));
+      for (int n = 0; n < 8; n++) tri_queue.push_back(mixed_triangle(50, 30, 20, 0, 0, 16'h0400, 16'h6800));
+      core_cycles(200);
+
+      // The offer may stay pending; it is taken before the command or after it
+      tri_pause = 1;
+      for (int n = 0; n < 40; n++) begin
+        int l;
+        l = range(0, 59);
+        push_update(l, range(0, last_local_row(engine)), range(0, 15), range(16'h3000, 16'h7000), model.epoch);
+      end
+      old_epoch      = model.epoch;
+      updates_before = updates_taken;
+      expect_command = 1;
+      axi_write(REG_CONTROL, 32'h2, 4'hf, 0, accept_cycle);
+      fork
+        begin
+          core_cycles(300);
+          ready_mode[0] = READY_RANDOM;
+          ready_mode[1] = READY_SPARSE;
+        end
+        wait_status(COMMAND_BUSY, 1'b0, 40000, "mid-traffic clear");
+      join
+      model.command_done();
+      if (model.epoch == old_epoch) fail("epoch did not change at the mid-traffic clear");
+      if (updates_taken - updates_before < 20)
+        fail($sformatf("only %0d of 40 updates taken while the clear waited", updates_taken - updates_before));
+      read_status(status);
+      if (status[EPOCH] !== model.epoch || status[CLEAR_BUSY] !== 1'b0 || status[COMMAND_BUSY] !== 1'b0)
+        fail($sformatf("STATUS 0x%08h after the mid-traffic clear, epoch should be %0d", status, model.epoch));
+      traffic(150, 40, 30, 20, 5, 5, 6);
+      drain("clear mid-traffic");
+      check_counters("clear", 0);
+    endtask
+
+    // TEST: RESETS
+    task test_resets();
+      logic [31:0] data;
+      longint      accept_cycle;
+      int          waited;
+      longint      ar_start;
+      longint      r_start;
+
+      // Register file reset alone while triangles flow at engine 5
+      configure(5, 32'h0e00_0010, 32'h0860_0008, 32'hffff, 1'b0);
+      ready_mode[0] = READY_RANDOM;
+      ready_mode[1] = READY_ALWAYS;
+      fork
+        traffic(250, 40, 40, 15, 0, 5, 6);
+        begin
+          core_cycles(600);
+          axi_acquire();
+          step_cfg();
+          vif.cfg_rst_n      = 1'b0;
+          cfg_port_low   = 1;
+          cfg_fall_cycle = vif.cfg_cycle - 1;
+          shadow_reset();
+          repeat (8) step_cfg();
+
+          // Release and offer a read in the same cycle
+          vif.cfg_rst_n      = 1'b1;
+          cfg_port_low   = 0;
+          cfg_rise_cycle = vif.cfg_cycle - 1;
+          ar_start       = ar_events;
+          r_start        = r_events;
+          vif.axi_arvalid    = 1'b1;
+          vif.axi_araddr     = REG_ID;
+          waited         = 0;
+          while (ar_events == ar_start) begin
+            step_cfg();
+            waited++;
+            if (waited > 20) abort_run("read offered after the cfg reset was not taken");
+          end
+          vif.axi_arvalid = 1'b0;
+          vif.axi_rready  = 1'b1;
+          while (r_events == r_start) begin
+            step_cfg();
+            if (waited++ > 40) abort_run("read after the cfg reset got no data");
+          end
+          vif.axi_rready = 1'b0;
+          axi_lock   = 0;
+          if (r_event_data !== ID_VALUE) fail($sformatf("first read after the cfg reset returned 0x%08h", r_event_data));
+          if (ar_event_cfg - cfg_rise_cycle < 2)
+            fail($sformatf("read taken at cfg cycle %0d, before the synchronizer released the register file (port rose after cfg cycle %0d)",
+                           ar_event_cfg, cfg_rise_cycle));
+          $display("cfg reset from cfg cycle %0d to %0d, read offered in the first cycle taken %0d cfg edges after the release",
+                   cfg_fall_cycle, cfg_rise_cycle, ar_event_cfg - cfg_rise_cycle);
+          expect_register(REG_ENGINE, 0, "engine after cfg reset");
+          expect_register(REG_VIEWPORT_X, 32'h0eff_0000, "viewport after cfg reset");
+          read_status(data);
+          if (data[CONFIGURED] !== 1'b1 || data[COMMAND_BUSY] !== 1'b0)
+            fail($sformatf("STATUS 0x%08h after the cfg reset", data));
+        end
+      join
+      drain("cfg reset");
+      check_counters("cfg reset", 1);
+
+      // Core reset during a running APPLY, held up by blocked stamp ports, loses the command
+      ready_mode[0] = READY_BLOCKED;
+      ready_mode[1] = READY_BLOCKED;
+      tri_pause = 0;
+      for (int n = 0; n < 8; n++) tri_queue.push_back(small_triangle(5, range(0, 59), range(0, 66), 16'h3000));
+      core_cycles(300);
+      tri_pause = 1;
+      expect_command = 1;
+      axi_write(REG_CONTROL, 32'h1, 4'hf, 0, accept_cycle);
+      read_status(data);
+      if (data[COMMAND_BUSY] !== 1'b1) fail($sformatf("STATUS 0x%08h: APPLY with stamps blocked not busy", data));
+      pulse_core_reset(16);
+      ready_mode[0] = READY_ALWAYS;
+      ready_mode[1] = READY_ALWAYS;
+      tri_queue.delete();
+      wait_status(UPDATE_READY, 1'b1, 2000, "initialization after the lost command");
+      read_status(data);
+      if (data[COMMAND_BUSY] !== 1'b0 || data[CONFIGURED] !== 1'b0)
+        fail($sformatf("STATUS 0x%08h after a core reset during a command, expected the command lost", data));
+      core_cycles(20);
+      if (vif.tri_valid === 1'b1) fail("bench left a triangle offered");
+      configure(5, 32'h0e00_0010, 32'h0860_0008, 32'hffff, 1'b0);
+
+      // Core reset alone while the AXI side keeps working; a command written during it runs afterwards
+      ready_mode[0] = READY_ALWAYS;
+      ready_mode[1] = READY_RANDOM;
+      traffic(60, 30, 30, 30, 10, 0, 6);
+      core_cycles(100);
+      fork
+        begin
+          step_core();
+          vif.core_rst_n        = 1'b0;
+          core_port_low     = 1;
+          core_fall_cycle   = vif.core_cycle - 1;
+          apply_since_reset = 0;
+          model.core_reset(core_fall_cycle);
+          $display("core reset falls after cycle %0d", core_fall_cycle);
+        end
+        begin
+          tri_pause = 0;
+          for (int n = 0; n < 30; n++) tri_queue.push_back(small_triangle(6, range(0, 59), range(0, 66), 16'h3000));
+        end
+      join
+      core_cycles(12);
+      expect_register(REG_ID, ID_VALUE, "ID during core reset");
+      read_status(data);
+      if (data[CORE_RESET] !== 1'b1) fail($sformatf("STATUS 0x%08h lacks CORE_RESET during the core reset", data));
+      expect_register(REG_TRI_COUNT, 0, "TRI_COUNT during core reset");
+      expect_register(REG_STAMP_COUNT, 0, "STAMP_COUNT during core reset");
+      expect_register(REG_EVAL_COUNT, 0, "EVAL_COUNT during core reset");
+      expect_register(REG_UPDATE_COUNT, 0, "UPDATE_COUNT during core reset");
+      write_register(REG_ENGINE, 6);
+      write_register(REG_VIEWPORT_X, 32'h0eff_0000);
+      write_register(REG_VIEWPORT_Y, 32'h086f_0000);
+      write_register(REG_CLEAR_VALUE, 32'hffff);
+      expect_command = 1;
+      axi_write(REG_CONTROL, 32'h1, 4'hf, 0, accept_cycle);
+      expect_register(REG_ENGINE, 6, "engine written during core reset");
+      for (int n = 0; n < 8; n++) push_update(range(0, 59), range(0, 66), range(0, 15), 16'h5000, 1'b0);
+      core_cycles(4);
+
+      // Release; a triangle and an update are already offered in the first cycle
+      step_core();
+      vif.core_rst_n      = 1'b1;
+      core_port_low   = 0;
+      core_rise_cycle = vif.core_cycle - 1;
+      $display("core reset released at cycle %0d", core_rise_cycle);
+      if (!vif.tri_valid || !vif.depth_valid) fail("bench did not offer a triangle and an update at the core reset release");
+      wait_status(COMMAND_BUSY, 1'b0, 20000, "command written during core reset");
+      model.command_done();
+      read_status(data);
+      if (data[CONFIGURED] !== 1'b1) fail($sformatf("STATUS 0x%08h: command written during the core reset did not run", data));
+      if (model.setup.engine != 6) fail("bench model did not take engine 6");
+      traffic(100, 40, 30, 20, 5, 5, 6);
+      drain("core reset");
+      check_counters("core reset", 1);
+    endtask
+
+    // TEST: BACKPRESSURE
+    task hold_ports(int mode0, int mode1, int cycles);
+      ready_mode[0] = mode0;
+      ready_mode[1] = mode1;
+      core_cycles(cycles);
+      ready_mode[0] = READY_RANDOM;
+      ready_mode[1] = READY_RANDOM;
+    endtask
+
+    task test_backpressure();
+      configure_full(random_engine());
+      ready_mode[0] = READY_RANDOM;
+      ready_mode[1] = READY_RANDOM;
+      traffic(120, 50, 30, 18, 2, 0, 6);
+
+      // One port held for a long time while triangles keep coming
+      fork
+        traffic(60, 50, 30, 18, 2, 0, 6);
+        hold_ports(READY_BLOCKED, READY_ALWAYS, 1500);
+      join
+      fork
+        traffic(60, 50, 30, 18, 2, 0, 6);
+        hold_ports(READY_SPARSE, READY_BLOCKED, 1500);
+      join
+      fork
+        traffic(60, 50, 30, 18, 2, 0, 6);
+        hold_ports(READY_BLOCKED, READY_BLOCKED, 800);
+      join
+      ready_mode[0] = READY_RANDOM;
+      ready_mode[1] = READY_RANDOM;
+      traffic(80, 40, 30, 20, 5, 5, 6);
+      drain("backpressure");
+      check_counters("backpressure", 1);
+    endtask
+
+    // TEST: WORD HAZARD
+    // The four blocks of one store word are (lbx & ~1, lby & ~1) and their neighbours.
+    task test_word_hazard();
+      int engine;
+      engine = random_engine();
+      configure_full(engine);
+      for (int round = 0; round < 10; round++) begin
+        int group_x;
+        int group_y;
+        int low;
+        int high;
+        int middle;
+        int order;
+        int lbx[4];
+        int lby[4];
+        int alias_lbx;
+        int alias_lby;
+        group_x = 2 * range(0, 29);
+        group_y = 2 * range(0, ((engine >> 2) & 1) ? 32 : 33);
+        if (round == 0) begin
+          group_x = 58;
+          group_y = ((engine >> 2) & 1) ? 64 : 66;
+        end
+        for (int k = 0; k < 4; k++) begin
+          lbx[k] = group_x + (k & 1);
+          lby[k] = group_y + (k >> 1);
+        end
+        low    = range(16'h1000, 16'h2000);
+        high   = range(16'h5000, 16'h7000);
+        middle = (low + high) / 2;
+        order  = round % 3;
+
+        // Lower all four blocks
+        for (int region = 0; region < 16; region++)
+          for (int k = 0; k < 4; k++) push_update(lbx[k], lby[k], region, low, model.epoch);
+        wait_updates_taken(2000);
+        core_cycles(30);
+
+        // Raise them back to back, full fills or single regions
+        case (order)
+          0: begin
+            for (int region = 0; region < 16; region++)
+              for (int k = 0; k < 4; k++) push_update(lbx[k], lby[k], region, high, model.epoch);
+          end
+          1: begin
+            for (int k = 0; k < 4; k++) fill_block(lbx[k], lby[k], high, model.epoch);
+          end
+          default: begin
+            for (int k = 0; k < 4; k++) push_update(lbx[k], lby[k], range(0, 15), high, model.epoch);
+          end
+        endcase
+
+        // A block on the same cache index in between
+        alias_lbx = (lbx[0] + 16 <= 59) ? lbx[0] + 16 : lbx[0] - 44;
+        alias_lby = (lbx[0] + 16 <= 59) ? lby[0] + 4 : lby[0] + 5;
+        if (alias_lby <= last_local_row(engine)) begin
+          push_update(alias_lbx, alias_lby, 0, low, model.epoch);
+          push_update(lbx[1], lby[1], 5, high, model.epoch);
+          push_update(alias_lbx, alias_lby, 1, low, model.epoch);
+        end
+        wait_updates_taken(2000);
+        core_cycles(30);
+
+        // Quads between the old and the raised maxima must come out
+        tri_pause = 0;
+        for (int k = 0; k < 4; k++) cover_block(engine, lbx[k], lby[k], middle);
+        tri_queue.push_back(small_triangle(engine, lbx[0], lby[0], high - 16'h0100));
+        drain($sformatf("word hazard round %0d, group (%0d,%0d)", round, group_x, group_y));
+      end
+      check_counters("word hazard", 1);
+    endtask
+
+    // TEST: STRESS
+    task test_stress();
+      int engine;
+      engine = random_engine();
+      model.quad_budget = 20000;
+
+      // Rows cut to 384 keep the root at level 12 while the walks stay short
+      configure(engine, 32'h0eff_0000, 32'h017f_0000, 32'h0600, 1'b1);
+      tri_pause = 0;
+      ready_mode[0] = READY_ALWAYS;
+      ready_mode[1] = READY_RANDOM;
+      for (int n = 0; n < 3; n++) begin
+        tri_queue.push_back(full_target_triangle(16'h0500, 64'sd131072));
+        tri_queue.push_back(sliver_triangle(range(16'h0100, 16'h0500)));
+        tri_queue.push_back(near_full_triangle(16'h0500, 64'sd131072));
+        for (int k = 0; k < 12; k++) tri_queue.push_back(mixed_triangle(50, 30, 20, 0, 0, 16'h0200, 16'h0900));
+        while (tri_queue.size() > 8) @(posedge vif.core_clk);
+      end
+      drain("stress, short viewport");
+
+      // One walk over the whole target beside small ones
+      configure(engine, 32'h0eff_0000, 32'h086f_0000, 32'h0600, 1'b0);
+      tri_pause = 0;
+      tri_queue.push_back(full_target_triangle(16'h0500, 64'sd131072));
+      for (int k = 0; k < 12; k++) tri_queue.push_back(mixed_triangle(50, 30, 20, 0, 0, 16'h0200, 16'h0900));
+      tri_queue.push_back(sliver_triangle(16'h0300));
+      drain("stress, full viewport");
+      if (model.partial_triangles > 0) $display("stress: must-send sampled on %0d triangles", model.partial_triangles);
+      check_counters("stress", 1);
+    endtask
+
+    // TEST: REGISTERS
+    task test_registers();
+      logic [31:0] data;
+      logic [31:0] read_data;
+      longint      read_cycle;
+      longint      write_cycle;
+      int          unmapped[6];
+      int          taken_before;
+      bit          old_epoch;
+      logic [31:0] status;
+      longint      aw_start;
+      longint      w_start;
+      longint      ar_start;
+      longint      b_start;
+      longint      r_start;
+      int          waited;
+
+      // Reset values
+      expect_register(REG_ID, ID_VALUE, "reset");
+      expect_register(REG_CONTROL, 0, "reset");
+      expect_register(REG_STATUS, 32'h44, "reset");
+      expect_register(REG_ENGINE, 0, "reset");
+      expect_register(REG_VIEWPORT_X, 32'h0eff_0000, "reset");
+      expect_register(REG_VIEWPORT_Y, 32'h086f_0000, "reset");
+      expect_register(REG_CLEAR_VALUE, 32'h0000_ffff, "reset");
+      for (int address = 'h20; address <= 'h38; address += 4) expect_register(12'(address), 0, "reset counter");
+      unmapped[0] = 'h01c;
+      unmapped[1] = 'h03c;
+      unmapped[2] = 'h040;
+      unmapped[3] = 'h100;
+      unmapped[4] = 'h800;
+      unmapped[5] = 'hffc;
+      foreach (unmapped[k]) expect_register(12'(unmapped[k]), 0, "unmapped");
+
+      // Strobes, field widths and write orders
+      for (int order = 0; order < 3; order++) begin
+        axi_write(REG_VIEWPORT_X, 32'h0abc_0123 + order, 4'b0011, order, write_cycle);
+        expect_register(REG_VIEWPORT_X, shadow_read(REG_VIEWPORT_X), "low half strobe");
+        axi_write(REG_VIEWPORT_X, 32'h0abc_0000, 4'b1100, order, write_cycle);
+        expect_register(REG_VIEWPORT_X, 32'h0abc_0123 + order, "high half strobe");
+        axi_write(REG_ENGINE, 32'hffff_fff0 | order, 4'b0001, order, write_cycle);
+        expect_register(REG_ENGINE, order, "engine strobe");
+        axi_write(REG_ENGINE, 32'hffff_ffff, 4'b1110, order, write_cycle);
+        expect_register(REG_ENGINE, order, "engine upper strobes");
+        axi_write(REG_CLEAR_VALUE, 32'hdead_0000 | (32'h1234 << order), 4'b1111, order, write_cycle);
+        expect_register(REG_CLEAR_VALUE, 32'h1234 << order, "clear value width");
+        axi_write(REG_VIEWPORT_Y, 32'hffff_ffff, 4'b1111, order, write_cycle);
+        expect_register(REG_VIEWPORT_Y, 32'h0fff_0fff, "viewport width");
+        axi_write(REG_CLEAR_VALUE, 32'h0000_5a5a, 4'b0010, order, write_cycle);
+        expect_register(REG_CLEAR_VALUE, shadow_read(REG_CLEAR_VALUE), "clear value strobe");
+      end
+
+      // Read-only and unmapped addresses ignore writes
+      write_register(REG_ID, 32'h0);
+      write_register(REG_STATUS, 32'hffff_ffff);
+      write_register(REG_TRI_COUNT, 32'h1234);
+      write_register(REG_STALE_COUNT, 32'h1234);
+      write_register(12'h01c, 32'hffff_ffff);
+      write_register(12'h040, 32'hffff_ffff);
+      expect_register(REG_ID, ID_VALUE, "ID after write");
+      expect_register(REG_STATUS, 32'h44, "STATUS after write");
+      expect_register(REG_TRI_COUNT, 0, "TRI_COUNT after write");
+      expect_register(REG_STALE_COUNT, 0, "STALE_COUNT after write");
+      expect_register(12'h01c, 0, "unmapped after write");
+      expect_register(12'h040, 0, "unmapped after write");
+      expect_register(REG_ENGINE, shadow_read(REG_ENGINE), "engine after other writes");
+
+      // A read and a write of one register at one edge
+      write_register(REG_CLEAR_VALUE, 32'h1234);
+      axi_acquire();
+      step_cfg();
+      aw_start    = aw_events;
+      w_start     = w_events;
+      ar_start    = ar_events;
+      b_start     = b_events;
+      r_start     = r_events;
+      vif.axi_awvalid = 1'b1;
+      vif.axi_awaddr  = REG_CLEAR_VALUE;
+      vif.axi_wvalid  = 1'b1;
+      vif.axi_wdata   = 32'h5678;
+      vif.axi_wstrb   = 4'hf;
+      vif.axi_arvalid = 1'b1;
+      vif.axi_araddr  = REG_CLEAR_VALUE;
+      waited      = 0;
+      while (vif.axi_awvalid || vif.axi_wvalid || vif.axi_arvalid) begin
+        step_cfg();
+        if (waited++ > 100) abort_run("read and write at one edge not taken");
+        if (aw_events != aw_start) vif.axi_awvalid = 1'b0;
+        if (w_events != w_start) vif.axi_wvalid = 1'b0;
+        if (ar_events != ar_start) vif.axi_arvalid = 1'b0;
+      end
+      write_cycle = aw_event_cfg;
+      read_cycle  = ar_event_cfg;
+      vif.axi_bready  = 1'b1;
+      vif.axi_rready  = 1'b1;
+      while (b_events == b_start || r_events == r_start) begin
+        step_cfg();
+        if (waited++ > 200) abort_run("read and write at one edge not answered");
+        if (b_events != b_start) vif.axi_bready = 1'b0;
+        if (r_events != r_start) vif.axi_rready = 1'b0;
+      end
+      vif.axi_bready = 1'b0;
+      vif.axi_rready = 1'b0;
+      read_data  = r_event_data;
+      axi_lock   = 0;
+      shadow_write(REG_CLEAR_VALUE, 32'h5678, 4'hf);
+      if (read_cycle != write_cycle) fail($sformatf("read and write offered together were taken at cfg cycles %0d and %0d", read_cycle, write_cycle));
+      else if (read_data !== 32'h1234) fail($sformatf("read at the edge of a write returned 0x%08h, expected the old 0x00001234", read_data));
+      expect_register(REG_CLEAR_VALUE, 32'h5678, "after read and write at one edge");
+
+      // Triangles and updates for the counters; stamps held back to fill the engine
+      configure(3, 32'h0eff_0000, 32'h086f_0000, 32'hffff, 1'b0);
+      ready_mode[0] = READY_BLOCKED;
+      ready_mode[1] = READY_BLOCKED;
+      tri_pause = 0;
+      taken_before = tris_taken;
+      for (int n = 0; n < 90; n++) tri_queue.push_back(small_triangle(3, range(0, 59), range(0, 67), range(16'h1000, 16'h6000)));
+      core_cycles(1500);
+      $display("registers: %0d triangles taken with both stamp ports blocked", tris_taken - taken_before);
+
+      // CONTROL while busy is ignored
+      tri_pause = 1;
+      old_epoch = model.epoch;
+      expect_command = 1;
+      axi_write(REG_CONTROL, 32'h1, 4'hf, 0, write_cycle);
+      read_status(status);
+      if (status[COMMAND_BUSY] !== 1'b1) fail($sformatf("STATUS 0x%08h: APPLY with stamps blocked not busy", status));
+      axi_write(REG_CONTROL, 32'h2, 4'hf, 0, write_cycle);
+      read_status(status);
+      if (status[COMMAND_BUSY] !== 1'b1) fail($sformatf("STATUS 0x%08h: APPLY finished while stamps are blocked", status));
+      ready_mode[0] = READY_RANDOM;
+      ready_mode[1] = READY_RANDOM;
+      wait_status(COMMAND_BUSY, 1'b0, 40000, "APPLY while busy");
+      model.command_done();
+      read_status(status);
+      if (status[EPOCH] !== old_epoch) fail("CLEAR written while busy was not ignored: the epoch changed");
+      tri_pause = 0;
+      wait_queue_taken(40000);
+      for (int n = 0; n < 40; n++) push_update(range(0, 59), range(0, 67), range(0, 15), range(16'h6000, 16'h7fff), model.epoch);
+      for (int n = 0; n < 7; n++) push_update(range(0, 59), range(0, 67), range(0, 15), 16'h1000, !model.epoch);
+      for (int n = 0; n < 6; n++) tri_queue.push_back(empty_box_triangle());
+      traffic(60, 40, 30, 20, 0, 0, 4);
+      drain("registers");
+      if (!model.update_counts_exact) fail("registers: bench sent updates whose count is not defined");
+      check_counters("registers", 1);
+    endtask
+
+    // TEST: RANDOM MIX
+    task test_random();
+      int engine;
+      engine = random_engine();
+      configure_full(engine);
+      for (int segment = 0; segment < 10; segment++) begin
+        int pick;
+        pick = range(0, 9);
+        ready_mode[0] = (range(0, 2) == 2) ? READY_SPARSE : range(0, 1);
+        ready_mode[1] = (range(0, 2) == 2) ? READY_SPARSE : range(0, 1);
+        tri_gap_percent = chance(30) ? range(10, 60) : 0;
+        $display("random segment %0d: kind %0d at cycle %0d", segment, pick, vif.core_cycle);
+        case (pick)
+          0, 1, 2: traffic(range(40, 100), 40, 25, 20, 2, 10, 6);
+          3: begin
+            drain("random, before apply");
+            configure(random_engine(), {4'd0, 12'(range(1800, 4095)), 4'd0, 12'(range(0, 300))},
+                      {4'd0, 12'(range(1000, 4095)), 4'd0, 12'(range(0, 200))}, range(16'h4000, 16'hffff), chance(30));
+            traffic(60, 40, 30, 20, 5, 5, 6);
+          end
+          4: begin
+            traffic(60, 40, 30, 20, 5, 5, 6);
+            stop_triangles();
+            command(1'b0, 1'b1);
+            traffic(40, 40, 30, 20, 5, 5, 6);
+          end
+          5: begin
+            drain("random, before word updates");
+            for (int n = 0; n < 24; n++) push_update(2 * range(0, 29) + range(0, 1), range(0, 66), range(0, 15),
+                                                     range(16'h0800, 16'h7fff), model.epoch);
+            traffic(60, 60, 20, 20, 0, 0, 6);
+          end
+          6: begin
+            traffic(30, 20, 20, 20, 40, 0, 4);
+          end
+          7: begin
+            fork
+              traffic(80, 40, 30, 20, 5, 5, 6);
+              begin
+                core_cycles(range(50, 400));
+                axi_acquire();
+                step_cfg();
+                vif.cfg_rst_n      = 1'b0;
+                cfg_port_low   = 1;
+                cfg_fall_cycle = vif.cfg_cycle - 1;
+                shadow_reset();
+                repeat (range(3, 10)) step_cfg();
+                vif.cfg_rst_n      = 1'b1;
+                cfg_port_low   = 0;
+                cfg_rise_cycle = vif.cfg_cycle - 1;
+                axi_lock       = 0;
+                expect_register(REG_ID, ID_VALUE, "ID after cfg reset");
+              end
+            join
+          end
+          8: begin
+            traffic(40, 40, 30, 20, 5, 5, 6);
+            core_cycles(range(0, 200));
+            pulse_core_reset(range(4, 40));
+            tri_queue.delete();
+            wait_status(UPDATE_READY, 1'b1, 2000, "random core reset");
+            configure(random_engine(), 32'h0eff_0000, 32'h086f_0000, 32'hffff, 1'b0);
+            traffic(40, 40, 30, 20, 5, 5, 6);
+          end
+          default: begin
+            ready_mode[0] = READY_BLOCKED;
+            ready_mode[1] = READY_BLOCKED;
+            tri_pause = 0;
+            for (int n = 0; n < 8; n++) tri_queue.push_back(mixed_triangle(60, 20, 20, 0, 0, 16'h0400, 16'h6800));
+            core_cycles(range(100, 600));
+            ready_mode[0] = READY_RANDOM;
+            ready_mode[1] = READY_ALWAYS;
+          end
+        endcase
+      end
+      tri_gap_percent = 0;
+      drain("random");
+      check_counters("random", 0);
+    endtask
+
+    // RUN CONTROL
+    task finish_run();
+      if (run_finished) return;
+      run_finished = 1;
+      $display("run %s seed %0d: %0d cycles, %0d triangles taken, %0d stamps on port 0, %0d on port 1, %0d updates, %0d must-send quads checked on %0d triangles",
+               test_name, seed, vif.core_cycle, tris_taken, model.stamps_seen[0], model.stamps_seen[1], updates_taken,
+               model.must_send_quads, model.checked_triangles);
+      $display("FIGURE cycles %0d", vif.core_cycle);
+      if (model.errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL (%0d errors)", model.errors);
+      $finish;
+    endtask
+
+    // CORE CLOCK EDGE
+    // Called at every core_clk edge with the values from before the edge. The
+    // module applies the next_* drives with non-blocking assignments.
+    function void core_edge();
+      longint cycle;
+      bit     taken;
+      logic   valid[2];
+      logic   ready[2];
+      logic [63:0] data[2];
+      int     count;
+      cycle = vif.core_cycle;
+
+      // Triangle port
+      taken = (vif.tri_valid === 1'b1) && (vif.tri_ready === 1'b1);
+      if (checks_armed && $isunknown(vif.tri_ready)) fail("tri_ready is unknown");
+      if (checks_armed && core_outputs_in_reset(cycle) && vif.tri_ready === 1'b1)
+        fail($sformatf("tri_ready high at cycle %0d during the core reset", cycle));
+      if (taken) begin
+        if (core_outputs_in_reset(cycle))
+          fail($sformatf("triangle taken at cycle %0d during the core reset", cycle));
+        else if (!apply_since_reset && !core_reset_window(cycle))
+          fail($sformatf("triangle taken at cycle %0d before any APPLY after the core reset", cycle));
+        model.triangle_taken(vif.tri_data, cycle);
+        tris_taken++;
+        last_take_cycle = cycle;
+      end
+      next_tri_valid = vif.tri_valid;
+      next_tri_data  = vif.tri_data;
+      if (!vif.tri_valid || taken) begin
+        if (!tri_pause && tri_queue.size() > 0 && !chance(tri_gap_percent)) begin
+          next_tri_valid = 1'b1;
+          next_tri_data  = tri_queue.pop_front();
+        end else begin
+          next_tri_valid = 1'b0;
+          next_tri_data  = '0;
+        end
+      end
+
+      // Depth update port
+      taken = (vif.depth_valid === 1'b1) && (vif.depth_ready === 1'b1);
+      if (checks_armed && $isunknown(vif.depth_ready)) fail("depth_ready is unknown");
+      if (checks_armed && core_outputs_in_reset(cycle) && vif.depth_ready === 1'b1)
+        fail($sformatf("depth_ready high at cycle %0d during the core reset", cycle));
+      if (taken) begin
+        if (core_outputs_in_reset(cycle))
+          fail($sformatf("update taken at cycle %0d during the core reset", cycle));
+        else if (!core_port_low && core_rise_cycle >= 0 && cycle < core_rise_cycle + INIT_CYCLES)
+          fail($sformatf("update taken at cycle %0d, within the initialization after the core reset released at cycle %0d",
+                         cycle, core_rise_cycle));
+        if (last_update_cycle == cycle - 1)
+          fail($sformatf("updates taken in consecutive cycles %0d and %0d", cycle - 1, cycle));
+        model.update_taken(vif.depth_data, cycle);
+        updates_taken++;
+        last_update_cycle = cycle;
+      end
+      next_depth_valid = vif.depth_valid;
+      next_depth_data  = vif.depth_data;
+      if (!vif.depth_valid || taken) begin
+        if (depth_queue.size() > 0) begin
+          next_depth_valid = 1'b1;
+          next_depth_data  = depth_queue.pop_front();
+        end else begin
+          next_depth_valid = 1'b0;
+          next_depth_data  = '0;
+        end
+      end
+
+      // Stamp ports
+      valid[0] = vif.stamp0_valid;
+      ready[0] = vif.stamp0_ready;
+      data[0]  = vif.stamp0_data;
+      valid[1] = vif.stamp1_valid;
+      ready[1] = vif.stamp1_ready;
+      data[1]  = vif.stamp1_data;
+      count    = 0;
+      for (int p = 0; p < 2; p++) begin
+        if (checks_armed) begin
+          if ($isunknown(valid[p])) fail($sformatf("stamp%0d_valid is unknown at cycle %0d", p, cycle));
+          if (valid[p] === 1'b1 && ready[p] === 1'b1) begin
+            count++;
+            last_stamp_cycle[p] = cycle;
+            model.stamp_received(p, data[p], cycle);
+          end
+          if (core_outputs_in_reset(cycle) && valid[p] === 1'b1)
+            fail($sformatf("stamp%0d_valid high at cycle %0d during the core reset", p, cycle));
+          if (!core_reset_window(cycle)) begin
+            if (last_valid[p] === 1'b1 && last_ready[p] !== 1'b1 && (valid[p] !== 1'b1 || data[p] !== last_data[p]))
+              fail($sformatf("stamp%0d valid or data changed before the transfer at cycle %0d (was %h, now valid %b data %h)",
+                             p, cycle, last_data[p], valid[p], data[p]));
+            if (valid[p] === 1'b0 && data[p] !== 64'd0)
+              fail($sformatf("stamp%0d_data %h not zero while valid is low at cycle %0d", p, data[p], cycle));
+          end
+        end
+        last_valid[p] = valid[p];
+        last_ready[p] = ready[p];
+        last_data[p]  = data[p];
+      end
+
+      // Sliding window of 16 cycles for the peak figure
+      if (peak_armed) begin
+        window_sum                   = window_sum + count - stamp_history[history_index];
+        stamp_history[history_index] = count;
+        history_index                = (history_index + 1) % 16;
+        if (window_sum > peak_window) peak_window = window_sum;
+      end
+
+      // Ready patterns
+      for (int p = 0; p < 2; p++) begin
+        case (ready_mode[p])
+          READY_ALWAYS:  ready_level[p] = 1;
+          READY_BLOCKED: ready_level[p] = 0;
+          READY_SPARSE:  ready_level[p] = chance(25);
+          default: begin
+            if (ready_hold[p] <= 0) begin
+              ready_level[p] = !ready_level[p];
+              ready_hold[p]  = chance(25) ? range(40, 300) : range(1, 6);
+            end
+            ready_hold[p]--;
+          end
+        endcase
+        next_stamp_ready[p] = ready_level[p];
+      end
+    endfunction
+
+    // CFG CLOCK EDGE
+    function void cfg_edge();
+      longint cycle;
+      cycle = vif.cfg_cycle;
+      if (vif.axi_awvalid === 1'b1 && vif.axi_awready === 1'b1) begin
+        aw_events++;
+        aw_event_cycle = vif.core_cycle;
+        aw_event_cfg   = cycle;
+      end
+      if (vif.axi_wvalid === 1'b1 && vif.axi_wready === 1'b1) begin
+        w_events++;
+        w_event_cycle = vif.core_cycle;
+      end
+      if (vif.axi_bvalid === 1'b1 && vif.axi_bready === 1'b1) begin
+        b_events++;
+        b_event_resp = vif.axi_bresp;
+      end
+      if (vif.axi_arvalid === 1'b1 && vif.axi_arready === 1'b1) begin
+        ar_events++;
+        ar_event_cycle = vif.core_cycle;
+        ar_event_cfg   = cycle;
+      end
+      if (vif.axi_rvalid === 1'b1 && vif.axi_rready === 1'b1) begin
+        r_events++;
+        r_event_data = vif.axi_rdata;
+        r_event_resp = vif.axi_rresp;
+      end
+      if (checks_armed) begin
+        if ($isunknown({vif.axi_awready, vif.axi_wready, vif.axi_bvalid, vif.axi_arready, vif.axi_rvalid}))
+          fail($sformatf("AXI ready or valid unknown at cfg cycle %0d", cycle));
+        if (cfg_outputs_in_reset(cycle) &&
+            (vif.axi_awready || vif.axi_wready || vif.axi_bvalid || vif.axi_arready || vif.axi_rvalid))
+          fail($sformatf("AXI ready or valid high at cfg cycle %0d during the cfg reset", cycle));
+      end
+      if (cfg_reset_window(cycle)) begin
+        aw_held     = 0;
+        w_held      = 0;
+        ar_held     = 0;
+        last_bvalid = 0;
+        last_rvalid = 0;
+      end else if (checks_armed) begin
+        if (aw_held && vif.axi_awready === 1'b1) fail($sformatf("axi_awready high at cfg cycle %0d before B was taken", cycle));
+        if (w_held && vif.axi_wready === 1'b1) fail($sformatf("axi_wready high at cfg cycle %0d before B was taken", cycle));
+        if (ar_held && vif.axi_arready === 1'b1) fail($sformatf("axi_arready high at cfg cycle %0d before R was taken", cycle));
+        if (vif.axi_bvalid === 1'b1 && !(aw_held && w_held)) fail($sformatf("axi_bvalid at cfg cycle %0d without AW and W", cycle));
+        if (vif.axi_rvalid === 1'b1 && !ar_held) fail($sformatf("axi_rvalid at cfg cycle %0d without AR", cycle));
+        if (last_bvalid && !last_bready && vif.axi_bvalid !== 1'b1) fail($sformatf("axi_bvalid dropped at cfg cycle %0d", cycle));
+        if (last_rvalid && !last_rready && (vif.axi_rvalid !== 1'b1 || vif.axi_rdata !== last_rdata))
+          fail($sformatf("axi_rvalid or rdata changed before R was taken at cfg cycle %0d", cycle));
+        if (vif.axi_bvalid === 1'b1 && vif.axi_bready === 1'b1) begin
+          aw_held = 0;
+          w_held  = 0;
+        end
+        if (vif.axi_rvalid === 1'b1 && vif.axi_rready === 1'b1) ar_held = 0;
+        if (vif.axi_awvalid === 1'b1 && vif.axi_awready === 1'b1) aw_held = 1;
+        if (vif.axi_wvalid === 1'b1 && vif.axi_wready === 1'b1) w_held = 1;
+        if (vif.axi_arvalid === 1'b1 && vif.axi_arready === 1'b1) ar_held = 1;
+        last_bvalid = (vif.axi_bvalid === 1'b1);
+        last_bready = (vif.axi_bready === 1'b1);
+        last_rvalid = (vif.axi_rvalid === 1'b1);
+        last_rready = (vif.axi_rready === 1'b1);
+        last_rdata  = vif.axi_rdata;
+      end
+    endfunction
+
+    function new(virtual orache_bench_if vif, real period_ns);
+      this.vif       = vif;
+      this.period_ns = period_ns;
+      drive_skew_ns  = $itor($rtoi(period_ns * 200.0)) / 1000.0;
+      model             = new();
+      vif.tri_valid         = 0;
+      vif.tri_data          = '0;
+      vif.depth_valid       = 0;
+      vif.depth_data        = '0;
+      vif.stamp0_ready      = 0;
+      vif.stamp1_ready      = 0;
+      vif.axi_awvalid       = 0;
+      vif.axi_awaddr        = '0;
+      vif.axi_awprot        = '0;
+      vif.axi_wvalid        = 0;
+      vif.axi_wdata         = '0;
+      vif.axi_wstrb         = '0;
+      vif.axi_bready        = 0;
+      vif.axi_arvalid       = 0;
+      vif.axi_araddr        = '0;
+      vif.axi_arprot        = '0;
+      vif.axi_rready        = 0;
+      vif.scan_en           = 0;
+      vif.scan_in           = '0;
+      vif.core_rst_n        = 0;
+      vif.cfg_rst_n         = 0;
+      tri_pause         = 1;
+      tri_gap_percent   = 0;
+      tris_taken        = 0;
+      updates_taken     = 0;
+      last_update_cycle = -10;
+      checks_armed      = 0;
+      core_port_low     = 1;
+      cfg_port_low      = 1;
+      core_fall_cycle   = -1;
+      core_rise_cycle   = -1;
+      cfg_fall_cycle    = -1;
+      cfg_rise_cycle    = -1;
+      apply_since_reset = 0;
+      axi_lock          = 0;
+      expect_command    = 0;
+      id_counter        = 0;
+      peak_armed        = 0;
+      history_index     = 0;
+      window_sum        = 0;
+      peak_window       = 0;
+      aw_events         = 0;
+      w_events          = 0;
+      b_events          = 0;
+      ar_events         = 0;
+      r_events          = 0;
+      aw_event_cycle    = 0;
+      w_event_cycle     = 0;
+      ar_event_cycle    = 0;
+      aw_event_cfg      = 0;
+      ar_event_cfg      = 0;
+      b_event_resp      = 0;
+      r_event_data      = 0;
+      r_event_resp      = 0;
+      aw_held           = 0;
+      w_held            = 0;
+      ar_held           = 0;
+      last_bvalid       = 0;
+      last_bready       = 0;
+      last_rvalid       = 0;
+      last_rready       = 0;
+      last_rdata        = '0;
+      for (int k = 0; k < 16; k++) stamp_history[k] = 0;
+      for (int p = 0; p < 2; p++) begin
+        ready_mode[p]  = READY_ALWAYS;
+        ready_hold[p]  = 0;
+        ready_level[p] = 1;
+        last_valid[p]  = 0;
+        last_ready[p]  = 0;
+        last_data[p]   = '0;
+      end
+      shadow_reset();
+      for (int p = 0; p < 2; p++) next_stamp_ready[p] = 1;
+      last_stamp_cycle[0] = 0;
+      last_stamp_cycle[1] = 0;
+      last_take_cycle     = 0;
+      next_tri_valid   = 0;
+      next_tri_data    = '0;
+      next_depth_valid = 0;
+      next_depth_data  = '0;
+      watchdog_limit   = 150000;
+      run_finished     = 0;
+    endfunction
+
+    task watchdog();
+      forever begin
+        core_cycles(1000);
+        if (vif.core_cycle > watchdog_limit) abort_run($sformatf("watchdog: run still going at cycle %0d", vif.core_cycle));
+        if (model.errors > 200) abort_run("too many errors");
+      end
+    endtask
+
+    task run();
+      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+      if (!$value$plusargs("seed=%d", seed)) seed = 1;
+      random_state = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h0000_0100_0000_01b3);
+      for (int k = 0; k < test_name.len(); k++) random_state = (random_state ^ longint'(test_name[k])) * 64'h0000_0100_0000_01b3;
+      if (random_state == 0) random_state = 1;
+      id_offset = range(0, 65535);
+      $display("run %s seed %0d, core_clk period %.3f ns", test_name, seed, period_ns);
+
+      reset_both();
+      case (test_name)
+        "workload":     test_workload();
+        "peak":         test_peak();
+        "ownership":    test_ownership();
+        "clear":        test_clear();
+        "resets":       test_resets();
+        "backpressure": test_backpressure();
+        "word_hazard":  test_word_hazard();
+        "stress":       test_stress();
+        "registers":    test_registers();
+        "random":       test_random();
+        default:        fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_run();
+    endtask
+  endclass
+
+endpackage
