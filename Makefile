@@ -3,19 +3,15 @@ BUILD   ?= build/flow
 THREADS ?= 8
 
 # SOURCES
-# The package first, then every unit. STUBS names a scratch folder whose modules stand in
-# for units that rtl/ does not hold yet.
-STUBS     ?=
-RTL_UNITS := $(filter-out rtl/orache_pkg.sv,$(sort $(wildcard rtl/orache_*.sv)))
-STUB_FILES := $(if $(STUBS),$(foreach file,$(sort $(wildcard $(STUBS)/*.sv)),$(if $(wildcard rtl/$(notdir $(file))),,$(file))))
-RTL_FILES := rtl/orache_pkg.sv $(RTL_UNITS) $(STUB_FILES)
+# The RTL list lives in design.json, package first.
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_FUNC  := constraints/$(DESIGN)_func.sdc
 SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
 FLOW_LIB  := flow/settings.tcl flow/setup.tcl
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place picture check-floorplan check-floorplan-bad equivalence early clean FORCE
+.PHONY: all synth floorplan place picture check-floorplan check-floorplan-bad check-address-map equivalence early bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -123,6 +119,29 @@ equivalence: $(BUILD)/place/placed.odb
 
 early: $(BUILD)/place/placed.odb
 	$(call early,$(BUILD)/place/placed.def,$(BUILD)/early)
+
+# ADDRESS MAP
+# Every one of the 4,080 blocks on its own lane and no word past 254, then the first plan's
+# row-major map, which the check must reject.
+check-address-map:
+	@mkdir -p $(BUILD)/address_map
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --Mdir $(BUILD)/address_map --top-module check_address_map \
+	  -o check rtl/orache_pkg.sv tests/check_address_map.sv > $(BUILD)/address_map/build.log 2>&1
+	$(BUILD)/address_map/check | grep "ADDRESS MAP"
+	@if $(BUILD)/address_map/check +faulty_map > $(BUILD)/address_map/faulty.log 2>&1; then \
+	  echo "the address-map check passed the faulty map"; exit 1; \
+	else \
+	  echo "the address-map check rejected the faulty map, as it must"; \
+	fi
+
+# SIGN-OFF
+# The bench, design description and lock, as CI runs them; the whole sign-off needs a
+# routed layout.
+bench:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/bench
+
+ci:
+	bash scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)

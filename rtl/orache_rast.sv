@@ -2,7 +2,7 @@
 module orache_rast
   import orache_pkg::*;
 #(
-  parameter int TRIS_PER_EVAL = 4
+  parameter int TRIS_PER_EVAL = 6
 ) (
   // CLOCKS AND RESETS
   input  logic         core_clk,
