@@ -91,7 +91,8 @@ The depth of a pixel is ``depth16(z) = (z < 0) ? 0 : z[31:16]``, taken from the 
 value z at the pixel. Depth grows with distance.
 
 A triangle whose clamped box is empty (x0 > x1 or y0 > y1 after clamping to the viewport)
-is taken and dropped, and counted in DROP_COUNT. A triangle that breaks the 32-bit rule is
+is taken and dropped, and counted in DROP_COUNT. So is a triangle none of whose root
+children holds an owned block. A triangle that breaks the 32-bit rule is
 evaluated with wrapping arithmetic. Its stamps are then undefined in coverage, but each
 still lies in an owned block inside the viewport, appears at most once, and the engine
 keeps working on other triangles. A box that does not hold all covered pixels can lose the
@@ -143,9 +144,11 @@ bits     field   meaning
 =======  ======  ===================================================
 
 The local block (lbx, lby) of engine e is the target block (4*lbx + e[1:0], 2*lby + e[2]).
-An update with lbx > 59 or lby > 67 is taken and has no effect. ``depth_ready`` is low while
-the core is in reset and during the 256-cycle initialization after it. Otherwise the engine
-takes an update at most every other cycle.
+An update with lbx > 59 or lby > 67 is taken and has no effect, and counts in
+UPDATE_COUNT if its epoch is current. ``depth_ready`` is low while the core is in reset and
+during the 256-cycle initialization after it. Otherwise the engine takes an update at most
+every other cycle: ``depth_ready`` is low in the cycle after each transfer, and also three
+cycles after it unless an update was taken two cycles after it.
 
 Hierarchical-Z values
 ---------------------
@@ -161,7 +164,7 @@ engine guarantees is defined per region r of B:
 
 At every cycle t the block maximum of B is at least ``Flow(B, t)``. A quad of a triangle
 may be left out only if its nearest depth is greater than ``Flow(B, t)`` at some cycle t
-between the cycle the triangle was taken and the cycle its last stamp left. A verifier that
+between the cycle the triangle was taken and the next cycle at which STATUS shows IDLE. A verifier that
 takes the smallest ``Flow`` over that window, or over the whole run when updates only move
 nearer, has a sound must-send rule.
 
@@ -169,7 +172,19 @@ After a core reset and after every clear, every block maximum equals the clear v
 (0xFFFF after a core reset). The engine also lowers a block maximum to the largest depth
 reported for that block once all 16 regions have reported since the block entered the
 combine cache, so a block that is fully written nearer culls later triangles behind it.
-How much it culls beyond the rule above is not specified.
+Two further promises hold when a triangle's walk is the only traffic, with no other
+triangle in flight and no update taken in the last 10 cycles:
+
+* If all 16 regions of a block have reported since the block entered the combine cache,
+  with no update of another block on the same cache index in between, the block maximum
+  equals the largest depth reported, and no quad of that block whose nearest depth is
+  greater than it is sent.
+* If every block maximum that the walk meets is above 0x7FFF (the clear value after a
+  reset, for example), the depth test rejects nothing and the walk is fixed by the
+  triangle. EVAL_COUNT then grows by exactly the number of child tiles that the traversal
+  in the specification ("Evaluation") evaluates, and CULL_COUNT does not grow.
+
+Beyond these, how much the engine culls is not specified.
 
 Register map
 ------------
@@ -303,7 +318,10 @@ cfg reset against triangle and update traffic          traffic continues under t
 Throughput
 ----------
 
-The intake takes up to one triangle per cycle. Each evaluator makes up to one tile
+The intake takes up to one triangle per cycle. It sends each triangle to the evaluator
+with fewer roots queued, evaluator 0 on a tie, so a steady stream keeps both stamp ports
+busy. A stamp port held not-ready stalls its evaluator once the stamp queue is full, and
+the intake soon after, once that evaluator's root queue is full. Each evaluator makes up to one tile
 evaluation per cycle, and each stamp port sends up to one stamp per cycle. A walk of one
 triangle stays on one evaluator, so two evaluations per cycle need triangles for both.
 The measured sustained rate is given in the README with the run that made it.
