@@ -1,0 +1,26 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is setup at the slow corner with the 5%
+derates and the uncertainty of the functional SDC, hold at the corner named. Area is
+standard-cell area without macros (6,471.8 um2) and taps.
+
+=====  ===========================  ==========  ========  =========  =========  ==========  =====  ==========  ========================================
+run    stage reached                cells       WNS (ps)  TNS (ps)   hold (ps)  overflow    DRC    area (um2)  record
+=====  ===========================  ==========  ========  =========  =========  ==========  =====  ==========  ========================================
+S1     synthesis, 4 slots           47,853      -138      n/a        n/a        n/a         n/a    7,233       ``sizing.rst``
+P1     detailed placement, 4 slots  52,555      -119.4    -1,359.4   15.9 (SS)  3 edges     n/a    8,512.9     ``placement_counters.rst``
+P2     detailed placement, 4 slots  n/r         -2.4      -2.4       13.7 (SS)  16 edges    n/a    8,600       ``placement_counters.rst``
+S2     synthesis, 6 and 8 slots     49,249 /    -157 /    n/a        n/a        n/a         n/a    7,618 /     ``sizing.rst``
+                                    51,963      -248                                               8,125
+M0     mutant baseline              n/a         n/a       n/a        n/a        n/a         n/a    n/a         ``mutant_baseline.rst``
+S3     synthesis, 6 slots           49,888      -140      n/a        n/a        n/a         n/a    7,673       ``placement_six_slots.rst``
+P3     detailed placement, 6 slots  54,962      -12.7     -14.6      12.7 (SS)  2 edges     n/a    9,104.7     ``placement_six_slots.rst``
+M1     mutants, 6 slots             n/a         n/a       n/a        n/a        n/a         n/a    n/a         ``mutant_baseline.rst``
+=====  ===========================  ==========  ========  =========  =========  ==========  =====  ==========  ========================================
+
+Synthesis WNS is the synthesis tool's own figure before any repair and with its wire
+estimate; it is not comparable with the placed figures. Hold at placement is read at the
+slow corner with ideal clocks; the fast-corner hold check needs the clock tree. P2's cell
+count was not recorded (n/r) before the next run overwrote its report, and its area is
+taken from its utilization of 55.3%.
