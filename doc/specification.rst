@@ -257,3 +257,52 @@ each evaluator, each tile queue, each slot, the depth store and the combine cach
 reset, so an idle engine stops almost every branch. No register sits behind two gates in
 series. The gates are the kit's integrated clock gate behind ``orache_clock_gate``, with
 the test enable driven by ``scan_en`` so that every register shifts.
+
+Floorplan
+---------
+
+The block is a rectangle of aspect 1.2:1 (width over height), sized for 54% utilization of
+standard cells and macros over the core area, counted on the scan-inserted netlist. The
+outline is drawn from synthesis until RTL freeze and fixed then.
+
+==================================================  ==========
+item                                                area (um2)
+==================================================  ==========
+triangle store, 1 x 33.25 x 46.8 um                 1,556.1
+tile queues, 6 x 8.36 x 28.0 um                     1,404.5
+depth banks and combine cache, 5 x 16.72 x 42.0 um  3,511.2
+all macros                                          6,471.8
+==================================================  ==========
+
+With the standard-cell area A of the scan-inserted netlist, the core area is
+``(A + 6,471.8) / 0.54``, its width ``sqrt(1.2 * core)`` and its height the width over 1.2,
+rounded to whole rows (0.27 um), with a 2.16 um margin to the die edge. The flow computes
+the figures and prints them in ``outline.rpt``.
+
+The placement follows the data flow:
+
+* West edge: the triangle and depth input pins. The triangle store and the combine cache
+  sit against this edge with their pins facing east (mirrored), beside the intake and the
+  update pipeline.
+* Middle band: the four depth banks in a row, pins facing west into channels that hold the
+  read crossbar, the last bank flush with the east edge.
+* North band: evaluator 0's three queue macros in the middle of the north edge. South band:
+  evaluator 1's, in the middle of the south edge, each facing west into a 12 um channel
+  that keeps tapped rows for the queue logic and hold buffers.
+* East edge: stamp0 pins in the north half, stamp1 in the south half. South edge: the AXI
+  pins and cfg_clk in the west half, beside the register file. North edge: core_clk, the
+  resets and the scan ports.
+
+Macros keep R0 or MY so that their M4 pins stay horizontal, and each has a 2.16 um keep-out
+ring with no rows inside it. Signals route on M2 to M7, clocks on M4 to M7.
+
+Power grid
+----------
+
+M1 and M2 carry the follow-pin rails, M5 and M6 straps at a 10.8 um pitch, and M8 and M9 a
+mesh at a 5.4 um pitch whose M9 straps are the block's supply pins. The mesh pitch is set
+so that each net's M9 straps cross even the 8.36 um register files. Each macro joins the
+grid through M5 and M6 straps over its M4 supply pins. The static IR-drop limit of 3% per
+rail is the block's own share, measured from its M9 pins; the chip's grid above adds its
+own drop. The drop is computed with 2.5 mW for each 256x64 and 64x64 macro and 5 mW for
+the triangle store, beside the standard cells' power on the workload.
