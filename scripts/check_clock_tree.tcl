@@ -1,0 +1,90 @@
+# openroad passes no arguments to a script, so the inputs come as CLOCK_TREE_DEF,
+# CLOCK_TREE_SDC and, once the layout is routed and extracted, CLOCK_TREE_SPEF.
+source [file join [file dirname [info script]] .. flow settings.tcl]
+set limits {core_clk 350.0 cfg_clk 420.0}
+set skew_limit 80.0
+set failures 0
+
+proc fail {text} {
+  global failures
+  puts "FAIL  clock tree: $text"
+  incr failures
+}
+
+foreach name {CLOCK_TREE_DEF CLOCK_TREE_SDC} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    fail "no readable $name"
+    exit 1
+  }
+}
+
+# DESIGN AT THE SLOW CORNER
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
+read_def $::env(CLOCK_TREE_DEF)
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_TREE_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+if {[info exists ::env(CLOCK_TREE_SPEF)] && $::env(CLOCK_TREE_SPEF) ne ""} {
+  read_spef $::env(CLOCK_TREE_SPEF)
+  set parasitics "extracted"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+puts "      parasitics $parasitics"
+
+# TREE PRESENT
+# Without a tree the port's own net reaches the registers, and the arrival times would
+# only be that net's estimate, so a register clock pin on a clock port's net fails.
+set block [ord::get_db_block]
+foreach clock [dict keys $limits] {
+  set port [$block findBTerm $clock]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    fail "no port $clock"
+    continue
+  }
+  set direct 0
+  foreach iterm [[$port getNet] getITerms] {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] && [get_property $pin is_register_clock]} { incr direct }
+  }
+  if {$direct} { fail "no built tree on $clock: $direct register clock pins on its port net" }
+}
+if {$failures} { exit 1 }
+
+# ARRIVALS
+# Each register clock pin takes the arrival midway between early and late, as the port
+# budgets do; macros and clock gates are no sinks of the register tree.
+foreach clock [dict keys $limits] {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      fail "no arrival at [get_full_name $pin]"
+      continue
+    }
+    lappend arrivals [expr {($early + $late) / 2}]
+  }
+  if {![llength $arrivals]} {
+    fail "$clock reaches no register"
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  set skew [expr {$high - $low}]
+  puts [format "FIGURE insertion_delay_%s_ps %.1f" $clock $mean]
+  puts [format "FIGURE insertion_delay_%s_min_ps %.1f" $clock $low]
+  puts [format "FIGURE insertion_delay_%s_max_ps %.1f" $clock $high]
+  puts [format "FIGURE skew_%s_ps %.1f" $clock $skew]
+  set text [format "%s over %d registers: insertion delay %.1f ps (%.1f to %.1f, limit %.0f), skew %.1f ps (limit %.0f)" \
+    $clock [llength $arrivals] $mean $low $high [dict get $limits $clock] $skew $skew_limit]
+  if {$mean > [dict get $limits $clock] || $skew > $skew_limit} { fail $text } else { puts "PASS  clock tree: $text" }
+}
+if {$failures} { exit 1 }

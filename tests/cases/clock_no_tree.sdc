@@ -1,0 +1,5 @@
+create_clock -name core_clk -period 909 [get_ports core_clk]
+create_clock -name cfg_clk -period 1818 [get_ports cfg_clk]
+set_case_analysis 0 [get_ports scan_en]
+set_input_delay -clock core_clk 364 [get_ports tri_valid]
+set_output_delay -clock core_clk 364 [get_ports tri_ready]
