@@ -67,6 +67,7 @@
       "+test=word_hazard",
       "+test=stress",
       "+test=registers",
+      "+test=culling",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

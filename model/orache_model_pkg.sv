@@ -184,6 +184,7 @@ package orache_model_pkg;
     int          port;
     int          stamp_count;
     bit [3:0]    received[int];
+    bit          lone;      // walked with no other triangle in flight and no recent update
 
     function new(bit [447:0] word, core_setup_t setup, bit epoch, era_record era, longint cycle);
       for (int p = 0; p < 4; p++) begin
@@ -208,6 +209,7 @@ package orache_model_pkg;
       checked          = 0;
       port             = -1;
       stamp_count      = 0;
+      lone             = 0;
       exact            = 1;
       for (int p = 0; p < 4; p++) begin
         for (int corner = 0; corner < 4; corner++) begin
@@ -220,29 +222,90 @@ package orache_model_pkg;
     endfunction
 
     // Root level and child mask of the intake
-    function bit root_mask_nonempty();
+    function int root_level();
       int level;
       int side;
-      int origin_x;
-      int origin_y;
-      int engine;
-      engine = setup.engine;
-      side   = max_int(x1 - x0 + 1, y1 - y0 + 1);
-      level  = 1;
+      side  = max_int(x1 - x0 + 1, y1 - y0 + 1);
+      level = 1;
       while ((1 << level) < side) level++;
+      return level;
+    endfunction
+
+    function bit [3:0] root_mask();
+      bit [3:0] mask;
+      int       level;
+      int       origin_x;
+      int       origin_y;
+      int       engine;
+      engine   = setup.engine;
+      level    = root_level();
       origin_x = x0 & ~((1 << level) - 1);
       origin_y = y0 & ~((1 << level) - 1);
+      mask     = '0;
       for (int k = 0; k < 4; k++) begin
         int child_x;
         int child_y;
         child_x = origin_x + (k & 1) * (1 << level);
         child_y = origin_y + (k >> 1) * (1 << level);
         if (child_x > x1 || child_y > y1) continue;
-        if (level >= 6) return 1;
-        if (level == 5 && ((child_x >> 5) & 1) == ((engine >> 1) & 1)) return 1;
-        if (level <= 4 && owned(engine, child_x, child_y)) return 1;
+        if (level >= 6) mask[k] = 1;
+        if (level == 5 && ((child_x >> 5) & 1) == ((engine >> 1) & 1)) mask[k] = 1;
+        if (level <= 4 && owned(engine, child_x, child_y)) mask[k] = 1;
       end
-      return 0;
+      return mask;
+    endfunction
+
+    function bit root_mask_nonempty();
+      return root_mask() != 0;
+    endfunction
+
+    // TRAVERSAL WITHOUT DEPTH TEST
+    // A quadrant of level q at (x, y) with side h, tested on its corner grid points
+    function bit quadrant_kept(int q, int x, int y, int h);
+      int engine;
+      engine = setup.engine;
+      for (int p = 0; p < 3; p++) begin
+        if (plane(p, x, y) < 0 && plane(p, x + h, y) < 0 && plane(p, x, y + h) < 0 && plane(p, x + h, y + h) < 0)
+          return 0;
+      end
+      if (x > setup.vx1 || x + h - 1 < setup.vx0 || y > setup.vy1 || y + h - 1 < setup.vy0) return 0;
+      if (q == 5 && ((x >> 5) & 1) != ((engine >> 1) & 1)) return 0;
+      if (q <= 4 && !owned(engine, x, y)) return 0;
+      return 1;
+    endfunction
+
+    // Evaluations of one child of level c at (x, y) and of everything pushed below it
+    function longint child_evaluations(int c, int x, int y);
+      longint count;
+      int     h;
+      count = 1;
+      if (c == 1) return count;
+      h = 1 << (c - 1);
+      for (int k = 0; k < 4; k++) begin
+        int qx0;
+        int qy0;
+        qx0 = x + (k & 1) * h;
+        qy0 = y + (k >> 1) * h;
+        if (quadrant_kept(c - 1, qx0, qy0, h)) count += child_evaluations(c - 1, qx0, qy0);
+      end
+      return count;
+    endfunction
+
+    // Child tiles evaluated for the whole walk when the depth test rejects nothing
+    function longint evaluations();
+      bit [3:0] mask;
+      int       level;
+      longint   count;
+      if (intake_drop) return 0;
+      level = root_level();
+      mask  = root_mask();
+      count = 0;
+      for (int k = 0; k < 4; k++) begin
+        if (mask[k])
+          count += child_evaluations(level, (x0 & ~((1 << level) - 1)) + (k & 1) * (1 << level),
+                                     (y0 & ~((1 << level) - 1)) + (k >> 1) * (1 << level));
+      end
+      return count;
     endfunction
 
     function int plane(int p, int x, int y);
@@ -312,6 +375,12 @@ package orache_model_pkg;
     int             quad_budget;     // candidate quads examined per triangle
     longint         stamps_seen[2];
 
+    // Block maxima known exactly: all 16 regions reported since the block entered the cache
+    int             exact_max[int];
+    bit             lone_walks;      // the bench offers one triangle at a time with no update in flight
+    longint         behind_quads;    // quads checked to be left out
+    longint         checked_evaluations;
+
     function new();
       error_limit = 30;
       quad_budget = 40000;
@@ -320,6 +389,9 @@ package orache_model_pkg;
       core_reset(-100);
       stamps_seen[0] = 0;
       stamps_seen[1] = 0;
+      lone_walks     = 0;
+      behind_quads   = 0;
+      checked_evaluations = 0;
     endfunction
 
     function void error(string message);
@@ -346,6 +418,7 @@ package orache_model_pkg;
       update_count        = 0;
       stale_count         = 0;
       update_counts_exact = 1;
+      exact_max.delete();
     endfunction
 
     // COMMANDS
@@ -362,6 +435,7 @@ package orache_model_pkg;
       setup = command_setup;
       if (command_flips > 0) begin
         if (command_flips == 1) epoch = !epoch;
+        exact_max.delete();
         era_count++;
         era = new(setup.clear_value, era_count);
       end
@@ -381,6 +455,7 @@ package orache_model_pkg;
       triangle_record record;
       if (command_pending && cycle > command_switch_cycle) apply_command();
       record = new(word, setup, epoch, era, cycle);
+      record.lone = lone_walks;
       if (triangles.exists(record.id) && !triangles[record.id].aborted && !triangles[record.id].checked)
         error($sformatf("bench reused ID 0x%04h while it was in flight", record.id));
       triangles[record.id] = record;
@@ -482,6 +557,13 @@ package orache_model_pkg;
         if (expected != coverage)
           error($sformatf("%s: expected coverage %b for %s", where, expected, record.text()));
       end
+      if (record.lone && record.exact) begin
+        int block;
+        block = block_key(qx >> 5, qy >> 4);
+        if (exact_max.exists(block) && record.quad_nearest(qx, qy) > exact_max[block])
+          error($sformatf("%s: nearest depth 0x%04h is behind the block maximum 0x%04h, which all 16 regions set, for %s",
+                          where, record.quad_nearest(qx, qy), exact_max[block], record.text()));
+      end
       record.received[key] = coverage;
       record.last_stamp_cycle = cycle;
       record.stamp_count++;
@@ -569,6 +651,23 @@ package orache_model_pkg;
         end
       end
       if (missing > 4) error($sformatf("%0d quads missing in all for %s", missing, record.text()));
+    endfunction
+
+    // Covered quads in blocks of known maximum that lie behind it
+    function int behind_count(triangle_record record);
+      int count;
+      count = 0;
+      if (!record.exact || record.dropped) return 0;
+      for (int qy = record.y0 >> 1; qy <= record.y1 >> 1; qy++) begin
+        for (int qx = record.x0 >> 1; qx <= record.x1 >> 1; qx++) begin
+          int block;
+          block = block_key(qx >> 5, qy >> 4);
+          if (!exact_max.exists(block)) continue;
+          if (record.quad_coverage(qx, qy) == 0) continue;
+          if (record.quad_nearest(qx, qy) > exact_max[block]) count++;
+        end
+      end
+      return count;
     endfunction
 
     // QUADS OF ONE TRIANGLE, FOR GENERATORS AND SUMMARIES

@@ -46,6 +46,8 @@ package orache_bench_pkg;
     longint unsigned random_state;
     longint          watchdog_limit;
     bit              run_finished;
+    bit              drain_quiet;
+    bit              tainted[int];     // blocks left with a partial cache entry
 
     bit [447:0]      tri_queue[$];
     bit              tri_pause;
@@ -869,7 +871,7 @@ package orache_bench_pkg;
         if (waited > 20000) abort_run({label, ": stamps kept coming after IDLE"});
       end
       model.checkpoint(vif.core_cycle);
-      $display("%s: drained at cycle %0d, %0d triangles taken, %0d stamps, %0d must-send quads checked, %0d errors",
+      if (!drain_quiet) $display("%s: drained at cycle %0d, %0d triangles taken, %0d stamps, %0d must-send quads checked, %0d errors",
                label, vif.core_cycle, tris_taken, model.stamps_seen[0] + model.stamps_seen[1], model.must_send_quads,
                model.errors);
     endtask
@@ -895,6 +897,18 @@ package orache_bench_pkg;
       $display("%s: counters checked, %0d triangles, %0d dropped, %0d stamps, %0d updates, %0d stale, %0d culls",
                label, model.tri_count, model.drop_count, model.stamp_count, model.update_count, model.stale_count, value);
     endtask
+
+    // A steady stream goes to the evaluator with fewer roots queued, so both ports carry stamps
+    function void check_port_share(string label);
+      longint total;
+      total = model.stamps_seen[0] + model.stamps_seen[1];
+      if (total < 400) return;
+      for (int p = 0; p < 2; p++) begin
+        if (8 * model.stamps_seen[p] < total)
+          fail($sformatf("%s: stamp port %0d carried %0d of %0d stamps under a steady stream", label, p,
+                         model.stamps_seen[p], total));
+      end
+    endfunction
 
     function int random_engine();
       return range(0, 7);
@@ -955,6 +969,7 @@ package orache_bench_pkg;
                cycle_start, cycle_end, cycle_end - cycle_start, eval_end - eval_start, tris_taken - taken_start, engine);
       $display("FIGURE tile_evaluations_per_cycle %.3f", rate);
       drain("workload");
+      check_port_share("workload");
       check_counters("workload", 1);
 
       // Idle with clocks running
@@ -980,6 +995,7 @@ package orache_bench_pkg;
         tri_queue.push_back(sized_triangle(60, 200, range(16'h0400, 16'h6000)));
       end
       drain("peak");
+      check_port_share("peak");
       peak_armed = 0;
       $display("peak: %0d stamps in the busiest 16 cycles", peak_window);
       $display("FIGURE peak_stamps_per_cycle %.3f", real'(peak_window) / 16.0);
@@ -1386,6 +1402,297 @@ package orache_bench_pkg;
       drain("stress, full viewport");
       if (model.partial_triangles > 0) $display("stress: must-send sampled on %0d triangles", model.partial_triangles);
       check_counters("stress", 1);
+    endtask
+
+    // TEST: CULLING
+    // Each walk runs alone, at least 10 cycles after the last update, so that the block
+    // maxima filled in full and the evaluation count are exact.
+    task lone_walk(bit [447:0] word, bit no_depth_test, string label);
+      logic [31:0]    eval_before;
+      logic [31:0]    cull_before;
+      logic [31:0]    eval_after;
+      logic [31:0]    cull_after;
+      triangle_record record;
+      longint         expected;
+      int             behind;
+      read_register(REG_EVAL_COUNT, eval_before);
+      read_register(REG_CULL_COUNT, cull_before);
+      model.lone_walks = 1;
+      tri_pause        = 0;
+      tri_queue.push_back(word);
+      drain_quiet      = 1;
+      drain(label);
+      drain_quiet      = 0;
+      model.lone_walks = 0;
+      read_register(REG_EVAL_COUNT, eval_after);
+      read_register(REG_CULL_COUNT, cull_after);
+      record = model.triangles[int'(word[447:432])];
+      if (no_depth_test) begin
+        expected = record.evaluations();
+        model.checked_evaluations += expected;
+        if (eval_after - eval_before != 32'(expected))
+          fail($sformatf("%s: EVAL_COUNT grew by %0d, the traversal evaluates %0d child tiles for %s (root level %0d, mask %b)",
+                         label, eval_after - eval_before, expected, record.text(), record.root_level(), record.root_mask()));
+        if (cull_after != cull_before)
+          fail($sformatf("%s: CULL_COUNT grew by %0d with every block maximum above 0x7fff", label, cull_after - cull_before));
+      end else begin
+        behind = model.behind_count(record);
+        model.behind_quads += behind;
+        if (behind > 0 && cull_after == cull_before)
+          fail($sformatf("%s: %0d covered quads lie behind their block maxima and CULL_COUNT did not grow", label, behind));
+      end
+    endtask
+
+    // Depth plane with the given slopes through `depth` at (x, y), halved until it fits 32 bits
+    function void depth_plane(int depth, int x, int y, longint slope_x, longint slope_y, output longint za,
+                              output longint zb, output longint zc);
+      forever begin
+        zc = (longint'(depth) <<< 16) + range(0, 65535) - slope_x * x - slope_y * y;
+        if (fits32(slope_x, slope_y, zc)) break;
+        slope_x = slope_x / 2;
+        slope_y = slope_y / 2;
+      end
+      za = slope_x;
+      zb = slope_y;
+    endfunction
+
+    function longint random_slope();
+      longint magnitude;
+      case (range(0, 5))
+        0:       magnitude = 0;
+        1:       magnitude = range(1, 4096);
+        2, 3:    magnitude = range(4096, 65536);
+        default: magnitude = range(65536, 200000);
+      endcase
+      return chance(50) ? -magnitude : magnitude;
+    endfunction
+
+    // Small and medium triangles with steep depth planes, so that quad depths spread over the bound
+    function bit [447:0] culling_triangle(int engine);
+      int         size;
+      int         ox;
+      int         oy;
+      int         scale;
+      longint     x[3];
+      longint     y[3];
+      longint     za;
+      longint     zb;
+      longint     zc;
+      bit [447:0] word;
+      scale = 16;
+      case (range(0, 3))
+        0: begin
+          size = range(3, 15);
+          ox   = block_origin_x(engine, range(0, 59)) + range(0, 15 - size);
+          oy   = block_origin_y(engine, range(0, last_local_row(engine))) + range(0, 15 - size);
+        end
+        1: begin
+          size = range(16, 90);
+          ox   = range(0, 3839 - size);
+          oy   = range(0, 2159 - size);
+        end
+        2: begin
+          size = range(2, 40);
+          ox   = 16 * range(1, 239) - range(0, size);
+          oy   = 16 * range(1, 134) - range(0, size);
+        end
+        default: begin
+          size = 16;
+          ox   = block_origin_x(engine, range(0, 59));
+          oy   = block_origin_y(engine, range(0, last_local_row(engine)));
+        end
+      endcase
+      if (size == 16) begin
+        // Whole block
+        x[0] = 16 * ox - 8;
+        y[0] = 16 * oy - 8;
+        x[1] = 16 * (ox + 40);
+        y[1] = 16 * oy - 8;
+        x[2] = 16 * ox - 8;
+        y[2] = 16 * (oy + 40);
+      end else begin
+        for (int k = 0; k < 3; k++) begin
+          x[k] = scale * ox + range(0, scale * size);
+          y[k] = scale * oy + range(0, scale * size);
+        end
+        if ((x[1] - x[0]) * (y[2] - y[0]) == (x[2] - x[0]) * (y[1] - y[0])) x[2] = x[2] + scale;
+        if ((x[1] - x[0]) * (y[2] - y[0]) == (x[2] - x[0]) * (y[1] - y[0])) y[2] = y[2] + scale;
+      end
+      depth_plane(range(16'h0800, 16'h3000), ox + size / 2, oy + size / 2, random_slope(), random_slope(), za, zb, zc);
+      word = build_triangle(x[0], y[0], x[1], y[1], x[2], y[2], scale, za, zb, zc, 0);
+      return word;
+    endfunction
+
+    // Sixteen region updates with largest depth `depth`, in random order
+    function void fill_block_mixed(int lbx, int lby, int depth);
+      int order[16];
+      int top;
+      for (int k = 0; k < 16; k++) order[k] = k;
+      for (int k = 15; k > 0; k--) begin
+        int pick;
+        int swap;
+        pick        = range(0, k);
+        swap        = order[k];
+        order[k]    = order[pick];
+        order[pick] = swap;
+      end
+      top = range(0, 15);
+      for (int k = 0; k < 16; k++) begin
+        int region_depth;
+        region_depth = (k == top || chance(30)) ? depth : depth - range(0, 16'h0200);
+        if (region_depth < 0) region_depth = 0;
+        push_update(lbx, lby, order[k], region_depth, model.epoch);
+      end
+      model.exact_max[block_key(lbx, lby)] = depth;
+    endfunction
+
+    // Lower each owned block that a triangle covers to a depth taken from its own quads
+    task boundary_round(int engine, int number);
+      bit [447:0]     word;
+      triangle_record record;
+      int             nearest[int][$];
+      int             blocks;
+      int             tries;
+      tries = 0;
+      forever begin
+        word   = culling_triangle(engine);
+        record = new(word, model.setup, model.epoch, model.era, vif.core_cycle);
+        nearest.delete();
+        if (!record.intake_drop && record.exact) begin
+          for (int qy = record.y0 >> 1; qy <= record.y1 >> 1; qy++) begin
+            for (int qx = record.x0 >> 1; qx <= record.x1 >> 1; qx++) begin
+              if (record.quad_coverage(qx, qy) == 0) continue;
+              nearest[block_key(qx >> 5, qy >> 4)].push_back(record.quad_nearest(qx, qy));
+            end
+          end
+        end
+        blocks = nearest.num();
+        tries++;
+        if (blocks > 0 && blocks <= 8) begin
+          bit clean;
+          clean = 1;
+          foreach (nearest[key]) if (tainted.exists(key)) clean = 0;
+          if (clean) break;
+        end
+        if (tries > 200) begin
+          fail("bench found no triangle for a boundary round");
+          return;
+        end
+      end
+
+      foreach (nearest[key]) begin
+        int values[$];
+        int depth;
+        values = nearest[key];
+        values.sort();
+        case (range(0, 9))
+          0, 1, 2: depth = values[0];
+          3, 4:    depth = values[range(0, values.size() - 1)];
+          5:       depth = values[values.size() - 1];
+          6, 7:    depth = values[0] - range(1, 3);
+          default: depth = values[range(0, values.size() - 1)] + range(-2, 2);
+        endcase
+        if (depth < 0) depth = 0;
+        fill_block_mixed(key % 64, key / 64, depth);
+      end
+      wait_updates_taken(4000);
+      core_cycles(16);
+      lone_walk(word, 0, $sformatf("boundary round %0d", number));
+    endtask
+
+    // A small raise after a lowering, behind a partial cache entry
+    task raise_round(int engine, int number);
+      int         lbx;
+      int         lby;
+      int         key;
+      int         low;
+      int         raised;
+      int         first;
+      int         second;
+      int         x;
+      int         y;
+      longint     za;
+      longint     zb;
+      longint     zc;
+      bit [447:0] word;
+      do begin
+        lbx = range(0, 59);
+        lby = range(0, last_local_row(engine));
+        key = block_key(lbx, lby);
+      end while (tainted.exists(key) || model.exact_max.exists(key));
+      tainted[key] = 1;
+      low    = range(16'h0800, 16'h5000);
+      raised = low + range(1, 32);
+      fill_block(lbx, lby, low, model.epoch);
+      wait_updates_taken(1000);
+      core_cycles(16);
+      first  = range(0, 15);
+      second = (first + range(1, 15)) % 16;
+      if (chance(75)) push_update(lbx, lby, first, low - range(0, 64), model.epoch);
+      push_update(lbx, lby, second, raised, model.epoch);
+      wait_updates_taken(1000);
+      core_cycles(16);
+      x = block_origin_x(engine, lbx);
+      y = block_origin_y(engine, lby);
+      if (chance(70)) begin
+        za = 0;
+        zb = 0;
+        zc = (longint'(raised) <<< 16) + range(0, 65535);
+      end else begin
+        za = range(0, 2048);
+        zb = range(0, 2048);
+        zc = (longint'(raised) <<< 16) - za * x - zb * y;
+      end
+      word = build_triangle(16 * x - 8, 16 * y - 8, 16 * (x + 40), 16 * y - 8, 16 * x - 8, 16 * (y + 40), 16, za, zb, zc, 0);
+      lone_walk(word, 0, $sformatf("raise round %0d, block (%0d,%0d) from 0x%04h to 0x%04h", number, lbx, lby, low, raised));
+    endtask
+
+    task test_culling();
+      int engine;
+      watchdog_limit = 300000;
+
+      // No depth test: block maxima at the clear value, EVAL_COUNT follows the traversal
+      engine = random_engine();
+      configure_full(engine);
+      for (int n = 0; n < 120; n++) begin
+        bit [447:0] word;
+        case (range(0, 9))
+          0, 1, 2: word = small_triangle(engine, range(0, 59), range(0, last_local_row(engine)), range(16'h0400, 16'h7000));
+          3, 4, 5: word = straddling_triangle(range(16'h0400, 16'h7000));
+          6:       word = sized_triangle(20, 120, range(16'h0400, 16'h7000));
+          7:       word = sized_triangle(1, 4, range(16'h0400, 16'h7000));
+          8:       word = culling_triangle(engine);
+          default: word = chance(80) ? sized_triangle(120, 300, range(16'h0400, 16'h7000)) : empty_box_triangle();
+        endcase
+        lone_walk(word, 1, $sformatf("evaluation walk %0d", n));
+      end
+      $display("culling: %0d evaluations checked on lone walks at engine %0d", model.checked_evaluations, engine);
+
+      // Cut viewport, another engine, a far clear value
+      engine = random_engine();
+      configure(engine, {4'd0, 12'(range(1800, 4095)), 4'd0, 12'(range(0, 300))},
+                {4'd0, 12'(range(1000, 4095)), 4'd0, 12'(range(0, 200))}, range(16'h8000, 16'hffff), 1'b1);
+      for (int n = 0; n < 60; n++) begin
+        bit [447:0] word;
+        case (range(0, 3))
+          0:       word = small_triangle(engine, range(0, 59), range(0, last_local_row(engine)), range(16'h0400, 16'h7000));
+          1:       word = straddling_triangle(range(16'h0400, 16'h7000));
+          2:       word = culling_triangle(engine);
+          default: word = sized_triangle(20, 200, range(16'h0400, 16'h7000));
+        endcase
+        lone_walk(word, 1, $sformatf("evaluation walk %0d, cut viewport", n));
+      end
+      $display("culling: %0d evaluations checked on lone walks", model.checked_evaluations);
+
+      // Blocks lowered to depths on and around their quads
+      engine = random_engine();
+      configure_full(engine);
+      for (int n = 0; n < 240; n++) begin
+        if (n % 5 == 4) raise_round(engine, n);
+        else boundary_round(engine, n);
+      end
+      $display("culling: %0d quads checked to be left out, %0d must-send quads", model.behind_quads, model.must_send_quads);
+      check_counters("culling", 1);
     endtask
 
     // TEST: REGISTERS
@@ -1904,6 +2211,7 @@ package orache_bench_pkg;
       next_depth_data  = '0;
       watchdog_limit   = 150000;
       run_finished     = 0;
+      drain_quiet      = 0;
     endfunction
 
     task watchdog();
@@ -1934,6 +2242,7 @@ package orache_bench_pkg;
         "word_hazard":  test_word_hazard();
         "stress":       test_stress();
         "registers":    test_registers();
+        "culling":      test_culling();
         "random":       test_random();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
