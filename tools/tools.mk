@@ -40,11 +40,36 @@ layout = FLOW_SDC=$(SDC_FUNC) FLOW_OUT=$(2) $(3) \
   $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2)/$(basename $(notdir $(1))).log $(1) > /dev/null 2>&1 \
   || { tail -20 $(2)/$(basename $(notdir $(1))).log; exit 1; }
 
+# A stage that also adds its wall time to the stage table
+# $(call timed_layout,SCRIPT,OUT,INPUT VARIABLE)
+timed_layout = mkdir -p $(2) && start=$$(date +%s) && { $(call layout,$(1),$(2),$(3)); } \
+  && echo "$(notdir $(2)) $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt
+
 # PICTURE
 # $(call picture,DEF,PNG)
 picture = FLOW_DEF=$(1) FLOW_IMAGE=$(2) QT_QPA_PLATFORM=offscreen \
   $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(dir $(2))picture.log 2>&1 \
   || { tail -20 $(dir $(2))picture.log; exit 1; }
+
+# $(call picture_with,SCRIPT,DEF,PNG)
+picture_with = FLOW_DEF=$(2) FLOW_IMAGE=$(3) QT_QPA_PLATFORM=offscreen \
+  $(OPENROAD) -no_init -no_splash -exit $(1) > $(dir $(3))picture.log 2>&1 \
+  || { tail -20 $(dir $(3))picture.log; exit 1; }
+
+# GDS
+# KLayout streams the DEF with the platform's layer map and merges the cells' layouts; the
+# SRAM models have no layout and stay empty cells.
+PYTHON_EXE ?= python3
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS     := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach name,fakeram_256x64 fakeregfile_64x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(name).lef)
+
+# $(call gds_merge,DEF,GDS)
+gds_merge = $(PYTHON_EXE) scripts/gds_merge.py --def $(1) --top $(DESIGN) --tech $(KLAYOUT_TECH) \
+  --lef $(CELL_LEFS) --gds $(CELL_GDS) --allow-empty 'fake.*' --out $(2) > $(dir $(2))gds_merge.log 2>&1 \
+  || { tail -20 $(dir $(2))gds_merge.log; exit 1; }
 
 # EQUIVALENCE
 # The last netlist of the flow against the RTL, both without scan_out, which the RTL ties
@@ -95,3 +120,7 @@ early = $(SIGNOFF) run signoff/$(DESIGN).toml --early $(1) --out $(2)
 
 comma := ,
 space := $(subst ,, )
+
+# FOUR-STATE SIMULATION
+# $(call four_state_sim,FILE_LIST,TOP,LOG)
+four_state_sim = poppy sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1
