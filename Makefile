@@ -8,10 +8,13 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 SDC_FUNC  := constraints/$(DESIGN)_func.sdc
 SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
 FLOW_LIB  := flow/settings.tcl flow/setup.tcl
+CORNER_LIB := flow/settings.tcl flow/corners.tcl
 
 include tools/tools.mk
+include scripts/checks.mk
 
 .PHONY: all synth floorplan place picture check-floorplan check-floorplan-bad check-address-map equivalence early bench ci clean FORCE
+.PHONY: cts route final gds picture-final timing equivalence-final signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -65,7 +68,7 @@ $(BUILD)/grid/grid.odb: $(BUILD)/grid/inputs.sha
 place: $(BUILD)/place/placed.rpt $(BUILD)/place/placed.png $(BUILD)/place/$(DESIGN)_shift.rpt
 
 $(BUILD)/global/inputs.sha: $(BUILD)/grid/grid.odb FORCE
-	$(call stamp,$(BUILD)/grid/grid.odb $(SDC_FUNC) $(FLOW_LIB) flow/place_global.tcl)
+	$(call stamp,$(BUILD)/grid/grid.odb $(SDC_FUNC) $(FLOW_LIB) flow/place_global.tcl flow/scan_stitch.tcl)
 
 $(BUILD)/global/global.odb: $(BUILD)/global/inputs.sha
 	$(call layout,flow/place_global.tcl,$(@D),FLOW_DB=$(BUILD)/grid/grid.odb)
@@ -83,10 +86,10 @@ $(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha
 	$(call layout,flow/place_detail.tcl,$(@D),FLOW_DB=$(BUILD)/repair/repair.odb)
 
 $(BUILD)/place/report.sha: $(BUILD)/place/placed.odb FORCE
-	$(call stamp,$(BUILD)/place/placed.odb $(SDC_FUNC) $(FLOW_LIB) flow/report_place.tcl)
+	$(call stamp,$(BUILD)/place/placed.odb $(SDC_FUNC) $(FLOW_LIB) flow/report_place.tcl $(BUILD)/global/chains.rpt)
 
 $(BUILD)/place/placed.rpt: $(BUILD)/place/report.sha
-	$(call layout,flow/report_place.tcl,$(@D),FLOW_DB=$(BUILD)/place/placed.odb)
+	$(call layout,flow/report_place.tcl,$(@D),FLOW_DB=$(BUILD)/place/placed.odb FLOW_CHAINS=$(BUILD)/global/chains.rpt)
 	cat $@
 
 # The flow itself runs in functional mode; the shift constraints are read on its result
@@ -101,9 +104,88 @@ picture: $(BUILD)/place/placed.png
 $(BUILD)/place/placed.png: $(BUILD)/place/placed.odb
 	$(call picture,$(BUILD)/place/placed.def,$@)
 
+# CLOCK TREE
+# The tree and the functional repairs, then hold on the shift paths in shift mode
+cts: $(BUILD)/shift_hold/shift_hold.odb
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/placed.odb FORCE
+	$(call stamp,$(BUILD)/place/placed.odb $(SDC_FUNC) $(CORNER_LIB) flow/cts.tcl)
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
+	$(call timed_layout,flow/cts.tcl,$(@D),FLOW_DB=$(BUILD)/place/placed.odb)
+	cat $(@D)/cts.rpt
+
+$(BUILD)/shift_hold/inputs.sha: $(BUILD)/cts/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts/cts.odb $(SDC_SHIFT) $(CORNER_LIB) flow/shift_hold.tcl)
+
+$(BUILD)/shift_hold/shift_hold.odb: $(BUILD)/shift_hold/inputs.sha
+	$(call timed_layout,flow/shift_hold.tcl,$(@D),FLOW_DB=$(BUILD)/cts/cts.odb FLOW_SDC=$(SDC_SHIFT))
+	cat $(@D)/shift_hold.rpt
+
+# ROUTING
+# Global routing stops the flow with overflow or with timing far from met
+route: $(BUILD)/route/routed.odb
+
+$(BUILD)/groute/inputs.sha: $(BUILD)/shift_hold/shift_hold.odb FORCE
+	$(call stamp,$(BUILD)/shift_hold/shift_hold.odb $(SDC_FUNC) $(CORNER_LIB) flow/route_global.tcl)
+
+$(BUILD)/groute/groute.odb: $(BUILD)/groute/inputs.sha
+	$(call timed_layout,flow/route_global.tcl,$(@D),FLOW_DB=$(BUILD)/shift_hold/shift_hold.odb)
+	cat $(@D)/groute.rpt
+
+$(BUILD)/route/inputs.sha: $(BUILD)/groute/groute.odb FORCE
+	$(call stamp,$(BUILD)/groute/groute.odb $(SDC_FUNC) $(CORNER_LIB) flow/route_detail.tcl)
+
+$(BUILD)/route/routed.odb: $(BUILD)/route/inputs.sha
+	$(call timed_layout,flow/route_detail.tcl,$(@D),FLOW_DB=$(BUILD)/groute/groute.odb)
+	cat $(@D)/routed.rpt
+
+# FINAL
+# Fill, the database, DEF and netlists, then the GDS; the reports extract the wires in a
+# session of their own, since extraction drops the router's patches.
+FINAL := $(BUILD)/final/$(DESIGN)
+
+final: $(FINAL).gds $(BUILD)/final/final.rpt $(BUILD)/final/shift.rpt
+
+$(BUILD)/final/inputs.sha: $(BUILD)/route/routed.odb FORCE
+	$(call stamp,$(BUILD)/route/routed.odb $(SDC_FUNC) $(CORNER_LIB) flow/final.tcl)
+
+$(FINAL).odb: $(BUILD)/final/inputs.sha
+	$(call timed_layout,flow/final.tcl,$(@D),FLOW_DB=$(BUILD)/route/routed.odb)
+
+$(BUILD)/final/report.sha: $(FINAL).odb FORCE
+	$(call stamp,$(FINAL).odb $(SDC_FUNC) $(CORNER_LIB) flow/report_final.tcl $(BUILD)/global/chains.rpt)
+
+$(BUILD)/final/final.rpt: $(BUILD)/final/report.sha
+	$(call timed_layout,flow/report_final.tcl,$(BUILD)/final/func,FLOW_DB=$(FINAL).odb FLOW_CHAINS=$(BUILD)/global/chains.rpt)
+	cp $(BUILD)/final/func/report_final.rpt $@
+	cat $@
+
+$(BUILD)/final/shift.sha: $(FINAL).odb FORCE
+	$(call stamp,$(FINAL).odb $(SDC_SHIFT) $(CORNER_LIB) flow/report_final.tcl)
+
+$(BUILD)/final/shift.rpt: $(BUILD)/final/shift.sha
+	$(call timed_layout,flow/report_final.tcl,$(BUILD)/final/shift,FLOW_DB=$(FINAL).odb FLOW_SDC=$(SDC_SHIFT))
+	cp $(BUILD)/final/shift/report_final.rpt $@
+	cat $@
+
+gds: $(FINAL).gds
+
+$(FINAL).gds: $(FINAL).odb scripts/gds_merge.py
+	$(call gds_merge,$(FINAL).def,$@)
+
+picture-final: $(BUILD)/final/final.png
+
+$(BUILD)/final/final.png: $(FINAL).odb flow/picture_final.tcl
+	$(call picture_with,flow/picture_final.tcl,$(FINAL).def,$@)
+
+# Sign-off timing on the final DEF, one run at a time
+timing: $(FINAL).odb
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff/timing
+
 # CHECKS
 check-floorplan: $(BUILD)/place/placed.odb
-	tclsh scripts/check_floorplan.tcl $(BUILD)/scan/scan.def $(BUILD)/place/placed.def
+	tclsh scripts/check_floorplan.tcl $(BUILD)/scan/scan.def $(BUILD)/place/placed.def $(BUILD)/global/chains.rpt
 
 # The check must reject a floorplan with a turned macro, a pin on the wrong edge and a
 # macro without its keep-out.
@@ -116,6 +198,10 @@ check-floorplan-bad:
 
 equivalence: $(BUILD)/place/placed.odb
 	$(call equivalence,$(BUILD)/place/placed.v,$(BUILD)/synth/stages,$(BUILD)/equivalence)
+
+# The routed netlist, clock tree, clock gate copies and lockup latches included
+equivalence-final: $(FINAL).odb
+	$(call equivalence,$(FINAL).v,$(BUILD)/synth/stages,$(BUILD)/equivalence_final)
 
 early: $(BUILD)/place/placed.odb
 	$(call early,$(BUILD)/place/placed.def,$(BUILD)/early)
@@ -138,7 +224,16 @@ check-address-map:
 # The bench, design description and lock, as CI runs them; the whole sign-off needs a
 # routed layout.
 bench:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
+
+# WHOLE SIGN-OFF
+# The routed layout through the whole sign-off command, then the project's own checks;
+# both run even if the first fails, and either failure fails the target.
+signoff: final
+	@status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 ci:
 	bash scripts/ci.sh

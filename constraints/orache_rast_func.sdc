@@ -48,6 +48,14 @@ set_input_delay {*}$outside -min 0 [get_ports {stamp0_ready stamp1_ready}]
 set_output_delay {*}$outside -max 409 [get_ports {stamp0_valid stamp0_data[*] stamp1_valid stamp1_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {stamp0_valid stamp0_data[*] stamp1_valid stamp1_data[*]}]
 
+# CORE_CLK: SCAN PORTS
+# The chains carry no data in functional mode, so the scan ports get the whole cycle and
+# every path through them stays constrained.
+set_input_delay {*}$outside -max 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
 # CFG_CLK: AXI4-LITE
 set outside [at_mean_arrival cfg_clk]
 set axi_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_awprot[*] axi_wvalid axi_wdata[*] axi_wstrb[*]

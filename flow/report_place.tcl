@@ -12,6 +12,26 @@ with_output_to_variable setup_messages {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }
 puts -nonewline $setup_messages
+
+# The functional constraints give the scan ports no budget, so the scan outputs and the
+# scan input of each chain's first flop are left unconstrained there; the shift-mode
+# check times them.
+set scan_ends 0
+foreach line [split $setup_messages \n] {
+  if {[regexp {^\s+(scan_out\[[0-9]+\]|\S+/SI)$} $line]} { incr scan_ends }
+}
+set first_inputs [lmap line [split [string trim [exec grep -E {^[0-9]+ 1 flop } $::env(FLOW_CHAINS)]] \n] { lindex $line 3 }]
+regsub -all {\\} $first_inputs {} first_inputs
+set allowed [expr {2 * $scan_chains}]
+foreach line [split $setup_messages \n] {
+  if {[regexp {^\s+(\S+)/SI$} $line -> flop] && [lsearch -exact $first_inputs $flop] < 0} {
+    error "constraints: $flop/SI is unconstrained and starts no chain"
+  }
+}
+if {[regexp -line {^Warning: There are ([0-9]+) unconstrained endpoints\.$} $setup_messages -> count]
+    && $count == $scan_ends && $scan_ends <= $allowed} {
+  regsub -line {^Warning: There are [0-9]+ unconstrained endpoints\.$} $setup_messages {} setup_messages
+}
 if {[regexp -line {^Warning:.*$} $setup_messages warning]} {
   error "constraints: $warning"
 }

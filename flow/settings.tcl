@@ -27,13 +27,14 @@ set macro_libs [lmap name $macro_names { string cat $platform_dir/lib/NLDM/$name
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
 
 # OUTLINE
-# Standard cells (with their scan twins) plus macros over the core area. The die is left
-# empty until RTL freeze, and the floorplan then derives it from the netlist.
+# Standard cells (with their scan twins) plus macros over the core area. The die is held
+# at the last size whose supply grid closed: with the die that the present netlist gives,
+# 188.46 x 157.68 um, the grid's M6 channel repair fails (PDN-0179).
 set core_utilization 0.54
 set core_aspect 1.2                     ;# width over height
 set core_margin 2.16                    ;# die edge to core, eight rows
-set die_width {}
-set die_height {}
+set die_width 185.22
+set die_height 154.98
 
 # MACROS
 set macro_halo 2.16                     ;# keep-out ring, no rows inside
@@ -78,6 +79,56 @@ set scan_flop_map {
   DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
 
-# Chains are stitched by location after the first global placement, once the stitching
-# script exists; until then the scan inputs read their own flops.
-set scan_stitch 0
+# Chains are stitched by location after the first global placement
+set scan_stitch 1
+set scan_clock_order {core_clk cfg_clk}     ;# a chain runs through its clocks in this order
+set scan_lockup_cell DLLx1_ASAP7_75t_L
+set scan_band_width 4.0                     ;# um, columns of the serpentine within a chain's area
+
+# A chain that ended on a synchronizer's first stage would give that flop a second load
+# in functional mode, through the scan-out buffer.
+set scan_no_end {u_core_rst_sync.stage1_n* u_cfg_rst_sync.stage1_n*}
+
+# CORNERS
+# Setup is repaired at the slow corner, hold at the fast one; clock slew is judged at the
+# typical one. The macros have a typical view only, which serves all three.
+set corner_names {slow typical fast}
+set corner_libs [dict create]
+foreach {corner tag} {slow SS typical TT fast FF} {
+  set libs {}
+  foreach lib $slow_libs {
+    lappend libs [string map [list _SS_ _${tag}_] $lib]
+  }
+  dict set corner_libs $corner [concat $libs $macro_libs]
+}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 40                   ;# ps
+set clock_max_slew 60                   ;# ps, at the register pins
+set clock_trunk_rule clock_trunk        ;# double width and spacing
+set macro_clock_pins {clk rclk wclk}
+set macro_gate_cell ICGx4_ASAP7_75t_L   ;# copy of a unit's gate for a far macro
+set macro_clock_reach 60                ;# um, from a macro's clock pin to its clock source, or the four nearest
+set clock_delay_cell BUFx2_ASAP7_75t_L  ;# delays cfg_clk to core_clk's arrival
+set clock_balance 5                     ;# ps, mean arrivals of the two clocks
+
+# TIMING REPAIR
+set setup_margin 5                      ;# ps
+set hold_margin 12                      ;# ps, at the fast corner
+set scan_input_hold_margin 25           ;# ps, from a scan input port to its chain's first flop
+set hold_cell BUFx2_ASAP7_75t_R
+
+# ROUTING
+# Capacity held back from global routing on each layer for the detailed router
+set layer_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
+set route_start_wns -15                 ;# ps, least setup slack on global routes to go on
+set route_start_hold -5                 ;# ps, least hold slack on global routes to go on
+set route_iterations 64
+set scan_enable_slew_margin 15          ;# percent of the slew limit, on the scan_en tree
+
+# FILL
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

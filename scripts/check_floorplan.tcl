@@ -1,10 +1,10 @@
 # The first DEF is the scan-inserted floorplan, for utilization; the second the placement
-if {[llength $argv] != 2} {
-  puts stderr "usage: tclsh scripts/check_floorplan.tcl FLOORPLAN_DEF PLACED_DEF"
+if {[llength $argv] ni {2 3}} {
+  puts stderr "usage: tclsh scripts/check_floorplan.tcl FLOORPLAN_DEF PLACED_DEF ?CHAINS_REPORT?"
   exit 2
 }
 
-lassign $argv floorplan_def placed_def
+lassign $argv floorplan_def placed_def chains_report
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set failures 0
 
@@ -226,18 +226,49 @@ dict for {name component} [dict get $placed components] {
 }
 if {$plain || !$scan} { fail "scan: $scan scan flops and $plain plain flops" } else { pass "scan: $scan scan flops, no plain flop" }
 if {$scan_stitch} {
-  set chains 0
-  foreach index [lsort -integer [lmap name [dict keys [dict get $placed pins]] {
-      if {![regexp {^scan_in\[([0-9]+)\]$} $name -> index]} continue
-      set index }]] {
-    set reaches 0
-    dict for {net pins} [dict get $placed nets] {
-      if {[lsearch -exact $pins "scan_in\[$index\]"] < 0} continue
-      foreach {inst pin} $pins { if {$pin eq "SI"} { set reaches 1 } }
+  # Each scan input reaches the first flop of its chain in the stitching report through
+  # buffers and inverters alone, and the report holds every scan flop once
+  if {$chains_report eq {}} {
+    fail "scan: no chains report given"
+  } else {
+    set first [dict create]
+    set listed [dict create]
+    set file [open $chains_report]
+    while {[gets $file line] >= 0} {
+      if {![regexp {^([0-9]+) ([0-9]+) flop (\S+)} $line -> chain position name]} continue
+      dict incr listed $name
+      if {$position == 1} { dict set first $chain $name }
     }
-    if {$reaches} { incr chains } else { fail "scan: scan_in\[$index\] reaches no scan input" }
+    close $file
+    set driven [dict create]
+    dict for {net pins} [dict get $placed nets] {
+      foreach {inst pin} $pins { dict lappend driven $inst $net }
+    }
+    set chains 0
+    dict for {chain flop} $first {
+      set nets [lmap {net pins} [dict get $placed nets] { expr {[lsearch -exact $pins "scan_in\[$chain\]"] >= 0 ? $net : [continue]} }]
+      set reaches 0
+      for {set depth 0} {$depth < 8 && [llength $nets] && !$reaches} {incr depth} {
+        set next {}
+        foreach net $nets {
+          foreach {inst pin} [dict get $placed nets $net] {
+            if {$inst eq $flop && $pin eq "SI"} { set reaches 1 }
+            if {$inst ne "PIN" && $pin eq "A" && [regexp {^(BUF|INV)} [lindex [dict get $placed components $inst] 0]]} {
+              foreach other [dict get $driven $inst] { if {$other ne $net} { lappend next $other } }
+            }
+          }
+        }
+        set nets $next
+      }
+      if {$reaches} { incr chains } else { fail "scan: scan_in\[$chain\] does not reach $flop" }
+    }
+    if {$chains != $scan_chains} { fail "scan: $chains chains, expected $scan_chains" } else { pass "scan: $chains chains start at scan_in" }
+    if {[dict size $listed] != $scan || [llength [lsearch -all -not [dict values $listed] 1]]} {
+      fail "scan: the chains report lists [dict size $listed] flops, not each of the $scan scan flops once"
+    } else {
+      pass "scan: the chains report lists each scan flop once"
+    }
   }
-  if {$chains != $scan_chains} { fail "scan: $chains chains, expected $scan_chains" } else { pass "scan: $chains chains start at scan_in" }
 } else {
   puts "skip  scan chains: not stitched yet (scan_stitch is 0 in flow/settings.tcl)"
 }
