@@ -9,6 +9,37 @@ module orache_tb;
   real            high_ns;
   real            low_ns;
 
+  // AXI INPUT COPIES
+  // The bench's class sets the AXI inputs a short time after a cfg_clk edge. A copy made
+  // by this module just after that time feeds the design: in gate-level runs the
+  // simulator did not re-evaluate the netlist's logic after a write from the class alone.
+  logic drive_axi_awvalid;
+  logic [11:0] drive_axi_awaddr;
+  logic [2:0] drive_axi_awprot;
+  logic drive_axi_wvalid;
+  logic [31:0] drive_axi_wdata;
+  logic [3:0] drive_axi_wstrb;
+  logic drive_axi_bready;
+  logic drive_axi_arvalid;
+  logic [11:0] drive_axi_araddr;
+  logic [2:0] drive_axi_arprot;
+  logic drive_axi_rready;
+
+  always @(posedge bus.core_clk) begin
+    #(bench == null ? 0.0 : bench.drive_skew_ns + 0.001);
+    drive_axi_awvalid = bus.axi_awvalid;
+    drive_axi_awaddr = bus.axi_awaddr;
+    drive_axi_awprot = bus.axi_awprot;
+    drive_axi_wvalid = bus.axi_wvalid;
+    drive_axi_wdata = bus.axi_wdata;
+    drive_axi_wstrb = bus.axi_wstrb;
+    drive_axi_bready = bus.axi_bready;
+    drive_axi_arvalid = bus.axi_arvalid;
+    drive_axi_araddr = bus.axi_araddr;
+    drive_axi_arprot = bus.axi_arprot;
+    drive_axi_rready = bus.axi_rready;
+  end
+
   orache_rast dut (
     .core_clk     (bus.core_clk),
     .cfg_clk      (bus.cfg_clk),
@@ -26,23 +57,23 @@ module orache_tb;
     .stamp1_valid (bus.stamp1_valid),
     .stamp1_ready (bus.stamp1_ready),
     .stamp1_data  (bus.stamp1_data),
-    .axi_awvalid  (bus.axi_awvalid),
+    .axi_awvalid  (drive_axi_awvalid),
     .axi_awready  (bus.axi_awready),
-    .axi_awaddr   (bus.axi_awaddr),
-    .axi_awprot   (bus.axi_awprot),
-    .axi_wvalid   (bus.axi_wvalid),
+    .axi_awaddr   (drive_axi_awaddr),
+    .axi_awprot   (drive_axi_awprot),
+    .axi_wvalid   (drive_axi_wvalid),
     .axi_wready   (bus.axi_wready),
-    .axi_wdata    (bus.axi_wdata),
-    .axi_wstrb    (bus.axi_wstrb),
+    .axi_wdata    (drive_axi_wdata),
+    .axi_wstrb    (drive_axi_wstrb),
     .axi_bvalid   (bus.axi_bvalid),
-    .axi_bready   (bus.axi_bready),
+    .axi_bready   (drive_axi_bready),
     .axi_bresp    (bus.axi_bresp),
-    .axi_arvalid  (bus.axi_arvalid),
+    .axi_arvalid  (drive_axi_arvalid),
     .axi_arready  (bus.axi_arready),
-    .axi_araddr   (bus.axi_araddr),
-    .axi_arprot   (bus.axi_arprot),
+    .axi_araddr   (drive_axi_araddr),
+    .axi_arprot   (drive_axi_arprot),
     .axi_rvalid   (bus.axi_rvalid),
-    .axi_rready   (bus.axi_rready),
+    .axi_rready   (drive_axi_rready),
     .axi_rdata    (bus.axi_rdata),
     .axi_rresp    (bus.axi_rresp),
     .scan_en      (bus.scan_en),

@@ -1,0 +1,44 @@
+First whole sign-off
+====================
+
+Run F1 took the routed design of run C (six slots, die 185.22 x 154.98 um) through the whole
+sign-off command in 42 minutes. The verdict was SIGNOFF FAIL with 20 checks passed:
+
+::
+
+  PASS  size, placement, grid, macros, routing, lvs
+  PASS  design, bench, coverage, mutants, equiv, rtl
+  PASS  slack (36 of 36), electrical, clocks, corners, parasitics, sdc, exceptions
+  FAIL  structure    latch, constant_output, unread_input
+  FAIL  crossings    other/core_rst_n: matches no crossing that an earlier entry has not taken
+  FAIL  constrained  8 inputs have no set_input_delay: scan_in[0] ...
+  FAIL  drc          rule/M7.W.2: 60 markers; rule/V6.S.1-2-3: 760 markers
+  FAIL  gatesim      every run, on the synthesized and the final netlist
+  ERROR power, ir    the workload fails on the final netlist
+  ERROR record       runs/signoff.csv has no row
+  OPEN  goals        bench_tile_evaluations_per_cycle 1.975 (at least 2)
+
+Setup slack was +19.1 ps at the slow corner and hold +5.0 ps at the fast one, over both
+modes.
+
+Causes and fixes:
+
+* structure: the two scan lockup latches, the always-OKAY AXI responses and the zero stamp
+  bits 63 to 43, and the inputs that the formats leave unused (byte offsets, protection
+  bits, write-data bits 31 to 28, depth update bits 63 to 34) were not listed. They are now
+  allowed with their reasons, and a run of structure, crossings and constrained on the same
+  layout passes structure and crossings.
+* crossings: the shift-mode entry for the resets matched nothing and was removed.
+* constrained: the scan ports had no delays in functional mode. They now get the whole
+  cycle against core_clk.
+* drc: the supply grid joined its M6 straps to the M9 mesh by stacked vias, which left M7
+  pads as wide as the M9 straps (1.6 um against the 640 nm limit) and V6 cuts too close.
+  The grid now has 0.544 um M7 straps joined to M6 and to the M8 mesh.
+* gatesim, power and ir: every AXI read in the bench returns the ID value 0x52415354 on
+  the netlists, so the bench fails at its first check of STATUS. In the same simulator, a
+  short module-level test of the synthesized netlist reads VIEWPORT_X correctly
+  (0x0EFF0000), and equivalence of the placed netlist with the RTL is proved. Probing the
+  bench run shows the D input of the read-data register holding its old value while the
+  port already carries the new address. The cause is not found yet, and power and IR drop
+  have no figure until it is.
+* record: needs a whole run with ``--record`` once the rest passes.
