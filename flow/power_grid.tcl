@@ -9,11 +9,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M1/M2 rails, M5/M6 straps and the M8/M9 mesh, whose M9 straps are the supply pins
+# M1/M2 rails, M5/M6 straps, M7 straps under the mesh and the M8/M9 mesh, whose M9 straps
+# are the supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M8 $m8_strap M9 $m9_strap] {
+foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap M8 $m8_strap M9 $m9_strap] {
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
     -pitch [dict get $strap pitch] -offset [dict get $strap offset] -extend_to_core_ring
 }
@@ -21,9 +22,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The kit's V6 needs 45 nm between cuts, which pdngen's default arrays break, and M8 to M9
-# arrays at the default pitch fail the GDS wire check.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.078 0.078}
+# M6 reaches the mesh through M7 straps: a via stack straight from M6 to M9 left M7 pads
+# as wide as the M9 straps, over the deck's 640 nm limit. The kit's V6 needs 45 nm between
+# cuts, which pdngen's default arrays break, and M8 to M9 arrays at the default pitch fail
+# the GDS wire check.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID
@@ -34,7 +38,7 @@ add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -of
 add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M9} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 

@@ -63,6 +63,7 @@ set m5_strap {width 0.12 spacing 0.072 pitch 10.8 offset 2.0}
 set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 2.0}
 # The mesh repeats every 5.4 um, so that each net's M9 straps cross even the 8.36 um
 # register files; M8 and M9 carry no signals.
+set m7_strap {width 0.544 spacing 1.1 pitch 5.4 offset 2.528}  ;# centred under the M9 straps
 set m8_strap {width 1.6 spacing 1.1 pitch 5.4 offset 2.0}
 set m9_strap {width 1.6 spacing 1.1 pitch 5.4 offset 2.0}
 

@@ -34,11 +34,13 @@ Causes and fixes:
 * drc: the supply grid joined its M6 straps to the M9 mesh by stacked vias, which left M7
   pads as wide as the M9 straps (1.6 um against the 640 nm limit) and V6 cuts too close.
   The grid now has 0.544 um M7 straps joined to M6 and to the M8 mesh.
-* gatesim, power and ir: every AXI read in the bench returns the ID value 0x52415354 on
-  the netlists, so the bench fails at its first check of STATUS. In the same simulator, a
-  short module-level test of the synthesized netlist reads VIEWPORT_X correctly
-  (0x0EFF0000), and equivalence of the placed netlist with the RTL is proved. Probing the
-  bench run shows the D input of the read-data register holding its old value while the
-  port already carries the new address. The cause is not found yet, and power and IR drop
-  have no figure until it is.
+* gatesim, power and ir: every AXI read in the bench returned the ID value 0x52415354 on
+  the netlists, so the bench failed at its first check of STATUS, while the command's own
+  equiv and rtl checks proved the final netlist equal to the RTL. Probing the bench run
+  showed the D input of the read-data register holding its old value while the port
+  already carried the new address: the class that drives the AXI inputs writes them
+  through the interface, and the simulator did not re-evaluate the netlist's logic after
+  such a write alone. The bench now feeds the AXI inputs to the design through copies made
+  by a module process just after the drive time, and all ten runs tried on the
+  synthesized netlist pass.
 * record: needs a whole run with ``--record`` once the rest passes.
