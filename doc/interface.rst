@@ -132,16 +132,16 @@ the triangle ID.
 Depth update word
 -----------------
 
-=======  ======  ===================================================
-bits     field   meaning
-=======  ======  ===================================================
-5:0      lbx     local block column, bx >> 2 (0 to 59)
-12:6     lby     local block row, by >> 1 (0 to 67)
-16:13    region  4x4-pixel region in the block, column + 4 * row
-32:17    depth   farthest depth written in the region, rounded up
-33       epoch   epoch bit copied from the stamps that caused the update
-63:34    ignored
-=======  ======  ===================================================
+=======  =======  ========================================================
+bits     field    meaning
+=======  =======  ========================================================
+5:0      lbx      local block column, bx >> 2 (0 to 59)
+12:6     lby      local block row, by >> 1 (0 to 67)
+16:13    region   4x4-pixel region in the block, column + 4 * row
+32:17    depth    farthest depth written in the region, rounded up
+33       epoch    epoch bit copied from the stamps that caused the update
+63:34             ignored
+=======  =======  ========================================================
 
 The local block (lbx, lby) of engine e is the target block (4*lbx + e[1:0], 2*lby + e[2]).
 An update with lbx > 59 or lby > 67 is taken and has no effect, and counts in

@@ -17,7 +17,18 @@ M0     mutant baseline              n/a         n/a       n/a        n/a        
 S3     synthesis, 6 slots           49,888      -140      n/a        n/a        n/a         n/a    7,673       ``placement_six_slots.rst``
 P3     detailed placement, 6 slots  54,962      -12.7     -14.6      12.7 (SS)  2 edges     n/a    9,104.7     ``placement_six_slots.rst``
 M1     mutants, 6 slots             n/a         n/a       n/a        n/a        n/a         n/a    n/a         ``mutant_baseline.rst``
+M2     mutants, culling run added   n/a         n/a       n/a        n/a        n/a         n/a    n/a         ``mutant_baseline.rst``
+C1     routed, GDS                  63,342      +9.8      0          +4.8 (FF)  0 edges     0      9,827.1     ``first_signoff.rst``
+F1     whole sign-off of C1         63,342      +19.1     0          +5.0 (FF)  n/a         820    9,832.9     ``first_signoff.rst``
+C2     routed, M7 grid straps       62,012      +12.6     0          +4.7 (FF)  0 edges     0      9,703.7     ``first_signoff.rst``
+F2     whole sign-off of C2         62,012      see F2    see F2     see F2     n/a         see    9,703.7     ``first_signoff.rst``
+                                                                                            F2
 =====  ===========================  ==========  ========  =========  =========  ==========  =====  ==========  ========================================
+
+From C1 on, slack is the worst over the slow, typical and fast corners and both modes, in
+the flow's own extraction for C runs and in the sign-off command's for F runs. The DRC
+count of C runs is the router's own, and of F runs the sign-off deck's markers. M2 caught
+29 of 30 mutants over all modules and 15 of 20 in control logic.
 
 Synthesis WNS is the synthesis tool's own figure before any repair and with its wire
 estimate; it is not comparable with the placed figures. Hold at placement is read at the

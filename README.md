@@ -9,36 +9,43 @@ dropped on the way down, and a direct-mapped combine cache folds the depth unit'
 into those values. The block is SystemVerilog, implemented flat on ASAP7 at 1.1 GHz with 12
 SRAM macros.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/layout.png)
 
-Placed layout (run P3): triangle store and combine cache on the west edge, the four depth
-banks across the middle, each evaluator's three tile-queue macros on the north and south
-edges.
+Routed layout (run F2): the triangle store and the combine cache on the west edge, the four
+depth banks across the middle, each evaluator's three tile-queue macros on the north and
+south edges, and the M7 routes. Supply wires and filler cells are not drawn.
 
 ## Status
 
 The design is **not signed off**. The RTL, the testbench and model, the constraints and the
-flow through placement are in place; clock trees, routing, the GDS and the whole sign-off
-run are not yet done. Figures below come from commit `FIGURES_COMMIT`.
+whole flow to a routed GDS are in place, and the routed design has been through the whole
+sign-off (run F2). The open items are listed in `signoff/pending` and below. RTL freeze is
+not declared yet, so the outline is not fixed. Figures come from commit `FIGURES_COMMIT`
+unless a run says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile evaluations per cycle, sustained, 64-pixel triangles | at least 2.0 | 1.975 | bench `test=workload` (B2) |
-| stamps per cycle, peak | at least 2.0 | 2.000 | bench `test=peak` (B2) |
+| tile evaluations per cycle, sustained, 64-pixel triangles | at least 2.0 | **1.975** (miss) | bench `test=workload`, F2 |
+| stamps per cycle, peak | at least 2.0 | 2.000 | bench `test=peak`, F2 |
 | synthesized cells (planned about 50,000) | at most 75,000 | 49,888 | S3 |
-| setup slack at SS, placed, 5% derate | 0 ps (placement aim -45 ps) | -12.7 ps | P3 |
-| hold slack at FF | 0 ps | not yet run | |
-| SLVT share of cells | at most 35% | 11.0% (synthesis) | S3 |
-| utilization, placed | 54% at the start | 57.2% | P3 |
-| idle power over full load | at most 15% | not yet run | |
-| insertion delay core_clk / cfg_clk | 350 / 420 ps | not yet run | |
-| clock skew | at most 80 ps | not yet run | |
-| static IR drop per rail | at most 3% | not yet run | |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | 23 / 13 | M1 |
-| line and branch coverage | 90% | 99.8% / 99.7% (bench only) | B1 |
+| setup slack at SS, 5% OCV, both modes | at least 0 | +19.1 ps (flow: +12.6 ps) | F2 |
+| hold slack at FF and SS, both modes | at least 0 | +5.0 ps at FF | F2 |
+| SLVT share of cells | at most 35% | 8.4% (routed) | own check, C2 |
+| idle standard-cell power over full load | at most 15% | IDLE_FIGURE | own check, C2 |
+| insertion delay core_clk / cfg_clk | 350 / 420 ps | 247.0 / 249.2 ps | own check, C2 |
+| clock skew core_clk / cfg_clk | at most 80 ps | 74.6 / 2.7 ps | own check, C2 |
+| static IR drop per rail | at most 3% | IR_FIGURE | F2 |
+| utilization at floorplan | 54% | 55.9% (miss) | F2 |
+| DRC | no marker | DRC_FIGURE | F2 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 15 | F2 |
+| line and branch coverage | 90% | 99.8% / 99.7% | F2 |
+| scan shift through all eight chains | every bit | 2,050 bits, 0 wrong (placed netlist) | own check, C1 |
+| control outputs known after reset, four-state | none unknown | none in 400 cycles | own check, C2 |
 
-Open items are listed in `signoff/pending`. The run table and the records of the runs
-that decided something are in `runs/`.
+Runs are named in `runs/table.rst`. The clock figures of the own check rest on parasitics
+estimated from placement; the flow's extracted figures are in `runs/first_signoff.rst`.
+Figures that rest on the SRAM macros' typical-only Liberty views carry the 10% derate and
+are estimates for those paths.
 
 ## Building and testing
 
@@ -46,11 +53,16 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, the address-map check,
-synthesis, the flow through placement, the equivalence of the placed netlist with the
-RTL, the early sign-off of the placed layout and the floorplan check, and ends with a count
-of passed and failed steps. Other targets: `make synth`, `make place`, `make bench`,
-`make equivalence`, `make early`, `make check-floorplan`.
+It runs the sign-off command's lock, design, bench, mutant and coverage checks, the
+address-map check, synthesis, the flow through placement with scan stitching, the
+equivalence of the placed netlist with the RTL, the early sign-off of the placed layout
+and the floorplan check, and ends with a count of passed and failed steps.
+
+`make signoff` builds the design from a clean checkout to GDS, runs the whole sign-off and
+then the project's own checks (`make checks`). Other targets: `make synth`, `make place`,
+`make cts`, `make route`, `make final`, `make timing`, `make bench`, `make equivalence`,
+`make early`, `make check-floorplan`, `make check-own-bad` (each own check on an input it
+must reject).
 
 The project needs the installed sign-off command `signoff`, which is the project's
 sign-off: only its SIGNOFF PASS counts. The synthesis, layout, simulation and equivalence
@@ -64,7 +76,7 @@ from the flow installation (`$FLOW_HOME/platforms/asap7`). Results go under `bui
 | `rtl/` | RTL, one module per file; `rtl/macros/` holds the simulation models of the macros and the clock-gate cell |
 | `tb/`, `model/` | top-level testbench and the reference model it checks against |
 | `constraints/` | SDC per mode (func, shift) |
-| `flow/` | floorplan, macro and pin placement, power grid, scan swap and placement scripts |
+| `flow/` | floorplan, macros, pins, power grid, scan, placement, clock tree, routing and final scripts |
 | `tools/` | tool-specific make include, synthesis script and tool notes |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes |
