@@ -49,11 +49,11 @@ set_output_delay {*}$outside -max 409 [get_ports {stamp0_valid stamp0_data[*] st
 set_output_delay {*}$outside -min 0 [get_ports {stamp0_valid stamp0_data[*] stamp1_valid stamp1_data[*]}]
 
 # CORE_CLK: SCAN PORTS
-# The chains carry no data in functional mode, so the scan ports get the whole cycle and
+# The chains carry no data in functional mode, so the scan ports get a token 100 ps and
 # every path through them stays constrained.
-set_input_delay {*}$outside -max 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # CFG_CLK: AXI4-LITE

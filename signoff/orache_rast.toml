@@ -102,14 +102,14 @@ input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
 # FUNCTIONAL-MODE SCAN PORTS
-# The chains carry no data in functional mode; the SDC gives the scan ports the whole cycle.
+# The chains carry no data in functional mode; the SDC gives the scan ports a token 100 ps.
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
