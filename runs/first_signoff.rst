@@ -44,3 +44,37 @@ Causes and fixes:
   by a module process just after the drive time, and all ten runs tried on the
   synthesized netlist pass.
 * record: needs a whole run with ``--record`` once the rest passes.
+
+Second whole sign-off
+=====================
+
+Run F2 took the design rerouted with the M7 grid straps (run C2) through the whole command
+in 48 minutes, with ``--record``. The verdict was SIGNOFF FAIL with 26 checks passed:
+
+::
+
+  PASS  drc          3 of 3 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  power        4 of 4 items passed      power_mw=99.41
+  PASS  ir           2 of 2 items passed      VDD 1.47 %, VSS 2.64 %
+  PASS  slack        36 of 36 items passed    setup +17.8 ps, hold +2.3 ps
+  PASS  structure, crossings, constrained, clocks, electrical, lvs, routing, equiv, rtl
+  FAIL  sdc          input_delay/func: scan_in[0] ... no [[timing.port]] gives input_ns
+  OPEN  goals        bench_tile_evaluations_per_cycle: 1.975 (at least 2)
+
+The grid change cleared both DRC rules, and the bench change cleared gate-level simulation,
+power and IR drop. The one failure is the functional-mode budget of the scan ports, which
+the configuration did not state. The configuration now gives them a token 100 ps and the
+SDC matches it. An early run on the placed layout with those files passes sdc (21 of 21);
+the whole run has not been repeated with them.
+
+=================  ============  ============
+figure             F1            F2
+=================  ============  ============
+checks passed      20            26
+setup slack        +19.1 ps      +17.8 ps
+hold slack         +5.0 ps       +2.3 ps
+DRC markers        820           0
+IR drop, worst     not run       2.64 % (VSS)
+power              not run       99.41 mW
+=================  ============  ============

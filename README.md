@@ -19,8 +19,10 @@ south edges, and the M7 routes. Supply wires and filler cells are not drawn.
 
 The design is **not signed off**. The RTL, the testbench and model, the constraints and the
 whole flow to a routed GDS are in place, and the routed design has been through the whole
-sign-off (run F2). The open items are listed in `signoff/pending` and below. RTL freeze is
-not declared yet, so the outline is not fixed. Figures come from commit `FIGURES_COMMIT`
+sign-off (run F2: 26 checks passed, sdc failed on the functional-mode budget of the scan
+ports, which the configuration now states, and the throughput goal is open). The open
+items are listed in `signoff/pending` and below. RTL freeze is
+not declared yet, so the outline is not fixed. Figures of runs C2 and F2 come from commit `4a4ae26`
 unless a run says otherwise.
 
 | target | limit | measured | run |
@@ -28,15 +30,15 @@ unless a run says otherwise.
 | tile evaluations per cycle, sustained, 64-pixel triangles | at least 2.0 | **1.975** (miss) | bench `test=workload`, F2 |
 | stamps per cycle, peak | at least 2.0 | 2.000 | bench `test=peak`, F2 |
 | synthesized cells (planned about 50,000) | at most 75,000 | 49,888 | S3 |
-| setup slack at SS, 5% OCV, both modes | at least 0 | +19.1 ps (flow: +12.6 ps) | F2 |
-| hold slack at FF and SS, both modes | at least 0 | +5.0 ps at FF | F2 |
+| setup slack, worst corner, 5% OCV, both modes | at least 0 | +17.8 ps | F2 |
+| hold slack at FF and SS, both modes | at least 0 | +2.3 ps | F2 |
 | SLVT share of cells | at most 35% | 8.4% (routed) | own check, C2 |
-| idle standard-cell power over full load | at most 15% | IDLE_FIGURE | own check, C2 |
+| idle standard-cell power over full load | at most 15% | 6.0% (1.29 of 21.43 mW) | own check, C2 |
 | insertion delay core_clk / cfg_clk | 350 / 420 ps | 247.0 / 249.2 ps | own check, C2 |
 | clock skew core_clk / cfg_clk | at most 80 ps | 74.6 / 2.7 ps | own check, C2 |
-| static IR drop per rail | at most 3% | IR_FIGURE | F2 |
+| static IR drop per rail | at most 3% | 1.47% VDD, 2.64% VSS | F2 |
 | utilization at floorplan | 54% | 55.9% (miss) | F2 |
-| DRC | no marker | DRC_FIGURE | F2 |
+| DRC, LVS | no marker | 0 markers, LVS clean | F2 |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 15 | F2 |
 | line and branch coverage | 90% | 99.8% / 99.7% | F2 |
 | scan shift through all eight chains | every bit | 2,050 bits, 0 wrong (placed netlist) | own check, C1 |
