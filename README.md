@@ -32,7 +32,7 @@ unless a run says otherwise.
 | synthesized cells (planned about 50,000) | at most 75,000 | 49,888 | S3 |
 | setup slack, worst corner, 5% OCV, both modes | at least 0 | +17.8 ps | F2 |
 | hold slack at FF and SS, both modes | at least 0 | +2.3 ps | F2 |
-| SLVT share of cells | at most 35% | 8.4% (routed) | own check, C2 |
+| SLVT share of cells | at most 35% | 5.3% routed, 11.0% synthesized | own check, C2 |
 | idle standard-cell power over full load | at most 15% | 6.0% (1.29 of 21.43 mW) | own check, C2 |
 | insertion delay core_clk / cfg_clk | 350 / 420 ps | 247.0 / 249.2 ps | own check, C2 |
 | clock skew core_clk / cfg_clk | at most 80 ps | 74.6 / 2.7 ps | own check, C2 |
