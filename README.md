@@ -21,9 +21,9 @@ The design is **not signed off**. The RTL, the testbench and model, the constrai
 whole flow to a routed GDS are in place, and the routed design has been through the whole
 sign-off (run F2: 26 checks passed, sdc failed on the functional-mode budget of the scan
 ports, which the configuration now states, and the throughput goal is open). The open
-items are listed in `signoff/pending` and below. RTL freeze is
-not declared yet, so the outline is not fixed. Figures of runs C2 and F2 come from commit `4a4ae26`
-unless a run says otherwise.
+items are listed in `signoff/pending`. RTL freeze is not declared yet, so the outline is
+not fixed. Figures of runs C2 and F2 come from commit `4a4ae26` unless a run says
+otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -45,7 +45,10 @@ unless a run says otherwise.
 | control outputs known after reset, four-state | none unknown | none in 400 cycles | own check, C2 |
 
 Runs are named in `runs/table.rst`. The clock figures of the own check rest on parasitics
-estimated from placement; the flow's extracted figures are in `runs/first_signoff.rst`.
+estimated from placement; with its own extraction the flow reports a 35.3 ps spread of
+core_clk at the registers. The idle-power figure takes its activity from the routed
+netlist running the bench's workload run, over its loaded and idle windows, at the typical
+corner with the macros left out.
 Figures that rest on the SRAM macros' typical-only Liberty views carry the 10% derate and
 are estimates for those paths.
 
