@@ -13,7 +13,7 @@ CORNER_LIB := flow/settings.tcl flow/corners.tcl
 include tools/tools.mk
 include scripts/checks.mk
 
-.PHONY: all synth floorplan place picture check-floorplan check-floorplan-bad check-address-map equivalence early bench ci clean FORCE
+.PHONY: all synth floorplan place picture check-floorplan check-floorplan-bad check-address-map probe-throughput equivalence early bench ci clean FORCE
 .PHONY: cts route final gds picture-final timing equivalence-final signoff
 .DELETE_ON_ERROR:
 
@@ -219,6 +219,17 @@ check-address-map:
 	else \
 	  echo "the address-map check rejected the faulty map, as it must"; \
 	fi
+
+# THROUGHPUT PROBE
+# The workload run with a probe bound into each evaluator that sorts the cycles without
+# an evaluation by their cause.
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+probe-throughput:
+	@mkdir -p $(BUILD)/probe
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --Mdir $(BUILD)/probe --top-module orache_tb -o bench \
+	  rtl/macros/*.sv $(RTL_FILES) $(BENCH_FILES) tests/probes/eval_bubbles.sv > $(BUILD)/probe/build.log 2>&1
+	$(BUILD)/probe/bench +test=workload | grep -E "FIGURE tile|PROBE|BENCH"
 
 # SIGN-OFF
 # The bench, design description and lock, as CI runs them; the whole sign-off needs a

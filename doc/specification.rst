@@ -117,7 +117,13 @@ plus the 10% derate of a typical-only view) leaves about 500 ps for the crossbar
 compare in stage 3.
 
 A started root moves into a staging register while its slot loads from the triangle store,
-so the next root can be taken meanwhile. The evaluator's ``idle`` output includes an empty
+so the next root can be taken meanwhile. When the current entry has no child left, the
+evaluator takes, in this order, a staged root, the result landing in that cycle, the top of
+the stack, and a started root still at the queue head. Taking the staged root first starts
+a new walk while the others' results are in the loop, so the loop has an entry to
+evaluate in every cycle; with the stack top first, an evaluator ran dry whenever its walks
+all waited on the loop and the next root took four cycles to reach the staging register
+(about 1.2% of cycles on the workload of 64-pixel triangles). The evaluator's ``idle`` output includes an empty
 stamp queue.
 
 Tile queue

@@ -256,7 +256,8 @@ module orache_eval
   );
 
   // NEXT CURRENT ENTRY
-  // Priority: the result landing now, then the stack top, then a started root.
+  // Priority: a staged root, the result landing now, the stack top, then a
+  // started root still at the queue head.
   // An entry of a depth-first walk waits while that walk has a child in the
   // loop that may push.
   logic                     result_push;
@@ -290,9 +291,12 @@ module orache_eval
   assign top_ready     = top_valid
                       && !(slot_bit(slot_large, top_entry.slot) && slot_bit(walks_in_loop | result_walks, top_entry.slot));
 
-  assign take_landing = exhausted && landing_ready;
-  assign take_top     = exhausted && !landing_ready && top_ready;
-  assign take_root    = exhausted && !landing_ready && !top_ready && (staged_valid || root_started);
+  // A staged root comes first: it starts a walk whose results land five cycles
+  // later, so the loop keeps enough walks in flight to issue in every cycle. A
+  // started root still at the queue head waits behind the landing and the top.
+  assign take_landing = exhausted && !staged_valid && landing_ready;
+  assign take_top     = exhausted && !staged_valid && !landing_ready && top_ready;
+  assign take_root    = exhausted && (staged_valid || (!landing_ready && !top_ready && root_started));
 
   assign push_valid = result_push && !take_landing;
   assign push_entry = result;

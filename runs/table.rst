@@ -22,6 +22,7 @@ C1     routed, GDS                  63,342      +9.8      0          +4.8 (FF)  
 F1     whole sign-off of C1         63,342      +19.1     0          +5.0 (FF)  n/a         820    9,832.9     ``first_signoff.rst``
 C2     routed, M7 grid straps       62,012      +12.6     0          +4.7 (FF)  0 edges     0      9,703.7     ``first_signoff.rst``
 F2     whole sign-off of C2         62,012      +17.8     0          +2.3 (FF)  n/a         0      9,703.7     ``first_signoff.rst``
+B3     throughput probe, workload   n/a         n/a       n/a        n/a        n/a         n/a    n/a         ``sizing.rst``
 =====  ===========================  ==========  ========  =========  =========  ==========  =====  ==========  ========================================
 
 From C1 on, slack is the worst over the slow, typical and fast corners and both modes, in
