@@ -19,11 +19,13 @@ Clocks and resets
 Set-up unit
 -----------
 
-* Plane coefficients must keep every edge and depth value within 32 bits over
-  0 <= x, y <= 4096. The pixel-centre offset and the tie rule are applied before the word
-  reaches the engine.
+* Plane coefficients must keep every edge value within 32 bits over 0 <= x, y <= 4096,
+  and the depth value within 32 bits over the triangle's depth window (interface, "Triangle
+  word"); ``zc`` may be given modulo 2^32. A triangle whose depth leaves 32 bits in its
+  window is sent with ``za = zb = 0`` and its nearest depth as ``zc``. The pixel-centre
+  offset and the tie rule are applied before the word reaches the engine.
 * The box must hold every covered pixel. The engine clamps it to the viewport but does
-  not grow it.
+  not grow it, and never clips coverage to it: a scissor goes into the viewport.
 * Every engine sees every triangle. An engine drops a triangle with no owned block in its
   box at the intake, so the broadcast costs one intake cycle per engine.
 
@@ -35,16 +37,26 @@ Depth unit
 * The update must carry the epoch bit of the stamps it was computed from. After a clear,
   updates of the old epoch are dropped, so a depth unit that does not copy the bit loses
   culling after every clear.
+* Marker words (stamp bit 43) must come back on the update port with their port and tag,
+  after every update caused by the stamps taken before them on that port. Nothing bounds
+  the depth unit's delay, but a clear waits for the markers of the previous clear and
+  the engine drops all updates after a core reset until its two markers return: a depth
+  unit that drops markers stops the next clear and every culling update after a reset.
 * The engine keeps taking updates while a clear waits for the engine to drain. A depth unit
   that stops taking stamps until its updates are taken cannot deadlock the clear.
-* After a core reset of the engine alone, the depth unit should be reset too or drained,
-  because the engine then takes epoch-0 updates as current.
+* A marker of tag 0 that the depth unit still holds when a second core reset of the
+  engine ends cannot be told from the new one, and would end the update wait early. The
+  depth unit should therefore be reset with the engine, or core resets of the engine
+  alone should be spaced by the depth unit's longest delay.
 
 Stamp consumers
 ---------------
 
 * Stamps of one triangle leave on one port. Their order, and the order of stamps of
-  different triangles, is free. Units that need submission order use the triangle ID.
+  different triangles, is free, and the triangle IDs cannot restore it. Draws whose order
+  matters at a pixel are separated by waiting for STATUS IDLE between them.
+* Marker words on the stamp ports carry no coverage; consumers other than the depth unit
+  ignore them.
 
 Physical
 --------

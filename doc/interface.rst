@@ -75,9 +75,20 @@ bits       field   meaning
 =========  ======  =========================================================
 
 A plane value at pixel (x, y) is ``a*x + b*y + c`` in 32-bit two's complement arithmetic,
-with x and y taken as non-negative integers. The set-up unit guarantees that every edge and
-depth value of the triangle stays within 32 bits for 0 <= x, y <= 4096 and that the box
-holds every covered pixel.
+that is modulo 2^32, with x and y taken as non-negative integers. The set-up unit
+guarantees:
+
+* every edge value stays within 32 bits for 0 <= x, y <= 4096;
+* the depth value stays within 32 bits over the **depth window** of the triangle: the
+  pixel positions with ``x0 - 4*S <= x <= x0 + 4*S`` and ``y0 - 4*S <= y <= y0 + 4*S``
+  inside 0 to 4096, where S is the larger side of the box (``x1 - x0 + 1`` or
+  ``y1 - y0 + 1``). Every tile corner that the engine evaluates for the triangle lies in
+  this window, whatever viewport clamps the box. Because the arithmetic is modulo 2^32,
+  ``zc`` may be given modulo 2^32: only the values inside the window must be the true
+  depths. A triangle whose depth leaves 32 bits inside its window is sent flat, with
+  ``za = zb = 0`` and ``zc`` the smallest depth over its covered pixels, so that it culls
+  less but never wrongly;
+* the box holds every covered pixel.
 
 A pixel is **covered** by a triangle when all of the following hold:
 
@@ -95,8 +106,14 @@ is taken and dropped, and counted in DROP_COUNT. So is a triangle none of whose 
 children holds an owned block. A triangle that breaks the 32-bit rule is
 evaluated with wrapping arithmetic. Its stamps are then undefined in coverage, but each
 still lies in an owned block inside the viewport, appears at most once, and the engine
-keeps working on other triangles. A box that does not hold all covered pixels can lose the
-pixels outside it.
+keeps working on other triangles. A depth that breaks the window rule can wrap at a tile
+corner and cull covered quads; that is why set-up sends such a triangle flat.
+
+The box only chooses the root and the root children that the walk visits (specification,
+"Intake"); no pixel is ever tested against the box. Coverage follows the rule above alone,
+so a covered pixel outside the box is still sent when it lies in a root child that holds a
+box pixel, and is not sent otherwise. The box is therefore no scissor: a scissor is applied
+through the viewport, which every pixel is tested against.
 
 Triangles are taken at up to one per cycle while ``tri_ready`` is high. ``tri_ready`` is
 low while the core is in reset, until the first APPLY after a core reset has completed,
@@ -113,8 +130,19 @@ bits     field     meaning
 25:22    coverage  bit 0 (x, y), bit 1 (x+1, y), bit 2 (x, y+1), bit 3 (x+1, y+1)
 41:26    id        triangle ID
 42       epoch     clear epoch in force when the stamp was formed
-63:43    zero
+43       marker    0 for a stamp, 1 for a marker word (below)
+45:44    tag       marker tag; zero in a stamp
+63:46    zero
 =======  ========  ======================================================
+
+A **marker word** has bit 43 set, bit 42 the epoch that is current when it is sent, bits
+45:44 its tag and every other bit zero. It is no stamp: it carries no coverage and is not
+counted in STAMP_COUNT. The engine sends one marker on each stamp port after every epoch
+flip (tags 1, 2, 3, 1, ...) and one on each port when the initialization after a core reset
+starts (tag 0). Every stamp sent on a port before a marker was formed before that marker,
+and every stamp after it under the marker's epoch. The depth unit returns each marker on the
+update port once it has sent every update that stamps taken before the marker on that port
+caused (see "Depth update word").
 
 For each triangle, the engine sends at most one stamp per 2x2 quad, and only for a quad
 with at least one covered pixel. The coverage field equals the set of covered pixels of the
@@ -126,8 +154,12 @@ hierarchical-Z value of its block (see below). Every other quad with coverage mu
 
 All stamps of one triangle leave on the same port. The order of stamps is free: stamps of
 one triangle come in any order, and stamps of different triangles interleave in any way,
-within a port and across the two ports. Downstream units that need submission order use
-the triangle ID.
+within a port and across the two ports. A later triangle's stamp for a pixel can leave
+before an earlier triangle's stamp for the same pixel, and no stamp marks the end of a
+triangle, so the IDs cannot restore submission order. A user whose result depends on that
+order at a pixel (blending, equal-depth tests) separates the draws: it stops offering
+triangles and waits until STATUS shows IDLE, which is set only when every triangle taken
+has been walked and every stamp and marker has been transferred on its port.
 
 Depth update word
 -----------------
@@ -140,8 +172,17 @@ bits     field    meaning
 16:13    region   4x4-pixel region in the block, column + 4 * row
 32:17    depth    farthest depth written in the region, rounded up
 33       epoch    epoch bit copied from the stamps that caused the update
-63:34             ignored
+34       marker   0 for an update, 1 for a returned marker
+36:35    tag      tag of the returned marker
+37       port     stamp port the marker came from
+63:38             ignored
 =======  =======  ========================================================
+
+A word with bit 34 set returns a marker: it names the port and tag of the marker and
+nothing else of it is read. It is taken at the same pace as an update, changes no block
+maximum and is counted in neither UPDATE_COUNT nor STALE_COUNT. The engine keeps at most
+one marker per port outstanding; a returned marker whose port and tag do not match an
+outstanding one is ignored.
 
 The local block (lbx, lby) of engine e is the target block (4*lbx + e[1:0], 2*lby + e[2]).
 An update with lbx > 59 or lby > 67 is taken and has no effect, and counts in
@@ -158,6 +199,7 @@ engine guarantees is defined per region r of B:
 
 * ``R(B, r)`` is the depth of the newest current-epoch update for (B, r) taken at least
   10 core_clk cycles ago, or the clear value in force if there is none since the last clear;
+  a current-epoch update here is one that UPDATE_COUNT counted, not one that was dropped;
 * ``Rlow(B, r, t)`` is the smallest of ``R(B, r)`` and the depths of the current-epoch updates
   for (B, r) taken in the last 10 cycles;
 * ``Flow(B, t)`` is the largest ``Rlow(B, r, t)`` over the 16 regions.
@@ -168,8 +210,9 @@ between the cycle the triangle was taken and the next cycle at which STATUS show
 takes the smallest ``Flow`` over that window, or over the whole run when updates only move
 nearer, has a sound must-send rule.
 
-After a core reset and after every clear, every block maximum equals the clear value
-(0xFFFF after a core reset). The engine also lowers a block maximum to the largest depth
+After a core reset and after every clear, every block maximum equals the value that the
+clear wrote: 0xFFFF after a core reset and after the clear of an engine change, the clear
+value in force after a CLEAR. The engine also lowers a block maximum to the largest depth
 reported for that block once all 16 regions have reported since the block entered the
 combine cache, so a block that is fully written nearer culls later triangles behind it.
 Two further promises hold when a triangle's walk is the only traffic, with no other
@@ -209,7 +252,8 @@ offset   name          type  reset           fields
 0x02C    STAMP_COUNT   RO    0               stamps sent, both ports
 0x030    CULL_COUNT    RO    0               quadrants and quads rejected by the depth test
 0x034    UPDATE_COUNT  RO    0               current-epoch depth updates taken
-0x038    STALE_COUNT   RO    0               depth updates dropped for an old epoch or a clear
+0x038    STALE_COUNT   RO    0               depth updates dropped for an old epoch, a clear or the
+                                               marker wait after a core reset
 =======  ============  ====  ==============  ==================================================
 
 STATUS fields:
@@ -219,13 +263,19 @@ bit   name            meaning
 ====  ==============  =============================================================
 0     COMMAND_BUSY    a CONTROL command is pending or running
 1     CONFIGURED      an APPLY has completed since the last core reset
-2     IDLE            no triangle in the intake, the queues or the evaluators
+2     IDLE            no triangle in the intake, the queues or the evaluators, and no
+                      stamp or marker waiting in a stamp queue or on a stamp port
 3     CLEAR_BUSY      a CLEAR command (its drain included) or the initialization
                       after a core reset is running
 4     EPOCH           current clear epoch
 5     CORE_RESET      the core is in reset
 6     UPDATE_READY    the initialization after the last core reset has finished
+7     MARKERS_OUT     a marker has been sent and not yet returned on at least one port
 ====  ==============  =============================================================
+
+STATUS bits 1 to 7 come from core registers and, like the counters, show the state at a
+core_clk edge two or more cycles before the cfg_clk edge that accepts the read. A triangle
+taken in the last two cycles before that edge may not yet have cleared IDLE.
 
 The counters are 32 bits, wrap, and are cleared only by a core reset. An evaluation is one
 child tile evaluated by an evaluator, quads included. A read returns the value that the
@@ -242,27 +292,33 @@ before the write.
 Commands
 --------
 
-Software writes ENGINE, VIEWPORT_X, VIEWPORT_Y and CLEAR_VALUE, then writes CONTROL. The core
-keeps its own copy of these values and uses only that copy.
+Software writes ENGINE, VIEWPORT_X, VIEWPORT_Y and CLEAR_VALUE, then writes CONTROL. The
+register file takes a copy of these four registers at the cfg_clk edge that accepts the
+CONTROL write, and the command uses only that copy; the core keeps its own configuration
+and uses only that. Writes to the four registers after the CONTROL write, while the command
+runs, change the registers for a later command and never reach the running one.
 
 * **APPLY** stops triangle intake, waits until no triangle is in flight, and loads the copy.
-  An APPLY that changes the engine index then runs a clear, since every block address then
-  names another block.
+  Since ``tri_ready`` is low meanwhile, the APPLY finishes however busy the triangle port
+  is. An APPLY that changes the engine index then runs a clear that writes 0xFFFF, not the
+  clear value, since every block address then names another block whose depth is unknown.
 * **CLEAR** stops triangle intake and keeps taking and folding depth updates. Once no
-  triangle is in flight and both stamp queues are empty, it flips the epoch, writes the
-  clear value into every block maximum and empties the combine cache, which takes 256
-  cycles. Updates taken from the flip until the end are dropped and counted in STALE_COUNT.
-  After it, updates whose epoch differs from the new epoch are dropped and counted there too.
-* Both bits together run APPLY and then CLEAR. If the APPLY changes the engine index, two
-  clears run and the epoch flips twice.
+  triangle is in flight, both stamp queues and ports are empty and no marker is
+  outstanding, it flips the epoch, sends a marker on each stamp port, writes the clear
+  value into every block maximum and empties the combine cache, which takes 256 cycles.
+  Updates taken from the flip until the end are dropped and counted in STALE_COUNT. After
+  it, updates whose epoch differs from the new epoch are dropped and counted there too.
+  Because the next flip waits for the markers of this one, no update formed under an
+  epoch before the previous flip can still arrive when the bit returns to its old value.
+* Both bits together run APPLY and then CLEAR. If the APPLY changes the engine index, one
+  clear runs and writes the clear value.
 
 A CONTROL write starts a command only when ``wstrb[0]`` is set. A write to CONTROL while
-COMMAND_BUSY is set is ignored. COMMAND_BUSY rises at the edge that
-takes the write and falls after the command has finished in the core. Software must not
-write ENGINE, VIEWPORT_X, VIEWPORT_Y or CLEAR_VALUE while COMMAND_BUSY is set. If it does, the
-core may take the old or the new value of each field. ``tri_ready`` is low from the second
+COMMAND_BUSY is set is ignored. COMMAND_BUSY rises at the edge that takes the write and
+falls after the command has finished in the core. ``tri_ready`` is low from the second
 core_clk edge after the CONTROL write is accepted until the command has finished. A
-triangle taken before that is processed under the old configuration.
+triangle taken before that is processed under the old configuration. A CLEAR waits as long
+as the depth unit holds a marker back.
 
 Resets
 ------
@@ -274,9 +330,11 @@ rises. Outputs reach their reset values one edge later.
 **core_rst_n alone.** The core drops every triangle, queue entry and stamp in flight, sets
 its configuration copy to the reset values of the registers (engine 0, full viewport,
 clear value 0xFFFF) and clears the epoch and the counters. ``tri_ready``, ``depth_ready`` and
-both stamp valids are low during the reset. When it ends, the core writes 0xFFFF into every
-block maximum and empties the combine cache, which takes 256 cycles, and then raises
-``depth_ready``. ``tri_ready`` stays low until an APPLY completes. The register file keeps its
+both stamp valids are low during the reset. When it ends, the core sends a marker with tag
+0 on each stamp port, writes 0xFFFF into every block maximum and empties the combine cache,
+which takes 256 cycles, and then raises ``depth_ready``. Until both markers have returned,
+every update taken is dropped and counted in STALE_COUNT, since the depth unit may still
+hold updates formed before the reset under either epoch. ``tri_ready`` stays low until an APPLY completes. The register file keeps its
 values and keeps answering. Counters read zero and STATUS shows CORE_RESET during the reset.
 A command that is pending in the register file when the core reset ends runs after the
 initialization. A command that was running in the core is lost and COMMAND_BUSY falls.
@@ -307,6 +365,10 @@ combine write and evaluator read of one block          the evaluator reads the o
 two updates to one cache index or one store word       taken in arrival order, each sees the other's effect
 a clear against updates                                updates are folded until the epoch flips and dropped
                                                        from the flip to the end of the write
+a clear against an outstanding marker                  the flip waits until both markers have returned
+a clear against stamps and markers on the ports        the flip waits until the ports are empty
+updates against the marker wait after a core reset     dropped until both tag-0 markers have returned
+a register write against a running command             the register changes; the command keeps its copy
 a clear against triangles                              intake stops; triangles in flight finish first
 an AXI read of a counter as it counts                  value just before the accepting cfg_clk edge
 an AXI read and write of one register at one edge      the read returns the old value

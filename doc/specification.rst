@@ -242,9 +242,23 @@ taken.
 Control
 -------
 
-The core control holds the configuration copy, the epoch and the counters, runs the
-command handshake with the register file and the initialization after a core reset, and
-decides when the engine is drained. It shows a running command to the register file as
+The core control holds the configuration copy, the epoch, the marker state and the
+counters, runs the command handshake with the register file and the initialization after a
+core reset, and decides when the engine is drained. The register file copies ENGINE,
+VIEWPORT_X, VIEWPORT_Y and CLEAR_VALUE into a command copy at the edge that accepts a
+CONTROL write that starts a command, and the core loads its configuration from that copy,
+so later register writes cannot mix into a running command.
+
+Markers. The core keeps one outstanding flag per stamp port and the tag it waits for. At an
+epoch flip, and when the initialization after a core reset starts, it writes a marker word
+into both stamp queues, which are empty then, since the flip waits for empty queues and
+ports and no triangle is taken before the first APPLY. The update port decodes a returned
+marker in its take stage; when port and tag match an outstanding flag, the flag falls. The
+flip of a CLEAR waits until both flags are down. After a core reset the core also drops
+every update until both tag-0 markers have returned. An epoch-flip marker takes the
+next tag of 1, 2, 3, so a marker of an earlier clear that outlived a reset never matches
+the tag-0 pair. A clear owed to an engine change writes 0xFFFF instead of the clear value;
+with CLEAR in the same command it is the one clear and writes the clear value. It shows a running command to the register file as
 well, so that COMMAND_BUSY stays set after a cfg reset until a command the core had already
 taken has finished, and a new command cannot be acknowledged by the old one. The register file raises a request level with the
 command bits, the core takes the command when it sees the request without its own
