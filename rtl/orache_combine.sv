@@ -6,6 +6,7 @@ module orache_combine
   input  logic        rst,
   input  logic        scan_en,
   input  logic        update_enable,
+  input  logic        update_flush,
   input  logic        epoch,
 
   // DEPTH UPDATE IN
@@ -26,7 +27,10 @@ module orache_combine
   output logic        clear_busy,
   output logic        idle,
   output logic        update_accepted,
-  output logic        update_stale
+  output logic        update_stale,
+  output logic        marker_return,
+  output logic        marker_return_port,
+  output logic [1:0]  marker_return_tag
 );
 
   typedef struct packed {
@@ -44,6 +48,7 @@ module orache_combine
   logic [1:0]    accept_history;
 
   logic                  take_valid;
+  logic                  take_marker;
   logic                  take_stale;
   logic [5:0]            take_lbx;
   logic [6:0]            take_lby;
@@ -145,21 +150,25 @@ module orache_combine
   end
 
   always_ff @(posedge gated_clk) begin
-    take_stale  <= (update.epoch ^ epoch) | clear_start | clear_busy;
-    take_lbx    <= update.lbx;
-    take_lby    <= update.lby;
-    take_region <= update.region;
-    take_depth  <= update.depth;
+    take_marker        <= update.marker;
+    marker_return_port <= update.port;
+    marker_return_tag  <= update.tag;
+    take_stale         <= (update.epoch ^ epoch) | clear_start | clear_busy | update_flush;
+    take_lbx           <= update.lbx;
+    take_lby           <= update.lby;
+    take_region        <= update.region;
+    take_depth         <= update.depth;
   end
 
-  assign update_accepted = take_valid & ~take_stale;
-  assign update_stale    = take_valid & take_stale;
+  assign update_accepted = take_valid & ~take_marker & ~take_stale;
+  assign update_stale    = take_valid & ~take_marker & take_stale;
+  assign marker_return   = take_valid & take_marker;
 
   // STAGE 2: DECODE
   assign decode_number   = block_number(take_lbx, take_lby);
   assign decode_location = block_location(take_lbx, take_lby);
   assign decode_in_range = (take_lbx <= 6'd59) & (take_lby <= 7'd67);
-  assign decode_read     = take_valid & ~take_stale & decode_in_range & ~clear_start;
+  assign decode_read     = take_valid & ~take_marker & ~take_stale & decode_in_range & ~clear_start;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin

@@ -18,6 +18,7 @@ module orache_core_ctrl
   output logic                      intake_enable,
   output logic                      update_enable,
   output logic                      clear_start,
+  output logic                      clear_far,
   input  logic                      clear_busy,
   input  logic                      combine_clear_busy,
 
@@ -25,6 +26,13 @@ module orache_core_ctrl
   input  logic                      store_empty,
   input  logic [1:0]                eval_idle,
   input  logic [1:0]                stamp_queue_empty,
+
+  output logic                      marker_send,
+  output logic [1:0]                marker_tag,
+  output logic                      update_flush,
+  input  logic                      marker_return,
+  input  logic                      marker_return_port,
+  input  logic [1:0]                marker_return_tag,
 
   input  logic                      tri_accepted,
   input  logic                      tri_dropped,
@@ -50,16 +58,18 @@ module orache_core_ctrl
   config_t pending_config;
   logic    pending_apply;
   logic    pending_clear;       // clear asked by the command
-  logic    engine_clear;        // clear owed to an engine change
   logic    configured;
   logic    initialized;
 
   // DRAIN CONDITIONS
   logic no_triangles;
   logic clear_settled;
+  logic markers_back;
+  logic [1:0] markers_out;
 
   assign no_triangles  = intake_idle & eval_idle[0] & eval_idle[1] & store_empty;
   assign clear_settled = ~clear_start & ~clear_busy & ~combine_clear_busy;
+  assign markers_back  = markers_out == 2'b00;
 
   // VIEWPORT CLAMP
   config_t clamped_config;
@@ -84,17 +94,21 @@ module orache_core_ctrl
       core_config.clear_value    <= DEPTH_FAR;
       pending_apply              <= 1'b0;
       pending_clear              <= 1'b0;
-      engine_clear               <= 1'b0;
       configured                 <= 1'b0;
       initialized                <= 1'b0;
       epoch                      <= 1'b0;
       clear_start                <= 1'b0;
+      clear_far                  <= 1'b0;
+      marker_send                <= 1'b0;
+      marker_tag                 <= 2'd0;
       command_ack                <= 1'b0;
     end else begin
       clear_start <= 1'b0;
+      marker_send <= 1'b0;
       case (state)
         INIT_START: begin
           clear_start <= 1'b1;
+          marker_send <= 1'b1;
           state       <= INIT_WAIT;
         end
 
@@ -118,11 +132,13 @@ module orache_core_ctrl
           state <= pending_apply ? APPLY_DRAIN : CLEAR_DRAIN;
         end
 
+        // An engine change moves every block address to another block, whose
+        // depth is unknown here, so its clear writes the far value.
         APPLY_DRAIN: begin
           if (no_triangles) begin
-            core_config  <= pending_config;
-            configured   <= 1'b1;
-            engine_clear <= pending_config.engine != core_config.engine;
+            core_config <= pending_config;
+            configured  <= 1'b1;
+            clear_far   <= (pending_config.engine != core_config.engine) & ~pending_clear;
             if ((pending_config.engine != core_config.engine) | pending_clear) begin
               state <= CLEAR_DRAIN;
             end else begin
@@ -132,27 +148,24 @@ module orache_core_ctrl
           end
         end
 
+        // The flip waits for the previous flip's markers, so no update formed
+        // two epochs back can still come in when the bit returns to its value.
         CLEAR_DRAIN: begin
-          if (no_triangles & stamp_queue_empty[0] & stamp_queue_empty[1]) begin
+          if (no_triangles & stamp_queue_empty[0] & stamp_queue_empty[1] & markers_back) begin
             epoch       <= ~epoch;
             clear_start <= 1'b1;
+            marker_send <= 1'b1;
+            marker_tag  <= (marker_tag == 2'd3) ? 2'd1 : marker_tag + 2'd1;
             state       <= CLEAR_WAIT;
           end
         end
 
         CLEAR_WAIT: begin
           if (clear_settled) begin
-            if (engine_clear) begin
-              engine_clear <= 1'b0;
-            end else begin
-              pending_clear <= 1'b0;
-            end
-            if (engine_clear & pending_clear) begin
-              state <= CLEAR_DRAIN;
-            end else begin
-              command_ack <= 1'b1;
-              state       <= DONE;
-            end
+            pending_clear <= 1'b0;
+            clear_far     <= 1'b0;
+            command_ack   <= 1'b1;
+            state         <= DONE;
           end
         end
 
@@ -172,6 +185,28 @@ module orache_core_ctrl
 
   assign intake_enable = configured & ((state == READY) | (state == DONE));
   assign update_enable = initialized;
+
+  // MARKERS
+  // One marker per stamp port is out after each send. After a core reset every
+  // update is dropped until both tag-0 markers are back, since the depth unit
+  // may still hold updates of either epoch from before the reset.
+  logic       return_match;
+  logic [1:0] markers_left;
+
+  assign return_match = marker_return & (marker_return_tag == marker_tag) & markers_out[marker_return_port];
+  assign markers_left = markers_out & ~(return_match ? (2'b01 << marker_return_port) : 2'b00);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      markers_out  <= 2'b00;
+      update_flush <= 1'b1;
+    end else begin
+      markers_out <= marker_send ? 2'b11 : markers_left;
+      if (return_match & (markers_left == 2'b00)) begin
+        update_flush <= 1'b0;
+      end
+    end
+  end
 
   // STATUS
   logic command_running;
@@ -196,7 +231,7 @@ module orache_core_ctrl
   assign core_status[4] = epoch;
   assign core_status[5] = rst;
   assign core_status[6] = initialized;
-  assign core_status[7] = 1'b0;
+  assign core_status[7] = ~markers_back;
 
   // EVENT COUNTERS
   // Every event is registered before it is added. The stamp and triangle

@@ -9,6 +9,8 @@ module orache_eval
   input  logic                     scan_en,
   input  config_t                  core_config,
   input  logic                     epoch,
+  input  logic                     marker_send,
+  input  logic [1:0]               marker_tag,
 
   // TILE QUEUE
   input  logic                     root_head_valid,
@@ -471,16 +473,19 @@ module orache_eval
 
   // STAMP QUEUE
   logic [SLOT_SPACE-1:0][15:0] id_by_slot;
-  logic [42:0]                 stamp_word;
+  logic [45:0]                 stamp_word;
+  logic [45:0]                 marker_word;
 
-  assign id_by_slot = (SLOT_SPACE * 16)'(slot_id);
-  assign stamp_word = {epoch, id_by_slot[result.slot], result.mask, result.y[11:1], result.x[11:1]};
+  // A marker is written only while the queue is empty and no walk is in flight
+  assign id_by_slot  = (SLOT_SPACE * 16)'(slot_id);
+  assign stamp_word  = {2'b00, 1'b0, epoch, id_by_slot[result.slot], result.mask, result.y[11:1], result.x[11:1]};
+  assign marker_word = {marker_tag, 1'b1, epoch, 42'd0};
 
   orache_stamp_queue u_stamps (
     .clk          (eval_clk),
     .rst          (rst),
-    .write_valid  (result_stamp),
-    .write_data   (stamp_word),
+    .write_valid  (result_stamp || marker_send),
+    .write_data   (marker_send ? marker_word : stamp_word),
     .stamp_valid  (stamp_valid),
     .stamp_ready  (stamp_ready),
     .stamp_data   (stamp_data),
@@ -508,6 +513,6 @@ module orache_eval
   assign depth_culls = result_culls;
   assign busy        = slot_busy != '0;
   assign idle        = !busy && stamp_queue_empty && (stack_count == 7'd0);
-  assign eval_enable = rst || root_head_valid || busy || !stamp_queue_empty || free_valid;
+  assign eval_enable = rst || root_head_valid || busy || !stamp_queue_empty || free_valid || marker_send;
 
 endmodule

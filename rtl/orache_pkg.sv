@@ -92,7 +92,9 @@ package orache_pkg;
 
   // PORT WORDS
   typedef struct packed {
-    logic [20:0] spare;
+    logic [17:0] spare;
+    logic [1:0]  tag;        // marker tag
+    logic        marker;
     logic        epoch;
     logic [15:0] id;
     logic [3:0]  coverage;
@@ -101,7 +103,10 @@ package orache_pkg;
   } stamp_t;
 
   typedef struct packed {
-    logic [29:0]        spare;
+    logic [25:0]        spare;
+    logic               port;      // stamp port of a returned marker
+    logic [1:0]         tag;
+    logic               marker;
     logic               epoch;
     logic [DEPTH_W-1:0] depth;
     logic [3:0]         region;

@@ -76,6 +76,7 @@ module orache_rast
 
   // REGISTER FILE TO CORE
   config_t                   reg_config;
+  config_t                   command_config;
   logic                      command_request;
   logic                      command_apply;
   logic                      command_clear;
@@ -106,6 +107,7 @@ module orache_rast
     .axi_rdata       (axi_rdata),
     .axi_rresp       (axi_rresp),
     .reg_config      (reg_config),
+    .command_config  (command_config),
     .command_request (command_request),
     .command_apply   (command_apply),
     .command_clear   (command_clear),
@@ -120,7 +122,14 @@ module orache_rast
   logic        intake_enable;
   logic        update_enable;
   logic        clear_start;
+  logic        clear_far;
   logic        clear_busy;
+  logic        marker_send;
+  logic [1:0]  marker_tag;
+  logic        update_flush;
+  logic        marker_return;
+  logic        marker_return_port;
+  logic [1:0]  marker_return_tag;
   logic        intake_idle;
   logic        store_empty;
   logic [1:0]  eval_idle;
@@ -137,7 +146,7 @@ module orache_rast
   orache_core_ctrl u_core_ctrl (
     .clk                (core_clk),
     .rst                (core_rst),
-    .reg_config         (reg_config),
+    .reg_config         (command_config),
     .command_request    (command_request),
     .command_apply      (command_apply),
     .command_clear      (command_clear),
@@ -149,17 +158,24 @@ module orache_rast
     .intake_enable      (intake_enable),
     .update_enable      (update_enable),
     .clear_start        (clear_start),
+    .clear_far          (clear_far),
     .clear_busy         (clear_busy),
     .combine_clear_busy (combine_clear_busy),
     .intake_idle        (intake_idle),
     .store_empty        (store_empty),
     .eval_idle          (eval_idle),
     .stamp_queue_empty  (stamp_queue_empty),
+    .marker_send        (marker_send),
+    .marker_tag         (marker_tag),
+    .update_flush       (update_flush),
+    .marker_return      (marker_return),
+    .marker_return_port (marker_return_port),
+    .marker_return_tag  (marker_return_tag),
     .tri_accepted       (tri_accepted),
     .tri_dropped        (tri_dropped),
     .eval_fire          (eval_fire),
     .depth_culls        (depth_culls),
-    .stamp_fire         ({stamp1_valid & stamp1_ready, stamp0_valid & stamp0_ready}),
+    .stamp_fire         ({stamp1_valid & stamp1_ready & ~stamp1_data[43], stamp0_valid & stamp0_ready & ~stamp0_data[43]}),
     .update_accepted    (update_accepted),
     .update_stale       (update_stale)
   );
@@ -253,7 +269,7 @@ module orache_rast
     .combine_write_data (combine_write_data),
     .combine_read_data  (combine_read_data),
     .clear_start        (clear_start),
-    .clear_value        (core_config.clear_value),
+    .clear_value        (clear_far ? DEPTH_FAR : core_config.clear_value),
     .clear_busy         (clear_busy)
   );
 
@@ -262,6 +278,7 @@ module orache_rast
     .rst                (core_rst),
     .scan_en            (scan_en),
     .update_enable      (update_enable),
+    .update_flush       (update_flush),
     .epoch              (epoch),
     .depth_valid        (depth_valid),
     .depth_ready        (depth_ready),
@@ -276,7 +293,10 @@ module orache_rast
     .clear_busy         (combine_clear_busy),
     .idle               (combine_idle),
     .update_accepted    (update_accepted),
-    .update_stale       (update_stale)
+    .update_stale       (update_stale),
+    .marker_return      (marker_return),
+    .marker_return_port (marker_return_port),
+    .marker_return_tag  (marker_return_tag)
   );
 
   // EVALUATORS AND TILE QUEUES
@@ -324,6 +344,8 @@ module orache_rast
     .scan_en           (scan_en),
     .core_config       (core_config),
     .epoch             (epoch),
+    .marker_send       (marker_send),
+    .marker_tag        (marker_tag),
     .root_head_valid   (root_head_valid[0]),
     .root_head         (root_head[0]),
     .root_pop          (root_pop[0]),
@@ -385,6 +407,8 @@ module orache_rast
     .scan_en           (scan_en),
     .core_config       (core_config),
     .epoch             (epoch),
+    .marker_send       (marker_send),
+    .marker_tag        (marker_tag),
     .root_head_valid   (root_head_valid[1]),
     .root_head         (root_head[1]),
     .root_pop          (root_pop[1]),

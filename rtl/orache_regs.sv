@@ -26,6 +26,7 @@ module orache_regs
   output logic [1:0]                axi_rresp,
 
   output config_t                   reg_config,
+  output config_t                   command_config,
   output logic                      command_request,
   output logic                      command_apply,
   output logic                      command_clear,
@@ -168,6 +169,21 @@ module orache_regs
   assign command_write = write_now & (write_word == CONTROL_WORD) & write_strobe[0]
                        & (write_data[0] | write_data[1]);
 
+  // The command keeps the registers as they were at the CONTROL write, so
+  // writes for a later configuration cannot mix into a command in flight.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      command_config.engine      <= 3'd0;
+      command_config.vx0         <= 12'd0;
+      command_config.vx1         <= TARGET_X_LAST;
+      command_config.vy0         <= 12'd0;
+      command_config.vy1         <= TARGET_Y_LAST;
+      command_config.clear_value <= DEPTH_FAR;
+    end else if (command_write & ~command_busy) begin
+      command_config <= reg_config;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       command_request <= 1'b0;
@@ -203,7 +219,7 @@ module orache_regs
     read_value = 32'd0;
     case (read_word)
       ID_WORD:          read_value = ID_VALUE;
-      STATUS_WORD:      read_value = {25'd0, core_status[6:1], command_busy};
+      STATUS_WORD:      read_value = {24'd0, core_status[7:1], command_busy};
       ENGINE_WORD:      read_value = engine_value;
       VIEWPORT_X_WORD:  read_value = viewport_x_value;
       VIEWPORT_Y_WORD:  read_value = viewport_y_value;

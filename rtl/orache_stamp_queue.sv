@@ -3,7 +3,7 @@ module orache_stamp_queue (
   input  logic        clk,
   input  logic        rst,
   input  logic        write_valid,
-  input  logic [42:0] write_data,
+  input  logic [45:0] write_data,
   output logic        stamp_valid,
   input  logic        stamp_ready,
   output logic [63:0] stamp_data,
@@ -14,8 +14,8 @@ module orache_stamp_queue (
   localparam int BUFFERED = 7;                 // behind the port register
 
   // The port register reads zero while the queue is empty
-  logic [42:0]                head;
-  logic [BUFFERED-1:0][42:0]  buffer;
+  logic [45:0]                head;
+  logic [BUFFERED-1:0][45:0]  buffer;
   logic [2:0]                 write_pointer;
   logic [2:0]                 read_pointer;
   logic [2:0]                 buffered;
@@ -24,9 +24,9 @@ module orache_stamp_queue (
   logic                       write_head;
   logic                       write_buffer;
   logic                       read_buffer;
-  logic [7:0][42:0]           buffer_by_pointer;
+  logic [7:0][45:0]           buffer_by_pointer;
 
-  assign buffer_by_pointer = (8 * 43)'(buffer);
+  assign buffer_by_pointer = (8 * 46)'(buffer);
   assign pop          = stamp_valid && stamp_ready;
   assign head_free    = !stamp_valid || pop;
   assign read_buffer  = head_free && (buffered != 3'd0);
@@ -67,7 +67,7 @@ module orache_stamp_queue (
     end
   end
 
-  assign stamp_data   = {21'b0, head};
+  assign stamp_data   = {18'b0, head};
   assign free_entries = 4'(BUFFERED) - 4'(buffered) + 4'(!stamp_valid);
   assign empty        = !stamp_valid;
 
