@@ -40,3 +40,40 @@ R9    medium    Reserving a 16-entry worst case per walk held throughput   Reser
 R10   low       Four block maxima along a row needed 272 words per bank.   A word holds a 2x2 group of blocks; 255 words per bank.   Address-map check over all 4,080 blocks
                                                                                                                                      (``make check-address-map``).
 ====  ========  =========================================================  ========================================================  ===============================================
+
+Second review
+-------------
+
+A second review of the plan, again from the requirements and the plan alone, worked six
+further cases through it. Each was then run on the design as it stood. The outcome column
+says whether the case held for the design and what changed.
+
+====  ========  =========================================================  ========================================================  ===============================================
+ID    severity  failing case                                               outcome and fix                                           covered by
+====  ========  =========================================================  ========================================================  ===============================================
+S1    high      A depth slope of 2^29 per pixel breaks the 32-bit rule     Held for the rule, not for the hardware. The set-up rule  ``test=depth_window``: steep planes that break
+                over 0 to 4096 although the triangle is 3 pixels wide.     now asks for 32 bits only over the triangle's depth       the old rule but keep the window, against
+                A tile corner outside the box wraps to 0x7000 and a        window, which holds every tile corner the walk reaches,   maxima just above their depths, and the
+                visible quadrant is culled behind a maximum of 0x6000.     and ``zc`` may be given modulo 2^32; a triangle that      review's example sent flat.
+                                                                           breaks its window is sent flat at its nearest depth.
+S2    high      Stamps of epoch 0 wait in the depth unit through two       Held. Each epoch flip and each post-reset initialization  ``test=marker``: updates held in the depth
+                clears; their updates return under epoch 0 again and       sends a marker on both stamp ports, which the depth unit  unit through two clears and through a core
+                lower a block maximum below the depth buffer. A core       returns after the updates before it. A flip waits for     reset, then quads that must be sent; marker
+                reset that returns the epoch to 0 does the same.           the previous markers, and after a core reset updates are  tags, epochs and counts.
+                                                                           dropped until the tag-0 markers are back.
+S3    high      After an APPLY from engine 0 to 1, updates for the old     Held in part: the change already ran the clear and        ``test=engine_change``: the review's case, and
+                block (0,0) lower the maximum of the new block (0,0),      flipped the epoch, but wrote the new clear value. It now  APPLY with CLEAR and an engine change.
+                and the clear wrote the new clear value over blocks        writes 0xFFFF, with the markers of S2, and one clear
+                whose depth buffer was never cleared.                      when CLEAR comes in the same command.
+S4    medium    A quad across the viewport's last column is marked         Per-pixel viewport test already in the design. The box    ``test=viewport_edge``: the review's case, odd
+                covered outside the viewport; box clipping is read two     now only selects the root and its children and never      and even viewport edges, boxes shorter than
+                ways.                                                      clips coverage, in the interface and the model.           the coverage.
+S5    medium    A later triangle's stamp overtakes an earlier one's at     Order was already free; the interface now says that the   ``test=order_idle``: IDLE held low by a stamp
+                one pixel, and the IDs cannot restore the order.           IDs cannot restore it and that draws whose order matters  waiting on a not-ready port, and rising only
+                                                                           are separated by waiting for IDLE, which covers stamp     after the last transfer.
+                                                                           queues and ports.
+S6    medium    Under continuous triangle traffic an APPLY never takes     The APPLY already held ``tri_ready`` low until it         ``test=apply_traffic``: APPLY with the triangle
+                effect, and register writes during it mix two              finished. Register writes during a command could still    port always valid, and a second VIEWPORT write
+                configurations.                                            reach it before the core took it; the register file now   right after the CONTROL write.
+                                                                           copies the registers at the CONTROL write.
+====  ========  =========================================================  ========================================================  ===============================================

@@ -81,7 +81,8 @@ module orache_intake
   assign out_blocked   = out_valid & ~out_fire;
 
   // One hold for the whole pipeline; the skid register takes the triangle
-  // that the registered tri_ready lets in during a hold.
+  // that the registered tri_ready lets in during a hold. It follows the port
+  // while empty, so that tri_valid does not reach its 448 enables.
   assign hold    = (write_pending & ~store_write_ready) | out_blocked;
   assign advance = ~hold;
 
@@ -131,7 +132,7 @@ module orache_intake
     if (advance | ~port_valid) begin
       port_tri <= skid_valid ? skid_tri : triangle_t'(tri_data);
     end
-    if (hold & port_valid & accept) begin
+    if (~skid_valid) begin
       skid_tri <= triangle_t'(tri_data);
     end
   end
