@@ -27,14 +27,14 @@ set macro_libs [lmap name $macro_names { string cat $platform_dir/lib/NLDM/$name
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
 
 # OUTLINE
-# Standard cells (with their scan twins) plus macros over the core area. The die is held
-# at the last size whose supply grid closed: with the die that the present netlist gives,
-# 188.46 x 157.68 um, the grid's M6 channel repair fails (PDN-0179).
+# Standard cells (with their scan twins) plus macros over the core area. The die is the
+# one that the floorplan computes at 54% from the scan-inserted netlist of the frozen RTL
+# (8,796.5 um2 of cells); with both sides empty it is computed again from the netlist.
 set core_utilization 0.54
 set core_aspect 1.2                     ;# width over height
 set core_margin 2.16                    ;# die edge to core, eight rows
-set die_width 185.22
-set die_height 154.98
+set die_width 189.0
+set die_height 158.22
 
 # MACROS
 set macro_halo 2.16                     ;# keep-out ring, no rows inside

@@ -8,7 +8,11 @@ FINAL_DEF     := $(BUILD)/final/$(DESIGN).def
 FINAL_NETLIST := $(BUILD)/final/$(DESIGN).v
 CHECK_DEF     ?= $(firstword $(wildcard $(FINAL_DEF)) $(BUILD)/place/placed.def)
 CHECK_NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST)) $(BUILD)/place/placed.v)
-CHECK_SPEF    ?= $(wildcard $(BUILD)/final/$(DESIGN).spef)
+# The sign-off run's own extraction, once it is newer than the final layout
+PARASITICS    := build/signoff/$(DESIGN)/parasitics
+fresh_spef     = $(shell f=$(PARASITICS)/$(1).spef; [ -f $(FINAL_DEF) ] && [ $$f -nt $(FINAL_DEF) ] && echo $$f)
+CLOCK_SPEF    ?= $(call fresh_spef,SS)
+POWER_SPEF    ?= $(call fresh_spef,TT)
 TREE_DEF      ?= $(firstword $(wildcard $(FINAL_DEF) $(BUILD)/route/routed.def $(BUILD)/cts/cts.def) $(BUILD)/place/placed.def)
 CHAIN_REPORT  ?= $(BUILD)/global/chains.rpt
 
@@ -31,7 +35,7 @@ check-utilization:
 # CLOCK TREE
 check-clock-tree:
 	@mkdir -p $(CHECKS)/clock_tree
-	CLOCK_TREE_DEF=$(TREE_DEF) CLOCK_TREE_SDC=$(SDC_FUNC) CLOCK_TREE_SPEF=$(CHECK_SPEF) \
+	CLOCK_TREE_DEF=$(TREE_DEF) CLOCK_TREE_SDC=$(SDC_FUNC) CLOCK_TREE_SPEF=$(CLOCK_SPEF) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads 4 scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree/check.log 2>&1; \
 	  status=$$?; grep "^FIGURE\|^PASS\|^FAIL" $(CHECKS)/clock_tree/check.log; exit $$status
 
@@ -85,7 +89,7 @@ $(POWER)/idle.saif: $(POWER)/until_idle_start_ns.saif $(POWER)/until_idle_end_ns
 	tclsh scripts/saif_window.tcl $^ $@ orache_tb/dut
 
 check-idle-power: $(POWER)/load.saif $(POWER)/idle.saif
-	IDLE_POWER_DEF=$(CHECK_DEF) IDLE_POWER_SDC=$(SDC_FUNC) IDLE_POWER_SPEF=$(CHECK_SPEF) \
+	IDLE_POWER_DEF=$(CHECK_DEF) IDLE_POWER_SDC=$(SDC_FUNC) IDLE_POWER_SPEF=$(POWER_SPEF) \
 	  IDLE_POWER_LOAD=$(POWER)/load.saif IDLE_POWER_IDLE=$(POWER)/idle.saif \
 	  $(OPENROAD) -no_init -no_splash -exit -threads 4 scripts/check_idle_power.tcl > $(POWER)/check.log 2>&1; \
 	  status=$$?; grep "^FIGURE\|^PASS\|^FAIL\|^note" $(POWER)/check.log; exit $$status
