@@ -60,16 +60,16 @@
     "plusargs": [
       "+test=workload",
       "+test=peak",
-      "+test=ownership",
-      "+test=clear",
+      "+test=ownership,viewport_edge",
+      "+test=clear,marker,engine_change",
       "+test=resets",
-      "+test=backpressure",
-      "+test=word_hazard",
-      "+test=stress",
-      "+test=registers",
-      "+test=culling",
+      "+test=backpressure,order_idle",
+      "+test=word_hazard,culling",
+      "+test=stress,depth_window",
+      "+test=registers,apply_traffic",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,6 +6,7 @@ package orache_model_pkg;
   localparam int     NO_DEPTH      = 'h10000;
   localparam int     RESET_LATENCY = 3;         // synchronizer plus the output register
   localparam longint NEVER         = 64'h7fff_ffff_ffff_ffff;
+  localparam int     NO_ERA        = -1;        // update word carries no clear period
 
   // CORE CONFIGURATION COPY
   typedef struct {
@@ -22,6 +23,11 @@ package orache_model_pkg;
     int     region;
     int     depth;
   } update_record_t;
+
+  typedef struct {
+    int tag;
+    bit epoch;
+  } marker_t;
 
   function automatic core_setup_t reset_setup();
     core_setup_t setup;
@@ -78,6 +84,40 @@ package orache_model_pkg;
 
   function automatic int max_int(int a, int b);
     return (a > b) ? a : b;
+  endfunction
+
+  // A plane fits 32 bits over a rectangle when some c' = c mod 2^32 keeps all four
+  // corners in range; the value at the first corner then is the wrapped one.
+  function automatic bit plane_fits(longint a, longint b, longint c, int x0, int y0, int x1, int y1);
+    longint first;
+    first = longint'(int'(a * x0 + b * y0 + c));
+    for (int corner = 0; corner < 4; corner++) begin
+      longint value;
+      value = first + a * ((corner & 1) ? (x1 - x0) : 0) + b * ((corner & 2) ? (y1 - y0) : 0);
+      if (value > 64'sh7fff_ffff || value < -64'sh8000_0000) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Depth window of a box as sent: 4 sides around its first corner, inside 0 to 4096
+  function automatic void depth_window(int x0, int y0, int x1, int y1, output int wx0, output int wy0,
+                                       output int wx1, output int wy1);
+    int side;
+    side = max_int(x1 - x0 + 1, y1 - y0 + 1);
+    if (side < 1) side = 1;
+    wx0 = max_int(x0 - 4 * side, 0);
+    wy0 = max_int(y0 - 4 * side, 0);
+    wx1 = min_int(x0 + 4 * side, 4096);
+    wy1 = min_int(y0 + 4 * side, 4096);
+  endfunction
+
+  function automatic bit depth_fits_window(longint za, longint zb, longint zc, int x0, int y0, int x1, int y1);
+    int wx0;
+    int wy0;
+    int wx1;
+    int wy1;
+    depth_window(x0, y0, x1, y1, wx0, wy0, wx1, wy1);
+    return plane_fits(za, zb, zc, wx0, wy0, wx1, wy1);
   endfunction
 
   // UPDATE HISTORY OF ONE CLEAR PERIOD
@@ -170,9 +210,19 @@ package orache_model_pkg;
     int          y0;
     int          x1;
     int          y1;
+    int          sent_x0;   // box as sent
+    int          sent_y0;
+    int          sent_x1;
+    int          sent_y1;
+    int          level;     // root level
+    bit [3:0]    mask;      // root children the walk visits
+    int          area_x0;   // root children clipped to the viewport
+    int          area_y0;
+    int          area_x1;
+    int          area_y1;
     bit          dropped;
     bit          intake_drop;   // empty box, or no root child holds an owned block
-    bit          exact;     // every plane value fits in 32 bits over the target
+    bit          exact;     // edges fit 32 bits over the target and depth over its window
     core_setup_t setup;
     bit          epoch;
     era_record   era;
@@ -193,13 +243,17 @@ package orache_model_pkg;
         c[p] = int'(word[96*p + 64 +: 32]);
       end
       id               = int'(word[447:432]);
-      x0               = max_int(int'(word[395:384]), setup.vx0);
-      y0               = max_int(int'(word[407:396]), setup.vy0);
-      x1               = min_int(int'(word[419:408]), setup.vx1);
-      y1               = min_int(int'(word[431:420]), setup.vy1);
+      sent_x0          = int'(word[395:384]);
+      sent_y0          = int'(word[407:396]);
+      sent_x1          = int'(word[419:408]);
+      sent_y1          = int'(word[431:420]);
+      x0               = max_int(sent_x0, setup.vx0);
+      y0               = max_int(sent_y0, setup.vy0);
+      x1               = min_int(sent_x1, setup.vx1);
+      y1               = min_int(sent_y1, setup.vy1);
       dropped          = (x0 > x1) || (y0 > y1);
       this.setup       = setup;
-      intake_drop      = dropped || !root_mask_nonempty();
+      set_walk_area();
       this.epoch       = epoch;
       this.era         = era;
       take_cycle       = cycle;
@@ -211,7 +265,7 @@ package orache_model_pkg;
       stamp_count      = 0;
       lone             = 0;
       exact            = 1;
-      for (int p = 0; p < 4; p++) begin
+      for (int p = 0; p < 3; p++) begin
         for (int corner = 0; corner < 4; corner++) begin
           longint value;
           value = longint'(a[p]) * ((corner & 1) ? 4096 : 0) + longint'(b[p]) * ((corner & 2) ? 4096 : 0)
@@ -219,40 +273,71 @@ package orache_model_pkg;
           if (value > 64'sh7fff_ffff || value < -64'sh8000_0000) exact = 0;
         end
       end
+      if (!depth_fits_window(a[3], b[3], c[3], sent_x0, sent_y0, sent_x1, sent_y1)) exact = 0;
+    endfunction
+
+    // Root level, the children the walk visits and the pixels they span inside the viewport
+    function void set_walk_area();
+      int root;
+      int origin_x;
+      int origin_y;
+      root        = dropped ? 1 : root_level();
+      level       = root;
+      mask        = dropped ? 4'b0000 : root_mask();
+      intake_drop = dropped || mask == 0;
+      origin_x    = x0 & ~((1 << root) - 1);
+      origin_y    = y0 & ~((1 << root) - 1);
+      area_x0     = max_int(origin_x, setup.vx0);
+      area_y0     = max_int(origin_y, setup.vy0);
+      area_x1     = min_int(origin_x + (2 << root) - 1, setup.vx1);
+      area_y1     = min_int(origin_y + (2 << root) - 1, setup.vy1);
+    endfunction
+
+    // A pixel in a root child that the walk visits; the box itself clips nothing
+    function bit in_walk(int x, int y);
+      int origin_x;
+      int origin_y;
+      int k;
+      if (intake_drop) return 0;
+      origin_x = x0 & ~((1 << level) - 1);
+      origin_y = y0 & ~((1 << level) - 1);
+      if (x < origin_x || y < origin_y || x >= origin_x + (2 << level) || y >= origin_y + (2 << level)) return 0;
+      k = ((x - origin_x) >> level) + 2 * ((y - origin_y) >> level);
+      return mask[k];
     endfunction
 
     // Root level and child mask of the intake
     function int root_level();
-      int level;
+      int size_level;
       int side;
       side  = max_int(x1 - x0 + 1, y1 - y0 + 1);
-      level = 1;
-      while ((1 << level) < side) level++;
-      return level;
+      size_level = 1;
+      while ((1 << size_level) < side) size_level++;
+      return size_level;
     endfunction
 
     function bit [3:0] root_mask();
-      bit [3:0] mask;
-      int       level;
+      bit [3:0] children;
+      int       root;
       int       origin_x;
       int       origin_y;
       int       engine;
       engine   = setup.engine;
-      level    = root_level();
-      origin_x = x0 & ~((1 << level) - 1);
-      origin_y = y0 & ~((1 << level) - 1);
-      mask     = '0;
+      root     = root_level();
+      origin_x = x0 & ~((1 << root) - 1);
+      origin_y = y0 & ~((1 << root) - 1);
+      children = '0;
       for (int k = 0; k < 4; k++) begin
         int child_x;
         int child_y;
-        child_x = origin_x + (k & 1) * (1 << level);
-        child_y = origin_y + (k >> 1) * (1 << level);
+        child_x = origin_x + (k & 1) * (1 << root);
+        child_y = origin_y + (k >> 1) * (1 << root);
         if (child_x > x1 || child_y > y1) continue;
-        if (level >= 6) mask[k] = 1;
-        if (level == 5 && ((child_x >> 5) & 1) == ((engine >> 1) & 1)) mask[k] = 1;
-        if (level <= 4 && owned(engine, child_x, child_y)) mask[k] = 1;
+        if (root >= 6) children[k] = 1;
+        if (root == 5 && ((child_x >> 5) & 1) == ((engine >> 1) & 1)) children[k] = 1;
+        if (root <= 4 && owned(engine, child_x, child_y)) children[k] = 1;
       end
-      return mask;
+      return children;
     endfunction
 
     function bit root_mask_nonempty();
@@ -293,12 +378,8 @@ package orache_model_pkg;
 
     // Child tiles evaluated for the whole walk when the depth test rejects nothing
     function longint evaluations();
-      bit [3:0] mask;
-      int       level;
-      longint   count;
+      longint count;
       if (intake_drop) return 0;
-      level = root_level();
-      mask  = root_mask();
       count = 0;
       for (int k = 0; k < 4; k++) begin
         if (mask[k])
@@ -319,7 +400,13 @@ package orache_model_pkg;
     function bit covered(int x, int y);
       if (plane(0, x, y) < 0 || plane(1, x, y) < 0 || plane(2, x, y) < 0) return 0;
       if (!in_viewport(setup, x, y)) return 0;
+      if (!in_walk(x, y)) return 0;
       return owned(setup.engine, x, y);
+    endfunction
+
+    // Inside the depth window the wrapped value is the true depth
+    function int depth_at(int x, int y);
+      return plane(3, x, y);
     endfunction
 
     function bit [3:0] quad_coverage(int qx, int qy);
@@ -331,7 +418,7 @@ package orache_model_pkg;
     function int quad_nearest(int qx, int qy);
       int nearest;
       nearest = NO_DEPTH;
-      for (int k = 0; k < 4; k++) nearest = min_int(nearest, depth16(plane(3, 2 * qx + (k & 1), 2 * qy + (k >> 1))));
+      for (int k = 0; k < 4; k++) nearest = min_int(nearest, depth16(depth_at(2 * qx + (k & 1), 2 * qy + (k >> 1))));
       return nearest;
     endfunction
 
@@ -355,6 +442,19 @@ package orache_model_pkg;
     longint         command_switch_cycle;
     core_setup_t    command_setup;
     int             command_flips;
+    int             command_clear_value;   // depth the command's clear writes
+
+    // MARKERS
+    marker_t        markers_expected[2][$];   // formed by the engine, not yet seen on the port
+    int             next_tag;
+    bit             marker_out[2];            // seen on the stamp port, not yet returned
+    int             marker_out_tag[2];
+    bit             marker_seen[2];           // a marker has left this port since the reset
+    bit             port_epoch[2];            // epoch of that marker
+    bit             reset_wait;               // updates dropped until both tag-0 markers return
+    bit             reset_returned[2];
+    longint         markers_checked;
+    longint         returns_taken;
 
     longint         reset_cycle;
     triangle_record triangles[int];
@@ -390,6 +490,8 @@ package orache_model_pkg;
       stamps_seen[0] = 0;
       stamps_seen[1] = 0;
       lone_walks     = 0;
+      markers_checked = 0;
+      returns_taken   = 0;
       behind_quads   = 0;
       checked_evaluations = 0;
     endfunction
@@ -419,25 +521,49 @@ package orache_model_pkg;
       stale_count         = 0;
       update_counts_exact = 1;
       exact_max.delete();
+      next_tag            = 1;
+      reset_wait          = 1;
+      for (int p = 0; p < 2; p++) begin
+        marker_t first;
+        first.tag   = 0;
+        first.epoch = 0;
+        markers_expected[p].delete();
+        markers_expected[p].push_back(first);
+        marker_out[p]     = 0;
+        marker_out_tag[p] = 0;
+        marker_seen[p]    = 0;
+        port_epoch[p]     = 0;
+        reset_returned[p] = 0;
+      end
     endfunction
 
     // COMMANDS
-    // APPLY with a new engine index runs a clear of its own before a CLEAR in the same write
+    // An engine change clears at 0xFFFF; with CLEAR in the same write it is one clear at the clear value
     function void command_written(longint cycle, bit apply, bit clear, core_setup_t registers);
       if (command_pending) apply_command();
       command_pending      = 1;
       command_switch_cycle = cycle + 2;
       command_setup        = apply ? registers : setup;
-      command_flips        = int'(clear) + int'(apply && registers.engine != setup.engine);
+      command_flips        = (clear || (apply && registers.engine != setup.engine)) ? 1 : 0;
+      command_clear_value  = clear ? command_setup.clear_value : 'hffff;
+      if (command_flips > 0) begin
+        for (int p = 0; p < 2; p++) begin
+          marker_t marker;
+          marker.tag   = next_tag;
+          marker.epoch = !epoch;
+          markers_expected[p].push_back(marker);
+        end
+        next_tag = (next_tag == 3) ? 1 : next_tag + 1;
+      end
     endfunction
 
     function void apply_command();
       setup = command_setup;
       if (command_flips > 0) begin
-        if (command_flips == 1) epoch = !epoch;
+        epoch = !epoch;
         exact_max.delete();
         era_count++;
-        era = new(setup.clear_value, era_count);
+        era = new(command_clear_value, era_count);
       end
       command_pending = 0;
     endfunction
@@ -469,8 +595,24 @@ package orache_model_pkg;
       open_triangles.push_back(record);
     endfunction
 
+    // MARKER RETURNED ON THE UPDATE PORT
+    function void marker_returned(bit [63:0] word, longint cycle);
+      int port;
+      int tag;
+      port = int'(word[37]);
+      tag  = int'(word[36:35]);
+      returns_taken++;
+      if (cycle <= reset_cycle + RESET_LATENCY) return;
+      if (reset_wait && tag == 0) begin
+        reset_returned[port] = 1;
+        if (reset_returned[0] && reset_returned[1]) reset_wait = 0;
+      end
+      if (marker_out[port] && marker_out_tag[port] == tag) marker_out[port] = 0;
+    endfunction
+
     // UPDATE TAKEN
-    function void update_taken(bit [63:0] word, longint cycle);
+    // `formed_era` is the clear period the bench formed the update in, or NO_ERA
+    function void update_taken(bit [63:0] word, longint cycle, int formed_era = NO_ERA);
       int lbx;
       int lby;
       int region;
@@ -483,7 +625,15 @@ package orache_model_pkg;
       depth        = int'(word[32:17]);
       update_epoch = word[33];
       key          = block_key(lbx, lby);
+      if (word[34]) begin
+        marker_returned(word, cycle);
+        return;
+      end
       if (cycle <= reset_cycle + RESET_LATENCY) return;
+      if (reset_wait) begin
+        stale_count++;
+        return;
+      end
       if (lbx > 59 || lby > 67) begin
         update_counts_exact = 0;
         return;
@@ -500,6 +650,13 @@ package orache_model_pkg;
         return;
       end
       update_count++;
+
+      // With markers returned in order, no update of an older clear period can match the epoch
+      if (formed_era != NO_ERA && formed_era != era.number) begin
+        error($sformatf("cycle %0d: update of block (%0d,%0d) region %0d depth 0x%04h formed in clear period %0d taken as current in period %0d: the epoch returned to %0d before the markers came back",
+                        cycle, lbx, lby, region, depth, formed_era, era.number, epoch));
+        return;
+      end
       era.add(key, cycle, region, depth);
     endfunction
 
@@ -522,10 +679,16 @@ package orache_model_pkg;
       key         = qy * 2048 + qx;
       where       = $sformatf("stamp port %0d cycle %0d quad (%0d,%0d) pixel (%0d,%0d) coverage %b id 0x%04h epoch %0d",
                               port, cycle, qx, qy, 2 * qx, 2 * qy, coverage, id, stamp_epoch);
+      if (word[43]) begin
+        marker_received(port, word, cycle);
+        return;
+      end
       stamps_seen[port]++;
       if (cycle > reset_cycle + RESET_LATENCY) stamp_count++;
 
-      if (word[63:43] != 0) error($sformatf("%s: upper bits 0x%06h not zero", where, word[63:43]));
+      if (word[63:44] != 0) error($sformatf("%s: upper bits 0x%05h not zero", where, word[63:44]));
+      if (marker_seen[port] && stamp_epoch != port_epoch[port] && cycle > reset_cycle + RESET_LATENCY)
+        error($sformatf("%s: the last marker on this port had epoch %0d", where, port_epoch[port]));
       if (!triangles.exists(id)) begin
         error($sformatf("%s: no triangle with this ID was taken", where));
         return;
@@ -561,12 +724,35 @@ package orache_model_pkg;
         int block;
         block = block_key(qx >> 5, qy >> 4);
         if (exact_max.exists(block) && record.quad_nearest(qx, qy) > exact_max[block])
-          error($sformatf("%s: nearest depth 0x%04h is behind the block maximum 0x%04h, which all 16 regions set, for %s",
+          error($sformatf("%s: nearest depth 0x%04h is behind the known block maximum 0x%04h, for %s",
                           where, record.quad_nearest(qx, qy), exact_max[block], record.text()));
       end
       record.received[key] = coverage;
       record.last_stamp_cycle = cycle;
       record.stamp_count++;
+    endfunction
+
+    // MARKER ON A STAMP PORT
+    function void marker_received(int port, bit [63:0] word, longint cycle);
+      marker_t expected;
+      string   where;
+      where = $sformatf("stamp port %0d cycle %0d marker word 0x%016h", port, cycle, word);
+      if (cycle <= reset_cycle + RESET_LATENCY) return;
+      markers_checked++;
+      if (word[63:46] != 0 || word[41:0] != 0) error($sformatf("%s: bits other than epoch, marker and tag set", where));
+      if (markers_expected[port].size() == 0) begin
+        error($sformatf("%s: no marker due on this port (one per port at each epoch flip and initialization)", where));
+      end else begin
+        expected = markers_expected[port].pop_front();
+        if (int'(word[45:44]) != expected.tag || word[42] != expected.epoch)
+          error($sformatf("%s: tag %0d epoch %0d, expected tag %0d epoch %0d", where, word[45:44], word[42],
+                          expected.tag, expected.epoch));
+      end
+      if (marker_out[port]) error($sformatf("%s: the previous marker on this port has not returned", where));
+      marker_seen[port]    = 1;
+      port_epoch[port]     = word[42];
+      marker_out[port]     = 1;
+      marker_out_tag[port] = int'(word[45:44]);
     endfunction
 
     // MUST-SEND CHECK
@@ -590,25 +776,25 @@ package orache_model_pkg;
       int engine;
       int examined;
       int missing;
-      if (record.dropped || !record.exact) return;
+      if (record.intake_drop || !record.exact) return;
       engine   = record.setup.engine;
       examined = 0;
       missing  = 0;
-      for (int by = record.y0 >> 4; by <= record.y1 >> 4; by++) begin
+      for (int by = record.area_y0 >> 4; by <= record.area_y1 >> 4; by++) begin
         if ((by & 1) != ((engine >> 2) & 1)) continue;
-        for (int bx = record.x0 >> 4; bx <= record.x1 >> 4; bx++) begin
+        for (int bx = record.area_x0 >> 4; bx <= record.area_x1 >> 4; bx++) begin
           int     px0;
           int     px1;
           int     py0;
           int     py1;
           bit     outside;
-          longint z_min;
+          int     z_min;
           int     threshold;
           if ((bx & 3) != (engine & 3)) continue;
-          px0 = max_int(bx * 16, record.x0 & ~1);
-          px1 = min_int(bx * 16 + 15, record.x1 | 1);
-          py0 = max_int(by * 16, record.y0 & ~1);
-          py1 = min_int(by * 16 + 15, record.y1 | 1);
+          px0 = max_int(bx * 16, record.area_x0 & ~1);
+          px1 = min_int(bx * 16 + 15, record.area_x1 | 1);
+          py0 = max_int(by * 16, record.area_y0 & ~1);
+          py1 = min_int(by * 16 + 15, record.area_y1 | 1);
 
           // Planes are linear, so the corners bound the block
           outside = 0;
@@ -617,12 +803,10 @@ package orache_model_pkg;
                 record.plane_exact(p, px0, py1) < 0 && record.plane_exact(p, px1, py1) < 0) outside = 1;
           end
           if (outside) continue;
-          z_min = record.plane_exact(3, px0, py0);
-          if (record.plane_exact(3, px1, py0) < z_min) z_min = record.plane_exact(3, px1, py0);
-          if (record.plane_exact(3, px0, py1) < z_min) z_min = record.plane_exact(3, px0, py1);
-          if (record.plane_exact(3, px1, py1) < z_min) z_min = record.plane_exact(3, px1, py1);
+          z_min = min_int(min_int(record.depth_at(px0, py0), record.depth_at(px1, py0)),
+                          min_int(record.depth_at(px0, py1), record.depth_at(px1, py1)));
           threshold = record.era.min_flow(block_key(bx >> 2, by >> 1), record.take_cycle, finish);
-          if (depth16(int'(z_min)) > threshold) continue;
+          if (depth16(z_min) > threshold) continue;
 
           if (examined >= quad_budget) begin
             partial_triangles++;
@@ -657,9 +841,9 @@ package orache_model_pkg;
     function int behind_count(triangle_record record);
       int count;
       count = 0;
-      if (!record.exact || record.dropped) return 0;
-      for (int qy = record.y0 >> 1; qy <= record.y1 >> 1; qy++) begin
-        for (int qx = record.x0 >> 1; qx <= record.x1 >> 1; qx++) begin
+      if (!record.exact || record.intake_drop) return 0;
+      for (int qy = record.area_y0 >> 1; qy <= record.area_y1 >> 1; qy++) begin
+        for (int qx = record.area_x0 >> 1; qx <= record.area_x1 >> 1; qx++) begin
           int block;
           block = block_key(qx >> 5, qy >> 4);
           if (!exact_max.exists(block)) continue;
@@ -674,8 +858,9 @@ package orache_model_pkg;
     function int covered_quads(triangle_record record);
       int count;
       count = 0;
-      for (int qy = record.y0 >> 1; qy <= record.y1 >> 1; qy++)
-        for (int qx = record.x0 >> 1; qx <= record.x1 >> 1; qx++)
+      if (record.intake_drop) return 0;
+      for (int qy = record.area_y0 >> 1; qy <= record.area_y1 >> 1; qy++)
+        for (int qx = record.area_x0 >> 1; qx <= record.area_x1 >> 1; qx++)
           if (record.quad_coverage(qx, qy) != 0) count++;
       return count;
     endfunction

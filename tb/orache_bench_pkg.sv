@@ -28,6 +28,7 @@ package orache_bench_pkg;
   localparam int EPOCH        = 4;
   localparam int CORE_RESET   = 5;
   localparam int UPDATE_READY = 6;
+  localparam int MARKERS_OUT  = 7;
 
   localparam int READY_ALWAYS  = 0;
   localparam int READY_RANDOM  = 1;
@@ -35,6 +36,11 @@ package orache_bench_pkg;
   localparam int READY_SPARSE  = 3;
 
   localparam int INIT_CYCLES = 256;
+
+  // Depth port of the bench's depth unit
+  localparam int DEPTH_FLOWING = 0;
+  localparam int DEPTH_HELD    = 1;   // nothing offered until released
+  localparam int DEPTH_SLOW    = 2;   // long random holds
 
   class orache_bench;
     virtual orache_bench_if vif;
@@ -54,7 +60,19 @@ package orache_bench_pkg;
     int              tri_gap_percent;
     longint          tris_taken;
     bit [63:0]       depth_queue[$];
+    int              depth_era[$];     // clear period each queued update was formed in
+    int              offered_era;
+    int              depth_mode;
+    int              depth_hold;
+    bit              depth_pinned;     // a directed test owns the depth port mode
+    bit              returns_withheld; // marker returns go to held_returns
+    bit [63:0]       held_returns[$];
     longint          updates_taken;
+    longint          last_status_cycle;
+    bit              watch_tri_valid;
+    bit              feeding;
+    int              taken_ids[$];     // most recent triangles taken, oldest first
+    longint          tri_valid_gaps;
     longint          last_update_cycle;
     int              ready_mode[2];
     int              ready_hold[2];
@@ -383,7 +401,7 @@ package orache_bench_pkg;
     endtask
 
     task read_status(output logic [31:0] status);
-      read_register(REG_STATUS, status);
+      axi_read(REG_STATUS, status, last_status_cycle);
     endtask
 
     task wait_status(int bit_index, bit value, int limit, string label);
@@ -429,10 +447,11 @@ package orache_bench_pkg;
     task reset_both();
       vif.core_rst_n      = 1'b0;
       vif.cfg_rst_n       = 1'b0;
-      core_port_low   = 1;
-      cfg_port_low    = 1;
-      core_fall_cycle = 0;
-      cfg_fall_cycle  = 0;
+      core_port_low     = 1;
+      cfg_port_low      = 1;
+      core_fall_cycle   = (vif.core_cycle > 0) ? vif.core_cycle - 1 : 0;
+      cfg_fall_cycle    = (vif.cfg_cycle > 0) ? vif.cfg_cycle - 1 : 0;
+      apply_since_reset = 0;
       core_cycles(12);
       step_cfg();
       vif.core_rst_n      = 1'b1;
@@ -446,6 +465,8 @@ package orache_bench_pkg;
       core_cycles(4);
       checks_armed = 1;
       wait_status(UPDATE_READY, 1'b1, 1000, "initialization");
+      wait_updates_taken(2000);
+      core_cycles(4);
     endtask
 
     task pulse_core_reset(int cycles);
@@ -455,12 +476,28 @@ package orache_bench_pkg;
       core_fall_cycle   = vif.core_cycle - 1;
       apply_since_reset = 0;
       model.core_reset(core_fall_cycle);
+      depth_unit_reset_check();
       repeat (cycles) step_core();
       vif.core_rst_n      = 1'b1;
       core_port_low   = 0;
       core_rise_cycle = vif.core_cycle - 1;
       $display("core reset from cycle %0d to %0d", core_fall_cycle, core_rise_cycle);
     endtask
+
+    // A tag-0 marker still held when a second core reset ends would end the update wait
+    // early, so the bench's depth unit is reset with the engine in that case only.
+    function void depth_unit_reset_check();
+      bit old_tag0;
+      old_tag0 = 0;
+      foreach (depth_queue[i]) if (depth_queue[i][34] && depth_queue[i][36:35] == 0) old_tag0 = 1;
+      foreach (held_returns[i]) if (held_returns[i][36:35] == 0) old_tag0 = 1;
+      if (old_tag0) begin
+        $display("cycle %0d: depth unit reset with the engine, %0d words dropped", vif.core_cycle, depth_queue.size());
+        depth_queue.delete();
+        depth_era.delete();
+        held_returns.delete();
+      end
+    endfunction
 
     // TRIANGLE BUILDING
     function longint floor_div(longint value, longint divisor);
@@ -480,6 +517,18 @@ package orache_bench_pkg;
     function int next_id();
       id_counter++;
       return (id_counter * 40503 + id_offset) & 16'hffff;
+    endfunction
+
+    // A nudge for three collinear vertices, and a small right angle when that is not enough
+    function void spread_vertices(ref longint x[3], ref longint y[3], input int scale);
+      if ((x[1] - x[0]) * (y[2] - y[0]) == (x[2] - x[0]) * (y[1] - y[0])) x[2] = x[2] + scale;
+      if ((x[1] - x[0]) * (y[2] - y[0]) == (x[2] - x[0]) * (y[1] - y[0])) y[2] = y[2] + scale;
+      if ((x[1] - x[0]) * (y[2] - y[0]) == (x[2] - x[0]) * (y[1] - y[0])) begin
+        x[1] = x[0] + scale;
+        y[1] = y[0];
+        x[2] = x[0];
+        y[2] = y[0] + scale;
+      end
     endfunction
 
     // Vertices are in units of 1/scale pixel; the depth plane is per pixel
@@ -519,7 +568,6 @@ package orache_bench_pkg;
         c[i] = (vy[j] - vy[i]) * vx[i] - (vx[j] - vx[i]) * vy[i];
         if (!fits32(a[i], b[i], c[i])) fail($sformatf("bench built edge %0d outside 32 bits", i));
       end
-      if (!fits32(za, zb, zc)) fail("bench built a depth plane outside 32 bits");
       box[0] = floor_div((vx[0] < vx[1]) ? ((vx[0] < vx[2]) ? vx[0] : vx[2]) : ((vx[1] < vx[2]) ? vx[1] : vx[2]), scale) - pad;
       box[1] = floor_div((vy[0] < vy[1]) ? ((vy[0] < vy[2]) ? vy[0] : vy[2]) : ((vy[1] < vy[2]) ? vy[1] : vy[2]), scale) - pad;
       box[2] = floor_div((vx[0] > vx[1]) ? ((vx[0] > vx[2]) ? vx[0] : vx[2]) : ((vx[1] > vx[2]) ? vx[1] : vx[2]), scale) + pad;
@@ -528,6 +576,8 @@ package orache_bench_pkg;
         if (box[k] < 0) box[k] = 0;
         if (box[k] > 4095) box[k] = 4095;
       end
+      if (!depth_fits_window(za, zb, zc, int'(box[0]), int'(box[1]), int'(box[2]), int'(box[3])))
+        fail("bench built a depth plane outside 32 bits over its depth window");
       word = '0;
       for (int i = 0; i < 3; i++) begin
         word[96*i +: 32]      = a[i][31:0];
@@ -608,7 +658,7 @@ package orache_bench_pkg;
         if (x[k] < 0) x[k] = 0;
         if (y[k] < 0) y[k] = 0;
       end
-      if ((x[1] - x[0]) * (y[2] - y[0]) == (x[2] - x[0]) * (y[1] - y[0])) x[2] = x[2] + 16;
+      spread_vertices(x, y, 16);
       return triangle_at_depth(x[0], y[0], x[1], y[1], x[2], y[2], 16, depth, center_x, center_y,
                                range(-4096, 4096), range(-4096, 4096), range(0, 1) * range(0, 3));
     endfunction
@@ -638,7 +688,7 @@ package orache_bench_pkg;
         x[2] = scale * ox + range(0, scale * size / 2);
         y[2] = scale * (oy + size) - range(0, scale * size / 4);
       end
-      if ((x[1] - x[0]) * (y[2] - y[0]) == (x[2] - x[0]) * (y[1] - y[0])) x[2] = x[2] + scale;
+      spread_vertices(x, y, scale);
       return triangle_at_depth(x[0], y[0], x[1], y[1], x[2], y[2], scale, depth, ox + size / 2, oy + size / 2,
                                range(-512, 512), range(-512, 512), 0);
     endfunction
@@ -703,6 +753,68 @@ package orache_bench_pkg;
       return word;
     endfunction
 
+    // Steep depth plane that keeps only the window rule, with zc given modulo 2^32
+    function bit [447:0] steep_triangle(int depth);
+      int         size;
+      int         ox;
+      int         oy;
+      longint     x[3];
+      longint     y[3];
+      longint     za;
+      longint     zb;
+      longint     zc;
+      bit [447:0] word;
+      size = range(2, 48);
+      ox   = range(0, 3839 - size);
+      oy   = range(0, 2159 - size);
+      for (int k = 0; k < 3; k++) begin
+        x[k] = 16 * ox + range(0, 16 * size);
+        y[k] = 16 * oy + range(0, 16 * size);
+      end
+      spread_vertices(x, y, 16);
+      word = build_triangle(x[0], y[0], x[1], y[1], x[2], y[2], 16, 0, 0, 0, 0);
+      za   = chance(50) ? range(16'h0100, 16'h8000) * 64'sd256 : -range(16'h0100, 16'h8000) * 64'sd256;
+      zb   = range(-32768, 32768) * 64'sd256;
+      steep_depth(word, depth, ox + size / 2, oy + size / 2, za, zb);
+      return word;
+    endfunction
+
+    // Depth plane through `depth` at (x, y), halved until it fits the word's depth window
+    function void steep_depth(ref bit [447:0] word, input int depth, input int x, input int y, input longint za,
+                              input longint zb);
+      longint zc;
+      forever begin
+        zc = (longint'(depth) <<< 16) + 32768 - za * x - zb * y;
+        if (depth_fits_window(za, zb, zc, int'(word[395:384]), int'(word[407:396]), int'(word[419:408]),
+                              int'(word[431:420]))) break;
+        za = za / 2;
+        zb = zb / 2;
+      end
+      word[319:288] = za[31:0];
+      word[351:320] = zb[31:0];
+      word[383:352] = zc[31:0];
+    endfunction
+
+    // Box a few pixels short of the coverage; the root children still decide what is sent
+    function bit [447:0] short_box_triangle(int depth);
+      bit [447:0] word;
+      int         box[4];
+      word   = sized_triangle(6, 70, depth);
+      box[0] = int'(word[395:384]) + range(0, 4);
+      box[1] = int'(word[407:396]) + range(0, 4);
+      box[2] = int'(word[419:408]) - range(0, 4);
+      box[3] = int'(word[431:420]) - range(0, 4);
+      if (box[0] <= box[2]) begin
+        word[395:384] = 12'(box[0]);
+        word[419:408] = 12'(box[2]);
+      end
+      if (box[1] <= box[3]) begin
+        word[407:396] = 12'(box[1]);
+        word[431:420] = 12'(box[3]);
+      end
+      return word;
+    endfunction
+
     // Plane values that break the 32-bit rule, in a small box
     function bit [447:0] wild_triangle();
       bit [447:0] word;
@@ -733,6 +845,36 @@ package orache_bench_pkg;
 
     function void push_update(int lbx, int lby, int region, int depth, bit epoch);
       depth_queue.push_back(update_word(lbx, lby, region, depth, epoch));
+      depth_era.push_back(model.era.number);
+    endfunction
+
+    // The depth unit returns a marker behind every update it queued before it
+    function void return_marker(int port, bit [63:0] marker);
+      bit [63:0] word;
+      word        = '0;
+      word[34]    = 1'b1;
+      word[36:35] = marker[45:44];
+      word[37]    = port[0];
+      if (returns_withheld) begin
+        held_returns.push_back(word);
+      end else begin
+        depth_queue.push_back(word);
+        depth_era.push_back(NO_ERA);
+      end
+    endfunction
+
+    function void release_returns();
+      returns_withheld = 0;
+      foreach (held_returns[i]) begin
+        depth_queue.push_back(held_returns[i]);
+        depth_era.push_back(NO_ERA);
+      end
+      held_returns.delete();
+    endfunction
+
+    function void set_depth_mode(int mode);
+      depth_mode = mode;
+      depth_hold = 0;
     endfunction
 
     // Updates for the regions a triangle's box touches, each a little nearer than the last
@@ -796,6 +938,8 @@ package orache_bench_pkg;
     task wait_updates_taken(int limit);
       int waited;
       waited = 0;
+      if (depth_mode == DEPTH_HELD) abort_run("bench waits for updates while it holds its depth port");
+      if (!depth_pinned) set_depth_mode(DEPTH_FLOWING);
       while (depth_queue.size() > 0 || vif.depth_valid) begin
         @(posedge vif.core_clk);
         waited++;
@@ -819,9 +963,11 @@ package orache_bench_pkg;
       if (pick < medium_weight) return sized_triangle(20, 120, depth);
       pick -= medium_weight;
       if (pick < large_weight) return sized_triangle(120, 400, depth);
-      case (range(0, 2))
+      case (range(0, 4))
         0:       return empty_box_triangle();
         1:       return wild_triangle();
+        2:       return steep_triangle(depth);
+        3:       return short_box_triangle(depth);
         default: return sized_triangle(1, 4, depth);
       endcase
     endfunction
@@ -851,16 +997,20 @@ package orache_bench_pkg;
     endtask
 
     // Stop offering, let every walk finish and check every triangle taken so far
+    // With the depth port pinned by a directed test, held updates and markers stay held.
     task drain(string label);
-      int quiet;
-      int waited;
+      int          quiet;
+      int          waited;
+      longint      idle_cycle;
+      logic [31:0] status;
       wait_queue_taken(100000);
       stop_triangles();
-      wait_updates_taken(20000);
+      if (!depth_pinned) wait_updates_taken(20000);
       ready_mode[0] = READY_ALWAYS;
       ready_mode[1] = READY_ALWAYS;
       core_cycles(4);
       wait_status(IDLE, 1'b1, 50000, {label, " drain"});
+      idle_cycle = last_status_cycle;
       quiet  = 0;
       waited = 0;
       while (quiet < 40) begin
@@ -869,6 +1019,28 @@ package orache_bench_pkg;
         if (vif.stamp0_valid === 1'b1 || vif.stamp1_valid === 1'b1) quiet = 0;
         else quiet++;
         if (waited > 20000) abort_run({label, ": stamps kept coming after IDLE"});
+      end
+
+      // IDLE shows a state two or more cycles old, so a transfer after that is a fault
+      for (int p = 0; p < 2; p++) begin
+        if (last_stamp_cycle[p] >= idle_cycle - 1)
+          fail($sformatf("%s: STATUS read 1 in IDLE at cycle %0d, but port %0d transferred a stamp or marker at cycle %0d",
+                         label, idle_cycle, p, last_stamp_cycle[p]));
+      end
+      if (!depth_pinned) begin
+        wait_updates_taken(20000);
+        core_cycles(8);
+        read_status(status);
+        if (status[MARKERS_OUT] !== 1'b0)
+          fail($sformatf("%s: STATUS 0x%08h shows MARKERS_OUT after every marker has returned", label, status));
+        for (int p = 0; p < 2; p++) begin
+          if (model.markers_expected[p].size() > 0)
+            fail($sformatf("%s: %0d markers due on port %0d never left it (next tag %0d)", label,
+                           model.markers_expected[p].size(), p, model.markers_expected[p][0].tag));
+          if (model.marker_out[p])
+            fail($sformatf("%s: the return of marker tag %0d of port %0d was never taken on the update port", label,
+                           model.marker_out_tag[p], p));
+        end
       end
       model.checkpoint(vif.core_cycle);
       if (!drain_quiet) $display("%s: drained at cycle %0d, %0d triangles taken, %0d stamps, %0d must-send quads checked, %0d errors",
@@ -1224,6 +1396,7 @@ package orache_bench_pkg;
           core_fall_cycle   = vif.core_cycle - 1;
           apply_since_reset = 0;
           model.core_reset(core_fall_cycle);
+          depth_unit_reset_check();
           $display("core reset falls after cycle %0d", core_fall_cycle);
         end
         begin
@@ -1443,12 +1616,13 @@ package orache_bench_pkg;
       end
     endtask
 
-    // Depth plane with the given slopes through `depth` at (x, y), halved until it fits 32 bits
-    function void depth_plane(int depth, int x, int y, longint slope_x, longint slope_y, output longint za,
-                              output longint zb, output longint zc);
+    // Depth plane with the given slopes through `depth` at (x, y), halved until it fits the depth window
+    function void depth_plane(int depth, int x, int y, longint slope_x, longint slope_y, bit [447:0] word,
+                              output longint za, output longint zb, output longint zc);
       forever begin
         zc = (longint'(depth) <<< 16) + range(0, 65535) - slope_x * x - slope_y * y;
-        if (fits32(slope_x, slope_y, zc)) break;
+        if (depth_fits_window(slope_x, slope_y, zc, int'(word[395:384]), int'(word[407:396]), int'(word[419:408]),
+                              int'(word[431:420]))) break;
         slope_x = slope_x / 2;
         slope_y = slope_y / 2;
       end
@@ -1462,7 +1636,8 @@ package orache_bench_pkg;
         0:       magnitude = 0;
         1:       magnitude = range(1, 4096);
         2, 3:    magnitude = range(4096, 65536);
-        default: magnitude = range(65536, 200000);
+        4:       magnitude = range(65536, 200000);
+        default: magnitude = range(200000, 8388608);
       endcase
       return chance(50) ? -magnitude : magnitude;
     endfunction
@@ -1515,11 +1690,14 @@ package orache_bench_pkg;
           x[k] = scale * ox + range(0, scale * size);
           y[k] = scale * oy + range(0, scale * size);
         end
-        if ((x[1] - x[0]) * (y[2] - y[0]) == (x[2] - x[0]) * (y[1] - y[0])) x[2] = x[2] + scale;
-        if ((x[1] - x[0]) * (y[2] - y[0]) == (x[2] - x[0]) * (y[1] - y[0])) y[2] = y[2] + scale;
+        spread_vertices(x, y, scale);
       end
-      depth_plane(range(16'h0800, 16'h3000), ox + size / 2, oy + size / 2, random_slope(), random_slope(), za, zb, zc);
-      word = build_triangle(x[0], y[0], x[1], y[1], x[2], y[2], scale, za, zb, zc, 0);
+      word = build_triangle(x[0], y[0], x[1], y[1], x[2], y[2], scale, 0, 0, 0, 0);
+      depth_plane(range(16'h0800, 16'h3000), ox + size / 2, oy + size / 2, random_slope(), random_slope(), word, za,
+                  zb, zc);
+      word[319:288] = za[31:0];
+      word[351:320] = zb[31:0];
+      word[383:352] = zc[31:0];
       return word;
     endfunction
 
@@ -1842,6 +2020,694 @@ package orache_bench_pkg;
       check_counters("registers", 1);
     endtask
 
+    // DIRECTED COMMAND STEPS
+    task start_command(bit apply, bit clear, output longint accept_cycle);
+      expect_command = 1;
+      axi_write(REG_CONTROL, {30'd0, clear, apply}, 4'hf, 0, accept_cycle);
+    endtask
+
+    task end_command(string label);
+      logic [31:0] status;
+      wait_status(COMMAND_BUSY, 1'b0, 20000, label);
+      model.command_done();
+      read_status(status);
+      if (status[EPOCH] !== model.epoch) fail($sformatf("%s: STATUS.EPOCH %b after the command, expected %b", label, status[EPOCH], model.epoch));
+      if (status[UPDATE_READY] !== 1'b1) wait_status(UPDATE_READY, 1'b1, 2000, {label, ", update ready"});
+    endtask
+
+    task write_setup(int engine, int viewport_x, int viewport_y, int clear_value);
+      write_register(REG_ENGINE, engine);
+      write_register(REG_VIEWPORT_X, viewport_x);
+      write_register(REG_VIEWPORT_Y, viewport_y);
+      write_register(REG_CLEAR_VALUE, clear_value);
+    endtask
+
+    // The bench's depth unit keeps every update and marker return until released
+    function void hold_depth();
+      depth_pinned = 1;
+      set_depth_mode(DEPTH_HELD);
+    endfunction
+
+    function void release_depth();
+      set_depth_mode(DEPTH_FLOWING);
+      depth_pinned = 0;
+    endfunction
+
+    task wait_markers_seen(string label);
+      int waited;
+      waited = 0;
+      while (model.markers_expected[0].size() > 0 || model.markers_expected[1].size() > 0) begin
+        @(posedge vif.core_clk);
+        waited++;
+        if (waited > 5000)
+          abort_run($sformatf("%s: markers due on ports 0 and 1 (%0d and %0d) not sent within 5000 cycles", label,
+                              model.markers_expected[0].size(), model.markers_expected[1].size()));
+      end
+    endtask
+
+    task expect_status(int bit_index, bit value, string label);
+      logic [31:0] status;
+      read_status(status);
+      if (status[bit_index] !== value)
+        fail($sformatf("%s: STATUS bit %0d is %b, expected %b (STATUS 0x%08h)", label, bit_index, status[bit_index], value, status));
+    endtask
+
+    // One triangle over a whole owned block and a little beyond
+    function bit [447:0] block_triangle(int engine, int lbx, int lby, int depth);
+      int x;
+      int y;
+      x = block_origin_x(engine, lbx);
+      y = block_origin_y(engine, lby);
+      return build_triangle(16 * x - 8, 16 * y - 8, 16 * (x + 40), 16 * y - 8, 16 * x - 8, 16 * (y + 40), 16, 0, 0,
+                            (longint'(depth) <<< 16) + 16'h8000, 0);
+    endfunction
+
+    // TEST: DEPTH WINDOW
+    // Steep planes break the old rule over 0 to 4096 and keep the window rule; each block the
+    // triangle covers is filled just above its covered depths, so a wrapped corner culls.
+    task window_round(int engine, int number, ref bit used[int], ref int old_rule_broken);
+      bit [447:0]     word;
+      triangle_record record;
+      int             farthest[int];
+      int             tries;
+      int             size;
+      int             ox;
+      int             oy;
+      longint         x[3];
+      longint         y[3];
+      longint         za;
+      longint         zb;
+      tries = 0;
+      forever begin
+        bit clean;
+        size = range(3, 40);
+        ox   = range(model.setup.vx0, model.setup.vx1 - size);
+        oy   = range(model.setup.vy0, model.setup.vy1 - size);
+        if (chance(25)) ox = model.setup.vx1 - size + range(-3, 3);
+        if (chance(25)) oy = model.setup.vy1 - size + range(-3, 3);
+        if (ox < 0) ox = 0;
+        if (oy < 0) oy = 0;
+        for (int k = 0; k < 3; k++) begin
+          x[k] = 16 * ox + range(0, 16 * size);
+          y[k] = 16 * oy + range(0, 16 * size);
+        end
+        if (chance(50)) begin
+          x[0] = 16 * ox;
+          y[0] = 16 * oy;
+          x[1] = 16 * (ox + size);
+          y[1] = 16 * oy + range(0, 16 * size / 3);
+          x[2] = 16 * ox + range(0, 16 * size / 3);
+          y[2] = 16 * (oy + size);
+        end
+        spread_vertices(x, y, 16);
+        word = build_triangle(x[0], y[0], x[1], y[1], x[2], y[2], 16, 0, 0, 0, 0);
+        za   = (chance(50) ? 1 : -1) * (chance(50) ? 64'sh0080_0000 : range(16'h0010, 16'h0080) * 64'sh1_0000);
+        zb   = (chance(50) ? 1 : -1) * range(0, 16'h0080) * 64'sh1_0000;
+        if (chance(30)) zb = (chance(50) ? 1 : -1) * 64'sh0080_0000;
+        steep_depth(word, 16'h3000, ox + size / 2, oy + size / 2, za, zb);
+        record = new(word, model.setup, model.epoch, model.era, vif.core_cycle);
+        farthest.delete();
+        if (!record.intake_drop && record.exact) begin
+          for (int qy = record.area_y0 >> 1; qy <= record.area_y1 >> 1; qy++) begin
+            for (int qx = record.area_x0 >> 1; qx <= record.area_x1 >> 1; qx++) begin
+              int key;
+              if (record.quad_coverage(qx, qy) == 0) continue;
+              key = block_key(qx >> 5, qy >> 4);
+              if (!farthest.exists(key)) farthest[key] = 0;
+              farthest[key] = max_int(farthest[key], record.quad_nearest(qx, qy));
+            end
+          end
+        end
+        clean = farthest.num() > 0;
+        foreach (farthest[key]) if (used.exists(key) || farthest[key] < 16'h0800 || farthest[key] > 16'h6000) clean = 0;
+        tries++;
+        if (clean) break;
+        if (tries > 300) begin
+          fail("bench found no triangle for a depth window round");
+          return;
+        end
+      end
+      if (!fits32(record.a[3], record.b[3], longint'(record.c[3]))) old_rule_broken++;
+
+      // Block maxima a little above the farthest covered quad of each block
+      foreach (farthest[key]) begin
+        int level;
+        level = farthest[key] + range(0, 16'h0020);
+        used[key] = 1;
+        fill_block(key % 64, key / 64, level, model.epoch);
+        model.exact_max[key] = level;
+      end
+      wait_updates_taken(4000);
+      core_cycles(16);
+      lone_walk(word, 0, $sformatf("depth window round %0d, za 0x%08h zb 0x%08h zc 0x%08h", number, record.a[3],
+                                   record.b[3], record.c[3]));
+    endtask
+
+    task test_depth_window();
+      bit          used[int];
+      int          old_rule_broken;
+      int          engine;
+      bit [447:0]  word;
+      old_rule_broken = 0;
+
+      // Design review case, flat form: engine 1, box x 21..23 y 0..15 at 0x1000, block maximum 0x6000
+      configure_full(1);
+      fill_block(0, 0, 16'h6000, model.epoch);
+      wait_updates_taken(1000);
+      core_cycles(16);
+      tri_pause = 0;
+      word = build_triangle(21, 0, 23, 0, 21, 15, 1, 0, 0, 32'h1000_0000, 0);
+      tri_queue.push_back(word);
+      word = build_triangle(23, 0, 23, 15, 21, 15, 1, 0, 0, 32'h1000_0000, 0);
+      tri_queue.push_back(word);
+      drain("depth window, review case");
+      used[block_key(0, 0)] = 1;
+
+      // Full viewport, then a viewport that cuts boxes
+      engine = random_engine();
+      configure_full(engine);
+      for (int n = 0; n < 40; n++) window_round(engine, n, used, old_rule_broken);
+      engine = (engine + range(1, 7)) % 8;
+      used.delete();
+      configure(engine, {4'd0, 12'(range(1800, 3000)), 4'd0, 12'(range(1, 300))},
+                {4'd0, 12'(range(1000, 2000)), 4'd0, 12'(range(1, 200))}, 16'hffff, 1'b0);
+      for (int n = 40; n < 80; n++) window_round(engine, n, used, old_rule_broken);
+      $display("depth window: %0d of 80 depth planes break the rule over 0 to 4096, %0d must-send quads", old_rule_broken,
+               model.must_send_quads);
+      if (old_rule_broken < 40) fail($sformatf("only %0d of 80 depth planes leave 32 bits over 0 to 4096", old_rule_broken));
+      check_counters("depth window", 1);
+    endtask
+
+    // TEST: MARKERS
+    task test_marker();
+      int          engine;
+      int          lbx;
+      int          lby;
+      longint      accept_cycle;
+      logic [31:0] status;
+      logic [31:0] stale_before;
+      logic [31:0] stale_after;
+      bit          old_epoch;
+
+      // (a) Updates of the first clear period held across CLEAR, a short pass and CLEAR
+      engine = random_engine();
+      configure_full(engine);
+      lbx = range(0, 59);
+      lby = range(0, last_local_row(engine));
+      expect_status(MARKERS_OUT, 1'b0, "marker (a), before");
+      hold_depth();
+      tri_pause = 0;
+      cover_block(engine, lbx, lby, 16'h1000);
+      drain("marker (a), near triangle");
+      fill_block(lbx, lby, 16'h1000, model.epoch);
+      command(1'b0, 1'b1);
+      wait_markers_seen("marker (a), first clear");
+      core_cycles(8);
+      expect_status(MARKERS_OUT, 1'b1, "marker (a), first clear's markers held");
+      tri_pause = 0;
+      for (int n = 0; n < 6; n++)
+        tri_queue.push_back(small_triangle(engine, (lbx + 1 + n) % 60, range(0, last_local_row(engine)), 16'h4000));
+      drain("marker (a), short pass");
+      old_epoch = model.epoch;
+      start_command(1'b0, 1'b1, accept_cycle);
+      core_cycles(2000);
+      read_status(status);
+      if (status[COMMAND_BUSY] !== 1'b1) begin
+        fail($sformatf("marker (a): the second CLEAR finished (STATUS 0x%08h) while the first clear's markers were held in the depth unit",
+                       status));
+        model.command_done();
+      end else begin
+        if (status[EPOCH] !== old_epoch || status[CLEAR_BUSY] !== 1'b1 || status[MARKERS_OUT] !== 1'b1)
+          fail($sformatf("marker (a): STATUS 0x%08h while the second CLEAR waits, expected epoch %0d, CLEAR_BUSY and MARKERS_OUT",
+                         status, old_epoch));
+      end
+      release_depth();
+      if (model.command_pending) end_command("marker (a), second clear");
+      wait_updates_taken(2000);
+      core_cycles(30);
+      tri_pause = 0;
+      cover_block(engine, lbx, lby, 16'h3000);
+      drain("marker (a), far triangle");
+      check_counters("marker (a)", 1);
+
+      // (b) The same across a core reset; the depth unit keeps its updates
+      lbx = range(0, 59);
+      lby = range(0, 66);
+      hold_depth();
+      tri_pause = 0;
+      cover_block(engine, lbx, lby, 16'h1000);
+      drain("marker (b), near triangle");
+      fill_block(lbx, lby, 16'h1000, model.epoch);
+      core_cycles(range(0, 40));
+      pulse_core_reset(range(4, 30));
+      wait_status(UPDATE_READY, 1'b1, 2000, "marker (b), initialization");
+      wait_markers_seen("marker (b), initialization");
+      configure_full(0);
+      expect_status(MARKERS_OUT, 1'b1, "marker (b), tag-0 markers held");
+      read_register(REG_STALE_COUNT, stale_before);
+      release_depth();
+      wait_updates_taken(2000);
+      core_cycles(30);
+      read_register(REG_STALE_COUNT, stale_after);
+      if (stale_after - stale_before != 16)
+        fail($sformatf("marker (b): STALE_COUNT rose by %0d for the 16 updates held across the core reset", stale_after - stale_before));
+      tri_pause = 0;
+      cover_block(0, lbx, lby, 16'h3000);
+      drain("marker (b), far triangle");
+      check_counters("marker (b)", 1);
+
+      // (c) Tags 1, 2, 3, 1, 2; returns of a wrong tag are ignored
+      engine = random_engine();
+      configure_full(engine);
+      for (int k = 0; k < 5; k++) begin
+        returns_withheld = (k == 1 || k == 3);
+        command(1'b0, 1'b1);
+        wait_markers_seen($sformatf("marker (c) clear %0d", k));
+        if (returns_withheld) begin
+          core_cycles(8);
+          expect_status(MARKERS_OUT, 1'b1, $sformatf("marker (c) clear %0d, returns withheld", k));
+          for (int p = 0; p < 2; p++) begin
+            bit [63:0] wrong;
+            wrong        = '0;
+            wrong[34]    = 1'b1;
+            wrong[36:35] = 2'(model.marker_out_tag[p] + 1 + (k & 2));
+            wrong[37]    = p[0];
+            depth_queue.push_back(wrong);
+            depth_era.push_back(NO_ERA);
+          end
+          wait_updates_taken(1000);
+          core_cycles(12);
+          expect_status(MARKERS_OUT, 1'b1, $sformatf("marker (c) clear %0d, returns of a wrong tag", k));
+          release_returns();
+          wait_updates_taken(1000);
+        end
+        tri_pause = 0;
+        traffic(20, 40, 30, 20, 0, 10, 4);
+        drain($sformatf("marker (c) clear %0d", k));
+      end
+      $display("marker: %0d marker words checked, %0d returns taken", model.markers_checked, model.returns_taken);
+      check_counters("marker (c)", 1);
+    endtask
+
+    // TEST: ENGINE CHANGE
+    task test_engine_change();
+      bit [447:0]  word;
+      bit          old_epoch;
+      int          lbx;
+      int          lby;
+      longint      accept_cycle;
+      logic [31:0] status;
+
+      // Design review case: engine 0's updates for block (0,0) arrive after the APPLY to engine 1
+      configure_full(0);
+      hold_depth();
+      tri_pause = 0;
+      cover_block(0, 0, 0, 16'h1000);
+      drain("engine change, engine 0 near triangle");
+      fill_block(0, 0, 16'h1000, model.epoch);
+      old_epoch = model.epoch;
+      configure(1, 32'h0eff_0000, 32'h086f_0000, 16'h2000, 1'b0);
+      if (model.epoch == old_epoch) fail("engine change: bench model did not flip the epoch");
+      release_depth();
+      wait_updates_taken(2000);
+      core_cycles(30);
+      lone_walk(block_triangle(1, 0, 0, 16'h3000), 1, "engine change, far triangle alone");
+      tri_pause = 0;
+      cover_block(1, 0, 0, 16'h3000);
+      drain("engine change, far triangles");
+      check_counters("engine change, APPLY alone", 1);
+
+      // APPLY and CLEAR with an engine change: one flip, the clear value written
+      old_epoch = model.epoch;
+      configure(2, 32'h0eff_0000, 32'h086f_0000, 16'h2000, 1'b1);
+      if (model.epoch == old_epoch) fail("engine change with CLEAR: bench model did not flip the epoch");
+      lbx = range(0, 59);
+      lby = range(0, 67);
+      tri_pause = 0;
+      cover_block(2, lbx, lby, 16'h1800);
+      drain("engine change with CLEAR, near triangles");
+      core_cycles(20);
+
+      // A lone walk behind the clear value reads that value as its bound
+      model.exact_max[block_key(lbx, lby)] = 16'h2000;
+      lone_walk(block_triangle(2, lbx, lby, 16'h3000), 0, "engine change with CLEAR, triangle behind the clear value");
+      model.exact_max.delete();
+      check_counters("engine change, APPLY and CLEAR", 1);
+
+      // The clear of an engine change waits for the markers of the previous clear
+      returns_withheld = 1;
+      command(1'b0, 1'b1);
+      wait_markers_seen("engine change, clear before");
+      old_epoch = model.epoch;
+      write_setup(3, 32'h0eff_0000, 32'h086f_0000, 16'h3000);
+      start_command(1'b1, 1'b0, accept_cycle);
+      core_cycles(2000);
+      read_status(status);
+      if (status[COMMAND_BUSY] !== 1'b1 || status[EPOCH] !== old_epoch)
+        fail($sformatf("engine change: STATUS 0x%08h, the APPLY's clear went ahead while the previous markers were held",
+                       status));
+      release_returns();
+      end_command("engine change behind held markers");
+      lone_walk(block_triangle(3, range(0, 59), range(0, 66), 16'h3800), 1, "engine change behind held markers, far triangle");
+      check_counters("engine change behind held markers", 1);
+    endtask
+
+    // TEST: VIEWPORT EDGES AND SHORT BOXES
+    function bit [447:0] edge_triangle();
+      int         side;
+      int         px;
+      int         py;
+      int         size;
+      longint     x[3];
+      longint     y[3];
+      bit [447:0] word;
+      side = range(0, 3);
+      px   = range(model.setup.vx0, model.setup.vx1);
+      py   = range(model.setup.vy0, model.setup.vy1);
+      case (side)
+        0:       px = model.setup.vx0;
+        1:       px = model.setup.vx1;
+        2:       py = model.setup.vy0;
+        default: py = model.setup.vy1;
+      endcase
+      size = range(2, 40);
+      for (int k = 0; k < 3; k++) begin
+        x[k] = 16 * px + range(-16 * size, 16 * size);
+        y[k] = 16 * py + range(-16 * size, 16 * size);
+        if (x[k] < 0) x[k] = 0;
+        if (y[k] < 0) y[k] = 0;
+      end
+      spread_vertices(x, y, 16);
+      word = triangle_at_depth(x[0], y[0], x[1], y[1], x[2], y[2], 16, range(16'h0400, 16'h7000), px, py,
+                               range(-2048, 2048), range(-2048, 2048), 0);
+      return word;
+    endfunction
+
+    task test_viewport_edge();
+      int         engine;
+      bit [447:0] word;
+      int         vx0;
+      int         vx1;
+      int         vy0;
+      int         vy1;
+      longint     outside_stamps;
+
+      // Design review case: last column 100, triangle over x 96 to 110
+      configure(2, 32'h0064_0000, 32'h086f_0000, 16'hffff, 1'b0);
+      tri_pause = 0;
+      tri_queue.push_back(build_triangle(96, 2, 110, 2, 96, 13, 1, 0, 0, 32'h1000_0000, 0));
+      tri_queue.push_back(build_triangle(110, 2, 110, 13, 96, 13, 1, 0, 0, 32'h1000_0000, 0));
+      tri_queue.push_back(build_triangle(96, 34, 110, 34, 96, 45, 1, 0, 0, 32'h1000_0000, 0));
+      drain("viewport edge, review case");
+
+      // Odd and even first and last columns and rows
+      for (int round = 0; round < 16; round++) begin
+        engine = random_engine();
+        vx0 = 2 * range(1, 600) + (round & 1);
+        vx1 = 2 * range(vx0 / 2 + 8, 1919) + ((round >> 1) & 1);
+        vy0 = 2 * range(1, 300) + ((round >> 2) & 1);
+        vy1 = 2 * range(vy0 / 2 + 8, 1079) + ((round >> 3) & 1);
+        configure(engine, {4'd0, 12'(vx1), 4'd0, 12'(vx0)}, {4'd0, 12'(vy1), 4'd0, 12'(vy0)}, 16'hffff, 1'b0);
+        tri_pause = 0;
+        for (int n = 0; n < 40; n++) begin
+          while (tri_queue.size() >= 8) @(posedge vif.core_clk);
+          word = edge_triangle();
+          if (chance(30)) begin
+            int box[4];
+            box[0] = int'(word[395:384]) + range(0, 5);
+            box[1] = int'(word[407:396]) + range(0, 5);
+            box[2] = int'(word[419:408]) - range(0, 5);
+            box[3] = int'(word[431:420]) - range(0, 5);
+            if (box[0] <= box[2]) begin
+              word[395:384] = 12'(box[0]);
+              word[419:408] = 12'(box[2]);
+            end
+            if (box[1] <= box[3]) begin
+              word[407:396] = 12'(box[1]);
+              word[431:420] = 12'(box[3]);
+            end
+          end
+          tri_queue.push_back(word);
+        end
+        drain($sformatf("viewport edge round %0d, x %0d..%0d y %0d..%0d", round, vx0, vx1, vy0, vy1));
+      end
+
+      // Boxes shorter than the coverage under the full viewport
+      configure_full(random_engine());
+      tri_pause = 0;
+      for (int n = 0; n < 200; n++) begin
+        while (tri_queue.size() >= 8) @(posedge vif.core_clk);
+        tri_queue.push_back(short_box_triangle(range(16'h0400, 16'h7000)));
+      end
+      drain("viewport edge, short boxes");
+
+      // Count the covered pixels outside the box that were sent
+      outside_stamps = 0;
+      foreach (model.triangles[id]) begin
+        triangle_record record;
+        record = model.triangles[id];
+        foreach (record.received[key]) begin
+          int qx;
+          int qy;
+          qx = key % 2048;
+          qy = key / 2048;
+          for (int k = 0; k < 4; k++) begin
+            int px;
+            int py;
+            px = 2 * qx + (k & 1);
+            py = 2 * qy + (k >> 1);
+            if (record.received[key][k] && (px < record.x0 || px > record.x1 || py < record.y0 || py > record.y1))
+              outside_stamps++;
+          end
+        end
+      end
+      $display("viewport edge: %0d covered pixels outside their boxes sent", outside_stamps);
+      if (outside_stamps == 0) fail("viewport edge: no triangle had covered pixels outside its box in a visited root child");
+      check_counters("viewport edge", 1);
+    endtask
+
+    // TEST: STAMP ORDER AND IDLE
+    task idle_after_release(int port, string label);
+      logic [31:0] status;
+      int          polls;
+      longint      idle_cycle;
+      polls = 0;
+      ready_mode[port] = READY_ALWAYS;
+      forever begin
+        read_status(status);
+        if (status[IDLE] === 1'b1) break;
+        polls++;
+        if (polls > 2000) abort_run($sformatf("%s: IDLE stayed low after the port was released", label));
+      end
+      idle_cycle = last_status_cycle;
+      core_cycles(40);
+      for (int p = 0; p < 2; p++) begin
+        if (last_stamp_cycle[p] >= idle_cycle - 1)
+          fail($sformatf("%s: IDLE read 1 at cycle %0d, port %0d transferred at cycle %0d", label, idle_cycle, p,
+                         last_stamp_cycle[p]));
+      end
+      $display("%s: IDLE read 1 at cycle %0d, last transfers at cycles %0d and %0d", label, idle_cycle,
+               last_stamp_cycle[0], last_stamp_cycle[1]);
+    endtask
+
+    task test_order_idle();
+      int          engine;
+      int          port;
+      logic [31:0] status;
+      logic        pending;
+      engine = random_engine();
+      configure_full(engine);
+      for (int round = 0; round < 6; round++) begin
+        int x;
+        int y;
+        port = round % 2;
+
+        // A walk that has ended with its few stamps still in the queue of port 0
+        ready_mode[0] = READY_BLOCKED;
+        ready_mode[1] = READY_ALWAYS;
+        x = block_origin_x(engine, range(0, 59)) + range(0, 11);
+        y = block_origin_y(engine, range(0, last_local_row(engine))) + range(0, 11);
+        tri_pause = 0;
+        tri_queue.push_back(build_triangle(16 * x, 16 * y, 16 * (x + 4), 16 * y, 16 * x, 16 * (y + 4), 16, 0, 0,
+                                           32'h2000_8000, 0));
+        wait_queue_taken(2000);
+        stop_triangles();
+        core_cycles(200);
+        if (vif.stamp0_valid !== 1'b1) fail($sformatf("order and idle round %0d: the small walk left no stamp waiting on port 0", round));
+        for (int k = 0; k < 3; k++) begin
+          read_status(status);
+          if (status[IDLE] !== 1'b0)
+            fail($sformatf("order and idle round %0d: IDLE read 1 at cycle %0d with the stamps of an ended walk waiting on port 0",
+                           round, last_status_cycle));
+          core_cycles(range(10, 100));
+        end
+        idle_after_release(0, $sformatf("order and idle round %0d, small walk", round));
+
+        // Stamps waiting on a port held not-ready
+        ready_mode[port]     = READY_BLOCKED;
+        ready_mode[1 - port] = READY_ALWAYS;
+        tri_pause = 0;
+        for (int n = 0; n < 10; n++) tri_queue.push_back(small_triangle(engine, range(0, 59), range(0, last_local_row(engine)), 16'h3000));
+        wait_queue_taken(20000);
+        stop_triangles();
+        core_cycles(800);
+        pending = (port == 0) ? vif.stamp0_valid : vif.stamp1_valid;
+        if (pending !== 1'b1) fail($sformatf("order and idle round %0d: no stamp waits on port %0d, the round tests nothing", round, port));
+        for (int k = 0; k < 4; k++) begin
+          read_status(status);
+          if (status[IDLE] !== 1'b0)
+            fail($sformatf("order and idle round %0d: IDLE read 1 at cycle %0d with stamps waiting on port %0d", round,
+                           last_status_cycle, port));
+          core_cycles(range(10, 200));
+        end
+        idle_after_release(port, $sformatf("order and idle round %0d", round));
+
+        // A marker waiting on a port held not-ready
+        ready_mode[port] = READY_BLOCKED;
+        command(1'b0, 1'b1);
+        core_cycles(20);
+        read_status(status);
+        if (status[IDLE] !== 1'b0 || status[MARKERS_OUT] !== 1'b1)
+          fail($sformatf("order and idle round %0d: STATUS 0x%08h with a marker waiting on port %0d, expected IDLE low and MARKERS_OUT",
+                         round, status, port));
+        idle_after_release(port, $sformatf("order and idle round %0d, marker", round));
+        drain($sformatf("order and idle round %0d", round));
+      end
+      check_counters("order and idle", 1);
+    endtask
+
+    // TEST: APPLY UNDER CONTINUOUS TRAFFIC
+    task feed();
+      while (feeding) begin
+        while (tri_queue.size() < 8) begin
+          if (chance(70)) tri_queue.push_back(small_triangle(model.setup.engine, range(0, 59),
+                                                             range(0, last_local_row(model.setup.engine)),
+                                                             range(16'h0800, 16'h7000)));
+          else tri_queue.push_back(straddling_triangle(range(16'h0800, 16'h7000)));
+        end
+        @(posedge vif.core_clk);
+      end
+    endtask
+
+    // Walks in flight: at most one per store index plus the intake, each at most one
+    // evaluation per cycle plus the loop latency at each level
+    function longint apply_bound(longint accept_cycle);
+      longint bound;
+      int     counted;
+      bound   = 200;
+      counted = 0;
+      for (int k = taken_ids.size() - 1; k >= 0 && counted < 72; k--) begin
+        triangle_record record;
+        record = model.triangles[taken_ids[k]];
+        if (record.take_cycle > accept_cycle + 2) continue;
+        bound += record.evaluations() + 5 * (record.level + 1);
+        counted++;
+      end
+      return bound;
+    endfunction
+
+    task test_apply_traffic();
+      int          engine;
+      longint      accept_cycle;
+      longint      second_cycle;
+      longint      bound;
+      longint      taken_before;
+      logic [31:0] status;
+      int          polls;
+      int          first_x;
+      int          second_x;
+      int          second_y;
+      engine   = random_engine();
+      first_x  = {4'd0, 12'd1999, 4'd0, 12'd0};
+      second_x = {4'd0, 12'd3839, 4'd0, 12'd1000};
+      second_y = {4'd0, 12'd1500, 4'd0, 12'd100};
+      configure_full(engine);
+      ready_mode[0] = READY_ALWAYS;
+      ready_mode[1] = READY_ALWAYS;
+
+      // APPLY written during the initialization after a core reset, registers rewritten at once
+      feeding   = 1;
+      tri_pause = 0;
+      fork
+        feed();
+      join_none
+      core_cycles(100);
+      pulse_core_reset(8);
+      tri_queue.delete();
+      core_cycles(4);
+      watch_tri_valid = 1;
+      tri_valid_gaps  = 0;
+      write_setup(engine, first_x, 32'h086f_0000, 16'hffff);
+      start_command(1'b1, 1'b0, accept_cycle);
+      write_setup(engine ^ 3, second_x, second_y, 16'h1000);
+      read_status(status);
+      if (status[UPDATE_READY] !== 1'b0)
+        fail($sformatf("apply after core reset: the initialization ended before the second write (STATUS 0x%08h), the test shows nothing",
+                       status));
+      end_command("apply after core reset");
+      if (model.setup.vx1 != 1999 || model.setup.engine != engine) fail("apply after core reset: bench model did not take the first configuration");
+      taken_before = tris_taken;
+      while (tris_taken < taken_before + 300) @(posedge vif.core_clk);
+      watch_tri_valid = 0;
+      if (tri_valid_gaps != 0) fail($sformatf("apply after core reset: bench left tri_valid low in %0d cycles", tri_valid_gaps));
+      feeding = 0;
+      core_cycles(2);
+      drain("apply after core reset");
+      check_counters("apply after core reset", 1);
+
+      // APPLY under a running stream
+      configure_full(engine);
+      feeding      = 1;
+      tri_pause    = 0;
+      taken_before = tris_taken;
+      fork
+        feed();
+      join_none
+      while (tris_taken < taken_before + 200) @(posedge vif.core_clk);
+      watch_tri_valid = 1;
+      tri_valid_gaps  = 0;
+
+      // APPLY with the first viewport, the next configuration written at once
+      write_register(REG_VIEWPORT_X, first_x);
+      taken_before = tris_taken;
+      start_command(1'b1, 1'b0, accept_cycle);
+      axi_write(REG_VIEWPORT_X, second_x, 4'hf, 0, second_cycle);
+      write_register(REG_ENGINE, engine ^ 5);
+      read_status(status);
+      write_register(REG_VIEWPORT_Y, second_y);
+      write_register(REG_CLEAR_VALUE, 16'h1000);
+      if (status[COMMAND_BUSY] !== 1'b1)
+        fail($sformatf("apply under traffic: the APPLY finished before the second configuration was written (STATUS 0x%08h), the test shows nothing",
+                       status));
+      polls = 0;
+      while (status[COMMAND_BUSY] === 1'b1) begin
+        read_status(status);
+        if (++polls > 5000) break;
+      end
+      bound = apply_bound(accept_cycle);
+      $display("apply under traffic: CONTROL taken at cycle %0d, second VIEWPORT_X at cycle %0d, COMMAND_BUSY read low at cycle %0d (%0d cycles, bound %0d), %0d triangles taken from the CONTROL write on",
+               accept_cycle, second_cycle, last_status_cycle, last_status_cycle - accept_cycle, bound, tris_taken - taken_before);
+      if (status[COMMAND_BUSY] !== 1'b0 || last_status_cycle - accept_cycle > bound)
+        abort_run($sformatf("apply under traffic: COMMAND_BUSY still set %0d cycles after the CONTROL write, bound %0d",
+                            last_status_cycle - accept_cycle, bound));
+      model.command_done();
+      if (model.setup.vx1 != 1999) fail("apply under traffic: bench model did not take the first viewport");
+      taken_before = tris_taken;
+      while (tris_taken < taken_before + 300) @(posedge vif.core_clk);
+
+      // The second APPLY brings in the second configuration
+      command(1'b1, 1'b0);
+      if (model.setup.vx0 != 1000 || model.setup.engine != (engine ^ 5)) fail("apply under traffic: bench model did not take the second configuration");
+      taken_before = tris_taken;
+      while (tris_taken < taken_before + 300) @(posedge vif.core_clk);
+      watch_tri_valid = 0;
+      if (tri_valid_gaps != 0) fail($sformatf("apply under traffic: bench left tri_valid low in %0d cycles", tri_valid_gaps));
+      feeding = 0;
+      core_cycles(2);
+      drain("apply under traffic");
+      check_counters("apply under traffic", 1);
+    endtask
+
     // TEST: RANDOM MIX
     task test_random();
       int engine;
@@ -1853,7 +2719,9 @@ package orache_bench_pkg;
         ready_mode[0] = (range(0, 2) == 2) ? READY_SPARSE : range(0, 1);
         ready_mode[1] = (range(0, 2) == 2) ? READY_SPARSE : range(0, 1);
         tri_gap_percent = chance(30) ? range(10, 60) : 0;
-        $display("random segment %0d: kind %0d at cycle %0d", segment, pick, vif.core_cycle);
+        set_depth_mode((segment % 3 == 1) ? DEPTH_SLOW : DEPTH_FLOWING);
+        $display("random segment %0d: kind %0d at cycle %0d, depth port %0s", segment, pick, vif.core_cycle,
+                 (depth_mode == DEPTH_SLOW) ? "slow" : "flowing");
         case (pick)
           0, 1, 2: traffic(range(40, 100), 40, 25, 20, 2, 10, 6);
           3: begin
@@ -1949,6 +2817,7 @@ package orache_bench_pkg;
 
       // Triangle port
       taken = (vif.tri_valid === 1'b1) && (vif.tri_ready === 1'b1);
+      if (watch_tri_valid && vif.tri_valid !== 1'b1) tri_valid_gaps++;
       if (checks_armed && $isunknown(vif.tri_ready)) fail("tri_ready is unknown");
       if (checks_armed && core_outputs_in_reset(cycle) && vif.tri_ready === 1'b1)
         fail($sformatf("tri_ready high at cycle %0d during the core reset", cycle));
@@ -1958,6 +2827,8 @@ package orache_bench_pkg;
         else if (!apply_since_reset && !core_reset_window(cycle))
           fail($sformatf("triangle taken at cycle %0d before any APPLY after the core reset", cycle));
         model.triangle_taken(vif.tri_data, cycle);
+        taken_ids.push_back(int'(vif.tri_data[447:432]));
+        if (taken_ids.size() > 128) void'(taken_ids.pop_front());
         tris_taken++;
         last_take_cycle = cycle;
       end
@@ -1986,16 +2857,23 @@ package orache_bench_pkg;
                          cycle, core_rise_cycle));
         if (last_update_cycle == cycle - 1)
           fail($sformatf("updates taken in consecutive cycles %0d and %0d", cycle - 1, cycle));
-        model.update_taken(vif.depth_data, cycle);
-        updates_taken++;
+        model.update_taken(vif.depth_data, cycle, offered_era);
+        if (vif.depth_data[34] !== 1'b1) updates_taken++;
         last_update_cycle = cycle;
+      end
+
+      // Holds of the bench's depth unit; an offer already made stays until taken
+      if (depth_mode == DEPTH_SLOW) begin
+        if (depth_hold == 0) depth_hold = chance(2) ? range(200, 3000) : 0;
+        else depth_hold--;
       end
       next_depth_valid = vif.depth_valid;
       next_depth_data  = vif.depth_data;
       if (!vif.depth_valid || taken) begin
-        if (depth_queue.size() > 0) begin
+        if (depth_queue.size() > 0 && depth_mode != DEPTH_HELD && depth_hold == 0) begin
           next_depth_valid = 1'b1;
           next_depth_data  = depth_queue.pop_front();
+          offered_era      = depth_era.pop_front();
         end else begin
           next_depth_valid = 1'b0;
           next_depth_data  = '0;
@@ -2014,7 +2892,11 @@ package orache_bench_pkg;
         if (checks_armed) begin
           if ($isunknown(valid[p])) fail($sformatf("stamp%0d_valid is unknown at cycle %0d", p, cycle));
           if (valid[p] === 1'b1 && ready[p] === 1'b1) begin
-            count++;
+            if (data[p][43] === 1'b1) begin
+              if (!core_outputs_in_reset(cycle)) return_marker(p, data[p]);
+            end else begin
+              count++;
+            end
             last_stamp_cycle[p] = cycle;
             model.stamp_received(p, data[p], cycle);
           end
@@ -2154,6 +3036,15 @@ package orache_bench_pkg;
       tri_gap_percent   = 0;
       tris_taken        = 0;
       updates_taken     = 0;
+      offered_era       = NO_ERA;
+      depth_mode        = DEPTH_FLOWING;
+      depth_hold        = 0;
+      depth_pinned      = 0;
+      returns_withheld  = 0;
+      last_status_cycle = 0;
+      watch_tri_valid   = 0;
+      feeding           = 0;
+      tri_valid_gaps    = 0;
       last_update_cycle = -10;
       checks_armed      = 0;
       core_port_low     = 1;
@@ -2223,6 +3114,8 @@ package orache_bench_pkg;
     endtask
 
     task run();
+      string parts[$];
+      int    start;
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
       if (!$value$plusargs("seed=%d", seed)) seed = 1;
       random_state = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h0000_0100_0000_01b3);
@@ -2231,21 +3124,40 @@ package orache_bench_pkg;
       id_offset = range(0, 65535);
       $display("run %s seed %0d, core_clk period %.3f ns", test_name, seed, period_ns);
 
-      reset_both();
-      case (test_name)
-        "workload":     test_workload();
-        "peak":         test_peak();
-        "ownership":    test_ownership();
-        "clear":        test_clear();
-        "resets":       test_resets();
-        "backpressure": test_backpressure();
-        "word_hazard":  test_word_hazard();
-        "stress":       test_stress();
-        "registers":    test_registers();
-        "culling":      test_culling();
-        "random":       test_random();
-        default:        fail($sformatf("unknown test %s", test_name));
-      endcase
+      // A run may name several tests, separated by commas, each from a fresh reset
+      parts = {};
+      start = 0;
+      for (int k = 0; k <= test_name.len(); k++) begin
+        if (k == test_name.len() || test_name[k] == ",") begin
+          parts.push_back(test_name.substr(start, k - 1));
+          start = k + 1;
+        end
+      end
+      foreach (parts[i]) begin
+        string part;
+        part = parts[i];
+        reset_both();
+        case (part)
+          "workload":     test_workload();
+          "peak":         test_peak();
+          "ownership":    test_ownership();
+          "clear":        test_clear();
+          "resets":       test_resets();
+          "backpressure": test_backpressure();
+          "word_hazard":  test_word_hazard();
+          "stress":       test_stress();
+          "registers":    test_registers();
+          "culling":      test_culling();
+          "random":       test_random();
+          "depth_window": test_depth_window();
+          "marker":       test_marker();
+          "engine_change": test_engine_change();
+          "viewport_edge": test_viewport_edge();
+          "order_idle":   test_order_idle();
+          "apply_traffic": test_apply_traffic();
+          default:        fail($sformatf("unknown test %s", part));
+        endcase
+      end
       finish_run();
     endtask
   endclass
