@@ -65,7 +65,7 @@
       "+test=resets",
       "+test=backpressure,order_idle",
       "+test=word_hazard,culling",
-      "+test=stress,depth_window",
+      "+test=stress,depth_window,large_slots",
       "+test=registers,apply_traffic",
       "+test=random +seed=1",
       "+test=random +seed=2",

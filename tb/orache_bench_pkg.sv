@@ -1577,6 +1577,82 @@ package orache_bench_pkg;
       check_counters("stress", 1);
     endtask
 
+    // TEST: LARGE SLOTS
+    // Covers the children of a level-L root at (ox, oy); the box crosses the middle
+    // in x, and in y too for all four children
+    function bit [447:0] square_walk_triangle(int level, int ox, int oy, bit four, int depth);
+      bit [447:0] word;
+      int         side;
+      int         x0;
+      int         y0;
+      side = range((1 << (level - 1)) + 1, 1 << level);
+      x0   = ox + (1 << level) - range(1, side - 1);
+      y0   = four ? oy + (1 << level) - range(1, side - 1) : oy + range(0, (1 << level) - side);
+      word = build_triangle(ox - 8, oy - 8, ox + (5 << level), oy - 8, ox - 8, oy + (5 << level), 1, 0, 0,
+                            longint'(depth) <<< 16, 0);
+      word[395:384] = 12'(x0);
+      word[407:396] = 12'(y0);
+      word[419:408] = 12'(x0 + side - 1);
+      word[431:420] = 12'(y0 + side - 1);
+      return word;
+    endfunction
+
+    function bit [447:0] large_walk_triangle(int level, bit four);
+      int ox;
+      int oy;
+      ox = range(0, (3840 >> (level + 1)) - 1) << (level + 1);
+      oy = range(0, (2160 >> (level + 1)) - 1) << (level + 1);
+      if (chance(50) && ox + (3 << level) <= 3840) ox += 1 << level;
+      if (chance(50) && oy + (3 << level) <= 2160) oy += 1 << level;
+      return square_walk_triangle(level, ox, oy, four, range(16'h0400, 16'h7000));
+    endfunction
+
+    // Box inside one owned tile of side 2^level, root child mask of one bit
+    function bit [447:0] tiny_walk_triangle(int engine, int level);
+      int ox;
+      int oy;
+      int side;
+      ox   = block_origin_x(engine, range(0, 59)) + (range(0, (16 >> level) - 1) << level);
+      oy   = block_origin_y(engine, range(0, last_local_row(engine))) + (range(0, (16 >> level) - 1) << level);
+      side = 1 << level;
+      return triangle_at_depth(16 * ox, 16 * oy, 16 * (ox + side) - 1, 16 * oy, 16 * ox, 16 * (oy + side) - 1, 16,
+                               range(16'h0400, 16'h7000), ox, oy, range(-256, 256), range(-256, 256), 0);
+    endfunction
+
+    // Pairs of large walks, one for each evaluator, each pair started while the walks
+    // before it are still deep, then small roots that queue behind them
+    task large_walk_pairs(int pairs, int level, bit four, int gap, int engine);
+      for (int n = 0; n < pairs; n++) begin
+        tri_queue.push_back(large_walk_triangle(level, four));
+        tri_queue.push_back(large_walk_triangle(level, four));
+        wait_queue_taken(1000);
+        core_cycles(gap);
+      end
+      for (int n = 0; n < 12; n++)
+        tri_queue.push_back(small_triangle(engine, range(0, 59), range(0, last_local_row(engine)), range(16'h0400, 16'h7000)));
+    endtask
+
+    // Depth-first walks fill the stack weight of each evaluator. A large walk uses far
+    // more than its weight if its entries are taken while its children are in the loop,
+    // and the stack then overflows. Block maxima stay at 0xFFFF, so every quad is sent.
+    task test_large_slots();
+      int engine;
+      engine = random_engine();
+      configure_full(engine);
+      tri_pause = 0;
+
+      // Slots 0 to 3: level-7 walks of four children, weight 14 each
+      large_walk_pairs(4, 7, 1, 40, engine);
+      drain("large slots, low slots");
+
+      // Slots 0 and 1: small walks kept under the large ones; slots 2 to 5: level-7 walks of two children
+      tri_pause = 0;
+      for (int n = 0; n < 4; n++) tri_queue.push_back(tiny_walk_triangle(engine, 3));
+      large_walk_pairs(4, 7, 0, 40, engine);
+      drain("large slots, high slots");
+      check_counters("large slots", 1);
+    endtask
+
     // TEST: CULLING
     // Each walk runs alone, at least 10 cycles after the last update, so that the block
     // maxima filled in full and the evaluation count are exact.
@@ -3155,6 +3231,7 @@ package orache_bench_pkg;
           "viewport_edge": test_viewport_edge();
           "order_idle":   test_order_idle();
           "apply_traffic": test_apply_traffic();
+          "large_slots":  test_large_slots();
           default:        fail($sformatf("unknown test %s", part));
         endcase
       end
