@@ -77,3 +77,10 @@ S6    medium    Under continuous triangle traffic an APPLY never takes     The A
                 configurations.                                            reach it before the core took it; the register file now   right after the CONTROL write.
                                                                            copies the registers at the CONTROL write.
 ====  ========  =========================================================  ========================================================  ===============================================
+
+On the RTL before these changes, ``test=marker``, ``test=engine_change`` and
+``test=apply_traffic`` fail, and ``test=order_idle`` fails in its marker rounds. The tests
+for the cases that already held (``depth_window``, ``viewport_edge`` and the stamp rounds
+of ``order_idle``) pass there, and each was seen to fail on a copy of the RTL broken for its
+case: depth products cut to 32 bits, the viewport tested per quad, every root child
+selected, and IDLE blind to the stamp queue.

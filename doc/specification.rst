@@ -299,6 +299,25 @@ With the standard-cell area A of the scan-inserted netlist, the core area is
 rounded to whole rows (0.27 um), with a 2.16 um margin to the die edge. The flow computes
 the figures and prints them in ``outline.rpt``.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``fe89ac7``. The outline that the freeze fixes, computed by the
+floorplan from that RTL's scan-inserted netlist (8,796.5 um2 of cells):
+
+=======  ====================  ===========
+item     size (um)             area (um2)
+=======  ====================  ===========
+die      189.00 x 158.22       29,903.6
+core     184.68 x 153.90       28,422.3
+=======  ====================  ===========
+
+Cells and macros fill 53.7% of the core at the floorplan. A later RTL change needs a reason
+from a report, a review or a failing test, and is listed in the README with it.
+
+Placement
+~~~~~~~~~
+
 The placement follows the data flow:
 
 * West edge: the triangle and depth input pins. The triangle store and the combine cache

@@ -78,3 +78,30 @@ DRC markers        820           0
 IR drop, worst     not run       2.64 % (VSS)
 power              not run       99.41 mW
 =================  ============  ============
+
+Clean rebuild of the F2 state
+=============================
+
+Run K1 ran ``make signoff`` on a clean checkout of commit ``101b79f`` (the configuration of
+F2 with the scan ports' functional budget added), with an empty build folder, to compare
+with the README of that commit. The flow rebuilt the design to GDS and the command gave
+SIGNOFF OPEN: 27 checks passed, sdc passed with the new budget, and only the throughput
+goal stayed open at 1.975. The lock check was not applicable, because the checkout stood
+away from the lock folder. The top-level make was stopped by hand once the command had
+finished, and its own checks ran on to the end and passed.
+
+=========================  =================  ============
+figure                     README (F2, C2)    K1
+=========================  =================  ============
+checks passed              26                 27
+setup slack                +17.8 ps           +18.1 ps
+hold slack                 +2.3 ps            +5.0 ps
+IR drop, worst rail        2.64 %             2.03 %
+routed cells               62,012             61,424
+idle power                 6.0 %              6.2 %
+core_clk skew, own check   74.6 ps            56.0 ps
+=========================  =================  ============
+
+The figures moved because the README's came from commit ``4a4ae26``: the scan-port budget
+added since then changes the timing repair, so the rebuild is a different layout, not a
+repeat. Every target still held.

@@ -23,6 +23,11 @@ F1     whole sign-off of C1         63,342      +19.1     0          +5.0 (FF)  
 C2     routed, M7 grid straps       62,012      +12.6     0          +4.7 (FF)  0 edges     0      9,703.7     ``first_signoff.rst``
 F2     whole sign-off of C2         62,012      +17.8     0          +2.3 (FF)  n/a         0      9,703.7     ``first_signoff.rst``
 B3     throughput probe, workload   n/a         n/a       n/a        n/a        n/a         n/a    n/a         ``sizing.rst``
+M3     mutants, review tests        n/a         n/a       n/a        n/a        n/a         n/a    n/a         ``mutant_baseline.rst``
+K1     clean rebuild, 101b79f       61,424      +18.1     0          +5.0 (FF)  n/a         0      9,670.1     ``first_signoff.rst``
+P4     placement, 54% outline       56,672      -145.0    -1,874.8   14.2 (SS)  3 edges     n/a    9,250.7     ``freeze.rst``
+C3     routed, frozen RTL           61,243      +15.1     0          +7.6 (FF)  0 edges     0      9,678.2     ``freeze.rst``
+F3     whole sign-off of C3         61,243      +19.1     0          +5.1 (FF)  n/a         0      9,678.2     ``freeze.rst``
 =====  ===========================  ==========  ========  =========  =========  ==========  =====  ==========  ========================================
 
 From C1 on, slack is the worst over the slow, typical and fast corners and both modes, in

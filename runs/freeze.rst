@@ -1,0 +1,82 @@
+Outline at 54% and RTL freeze
+=============================
+
+The cases of the second plan review and the throughput fix changed the RTL (commits
+``0edd6eb``, ``fee5a20``), and the first whole sign-off had left the outline at 55.9%, drawn
+for an older netlist and held there because the supply grid of that time failed at 54%. We
+let the floorplan compute the outline from the new netlist again.
+
+Run P4: 54% outline, RTL ``fee5a20``
+------------------------------------
+
+Synthesis gave 51,627 cells. The floorplan drew a die of 190.08 x 158.76 um (53.6%), and the
+grid, now with its M7 straps, built without the PDN-0179 error of the earlier attempt. The
+placed design missed setup by 145 ps, all of it on one kind of path:
+
+::
+
+  Startpoint: tri_valid (input port clocked by core_clk)
+  Endpoint: u_intake.skid_tri[431]$_DFFE_PP_
+      364.0  364.0 v input external delay
+  ...
+      -145.0   slack (VIOLATED)
+
+``tri_valid`` gated the load of the intake's 448-bit skid register, and after its 364 ps
+input budget the enable tree to 448 flops did not fit. The skid register now loads the port
+whenever it is empty and holds once a triangle is parked in it (commit ``fe89ac7``), which
+the port sees the same way. The bench passes unchanged, and synthesis came out 1,353 cells
+smaller (50,274), since the enables went away.
+
+Run C3: routed at the 54% outline, RTL ``fe89ac7``
+--------------------------------------------------
+
+The floorplan computed a die of 189.00 x 158.22 um from the scan-inserted netlist (8,796.5
+um2 of cells, 53.7%), which the settings now hold fixed as the frozen outline.
+
+=========================  =============  ============
+figure                     C2 (55.9%)     C3 (53.7%)
+=========================  =============  ============
+synthesized cells          49,888         50,274
+placed WNS (flow)          -12.7 ps (P3)  -88.9 ps
+routed cells               62,012         61,243
+setup WNS, flow            +12.6 ps       +15.1 ps
+hold WNS, flow             +4.7 ps        +7.6 ps
+router violations          0              0
+=========================  =============  ============
+
+The placed figure is the flow's estimate before the clock tree and its timing repair; the
+worst placed paths are now the intake's multiplier products, which the repair after the
+tree closes.
+
+Run F3: whole sign-off of C3
+----------------------------
+
+The whole sign-off command took the routed design of run C3 in 37 minutes, with
+``--record`` (``runs/signoff.csv``), and the project's own checks followed:
+
+::
+
+  PASS  slack        36 of 36 items passed    setup +19.1 ps (func, SS), hold +5.1 ps (FF)
+  PASS  ir           2 of 2 items passed      VDD 1.57 %, VSS 1.58 %
+  PASS  power        4 of 4 items passed      100.1 mW on test=workload, TT
+  PASS  drc          3 of 3 items passed      0 markers
+  PASS  mutants      2 of 2 items passed      29 of 30, 16 of 20 in control logic
+  PASS  coverage     3 of 3 items passed      lines 883 of 883, branches 333 of 333
+  PASS  goals        2 of 2 items passed      2.000 evaluations, 2.000 stamps per cycle
+  SIGNOFF PASS orache_rast: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+  faults, record
+
+=========================  ============  ============
+figure                     F2            F3
+=========================  ============  ============
+checks passed              26            28
+setup slack                +17.8 ps      +19.1 ps
+hold slack                 +2.3 ps       +5.1 ps
+IR drop, worst rail        2.64 %        1.58 %
+power                      99.41 mW      100.06 mW
+tile evaluations a cycle   1.975         2.000
+=========================  ============  ============
+
+The record check is not applicable in a run that writes the record; a later whole run
+compares with it. The sign-off rtl check settled 272 of its 40,948 compare points by
+20,000 random cycles rather than by proof, and says so.
