@@ -11,46 +11,66 @@ SRAM macros.
 
 ![routed layout](runs/layout.png)
 
-Routed layout (run F2): the triangle store and the combine cache on the west edge, the four
-depth banks across the middle, each evaluator's three tile-queue macros on the north and
-south edges, and the M7 routes. Supply wires and filler cells are not drawn.
+Routed layout (run C3, signed off as F3): the triangle store and the combine cache on the
+west edge, the four depth banks across the middle, each evaluator's three tile-queue macros
+on the north and south edges, and the M7 routes. Supply wires and filler cells are not
+drawn.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and model, the constraints and the
-whole flow to a routed GDS are in place, and the routed design has been through the whole
-sign-off (run F2: 26 checks passed, sdc failed on the functional-mode budget of the scan
-ports, which the configuration now states, and the throughput goal is open). The open
-items are listed in `signoff/pending`. RTL freeze is not declared yet, so the outline is
-not fixed. Figures of runs C2 and F2 come from commit `4a4ae26` unless a run says
+The whole sign-off of the routed layout of the frozen RTL (run F3) ends in **SIGNOFF
+PASS** with 28 checks passed in both modes, and every one of the project's own checks
+passes. F3 ran on the flow's build of this commit's sources; a `make signoff` from a clean
+checkout of this commit (run K2) is the confirming run and is recorded in
+`runs/freeze.rst` once it has finished. RTL freeze is declared at commit `fe89ac7`, which fixes the
+outline at a die of 189.00 x 158.22 um (29,903.6 um2) and a core of 184.68 x 153.90 um
+(28,422.3 um2), drawn at 53.7% (`doc/specification.rst`, "RTL freeze"). Figures of runs
+C3 and F3 come from commit `2274139` (frozen RTL, final testbench) unless a run says
 otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile evaluations per cycle, sustained, 64-pixel triangles | at least 2.0 | 2.000 | bench `test=workload`, B3 |
-| stamps per cycle, peak | at least 2.0 | 2.000 | bench `test=peak`, F2 |
-| synthesized cells (planned about 50,000) | at most 75,000 | 49,888 | S3 |
-| setup slack, worst corner, 5% OCV, both modes | at least 0 | +17.8 ps | F2 |
-| hold slack at FF and SS, both modes | at least 0 | +2.3 ps | F2 |
-| SLVT share of cells | at most 35% | 5.3% routed, 11.0% synthesized | own check, C2 |
-| idle standard-cell power over full load | at most 15% | 6.0% (1.29 of 21.43 mW) | own check, C2 |
-| insertion delay core_clk / cfg_clk | 350 / 420 ps | 247.0 / 249.2 ps | own check, C2 |
-| clock skew core_clk / cfg_clk | at most 80 ps | 74.6 / 2.7 ps | own check, C2 |
-| static IR drop per rail | at most 3% | 1.47% VDD, 2.64% VSS | F2 |
-| utilization at floorplan | 54% | 55.9% (miss) | F2 |
-| DRC, LVS | no marker | 0 markers, LVS clean | F2 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 15 | F2 |
-| line and branch coverage | 90% | 99.8% / 99.7% | F2 |
-| scan shift through all eight chains | every bit | 2,050 bits, 0 wrong (placed netlist) | own check, C1 |
-| control outputs known after reset, four-state | none unknown | none in 400 cycles | own check, C2 |
+| tile evaluations per cycle, sustained, 64-pixel triangles | at least 2.0 | 2.000 | bench `test=workload`, F3 |
+| stamps per cycle, peak | at least 2.0 | 2.000 | bench `test=peak`, F3 |
+| synthesized cells (planned about 50,000) | at most 75,000 | 50,274 | F3 |
+| setup slack, worst corner, 5% OCV, both modes | at least 0 | +19.1 ps | F3 |
+| hold slack at FF and SS, both modes | at least 0 | +5.1 ps | F3 |
+| SLVT share of cells | at most 35% | 8.2% routed, 11.5% synthesized | own check, F3 |
+| idle standard-cell power over full load | at most 15% | 7.0% (1.60 of 22.80 mW) | own check, F3 |
+| insertion delay core_clk / cfg_clk | 350 / 420 ps | 233.1 / 232.9 ps | own check, F3 |
+| clock skew core_clk / cfg_clk | at most 80 ps | 75.9 / 4.4 ps | own check, F3 |
+| static IR drop per rail | at most 3% | 1.57% VDD, 1.58% VSS | F3 |
+| utilization at floorplan | 54% | 53.7% (54.9% placed) | C3, own check |
+| DRC, LVS | no marker | 0 markers, LVS clean | F3 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 16 | F3 |
+| line and branch coverage | 90% | 100% / 100% | F3 |
+| scan shift through all eight chains | every bit | 2,053 bits, 0 wrong (final netlist) | own check, F3 |
+| control outputs known after reset, four-state | none unknown | none in 400 cycles | own check, F3 |
 
-Runs are named in `runs/table.rst`. The clock figures of the own check rest on parasitics
-estimated from placement; with its own extraction the flow reports a 35.3 ps spread of
-core_clk at the registers. The idle-power figure takes its activity from the routed
-netlist running the bench's workload run, over its loaded and idle windows, at the typical
-corner with the macros left out.
-Figures that rest on the SRAM macros' typical-only Liberty views carry the 10% derate and
-are estimates for those paths.
+Runs are named in `runs/table.rst`. The own clock-tree and idle-power checks read the
+sign-off run's extracted parasitics (slow and typical corner). The clock-tree check counts
+the SRAM clock pins with the registers, which sets the core_clk skew; at the registers
+alone the sign-off command reads 36.0 ps. The idle-power figure takes its activity from
+the routed netlist running the bench's workload run, over its loaded and idle windows, at
+the typical corner with the macros left out. Figures that rest on the SRAM macros'
+typical-only Liberty views carry the 10% derate and are estimates for those paths.
+
+Open items, in `signoff/pending`:
+
+* `limits_cells`: the locked size limit states 100,000 planned cells, twice the
+  specification's 50,000, so the size check would accept 150,000. The README holds
+  synthesis to 75,000 until the limit is corrected.
+
+Known weaknesses, none of them a failing check:
+
+* Five mutants of the last draw survive. Two hold clock-gate enables on and change power
+  only; two sit in the command acknowledge, which the register file's own end-of-command
+  rule makes redundant at the ports; one stops the evaluation of larger tiles while the
+  stamp queue is full, which the interface allows (`runs/mutant_baseline.rst`).
+* The sign-off's rtl check compares 272 of 40,948 points by 20,000 random cycles rather
+  than by proof.
+* A marker that the depth unit still holds when a second core reset ends can be taken for
+  the new one (`doc/integration.rst`, "Depth unit").
 
 ## Building and testing
 
@@ -66,7 +86,8 @@ and the floorplan check, and ends with a count of passed and failed steps.
 `make signoff` builds the design from a clean checkout to GDS, runs the whole sign-off and
 then the project's own checks (`make checks`). Other targets: `make synth`, `make place`,
 `make cts`, `make route`, `make final`, `make timing`, `make bench`, `make equivalence`,
-`make early`, `make check-floorplan`, `make check-own-bad` (each own check on an input it
+`make early`, `make check-floorplan`, `make probe-throughput` (why an evaluator misses a
+cycle on the workload run), `make check-own-bad` (each own check on an input it
 must reject).
 
 The project needs the installed sign-off command `signoff`, which is the project's
