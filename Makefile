@@ -14,7 +14,7 @@ include tools/tools.mk
 include scripts/checks.mk
 
 .PHONY: all synth floorplan place picture check-floorplan check-floorplan-bad check-address-map probe-throughput equivalence early bench ci clean FORCE
-.PHONY: cts route final gds picture-final timing equivalence-final signoff
+.PHONY: cts route final gds picture-final timing equivalence-final signoff handoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -182,6 +182,43 @@ $(BUILD)/final/final.png: $(FINAL).odb flow/picture_final.tcl
 # Sign-off timing on the final DEF, one run at a time
 timing: $(FINAL).odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff/timing
+
+# HAND-OFF VIEWS
+# For chip integration: a Liberty model and a SPEF for each corner, each corner in a session
+# of its own, the LEF abstract, the netlist without fill and taps, the GDS and the
+# constraints of both modes. Each session works in a folder of its own and its views move up.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
+  $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).gds \
+  $(HANDOFF)/$(notdir $(SDC_FUNC)) $(HANDOFF)/$(notdir $(SDC_SHIFT))
+
+$(HANDOFF_CORNERS:%=$(HANDOFF)/%/inputs.sha): $(HANDOFF)/%/inputs.sha: $(FINAL).odb FORCE
+	$(call stamp,$(FINAL).odb $(SDC_FUNC) flow/settings.tcl flow/handoff.tcl)
+
+$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF)/%/inputs.sha
+	$(call layout,flow/handoff.tcl,$(HANDOFF)/$*,FLOW_DB=$(FINAL).odb FLOW_CORNER=$*)
+	mv $(HANDOFF)/$*/$(DESIGN)_$*.lib $(HANDOFF)/$*/$(DESIGN)_$*.spef $(HANDOFF)/
+
+$(HANDOFF)/abstract/inputs.sha: $(FINAL).odb FORCE
+	$(call stamp,$(FINAL).odb $(SDC_FUNC) $(FLOW_LIB) flow/abstract.tcl)
+
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF)/abstract/inputs.sha
+	$(call layout,flow/abstract.tcl,$(HANDOFF)/abstract,FLOW_DB=$(FINAL).odb)
+	mv $(HANDOFF)/abstract/$(DESIGN).lef $@
+
+$(HANDOFF)/$(DESIGN).v: $(FINAL).odb
+	@mkdir -p $(@D)
+	cp $(FINAL).v $@
+
+$(HANDOFF)/$(DESIGN).gds: $(FINAL).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
 
 # CHECKS
 check-floorplan: $(BUILD)/place/placed.odb
