@@ -65,3 +65,19 @@ Physical
   at M7.
 * Triangle and depth inputs are on the west edge, stamps on the east, AXI and cfg_clk on
   the south, core_clk, the resets and the scan ports on the north.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views for the top under ``build/flow/handoff/``: a Liberty
+timing model and a SPEF for the slow, typical and fast corners, the LEF abstract, and
+copies of the final netlist, the GDS and the SDC of both modes. Note the following:
+
+* The models were written one corner a session, from the functional SDC without its
+  driving cell. Ports without a timing arc are ``scan_en``, the input bits the formats
+  leave unused and the constant outputs.
+* The three SPEFs come from one set of extraction rules, so they differ only slightly.
+* The SDC files take their port budgets from the sign-off installation's
+  ``at_mean_arrival``; a tool without it needs the budgets written out as numbers.
+* The abstract blocks every layer over the whole die and carries no antenna values, so
+  the top's antenna check cannot see the nets that cross the block's edge.

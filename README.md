@@ -86,7 +86,8 @@ and the floorplan check, and ends with a count of passed and failed steps.
 `make signoff` builds the design from a clean checkout to GDS, runs the whole sign-off and
 then the project's own checks (`make checks`). Other targets: `make synth`, `make place`,
 `make cts`, `make route`, `make final`, `make timing`, `make bench`, `make equivalence`,
-`make early`, `make check-floorplan`, `make probe-throughput` (why an evaluator misses a
+`make early`, `make check-floorplan`, `make handoff` (views for chip integration),
+`make probe-throughput` (why an evaluator misses a
 cycle on the workload run), `make check-own-bad` (each own check on an input it
 must reject).
 
