@@ -80,3 +80,25 @@ tile evaluations a cycle   1.975         2.000
 The record check is not applicable in a run that writes the record; a later whole run
 compares with it. The sign-off rtl check settled 272 of its 40,948 compare points by
 20,000 random cycles rather than by proof, and says so.
+
+Run K2: clean rebuild of the signed-off state
+---------------------------------------------
+
+``make signoff`` on a clean checkout of commit ``bf3f97f``, beside the lock folder and
+with an empty build folder, rebuilt the design from the frozen RTL to GDS and ran the whole
+command and the own checks, about 70 minutes in all:
+
+::
+
+  PASS  lock         2 of 2 items passed
+  PASS  record       22 of 22 items passed
+  SIGNOFF PASS orache_rast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  slvt share: 5007 of 61243 standard cells, 8.2 % (limit 35 %)
+  PASS  clock tree: core_clk over 12850 registers: insertion delay 233.1 ps ..., skew 75.9 ps (limit 80)
+  PASS  idle power: idle 1.595 mW against 22.798 mW under load, 7.0 % (limit 15 %)
+  PASS  scan shift: 8 chains of 1632 to 1633 flops, 2053 bits checked at scan_out, 0 wrong
+  PASS  reset x-state: no control output unknown in 400 cycles after reset
+
+Every figure equals F3's (setup +19.1 ps, hold +5.1 ps, IR 1.58%, 61,243 routed cells),
+so the flow repeats exactly at eight threads, and the record check found the 22 recorded
+figures within their bounds.

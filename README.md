@@ -18,34 +18,33 @@ drawn.
 
 ## Status
 
-The whole sign-off of the routed layout of the frozen RTL (run F3) ends in **SIGNOFF
-PASS** with 28 checks passed in both modes, and every one of the project's own checks
-passes. F3 ran on the flow's build of this commit's sources; a `make signoff` from a clean
-checkout of this commit (run K2) is the confirming run and is recorded in
-`runs/freeze.rst` once it has finished. RTL freeze is declared at commit `fe89ac7`, which fixes the
+The design is **signed off**. `make signoff` from a clean checkout of commit `bf3f97f`
+(run K2) rebuilt the frozen RTL to GDS and ended in SIGNOFF PASS with 29 checks passed in
+both modes, the lock and the record included, and every one of the project's own checks
+passed. RTL freeze is declared at commit `fe89ac7`, which fixes the
 outline at a die of 189.00 x 158.22 um (29,903.6 um2) and a core of 184.68 x 153.90 um
 (28,422.3 um2), drawn at 53.7% (`doc/specification.rst`, "RTL freeze"). Figures of runs
-C3 and F3 come from commit `2274139` (frozen RTL, final testbench) unless a run says
-otherwise.
+C3, F3 and K2 come from the frozen RTL with the final testbench (commit `2274139`; K2 at
+`bf3f97f` changes only documents and gives the same figures) unless a run says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile evaluations per cycle, sustained, 64-pixel triangles | at least 2.0 | 2.000 | bench `test=workload`, F3 |
-| stamps per cycle, peak | at least 2.0 | 2.000 | bench `test=peak`, F3 |
-| synthesized cells (planned about 50,000) | at most 75,000 | 50,274 | F3 |
-| setup slack, worst corner, 5% OCV, both modes | at least 0 | +19.1 ps | F3 |
-| hold slack at FF and SS, both modes | at least 0 | +5.1 ps | F3 |
-| SLVT share of cells | at most 35% | 8.2% routed, 11.5% synthesized | own check, F3 |
-| idle standard-cell power over full load | at most 15% | 7.0% (1.60 of 22.80 mW) | own check, F3 |
-| insertion delay core_clk / cfg_clk | 350 / 420 ps | 233.1 / 232.9 ps | own check, F3 |
-| clock skew core_clk / cfg_clk | at most 80 ps | 75.9 / 4.4 ps | own check, F3 |
-| static IR drop per rail | at most 3% | 1.57% VDD, 1.58% VSS | F3 |
+| tile evaluations per cycle, sustained, 64-pixel triangles | at least 2.0 | 2.000 | bench `test=workload`, F3, K2 |
+| stamps per cycle, peak | at least 2.0 | 2.000 | bench `test=peak`, F3, K2 |
+| synthesized cells (planned about 50,000) | at most 75,000 | 50,274 | F3, K2 |
+| setup slack, worst corner, 5% OCV, both modes | at least 0 | +19.1 ps | F3, K2 |
+| hold slack at FF and SS, both modes | at least 0 | +5.1 ps | F3, K2 |
+| SLVT share of cells | at most 35% | 8.2% routed, 11.5% synthesized | own check, F3, K2 |
+| idle standard-cell power over full load | at most 15% | 7.0% (1.60 of 22.80 mW) | own check, F3, K2 |
+| insertion delay core_clk / cfg_clk | 350 / 420 ps | 233.1 / 232.9 ps | own check, F3, K2 |
+| clock skew core_clk / cfg_clk | at most 80 ps | 75.9 / 4.4 ps | own check, F3, K2 |
+| static IR drop per rail | at most 3% | 1.57% VDD, 1.58% VSS | F3, K2 |
 | utilization at floorplan | 54% | 53.7% (54.9% placed) | C3, own check |
-| DRC, LVS | no marker | 0 markers, LVS clean | F3 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 16 | F3 |
-| line and branch coverage | 90% | 100% / 100% | F3 |
-| scan shift through all eight chains | every bit | 2,053 bits, 0 wrong (final netlist) | own check, F3 |
-| control outputs known after reset, four-state | none unknown | none in 400 cycles | own check, F3 |
+| DRC, LVS | no marker | 0 markers, LVS clean | F3, K2 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 16 | F3, K2 |
+| line and branch coverage | 90% | 100% / 100% | F3, K2 |
+| scan shift through all eight chains | every bit | 2,053 bits, 0 wrong (final netlist) | own check, F3, K2 |
+| control outputs known after reset, four-state | none unknown | none in 400 cycles | own check, F3, K2 |
 
 Runs are named in `runs/table.rst`. The own clock-tree and idle-power checks read the
 sign-off run's extracted parasitics (slow and typical corner). The clock-tree check counts
