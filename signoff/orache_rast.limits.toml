@@ -81,3 +81,18 @@ min = 2.0
 [[goal]]
 figure = "bench_peak_stamps_per_cycle"
 min = 2.0
+
+# OUTLINE
+# Fixed at RTL freeze: die 189.00 x 158.22 um, core 184.68 x 153.90 um (1.2:1), drawn at
+# 54% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+min = 29890.0
+max = 29910.0
+
+[[goal]]
+figure = "core_aspect"
+value = "core_width_um / core_height_um"
+min = 1.19
+max = 1.21
