@@ -14,7 +14,7 @@ include tools/tools.mk
 include scripts/checks.mk
 
 .PHONY: all synth floorplan place picture check-floorplan check-floorplan-bad check-address-map probe-throughput equivalence early bench ci clean FORCE
-.PHONY: cts route final gds picture-final timing equivalence-final signoff handoff
+.PHONY: cts route final gds picture-final timing equivalence-final signoff handoff check-handoff-sdc-bad
 .DELETE_ON_ERROR:
 
 all: place
@@ -184,41 +184,113 @@ timing: $(FINAL).odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff/timing
 
 # HAND-OFF VIEWS
-# For chip integration: a Liberty model and a SPEF for each corner, each corner in a session
-# of its own, the LEF abstract, the netlist without fill and taps, the GDS and the
-# constraints of both modes. Each session works in a folder of its own and its views move up.
-HANDOFF := $(BUILD)/handoff
+# For chip integration, from one routed database: its GDS, DEF and netlist without fill
+# and taps, the LEF abstract, a Liberty model and a SPEF for each corner, and the
+# constraints of both modes as plain SDC. Each session works in a folder of its own and
+# its views move up. A view set is one instance of the rules below, and the kit that
+# built its database is given by the set's variables.
+HANDOFF ?= build/handoff
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_SESSION := flow/settings.tcl flow/handoff_session.tcl
 
-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
-  $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).gds \
-  $(HANDOFF)/$(notdir $(SDC_FUNC)) $(HANDOFF)/$(notdir $(SDC_SHIFT))
+KIT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+KIT_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+KIT_LIBS_slow := $(SLOW_LIBS) $(MACRO_LIBS)
+KIT_LIBS_typical := $(subst _SS_,_TT_,$(SLOW_LIBS)) $(MACRO_LIBS)
+KIT_LIBS_fast := $(subst _SS_,_FF_,$(SLOW_LIBS)) $(MACRO_LIBS)
 
-$(HANDOFF_CORNERS:%=$(HANDOFF)/%/inputs.sha): $(HANDOFF)/%/inputs.sha: $(FINAL).odb FORCE
-	$(call stamp,$(FINAL).odb $(SDC_FUNC) flow/settings.tcl flow/handoff.tcl)
+# The views of database SET_DB in $(HANDOFF)/NAME. SET_DB, SET_DEF, SET_GDS and
+# SET_NETLIST must be set, and SET_TECH_LEF, SET_RULES and SET_LIBS_<corner> default to
+# the installed kit.
+# $(eval $(call handoff_views,NAME,SET))
+define handoff_views
+$(2)_TECH_LEF ?= $$(KIT_TECH_LEF)
+$(2)_RULES ?= $$(KIT_RULES)
+$(2)_LIBS_slow ?= $$(KIT_LIBS_slow)
+$(2)_LIBS_typical ?= $$(KIT_LIBS_typical)
+$(2)_LIBS_fast ?= $$(KIT_LIBS_fast)
+$(2)_KIT = FLOW_DB=$$($(2)_DB) FLOW_TECH_LEF=$$($(2)_TECH_LEF)
 
-$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF)/%/inputs.sha
-	$(call layout,flow/handoff.tcl,$(HANDOFF)/$*,FLOW_DB=$(FINAL).odb FLOW_CORNER=$*)
-	mv $(HANDOFF)/$*/$(DESIGN)_$*.lib $(HANDOFF)/$*/$(DESIGN)_$*.spef $(HANDOFF)/
+.PHONY: handoff-$(1)
+handoff-$(1): $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(1)/$(DESIGN)_$(corner).spef) \
+  $(HANDOFF)/$(1)/$(DESIGN).lef $(HANDOFF)/$(1)/$(DESIGN).v $(HANDOFF)/$(1)/$(DESIGN).def $(HANDOFF)/$(1)/$(DESIGN).gds \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(DESIGN)_$(mode).sdc $(HANDOFF)/$(1)/check_$(mode)/check_sdc.rpt)
+	@cd $(HANDOFF)/$(1) && ls -l $(DESIGN)*
 
-$(HANDOFF)/abstract/inputs.sha: $(FINAL).odb FORCE
-	$(call stamp,$(FINAL).odb $(SDC_FUNC) $(FLOW_LIB) flow/abstract.tcl)
+$(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/%/inputs.sha): $(HANDOFF)/$(1)/%/inputs.sha: $$($(2)_DB) FORCE
+	$$(call stamp,$$($(2)_DB) $(SDC_FUNC) $(HANDOFF_SESSION) flow/handoff.tcl $$($(2)_TECH_LEF) $$($(2)_RULES) $$($(2)_LIBS_$$*))
 
-$(HANDOFF)/$(DESIGN).lef: $(HANDOFF)/abstract/inputs.sha
-	$(call layout,flow/abstract.tcl,$(HANDOFF)/abstract,FLOW_DB=$(FINAL).odb)
-	mv $(HANDOFF)/abstract/$(DESIGN).lef $@
+$(HANDOFF)/$(1)/$(DESIGN)_%.lib $(HANDOFF)/$(1)/$(DESIGN)_%.spef: $(HANDOFF)/$(1)/%/inputs.sha
+	$$(call layout,flow/handoff.tcl,$(HANDOFF)/$(1)/$$*,$$($(2)_KIT) FLOW_CORNER=$$* FLOW_LIBS="$$($(2)_LIBS_$$*)" FLOW_RULES=$$($(2)_RULES))
+	mv $(HANDOFF)/$(1)/$$*/$(DESIGN)_$$*.lib $(HANDOFF)/$(1)/$$*/$(DESIGN)_$$*.spef $(HANDOFF)/$(1)/
 
-$(HANDOFF)/$(DESIGN).v: $(FINAL).odb
-	@mkdir -p $(@D)
-	cp $(FINAL).v $@
+$(HANDOFF)/$(1)/abstract/inputs.sha: $$($(2)_DB) FORCE
+	$$(call stamp,$$($(2)_DB) flow/settings.tcl flow/abstract.tcl $$($(2)_TECH_LEF))
 
-$(HANDOFF)/$(DESIGN).gds: $(FINAL).gds
-	@mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF)/$(1)/$(DESIGN).lef: $(HANDOFF)/$(1)/abstract/inputs.sha
+	$$(call layout,flow/abstract.tcl,$(HANDOFF)/$(1)/abstract,$$($(2)_KIT))
+	mv $(HANDOFF)/$(1)/abstract/$(DESIGN).lef $$@
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Port budgets are written as numbers at the slow corner, from its SPEF, and the file is
+# read back in a session of its own without the sign-off helper.
+$(HANDOFF_MODES:%=$(HANDOFF)/$(1)/freeze_%/inputs.sha): $(HANDOFF)/$(1)/freeze_%/inputs.sha: $(HANDOFF)/$(1)/$(DESIGN)_slow.spef FORCE
+	$$(call stamp,$$($(2)_DB) $$< constraints/$(DESIGN)_$$*.sdc $(HANDOFF_SESSION) flow/freeze_sdc.tcl $$($(2)_TECH_LEF) $$($(2)_LIBS_slow))
+
+$(HANDOFF)/$(1)/$(DESIGN)_%.sdc: $(HANDOFF)/$(1)/freeze_%/inputs.sha
+	$$(call layout,flow/freeze_sdc.tcl,$(HANDOFF)/$(1)/freeze_$$*,$$($(2)_KIT) FLOW_CORNER=slow FLOW_LIBS="$$($(2)_LIBS_slow)" \
+	  FLOW_SPEF=$(HANDOFF)/$(1)/$(DESIGN)_slow.spef FLOW_SDC=constraints/$(DESIGN)_$$*.sdc)
+	grep "^source constraints" $(HANDOFF)/$(1)/freeze_$$*/freeze_sdc.log
+	mv $(HANDOFF)/$(1)/freeze_$$*/$(DESIGN)_$$*.sdc $$@
+
+$(HANDOFF)/$(1)/check_%/check_sdc.rpt: $(HANDOFF)/$(1)/$(DESIGN)_%.sdc flow/check_sdc.tcl $(HANDOFF_SESSION)
+	@mkdir -p $$(@D)
+	$$(call layout,flow/check_sdc.tcl,$$(@D),$$($(2)_KIT) FLOW_CORNER=slow FLOW_LIBS="$$($(2)_LIBS_slow)" \
+	  FLOW_SPEF=$(HANDOFF)/$(1)/$(DESIGN)_slow.spef FLOW_SDC=$$< FLOW_FIGURES=$(HANDOFF)/$(1)/freeze_$$*/figures.txt)
+	cat $$@
+
+$(HANDOFF)/$(1)/$(DESIGN).v: $$($(2)_DB)
+	@mkdir -p $$(@D)
+	cp $$($(2)_NETLIST) $$@
+
+$(HANDOFF)/$(1)/$(DESIGN).def: $$($(2)_DB)
+	@mkdir -p $$(@D)
+	cp $$($(2)_DEF) $$@
+
+$(HANDOFF)/$(1)/$(DESIGN).gds: $$($(2)_GDS)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# The signed-off database. A later database, built with an updated kit, gets a set of
+# its own beside it, e.g. ECO_DB, ECO_TECH_LEF, ECO_RULES and ECO_LIBS_slow set to its
+# files and $(eval $(call handoff_views,eco,ECO)).
+FROZEN_DB ?= $(FINAL).odb
+FROZEN_DEF ?= $(FINAL).def
+FROZEN_GDS ?= $(FINAL).gds
+FROZEN_NETLIST ?= $(FINAL).v
+$(eval $(call handoff_views,frozen,FROZEN))
+
+handoff: handoff-frozen
+
+# The read-back check must reject a plain file that names a port the design lacks, a file
+# that still sources the sign-off helper, and one whose budgets count from the ideal clock
+# edge instead of the reference pins.
+check-handoff-sdc-bad: $(HANDOFF)/frozen/$(DESIGN)_func.sdc
+	@mkdir -p $(HANDOFF)/frozen/bad
+	{ cat $<; echo "set_load 5 [get_ports tri_ready_n]"; } > $(HANDOFF)/frozen/bad/unknown_port.sdc
+	cp $(SDC_FUNC) $(HANDOFF)/frozen/bad/helper.sdc
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(HANDOFF)/frozen/freeze_func/written.sdc > $(HANDOFF)/frozen/bad/ideal_edge.sdc
+	@for case in unknown_port helper ideal_edge; do \
+	  mkdir -p $(HANDOFF)/frozen/bad/$$case; \
+	  if ( $(call layout,flow/check_sdc.tcl,$(HANDOFF)/frozen/bad/$$case,$(FROZEN_KIT) FLOW_CORNER=slow FLOW_LIBS="$(FROZEN_LIBS_slow)" \
+	    FLOW_SPEF=$(HANDOFF)/frozen/$(DESIGN)_slow.spef FLOW_SDC=$(HANDOFF)/frozen/bad/$$case.sdc \
+	    FLOW_FIGURES=$(HANDOFF)/frozen/freeze_func/figures.txt) ) > /dev/null; then \
+	    echo "the read-back check passed the bad file $$case.sdc"; exit 1; \
+	  fi; \
+	  grep -m1 "plain constraints:" $(HANDOFF)/frozen/bad/$$case/check_sdc.log; \
+	  echo "the read-back check rejected $$case.sdc, as it must"; \
+	done
 
 # CHECKS
 check-floorplan: $(BUILD)/place/placed.odb

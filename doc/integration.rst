@@ -69,15 +69,30 @@ Physical
 Hand-off views
 --------------
 
-``make handoff`` writes the views for the top under ``build/flow/handoff/``: a Liberty
-timing model and a SPEF for the slow, typical and fast corners, the LEF abstract, and
-copies of the final netlist, the GDS and the SDC of both modes. Note the following:
+``make handoff`` writes the views for the top under ``build/handoff/frozen/`` from the
+signed-off database: a Liberty timing model and a SPEF for the slow, typical and fast
+corners, the LEF abstract, the final netlist, DEF and GDS, and the constraints of both
+modes as plain SDC. A database built later with an updated kit gets a set of its own from
+the same rules. Note the following:
 
 * The models were written one corner a session, from the functional SDC without its
   driving cell. Ports without a timing arc are ``scan_en``, the input bits the formats
   leave unused and the constant outputs.
 * The three SPEFs come from one set of extraction rules, so they differ only slightly.
-* The SDC files take their port budgets from the sign-off installation's
-  ``at_mean_arrival``; a tool without it needs the budgets written out as numbers.
+* The SDC files need nothing from the sign-off installation. Each port delay is a number,
+  counted from the registers' mean clock arrival at the slow corner once the tree is
+  built, and the clocks are propagated. Times are in ps and loads in fF, as
+  ``set_units`` states.
+* The budgets keep the slow corner's latency at every corner. The tree is shorter at the
+  fast corner, so there the input hold budgets are optimistic and the output ones
+  pessimistic by the difference, and the fast Liberty model carries that corner's
+  figures.
+* Each SDC file is read back on the routed database in a session of its own and gives no
+  warning. Its worst setup and hold slack at the slow corner match those of the project's
+  constraints within a picosecond, and every input keeps its slack.
+* An output launched by a register that shares clock buffers with the reference register
+  loses the reconvergence credit it had against it, at most that register's spread
+  between early and late arrival (36 ps on ``axi_rdata[5]``). The plain files are the
+  more pessimistic ones.
 * The abstract blocks every layer over the whole die and carries no antenna values, so
   the top's antenna check cannot see the nets that cross the block's edge.

@@ -1,4 +1,13 @@
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+# KIT
+read_lef -tech $::env(FLOW_TECH_LEF)
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef -library $lef
+}
+
+# DESIGN
+read_db $::env(FLOW_DB)
 
 # ABSTRACT
 # Every layer in use is blocked over the whole die; the top reaches the pins at the edges

@@ -84,6 +84,8 @@ and the floorplan check, and ends with a count of passed and failed steps.
 then the project's own checks (`make checks`). Other targets: `make synth`, `make place`,
 `make cts`, `make route`, `make final`, `make timing`, `make bench`, `make equivalence`,
 `make early`, `make check-floorplan`, `make handoff` (views for chip integration),
+`make check-handoff-sdc-bad` (the read-back check of the hand-off SDC on files it must
+reject),
 `make probe-throughput` (why an evaluator misses a
 cycle on the workload run), `make check-own-bad` (each own check on an input it
 must reject).
