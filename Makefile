@@ -127,7 +127,7 @@ $(BUILD)/shift_hold/shift_hold.odb: $(BUILD)/shift_hold/inputs.sha
 route: $(BUILD)/route/routed.odb
 
 $(BUILD)/groute/inputs.sha: $(BUILD)/shift_hold/shift_hold.odb FORCE
-	$(call stamp,$(BUILD)/shift_hold/shift_hold.odb $(SDC_FUNC) $(CORNER_LIB) flow/route_global.tcl)
+	$(call stamp,$(BUILD)/shift_hold/shift_hold.odb $(SDC_FUNC) $(CORNER_LIB) flow/route_global.tcl flow/macro_clock_trim.tcl)
 
 $(BUILD)/groute/groute.odb: $(BUILD)/groute/inputs.sha
 	$(call timed_layout,flow/route_global.tcl,$(@D),FLOW_DB=$(BUILD)/shift_hold/shift_hold.odb)

@@ -278,6 +278,22 @@ reset, so an idle engine stops almost every branch. No register sits behind two 
 series. The gates are the kit's integrated clock gate behind ``orache_clock_gate``, with
 the test enable driven by ``scan_en`` so that every register shifts.
 
+Clock tree
+----------
+
+Both trees are built from LVT buffers, priced on M5 and routed on M4 to M7, with double
+width and spacing on the trunk nets. cfg_clk waits for core_clk in a chain of delay
+buffers at its root, so that the two clocks' register arrivals agree within 5 ps. The
+SRAM clock pins are taken off the tree before it is built and joined after it to the
+tree net whose arrival comes nearest their registers, each macro by a buffer of its own
+or by a copy of its unit's clock gate. Placement estimates misjudge that one wire by up
+to 40 ps, so the arrivals are judged again on the global routes, and a macro clock more
+than 10 ps ahead of the register mean gets delay buffers at its pins until it is within
+that margin. Skew is counted over the registers and the SRAM clock pins together, and
+the limits are 350 ps of insertion delay on core_clk, 420 ps on cfg_clk and 80 ps of
+skew on each. We aim at 65 ps on core_clk, so that the tree keeps margin for the late
+kit update, which slows every wire.
+
 Floorplan
 ---------
 

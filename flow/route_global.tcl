@@ -28,6 +28,11 @@ proc route_and_count {out} {
 lassign [route_and_count $out] overflow routing
 estimate_parasitics -global_routing
 
+source [file join [file dirname [info script]] macro_clock_trim.tcl]
+set trim_report [open $out/macro_clock.rpt w]
+trim_macro_clocks $block $trim_report
+close $trim_report
+
 # SCAN ENABLE
 # Both modes hold scan_en constant, and repair leaves constant nets alone: its tree is
 # repaired for slew and load on the global routes, with the enable free for a moment and

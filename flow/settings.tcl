@@ -116,6 +116,10 @@ set macro_gate_cell ICGx4_ASAP7_75t_L   ;# copy of a unit's gate for a far macro
 set macro_clock_reach 60                ;# um, from a macro's clock pin to its clock source, or the four nearest
 set clock_delay_cell BUFx2_ASAP7_75t_L  ;# delays cfg_clk to core_clk's arrival
 set clock_balance 5                     ;# ps, mean arrivals of the two clocks
+set macro_clock_tolerance 10            ;# ps, a macro clock ahead of the register mean on global routes
+set macro_clock_rounds 4
+set macro_clock_delay_cell BUFx12f_ASAP7_75t_L
+set macro_clock_delays 0
 
 # TIMING REPAIR
 set setup_margin 5                      ;# ps

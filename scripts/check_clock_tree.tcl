@@ -56,20 +56,31 @@ foreach clock [dict keys $limits] {
 if {$failures} { exit 1 }
 
 # ARRIVALS
-# Each register clock pin takes the arrival midway between early and late, as the port
-# budgets do; macros and clock gates are no sinks of the register tree.
+# Each sink takes the arrival midway between early and late, as the port budgets do. The
+# SRAM clock pins count with the registers, and each group is also printed alone; clock
+# gates are no sinks.
 foreach clock [dict keys $limits] {
   set arrivals {}
+  set groups [dict create registers {} macros {}]
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+    if {[string match ICG* [get_property $cell ref_name]]} continue
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {![string is double -strict $early] || ![string is double -strict $late]} {
       fail "no arrival at [get_full_name $pin]"
       continue
     }
-    lappend arrivals [expr {($early + $late) / 2}]
+    set arrival [expr {($early + $late) / 2}]
+    lappend arrivals $arrival
+    set group [expr {[[[ord::get_db] findMaster [get_property $cell ref_name]] isBlock] ? "macros" : "registers"}]
+    dict lappend groups $group $arrival
+  }
+  dict for {group times} $groups {
+    if {![llength $times]} continue
+    puts [format "      %s %s: %d sinks, %.1f to %.1f ps, spread %.1f ps" $clock $group [llength $times] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+      [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
   }
   if {![llength $arrivals]} {
     fail "$clock reaches no register"

@@ -37,7 +37,7 @@ check-clock-tree:
 	@mkdir -p $(CHECKS)/clock_tree
 	CLOCK_TREE_DEF=$(TREE_DEF) CLOCK_TREE_SDC=$(SDC_FUNC) CLOCK_TREE_SPEF=$(CLOCK_SPEF) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads 4 scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree/check.log 2>&1; \
-	  status=$$?; grep "^FIGURE\|^PASS\|^FAIL" $(CHECKS)/clock_tree/check.log; exit $$status
+	  status=$$?; grep "^FIGURE\|^PASS\|^FAIL\|sinks, " $(CHECKS)/clock_tree/check.log; exit $$status
 
 # IDLE POWER
 # The workload run of the top-level testbench on the netlist, with the kit's combinational
