@@ -12,6 +12,7 @@ CORNER_LIB := flow/settings.tcl flow/corners.tcl
 
 include tools/tools.mk
 include scripts/checks.mk
+include flow/kit.mk
 
 .PHONY: all synth floorplan place picture check-floorplan check-floorplan-bad check-address-map probe-throughput equivalence early bench ci clean FORCE
 .PHONY: cts route final gds picture-final timing equivalence-final signoff handoff check-handoff-sdc-bad
