@@ -273,10 +273,50 @@ Clock gating
 ------------
 
 Clock gates sit near the root of core_clk for the intake, the triangle store's free list,
-each evaluator, each tile queue, each slot, the depth store and the combine cache. Each gate is enabled while its unit has work or is in
-reset, so an idle engine stops almost every branch. No register sits behind two gates in
-series. The gates are the kit's integrated clock gate behind ``orache_clock_gate``, with
-the test enable driven by ``scan_en`` so that every register shifts.
+each evaluator, each tile queue, each slot, the depth store and the combine cache. No
+register sits behind two gates in series. The gates are the kit's integrated clock gate
+behind ``orache_clock_gate``, with the test enable driven by ``scan_en`` so that every
+register shifts. Each gate is enabled during a core reset and while its unit has work:
+
+=============================================  ==========================  ==========================================
+gate                                           unit                        enabled while
+=============================================  ==========================  ==========================================
+``u_intake.u_clock_gate``                      triangle intake             a triangle is taken, or one is in the port,
+                                                                           skid, plan, product or output register
+``u_tri_store.u_clock_gate``                   triangle store free list    a store write, a slot load request or an
+                                                                           index being freed
+``u_queue0.u_gate``, ``u_queue1.u_gate``       tile queue control          a root is offered to the queue or held in
+                                                                           its FIFO, head or waiting register, the
+                                                                           stack holds an entry, or the evaluator has
+                                                                           a walk
+``u_eval0.u_gate``, ``u_eval1.u_gate``         evaluator, pipeline and     a root at the queue head, a walk in a slot,
+                                               stamp queue                 a stamp or marker in the stamp queue, an
+                                                                           index being freed, or a marker write
+``u_eval*.g_slot[*].u_slot.u_gate`` (12)       slot registers of one walk  the cycle in which the slot loads
+``u_depth_store.u_clock_gate``                 clear sequencer, bank       a clear starts or runs, the combine cache
+                                               arbitration, read selects   uses a bank, or an evaluator asks for a
+                                               and the four banks          read
+``u_combine.u_clock_gate``                     update port, cache          an update is offered, was taken in the last
+                                               pipeline and cache macro    two cycles or is in the cache pipeline, a
+                                                                           clear starts or runs, or ``depth_ready``
+                                                                           has not yet reached its resting level
+=============================================  ==========================  ==========================================
+
+The idle-power target rests on these gates. The engine is idle when STATUS shows IDLE, no
+command or initialization runs and no triangle or update is offered. Every gate is closed
+then:
+
+* the gates of the triangle path (intake, triangle store, tile queues, evaluators and
+  slots) close in the cycle after their unit's last work, so they are closed at the latest
+  at the cfg_clk edge that accepts the first STATUS read showing IDLE;
+* the depth store and combine cache gates close within 16 cycles of the last update taken,
+  or with the triangle path when an evaluator read was their last work.
+
+An idle engine keeps clocking only the register file, the core control, the reset
+synchronizers, the intake's ready register and the triangle store and tile-queue macros,
+whose enables are low. The clock-gate testbench reruns the workload with a watch bound into
+every gate cell, and fails when a gate is open in the 2,000 idle cycles that follow the
+drain or closes later than stated above.
 
 Clock tree
 ----------

@@ -31,6 +31,15 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
 
+# CLOCK-GATE BENCH
+# The design's bench stays at the ports. This one reruns the workload with a watch bound
+# into every clock gate cell, and counts for the mutant and coverage checks.
+
+[[extra_bench]]
+top = "orache_gate_tb"
+files = ["model/orache_model_pkg.sv", "tb/orache_bench_if.sv", "tb/orache_bench_pkg.sv", "tb/orache_tb.sv", "tb/orache_gate_tb.sv"]
+plusargs = ["+test=workload"]
+
 # SCAN
 
 [[inserted]]

@@ -42,6 +42,54 @@ package orache_bench_pkg;
   localparam int DEPTH_HELD    = 1;   // nothing offered until released
   localparam int DEPTH_SLOW    = 2;   // long random holds
 
+  // CLOCK GATE WATCH
+  // The clock-gate bench binds a watch into every gate cell. Cycles count core_clk
+  // edges as the bench's core_cycle names them.
+  bit     gates_watched;
+  bit     gates_window;
+  longint gate_edges[string];
+  longint gate_last_open[string];
+  longint gate_open_in_window[string];
+
+  // Instance path below the design, with the escapes of a flattened reading removed
+  function automatic string gate_name(string path);
+    string clean;
+    int    start;
+    int    finish;
+    clean = "";
+    for (int k = 0; k < path.len(); k++) begin
+      if (path[k] != "\\" && path[k] != " ") clean = {clean, path.substr(k, k)};
+    end
+    start  = 0;
+    finish = clean.len();
+    for (int k = 0; k + 4 <= clean.len(); k++) begin
+      if (clean.substr(k, k + 3) == "dut.") begin
+        start = k + 4;
+        break;
+      end
+    end
+    for (int k = start; k + 6 <= clean.len(); k++) begin
+      if (clean.substr(k, k + 5) == ".u_icg") begin
+        finish = k;
+        break;
+      end
+    end
+    return clean.substr(start, finish - 1);
+  endfunction
+
+  function automatic void gate_record(string name, longint cycle, logic enable);
+    if (!gate_edges.exists(name)) begin
+      gate_edges[name]          = 0;
+      gate_last_open[name]      = -1;
+      gate_open_in_window[name] = 0;
+    end
+    gate_edges[name]++;
+    if (enable !== 1'b0) begin
+      gate_last_open[name] = cycle;
+      if (gates_window) gate_open_in_window[name]++;
+    end
+  endfunction
+
   class orache_bench;
     virtual orache_bench_if vif;
     real             period_ns;
@@ -53,6 +101,7 @@ package orache_bench_pkg;
     longint          watchdog_limit;
     bit              run_finished;
     bit              drain_quiet;
+    longint          idle_read_cycle;  // accept cycle of the STATUS read that ended the last drain
     bit              tainted[int];     // blocks left with a partial cache entry
 
     bit [447:0]      tri_queue[$];
@@ -1010,7 +1059,8 @@ package orache_bench_pkg;
       ready_mode[1] = READY_ALWAYS;
       core_cycles(4);
       wait_status(IDLE, 1'b1, 50000, {label, " drain"});
-      idle_cycle = last_status_cycle;
+      idle_cycle      = last_status_cycle;
+      idle_read_cycle = idle_cycle;
       quiet  = 0;
       waited = 0;
       while (quiet < 40) begin
@@ -1086,6 +1136,45 @@ package orache_bench_pkg;
       return range(0, 7);
     endfunction
 
+    // CLOCK GATES IN IDLE
+    // The gates of the triangle path are closed by the IDLE read that ended the drain,
+    // those of the update path within 16 cycles of the last update taken.
+    task check_gates(string label, int window);
+      string  expected[$];
+      longint limit;
+      longint latest_triangle;
+      longint latest_update;
+      if (!gates_watched) begin
+        $display("%s: clock gates not checked, this bench has no watch in the gate cells", label);
+        return;
+      end
+      expected = {"u_intake.u_clock_gate", "u_tri_store.u_clock_gate", "u_queue0.u_gate", "u_queue1.u_gate",
+                  "u_eval0.u_gate", "u_eval1.u_gate", "u_depth_store.u_clock_gate", "u_combine.u_clock_gate"};
+      for (int e = 0; e < 2; e++)
+        for (int s = 0; s < 6; s++) expected.push_back($sformatf("u_eval%0d.g_slot[%0d].u_slot.u_gate", e, s));
+      foreach (expected[i]) begin
+        if (!gate_edges.exists(expected[i]) || gate_edges[expected[i]] == 0)
+          fail($sformatf("%s: no watch reports from clock gate %s", label, expected[i]));
+      end
+      latest_triangle = -1;
+      latest_update   = -1;
+      foreach (gate_edges[name]) begin
+        bit update_path;
+        update_path = name == "u_combine.u_clock_gate" || name == "u_depth_store.u_clock_gate";
+        limit = update_path ? ((last_update_cycle + 16 > idle_read_cycle - 1) ? last_update_cycle + 16 : idle_read_cycle - 1)
+                            : idle_read_cycle - 1;
+        if (gate_open_in_window[name] > 0)
+          fail($sformatf("%s: clock gate %s open in %0d of %0d idle cycles", label, name, gate_open_in_window[name], window));
+        if (gate_last_open[name] > limit)
+          fail($sformatf("%s: clock gate %s open at cycle %0d, after cycle %0d (IDLE read at cycle %0d, last update at cycle %0d)",
+                         label, name, gate_last_open[name], limit, idle_read_cycle, last_update_cycle));
+        if (update_path && gate_last_open[name] > latest_update) latest_update = gate_last_open[name];
+        if (!update_path && gate_last_open[name] > latest_triangle) latest_triangle = gate_last_open[name];
+      end
+      $display("%s: %0d clock gates watched over %0d idle cycles; triangle path last open at cycle %0d (IDLE read at %0d), update path at cycle %0d (last update at %0d)",
+               label, gate_edges.size(), window, latest_triangle, idle_read_cycle, latest_update, last_update_cycle);
+    endtask
+
     // TEST: WORKLOAD
     task test_workload();
       int          engine;
@@ -1147,8 +1236,11 @@ package orache_bench_pkg;
       // Idle with clocks running
       core_cycles(50);
       idle_start_ns = $realtime;
+      gates_window  = 1;
       core_cycles(2000);
-      idle_end_ns = $realtime;
+      gates_window  = 0;
+      idle_end_ns   = $realtime;
+      check_gates("workload idle", 2000);
       $display("FIGURE load_start_ns %.1f", load_start_ns);
       $display("FIGURE load_end_ns %.1f", load_end_ns);
       $display("FIGURE idle_start_ns %.1f", idle_start_ns);
