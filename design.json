@@ -63,7 +63,7 @@
       "+test=ownership,viewport_edge",
       "+test=clear,marker,engine_change",
       "+test=resets",
-      "+test=backpressure,order_idle",
+      "+test=backpressure,order_idle,stamp_hold",
       "+test=word_hazard,culling",
       "+test=stress,depth_window,large_slots",
       "+test=registers,apply_traffic",

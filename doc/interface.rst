@@ -382,8 +382,23 @@ Throughput
 
 The intake takes up to one triangle per cycle. It sends each triangle to the evaluator
 with fewer roots queued, evaluator 0 on a tie, so a steady stream keeps both stamp ports
-busy. A stamp port held not-ready stalls its evaluator once the stamp queue is full, and
-the intake soon after, once that evaluator's root queue is full. Each evaluator makes up to one tile
-evaluation per cycle, and each stamp port sends up to one stamp per cycle. A walk of one
-triangle stays on one evaluator, so two evaluations per cycle need triangles for both.
-The measured sustained rate is given in the README with the run that made it.
+busy. Each evaluator makes up to one tile evaluation per cycle, and each stamp port sends
+up to one stamp per cycle. A walk of one triangle stays on one evaluator, so two
+evaluations per cycle need triangles for both. The measured sustained rate is given in the
+README with the run that made it.
+
+Each evaluator queues up to eight stamps and markers for its port. A quad is evaluated
+only when the queue has a free entry for it and for every quad still in evaluation, so a
+port held not-ready never loses a stamp. Tiles above quad level do not wait for the queue:
+
+* with its port held, an evaluator walks on until it reaches a 4x4-pixel tile whose quads
+  find the queue full, and stops there;
+* EVAL_COUNT counts the evaluations made up to that point;
+* a stopped evaluator holds its walks, and the intake stops soon after, once that
+  evaluator's root queue is full.
+
+For example, once the queue of a held port holds eight stamps, take a triangle whose box
+spans 5 to 8 pixels and lies inside one owned 8x8 tile aligned to 8 pixels. If that
+evaluator has no other walk, the triangle adds to EVAL_COUNT exactly the evaluation of the
+tile and those of its 4x4 quadrants that are not rejected, and no more until the port
+takes a stamp.

@@ -191,7 +191,9 @@ arrive from the intake at most one per cycle, and eight entries cover the loop l
 
 Stamp queue. Each evaluator sends stamps through an eight-entry output queue, one entry
 deeper than the loop. A level-1 child is evaluated only while the free entries of the queue
-exceed the quads already in the loop, so no quad is lost to a stalled port.
+exceed the quads already in the loop, so no quad is lost to a stalled port. Children of
+level 2 and up do not wait for the queue, so a stalled port stops the evaluator only once
+its current entry is of level 2.
 
 A slot is released when its walk has no entry on the stack, in the current register or in
 the loop. The store index is freed at the same time.

@@ -359,11 +359,12 @@ package orache_model_pkg;
       return 1;
     endfunction
 
-    // Evaluations of one child of level c at (x, y) and of everything pushed below it
-    function longint child_evaluations(int c, int x, int y);
+    // Evaluations of one child of level c at (x, y) and of everything pushed below it,
+    // counting children of level `lowest` and up
+    function longint child_evaluations(int c, int x, int y, int lowest);
       longint count;
       int     h;
-      count = 1;
+      count = (c >= lowest) ? 1 : 0;
       if (c == 1) return count;
       h = 1 << (c - 1);
       for (int k = 0; k < 4; k++) begin
@@ -371,20 +372,20 @@ package orache_model_pkg;
         int qy0;
         qx0 = x + (k & 1) * h;
         qy0 = y + (k >> 1) * h;
-        if (quadrant_kept(c - 1, qx0, qy0, h)) count += child_evaluations(c - 1, qx0, qy0);
+        if (quadrant_kept(c - 1, qx0, qy0, h)) count += child_evaluations(c - 1, qx0, qy0, lowest);
       end
       return count;
     endfunction
 
     // Child tiles evaluated for the whole walk when the depth test rejects nothing
-    function longint evaluations();
+    function longint evaluations(int lowest = 1);
       longint count;
       if (intake_drop) return 0;
       count = 0;
       for (int k = 0; k < 4; k++) begin
         if (mask[k])
           count += child_evaluations(level, (x0 & ~((1 << level) - 1)) + (k & 1) * (1 << level),
-                                     (y0 & ~((1 << level) - 1)) + (k >> 1) * (1 << level));
+                                     (y0 & ~((1 << level) - 1)) + (k >> 1) * (1 << level), lowest);
       end
       return count;
     endfunction

@@ -2744,6 +2744,105 @@ package orache_bench_pkg;
       check_counters("order and idle", 1);
     endtask
 
+    // TEST: EVALUATION UNDER A HELD STAMP PORT
+    // Eight one-quad walks fill the stamp queue of port 0 and end. A walk whose root is
+    // one 8x8 tile then evaluates that tile and its 4x4 quadrants, and stops at their quads.
+    function bit [447:0] quad_triangle(int x, int y);
+      return triangle_at_depth(16 * x, 16 * y, 16 * (x + 2) - 1, 16 * y, 16 * x, 16 * (y + 2) - 1, 16, 16'h3000,
+                               x, y, 0, 0, 0);
+    endfunction
+
+    function bit [447:0] corner_tile_triangle(int x, int y);
+      longint cx[3];
+      longint cy[3];
+      int     corner;
+      corner = range(0, 3);
+      for (int v = 0; v < 3; v++) begin
+        int k;
+        k     = (v == 0) ? corner : corner ^ v;
+        cx[v] = (k & 1) ? 16 * (x + 8) - 1 : 16 * x;
+        cy[v] = (k & 2) ? 16 * (y + 8) - 1 : 16 * y;
+      end
+      return triangle_at_depth(cx[0], cy[0], cx[1], cy[1], cx[2], cy[2], 16, 16'h3000, x + 4, y + 4, 0, 0, 0);
+    endfunction
+
+    task test_stamp_hold();
+      int          engine;
+      int          ids[$];
+      logic [31:0] eval_start;
+      logic [31:0] eval_now;
+      longint      expected;
+      longint      above_quads;
+      int          x;
+      int          y;
+      bit [447:0]  word;
+      engine = random_engine();
+      configure_full(engine);
+      for (int round = 0; round < 3; round++) begin
+        string label;
+        label = $sformatf("stamp hold round %0d", round);
+        ready_mode[0] = READY_BLOCKED;
+        ready_mode[1] = READY_ALWAYS;
+        ids.delete();
+        read_register(REG_EVAL_COUNT, eval_start);
+
+        // One walk at a time, so that each root goes to evaluator 0 on the tie
+        x = block_origin_x(engine, range(0, 59));
+        y = block_origin_y(engine, range(0, last_local_row(engine)));
+        tri_pause = 0;
+        for (int n = 0; n < 8; n++) begin
+          word = quad_triangle(x + 2 * (n % 4) + 8 * (n / 4), y + 2 * range(0, 7));
+          ids.push_back(int'(word[447:432]));
+          tri_queue.push_back(word);
+          wait_queue_taken(2000);
+          core_cycles(30);
+        end
+        core_cycles(100);
+        expected = 0;
+        foreach (ids[i]) expected += model.triangles[ids[i]].evaluations();
+        read_register(REG_EVAL_COUNT, eval_now);
+        if (vif.stamp0_valid !== 1'b1) fail($sformatf("%s: no stamp waits on port 0, the round tests nothing", label));
+        if (eval_now - eval_start != 32'(expected))
+          fail($sformatf("%s: EVAL_COUNT grew by %0d for eight one-quad walks with room in the stamp queue, expected %0d",
+                         label, eval_now - eval_start, expected));
+
+        // The stamp queue is full now
+        x = block_origin_x(engine, range(0, 59)) + 8 * range(0, 1);
+        y = block_origin_y(engine, range(0, last_local_row(engine))) + 8 * range(0, 1);
+        word = corner_tile_triangle(x, y);
+        ids.push_back(int'(word[447:432]));
+        tri_queue.push_back(word);
+        wait_queue_taken(2000);
+        stop_triangles();
+        core_cycles(300);
+        above_quads = model.triangles[ids[8]].evaluations(2);
+        read_register(REG_EVAL_COUNT, eval_now);
+        if (eval_now - eval_start != 32'(expected + above_quads))
+          fail($sformatf("%s: EVAL_COUNT grew by %0d with the stamp queue of port 0 full, expected %0d: %0d for the one-quad walks and %0d tiles above quad level of %s",
+                         label, eval_now - eval_start, expected + above_quads, expected, above_quads,
+                         model.triangles[ids[8]].text()));
+        if (vif.stamp0_valid !== 1'b1 || vif.stamp1_valid === 1'b1)
+          fail($sformatf("%s: stamp valids %b%b with only port 0 holding stamps", label, vif.stamp1_valid, vif.stamp0_valid));
+
+        // Release, and every walk finishes on port 0
+        ready_mode[0] = READY_ALWAYS;
+        drain(label);
+        expected += model.triangles[ids[8]].evaluations();
+        read_register(REG_EVAL_COUNT, eval_now);
+        if (eval_now - eval_start != 32'(expected))
+          fail($sformatf("%s: EVAL_COUNT grew by %0d over the round, the traversal evaluates %0d child tiles", label,
+                         eval_now - eval_start, expected));
+        foreach (ids[i]) begin
+          if (model.triangles[ids[i]].port != 0)
+            fail($sformatf("%s: %s left on port %0d, expected port 0", label, model.triangles[ids[i]].text(),
+                           model.triangles[ids[i]].port));
+        end
+        $display("%s: %0d evaluations of one-quad walks, then %0d above quad level with the stamp queue full, %0d in all",
+                 label, expected - model.triangles[ids[8]].evaluations(), above_quads, expected);
+      end
+      check_counters("stamp hold", 1);
+    endtask
+
     // TEST: APPLY UNDER CONTINUOUS TRAFFIC
     task feed();
       while (feeding) begin
@@ -3324,6 +3423,7 @@ package orache_bench_pkg;
           "order_idle":   test_order_idle();
           "apply_traffic": test_apply_traffic();
           "large_slots":  test_large_slots();
+          "stamp_hold":   test_stamp_hold();
           default:        fail($sformatf("unknown test %s", part));
         endcase
       end
