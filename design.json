@@ -62,7 +62,7 @@
       "+test=peak",
       "+test=ownership,viewport_edge",
       "+test=clear,marker,engine_change",
-      "+test=resets",
+      "+test=resets,command_end",
       "+test=backpressure,order_idle,stamp_hold",
       "+test=word_hazard,culling",
       "+test=stress,depth_window,large_slots",

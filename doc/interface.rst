@@ -315,7 +315,11 @@ runs, change the registers for a later command and never reach the running one.
 
 A CONTROL write starts a command only when ``wstrb[0]`` is set. A write to CONTROL while
 COMMAND_BUSY is set is ignored. COMMAND_BUSY rises at the edge that takes the write and
-falls after the command has finished in the core. ``tri_ready`` is low from the second
+falls after the command has finished in the core. In a configured engine whose intake is
+empty, it falls no earlier than ``tri_ready`` rises at the end of the command: a STATUS
+read accepted at a cfg_clk edge just before which ``tri_ready`` is still low from the
+command shows COMMAND_BUSY. This also holds when a cfg reset came during the command, so
+that only the core still knows of it. ``tri_ready`` is low from the second
 core_clk edge after the CONTROL write is accepted until the command has finished. A
 triangle taken before that is processed under the old configuration. A CLEAR waits as long
 as the depth unit holds a marker back.

@@ -177,6 +177,7 @@ package orache_bench_pkg;
     longint      ar_event_cycle;
     longint      aw_event_cfg;
     longint      ar_event_cfg;
+    logic        ar_event_tri_ready;   // tri_ready just before the edge that took the read
     logic [1:0]  b_event_resp;
     logic [31:0] r_event_data;
     logic [1:0]  r_event_resp;
@@ -2843,6 +2844,108 @@ package orache_bench_pkg;
       check_counters("stamp hold", 1);
     endtask
 
+    // TEST: COMMAND END AFTER A CFG RESET
+    // A CLEAR is held in its drain by a stamp on port 0 while the register file is reset,
+    // so that only the core shows the command. STATUS is read at every other cfg_clk edge
+    // while the port is released. Over the four rounds the release moves by one core_clk
+    // cycle and the reads by one cfg_clk cycle, so that some read falls on each core_clk
+    // edge around the end of the command.
+    task test_command_end();
+      int          engine;
+      int          release_parity;
+      int          read_phase;
+      longint      accept_cycle;
+      longint      r_start;
+      logic [31:0] status;
+      int          polls;
+      int          clear_reads;
+      int          busy_with_ready_low;
+      longint      first_clear;
+      longint      first_ready;
+      engine = random_engine();
+      configure_full(engine);
+      for (int round = 0; round < 4; round++) begin
+        string label;
+        label          = $sformatf("command end round %0d", round);
+        release_parity = round % 2;
+        read_phase     = round / 2;
+
+        // A one-quad walk leaves its stamp waiting on port 0
+        ready_mode[0] = READY_BLOCKED;
+        ready_mode[1] = READY_ALWAYS;
+        tri_pause = 0;
+        tri_queue.push_back(quad_triangle(block_origin_x(engine, range(0, 59)) + 2 * range(0, 7),
+                                          block_origin_y(engine, range(0, last_local_row(engine))) + 2 * range(0, 7)));
+        wait_queue_taken(2000);
+        stop_triangles();
+        core_cycles(60);
+        if (vif.stamp0_valid !== 1'b1) fail($sformatf("%s: no stamp waits on port 0, the round tests nothing", label));
+        start_command(1'b0, 1'b1, accept_cycle);
+        core_cycles(20);
+        expect_status(COMMAND_BUSY, 1'b1, {label, ", CLEAR held in its drain"});
+
+        // Register file reset while the core holds the command
+        axi_acquire();
+        step_cfg();
+        vif.cfg_rst_n  = 1'b0;
+        cfg_port_low   = 1;
+        cfg_fall_cycle = vif.cfg_cycle - 1;
+        shadow_reset();
+        repeat (6) step_cfg();
+        vif.cfg_rst_n  = 1'b1;
+        cfg_port_low   = 0;
+        cfg_rise_cycle = vif.cfg_cycle - 1;
+        repeat (4) step_cfg();
+        while (vif.cfg_cycle % 2 != read_phase) step_cfg();
+
+        // Back-to-back STATUS reads across the end of the command
+        vif.axi_arvalid     = 1'b1;
+        vif.axi_araddr      = REG_STATUS;
+        vif.axi_rready      = 1'b1;
+        r_start             = r_events;
+        polls               = 0;
+        clear_reads         = 0;
+        busy_with_ready_low = 0;
+        first_clear         = -1;
+        first_ready         = -1;
+        fork
+          begin
+            core_cycles(40);
+            while (vif.core_cycle % 2 != release_parity) @(posedge vif.core_clk);
+            ready_mode[0] = READY_ALWAYS;
+          end
+          while (clear_reads < 3) begin
+            step_cfg();
+            if (r_events == r_start) continue;
+            r_start = r_events;
+            polls++;
+            status = r_event_data;
+            if (ar_event_tri_ready === 1'b1 && first_ready < 0) first_ready = ar_event_cycle;
+            if (status[COMMAND_BUSY] === 1'b1 && ar_event_tri_ready !== 1'b1) busy_with_ready_low++;
+            if (status[COMMAND_BUSY] === 1'b0) begin
+              clear_reads++;
+              if (first_clear < 0) first_clear = ar_event_cycle;
+              if (ar_event_tri_ready !== 1'b1)
+                fail($sformatf("%s: STATUS read at cycle %0d shows COMMAND_BUSY clear while tri_ready is still low from the CLEAR",
+                               label, ar_event_cycle));
+            end
+            if (polls > 2000) abort_run($sformatf("%s: COMMAND_BUSY stayed set after the port was released", label));
+          end
+        join
+        vif.axi_arvalid = 1'b0;
+        vif.axi_araddr  = '0;
+        vif.axi_rready  = 1'b0;
+        axi_lock        = 0;
+        model.command_done();
+        if (busy_with_ready_low == 0)
+          fail($sformatf("%s: no STATUS read fell inside the command, the round tests nothing", label));
+        $display("%s: CLEAR with the register file reset, release at core parity %0d, reads at cfg parity %0d: tri_ready first seen high by the read at cycle %0d, COMMAND_BUSY first clear at cycle %0d",
+                 label, release_parity, read_phase, first_ready, first_clear);
+        drain(label);
+      end
+      check_counters("command end", 1);
+    endtask
+
     // TEST: APPLY UNDER CONTINUOUS TRAFFIC
     task feed();
       while (feeding) begin
@@ -3227,8 +3330,9 @@ package orache_bench_pkg;
       end
       if (vif.axi_arvalid === 1'b1 && vif.axi_arready === 1'b1) begin
         ar_events++;
-        ar_event_cycle = vif.core_cycle;
-        ar_event_cfg   = cycle;
+        ar_event_cycle     = vif.core_cycle;
+        ar_event_cfg       = cycle;
+        ar_event_tri_ready = vif.tri_ready;
       end
       if (vif.axi_rvalid === 1'b1 && vif.axi_rready === 1'b1) begin
         r_events++;
@@ -3338,6 +3442,7 @@ package orache_bench_pkg;
       ar_event_cycle    = 0;
       aw_event_cfg      = 0;
       ar_event_cfg      = 0;
+      ar_event_tri_ready = 0;
       b_event_resp      = 0;
       r_event_data      = 0;
       r_event_resp      = 0;
@@ -3424,6 +3529,7 @@ package orache_bench_pkg;
           "apply_traffic": test_apply_traffic();
           "large_slots":  test_large_slots();
           "stamp_hold":   test_stamp_hold();
+          "command_end":  test_command_end();
           default:        fail($sformatf("unknown test %s", part));
         endcase
       end
