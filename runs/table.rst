@@ -29,6 +29,7 @@ P4     placement, 54% outline       56,672      -145.0    -1,874.8   14.2 (SS)  
 C3     routed, frozen RTL           61,243      +15.1     0          +7.6 (FF)  0 edges     0      9,678.2     ``freeze.rst``
 F3     whole sign-off of C3         61,243      +19.1     0          +5.1 (FF)  n/a         0      9,678.2     ``freeze.rst``
 K2     clean rebuild, bf3f97f       61,243      +19.1     0          +5.1 (FF)  n/a         0      9,678.2     ``freeze.rst``
+M4     mutants, survivor tests      n/a         n/a       n/a        n/a        n/a         n/a    n/a         ``mutant_baseline.rst``
 =====  ===========================  ==========  ========  =========  =========  ==========  =====  ==========  ========================================
 
 From C1 on, slack is the worst over the slow, typical and fast corners and both modes, in
