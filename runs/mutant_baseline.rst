@@ -153,8 +153,8 @@ rises only on the way into DONE and falls on the way out of DONE, which always l
 READY, and a core reset clears both. It therefore equals ``state == DONE`` in every cycle
 after a reset, so it is low in every cycle in READY and the term is always 1. The mutant
 changes no output. The mutant check's own proof did not finish on the whole design in its
-time. A k-induction of that invariant on ``orache_core_ctrl`` alone, run by hand and not
-part of the flow, proved it in about a second. No test can catch this mutant, and it stays
+time. A k-induction of that invariant on ``orache_core_ctrl`` alone proved it in about a
+second. That proof is not kept in the repository and no make target reruns it. No test can catch this mutant, and it stays
 listed as a survivor.
 
 What was not run
