@@ -15,7 +15,7 @@ include scripts/checks.mk
 include flow/kit.mk
 
 .PHONY: all synth floorplan place picture check-floorplan check-floorplan-bad check-address-map probe-throughput equivalence early bench ci clean FORCE
-.PHONY: cts route final gds picture-final timing equivalence-final signoff handoff check-handoff-sdc-bad
+.PHONY: cts route final gds picture-final timing equivalence-final signoff handoff worst-paths check-handoff-sdc-bad
 .DELETE_ON_ERROR:
 
 all: place
@@ -183,6 +183,21 @@ $(BUILD)/final/final.png: $(FINAL).odb flow/picture_final.tcl
 # Sign-off timing on the final DEF, one run at a time
 timing: $(FINAL).odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff/timing
+
+# WORST PATHS
+# The worst setup and hold paths by class, at the sign-off run's own extraction, each
+# mode and corner in a session of its own
+WORST_PATHS ?= build/worst_paths
+WORST_DB ?= $(FINAL).odb
+WORST_SPEF ?= build/signoff/$(DESIGN)/parasitics
+
+worst-paths:
+	@mkdir -p $(WORST_PATHS)/func_slow $(WORST_PATHS)/func_fast $(WORST_PATHS)/shift_slow $(WORST_PATHS)/shift_fast
+	$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  $(call layout,flow/worst_paths.tcl,$(WORST_PATHS)/$(mode)_$(corner),FLOW_DB=$(WORST_DB) \
+	    FLOW_SDC=constraints/$(DESIGN)_$(mode).sdc FLOW_CORNER=$(corner) \
+	    FLOW_SPEF=$(WORST_SPEF)/$(if $(filter slow,$(corner)),SS,FF).spef $(WORST_LIBS)) &&)) true
+	cat $(WORST_PATHS)/*/worst_paths_*.rpt
 
 # HAND-OFF VIEWS
 # For chip integration, from one routed database: its GDS, DEF and netlist without fill
