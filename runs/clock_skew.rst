@@ -1,5 +1,5 @@
 core_clk skew: the SRAM clock pins
-=================================
+==================================
 
 The frozen design of run K2 passed the skew limit of 80 ps with 75.9 ps on core_clk, which
 leaves little for the late kit update, since its 12% more wire capacitance slows every
