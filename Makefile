@@ -376,3 +376,5 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+include flow/eco.mk

@@ -1,0 +1,116 @@
+# LATE KIT ECO
+# Rounds of repair on a copy of the frozen routed database in the updated kit. Round 0 is
+# the frozen database timed at the new capacitance; each later round repairs the one
+# before it from that round's extraction, and is itself extracted and timed in both modes.
+# Rounds go on while misses remain and each round leaves fewer than the last.
+ECO            := build/eco
+ECO_MAX_ROUNDS ?= 3
+ECO_FINAL      := $(ECO)/final/$(DESIGN)
+ECO_SESSION    := flow/settings.tcl flow/eco_setup.tcl
+ECO_KIT_FILES   = $(KIT)/kit.rpt $(KIT)/lib/*.lib $(KIT)/rules $(KIT)/setRC.tcl $(KIT)/dont_use.txt $(KIT)/tech.lef
+
+.PHONY: eco eco-round eco-final signoff-eco checks-eco
+
+# Database and extraction that round N starts from
+eco_start_db    = $(if $(filter 1,$(1)),$(FINAL).odb,$(ECO)/round_$(shell expr $(1) - 1)/eco.odb)
+eco_start_spef  = $(ECO)/round_$(shell expr $(1) - 1)/func/$(DESIGN).spef
+
+# Misses of a round's reports, both modes
+eco_misses = $$(cat $(ECO)/round_$(1)/func/eco_func.rpt $(ECO)/round_$(1)/shift/eco_shift.rpt \
+  | awk '$$1 == "misses" { total += $$2; found++ } END { if (found != 2) exit 1; print total }')
+
+# TIMING AT THE UPDATED KIT
+# Both modes of one database: the functional session extracts and writes the SPEF that
+# the shift session and the next round read.
+# $(eval $(call eco_report,FOLDER,DATABASE))
+define eco_report
+$(1)/report.sha: $(2) $(KIT)/check/kit_check.rpt FORCE
+	$$(call stamp,$(2) $(ECO_KIT_FILES) $(SDC_FUNC) $(SDC_SHIFT) $(ECO_SESSION) flow/eco_report.tcl)
+
+$(1)/func/eco_func.rpt: $(1)/report.sha
+	@mkdir -p $$(@D)
+	$$(call layout,flow/eco_report.tcl,$$(@D),FLOW_DB=$(2) ECO_KIT=$(KIT))
+
+$(1)/shift/eco_shift.rpt: $(1)/func/eco_func.rpt
+	@mkdir -p $$(@D)
+	$$(call layout,flow/eco_report.tcl,$$(@D),FLOW_DB=$(2) ECO_KIT=$(KIT) FLOW_SDC=$(SDC_SHIFT) \
+	  FLOW_SPEF=$(1)/func/$(DESIGN).spef)
+endef
+
+# REPAIR ROUNDS
+# $(eval $(call eco_round,N))
+define eco_round
+$(ECO)/round_$(1)/inputs.sha: $(call eco_start_db,$(1)) $(call eco_start_spef,$(1)) FORCE
+	$$(call stamp,$(call eco_start_db,$(1)) $(call eco_start_spef,$(1)) $(ECO_KIT_FILES) $(SDC_FUNC) \
+	  $(ECO_SESSION) flow/eco.tcl)
+
+$(ECO)/round_$(1)/eco.odb: $(ECO)/round_$(1)/inputs.sha
+	$$(call timed_layout,flow/eco.tcl,$$(@D),FLOW_DB=$(call eco_start_db,$(1)) \
+	  FLOW_SPEF=$(call eco_start_spef,$(1)) ECO_KIT=$(KIT))
+	cat $$(@D)/eco.rpt
+
+$(eval $(call eco_report,$(ECO)/round_$(1),$(ECO)/round_$(1)/eco.odb))
+endef
+
+$(eval $(call eco_report,$(ECO)/round_0,$(FINAL).odb))
+$(foreach round,$(shell seq 1 $(ECO_MAX_ROUNDS)),$(eval $(call eco_round,$(round))))
+
+eco-round:
+	@test -n "$(ECO_ROUND)" || { echo "eco-round: ECO_ROUND is not set"; exit 1; }
+	@$(MAKE) --no-print-directory $(ECO)/round_$(ECO_ROUND)/shift/eco_shift.rpt
+	@cat $(ECO)/round_$(ECO_ROUND)/func/eco_func.rpt
+
+eco: kit $(FINAL).odb
+	@$(MAKE) --no-print-directory $(ECO)/round_0/shift/eco_shift.rpt
+	@last=$(call eco_misses,0) || { echo "eco: round 0 reports no misses line"; exit 1; }; \
+	echo "eco: round 0 (frozen database, updated kit) leaves $$last misses"; \
+	round=1; \
+	while :; do \
+	  $(MAKE) --no-print-directory eco-round ECO_ROUND=$$round || exit 1; \
+	  misses=$(call eco_misses,$$round) || { echo "eco: round $$round reports no misses line"; exit 1; }; \
+	  echo "eco: round $$round leaves $$misses misses"; \
+	  if [ $$misses -eq 0 ]; then break; fi; \
+	  if [ $$misses -ge $$last ]; then echo "eco: round $$round does not converge"; exit 1; fi; \
+	  if [ $$round -ge $(ECO_MAX_ROUNDS) ]; then echo "eco: misses left after $$round rounds"; exit 1; fi; \
+	  last=$$misses; round=$$((round + 1)); \
+	done; \
+	$(MAKE) --no-print-directory eco-final ECO_ROUND=$$round
+
+# FINAL ECO DATABASE
+# The last round's database, DEF and netlist without fill and taps, its reports and a GDS
+eco-final: $(ECO_FINAL).gds
+
+$(ECO)/final/inputs.sha: FORCE
+	@test -n "$(ECO_ROUND)" || { echo "eco-final: ECO_ROUND is not set"; exit 1; }
+	$(call stamp,$(addprefix $(ECO)/round_$(ECO_ROUND)/,eco.odb eco.def eco.v func/eco_func.rpt shift/eco_shift.rpt),round $(ECO_ROUND))
+
+$(ECO_FINAL).odb: $(ECO)/final/inputs.sha
+	cp $(ECO)/round_$(ECO_ROUND)/eco.odb $@.new
+	cp $(ECO)/round_$(ECO_ROUND)/eco.def $(ECO_FINAL).def
+	cp $(ECO)/round_$(ECO_ROUND)/eco.v $(ECO_FINAL).v
+	cp $(ECO)/round_$(ECO_ROUND)/func/eco_func.rpt $(ECO)/round_$(ECO_ROUND)/shift/eco_shift.rpt $(ECO)/final/
+	echo "round $(ECO_ROUND)" > $(ECO)/final/round.txt
+	mv $@.new $@
+
+$(ECO_FINAL).gds: $(ECO_FINAL).odb scripts/gds_merge.py
+	$(call gds_merge,$(ECO_FINAL).def,$@)
+
+# ECO SIGN-OFF
+# The sign-off command on the ECO configuration, then the project's own checks on the ECO
+# layout, with the sign-off run's extraction; both run even if the first fails.
+ECO_PARASITICS := build/signoff/$(DESIGN)_eco/parasitics
+
+signoff-eco: eco
+	@status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml || status=1; \
+	$(MAKE) checks-eco || status=1; \
+	exit $$status
+
+checks-eco:
+	@status=0; \
+	$(MAKE) --no-print-directory checks CHECKS=build/checks_eco FINAL_DEF=$(ECO_FINAL).def FINAL_NETLIST=$(ECO_FINAL).v \
+	  CHECK_DEF=$(ECO_FINAL).def CHECK_NETLIST=$(ECO_FINAL).v TREE_DEF=$(ECO_FINAL).def \
+	  CLOCK_SPEF=$(ECO_PARASITICS)/SS.spef POWER_SPEF=$(ECO_PARASITICS)/TT.spef || status=1; \
+	tclsh scripts/check_banned_cells.tcl $(ECO_FINAL).v || status=1; \
+	tclsh scripts/check_banned_cells.tcl $(ECO_FINAL).def || status=1; \
+	exit $$status
