@@ -15,9 +15,10 @@ ECO_KIT_FILES   = $(KIT)/kit.rpt $(KIT)/lib/*.lib $(KIT)/rules $(KIT)/setRC.tcl 
 eco_start_db    = $(if $(filter 1,$(1)),$(FINAL).odb,$(ECO)/round_$(shell expr $(1) - 1)/eco.odb)
 eco_start_spef  = $(ECO)/round_$(shell expr $(1) - 1)/func/$(DESIGN).spef
 
-# Misses of a round's reports, both modes
-eco_misses = $$(cat $(ECO)/round_$(1)/func/eco_func.rpt $(ECO)/round_$(1)/shift/eco_shift.rpt \
-  | awk '$$1 == "misses" { total += $$2; found++ } END { if (found != 2) exit 1; print total }')
+# Misses of a round's reports in both modes (KEY misses), or ends that meet but are short
+# of the margins (KEY short)
+eco_count = $$(cat $(ECO)/round_$(1)/func/eco_func.rpt $(ECO)/round_$(1)/shift/eco_shift.rpt \
+  | awk '$$1 == "$(2)" { total += $$2; found++ } END { if (found != 2) exit 1; print total }')
 
 # TIMING AT THE UPDATED KIT
 # Both modes of one database: the functional session extracts and writes the SPEF that
@@ -60,19 +61,24 @@ eco-round:
 	@$(MAKE) --no-print-directory $(ECO)/round_$(ECO_ROUND)/shift/eco_shift.rpt
 	@cat $(ECO)/round_$(ECO_ROUND)/func/eco_func.rpt
 
+# A round that leaves no miss and no end short of the margins ends the ECO. So does one
+# that gains nothing on the round before, or the last round, if it leaves no miss.
 eco: kit $(FINAL).odb
 	@$(MAKE) --no-print-directory $(ECO)/round_0/shift/eco_shift.rpt
-	@last=$(call eco_misses,0) || { echo "eco: round 0 reports no misses line"; exit 1; }; \
-	echo "eco: round 0 (frozen database, updated kit) leaves $$last misses"; \
+	@last=$$(( $(call eco_count,0,misses) + $(call eco_count,0,short) )) || exit 1; \
+	echo "eco: round 0 (frozen database, updated kit): $(call eco_count,0,misses) misses, $(call eco_count,0,short) short of the margins"; \
 	round=1; \
 	while :; do \
 	  $(MAKE) --no-print-directory eco-round ECO_ROUND=$$round || exit 1; \
-	  misses=$(call eco_misses,$$round) || { echo "eco: round $$round reports no misses line"; exit 1; }; \
-	  echo "eco: round $$round leaves $$misses misses"; \
-	  if [ $$misses -eq 0 ]; then break; fi; \
-	  if [ $$misses -ge $$last ]; then echo "eco: round $$round does not converge"; exit 1; fi; \
-	  if [ $$round -ge $(ECO_MAX_ROUNDS) ]; then echo "eco: misses left after $$round rounds"; exit 1; fi; \
-	  last=$$misses; round=$$((round + 1)); \
+	  misses=$(call eco_count,$$round,misses) && short=$(call eco_count,$$round,short) \
+	    || { echo "eco: round $$round reports no count"; exit 1; }; \
+	  echo "eco: round $$round: $$misses misses, $$short short of the margins"; \
+	  if [ $$((misses + short)) -eq 0 ]; then break; fi; \
+	  if [ $$((misses + short)) -ge $$last ] || [ $$round -ge $(ECO_MAX_ROUNDS) ]; then \
+	    if [ $$misses -gt 0 ]; then echo "eco: $$misses misses left after round $$round"; exit 1; fi; \
+	    echo "eco: round $$round ends the ECO with $$short ends short of the margins"; break; \
+	  fi; \
+	  last=$$((misses + short)); round=$$((round + 1)); \
 	done; \
 	$(MAKE) --no-print-directory eco-final ECO_ROUND=$$round
 

@@ -9,7 +9,7 @@ foreach corner $corner_names {
 # START STATE
 # Each cell's master and place, and each net's pins, to find what the repair changes
 proc cell_state {inst} {
-  list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
 }
 
 proc net_pins {net} {
@@ -42,26 +42,61 @@ global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_remap -skip_gate_cloning -skip_pin_swap \
   -skip_cell_moves -skip_last_gasp -copy_registers off
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_last_gasp -copy_registers off
-
-puts $report "\nAFTER REPAIR, BEFORE ROUTING (worst over corners)\n[timing_summary]"
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_last_gasp -copy_registers off
 
 # PLACEMENT
-# Cells that the repair left alone are locked, so that only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_cells $name] || [dict get $start_cells $name] ne [cell_state $inst]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+# Cells that the repair left alone are locked, so that only new and resized cells move.
+# A resized cell with no room beside it would be pushed off its site: it goes back to its
+# old size and place and is kept from further change. What it was to repair is left to
+# the next round, since a second repair here pads again ends that already meet.
+proc legalize_around {block start_cells} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    lassign [dict get $start_cells $name] master
+    if {$master ne [[$inst getMaster] getName]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+proc displaced_cells {block start_cells} {
+  set displaced {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} continue
+    lassign [dict get $start_cells $name] - x y orient
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { lappend displaced $inst }
+  }
+  return $displaced
+}
+
+set kept_back 0
+for {set pass 1} {1} {incr pass} {
+  legalize_around $block $start_cells
+  set displaced [displaced_cells $block $start_cells]
+  if {![llength $displaced]} break
+  if {$pass == $eco_placement_passes} {
+    error "eco placement: [llength $displaced] cells still displaced after $pass passes"
+  }
+  set db [ord::get_db]
+  foreach inst $displaced {
+    lassign [dict get $start_cells [$inst getName]] master x y orient
+    $inst swapMaster [$db findMaster $master]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setDoNotTouch 1
+    incr kept_back
+  }
 }
 check_placement -verbose
+puts $report "\nAFTER REPAIR, BEFORE ROUTING (worst over corners)\n[timing_summary]"
+puts $report "resized cells kept at their old size and place: $kept_back"
 
 # CHANGES
 set added {}

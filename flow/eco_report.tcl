@@ -29,9 +29,30 @@ proc corner_slack {corner check} {
   return [list $worst $failing]
 }
 
+# Endpoints that meet a check but not its margin
+proc short_of_margin {corner side margin} {
+  with_output_to_variable text {
+    report_checks -scenes $corner -path_delay $side -slack_max [expr {$margin - 1e-3}] \
+      -group_path_count 100000 -endpoint_path_count 1 -format end -digits 2
+  }
+  regexp -all -line {\(MET\)\s*$} $text
+}
+
 set report [open $out/eco_$mode.rpt w]
 puts $report "ECO REPORT ($mode, updated kit, extracted)"
 set misses 0
+
+# AREA
+# Standard cells without taps, fill and macros, as the frozen flow's final report counts them
+set count 0
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} continue
+  incr count
+  set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+puts $report [format "\nCELLS\ncells %d  area %.1f um2" $count $area]
 
 puts $report "\nSLACK"
 foreach corner $corner_names {
@@ -42,6 +63,10 @@ foreach corner $corner_names {
     if {$corner ne "typical"} { incr misses $failing }
   }
 }
+
+set short [expr {[short_of_margin slow max $setup_margin] + [short_of_margin fast min $hold_margin]}]
+puts $report [format "meeting but short of the margins (setup %d ps slow, hold %d ps fast): %d" \
+  $setup_margin $hold_margin $short]
 
 # LIMITS
 puts $report "\nLIMITS"
@@ -71,7 +96,7 @@ dict for {clock limit} $clock_limits {
   if {$skew > $skew_limit} { incr misses }
 }
 
-puts $report "\nmisses $misses"
+puts $report "\nmisses $misses\nshort $short"
 close $report
 
 with_output_to_variable paths {

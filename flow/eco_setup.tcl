@@ -8,6 +8,7 @@ set kit $::env(ECO_KIT)
 # router's new wires are only estimated when the repair runs
 set eco_slew_margin 10                  ;# percent
 set eco_cap_margin 10                   ;# percent
+set eco_placement_passes 3
 
 # UPDATED KIT
 # The frozen flow's LEF with the updated Liberty of each corner and the macros' typical
