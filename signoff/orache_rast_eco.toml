@@ -1,0 +1,71 @@
+include = ["signoff/orache_rast.limits.toml", "signoff/orache_rast.common.toml"]
+
+# The ECO database by default; -D layout=build/flow/final times the frozen database at the
+# updated kit
+[vars]
+layout = "build/eco/final"
+
+[files]
+synth = "build/flow/final/orache_rast.v"
+def = "$layout/orache_rast.def"
+gds = "$layout/orache_rast.gds"
+
+# UPDATED KIT
+# The Liberty of each corner without the banned cells, and the extraction rules with the
+# higher wire capacitance on M1 to M7; the macros keep their typical views.
+
+[[corner]]
+name = "SS"
+role = "slow"
+lib = ["build/kit/lib/*_SS_*.lib"]
+rcx = "build/kit/rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+lib = ["build/kit/lib/*_TT_*.lib"]
+rcx = "build/kit/rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+lib = ["build/kit/lib/*_FF_*.lib"]
+rcx = "build/kit/rules"
+
+# SCAN
+# The frozen routed netlist, which equivalence takes as its reference, already holds the
+# scan flops and chains; the RTL check still compares in functional mode.
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "synthesis"
+reason = "the reference is the frozen routed netlist, into which scan was inserted after the floorplan; the RTL has no scan"
+
+# FROZEN DATABASE
+
+[frozen]
+start = "build/flow/final/orache_rast.def"
+keep = ["ports", "pins", "pin_order", "outline", "logic", "placement"]
+reason = "the ECO only resizes cells and adds buffers on the frozen routed database; cells that it leaves alone stay where they are"
+
+# ECO FIGURES
+# No cell of the frozen database moves or goes; the cells and nets that the ECO changed are
+# recorded.
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "nets_rerouted"
