@@ -5,32 +5,41 @@ Every run that decided something, in order. Slack is setup at the slow corner wi
 derates and the uncertainty of the functional SDC, hold at the corner named. Area is
 standard-cell area without macros (6,471.8 um2) and taps.
 
-=====  ===========================  ==========  ========  =========  =========  ==========  =====  ==========  ========================================
-run    stage reached                cells       WNS (ps)  TNS (ps)   hold (ps)  overflow    DRC    area (um2)  record
-=====  ===========================  ==========  ========  =========  =========  ==========  =====  ==========  ========================================
-S1     synthesis, 4 slots           47,853      -138      n/a        n/a        n/a         n/a    7,233       ``sizing.rst``
-P1     detailed placement, 4 slots  52,555      -119.4    -1,359.4   15.9 (SS)  3 edges     n/a    8,512.9     ``placement_counters.rst``
-P2     detailed placement, 4 slots  n/r         -2.4      -2.4       13.7 (SS)  16 edges    n/a    8,600       ``placement_counters.rst``
-S2     synthesis, 6 and 8 slots     49,249 /    -157 /    n/a        n/a        n/a         n/a    7,618 /     ``sizing.rst``
-                                    51,963      -248                                               8,125
-M0     mutant baseline              n/a         n/a       n/a        n/a        n/a         n/a    n/a         ``mutant_baseline.rst``
-S3     synthesis, 6 slots           49,888      -140      n/a        n/a        n/a         n/a    7,673       ``placement_six_slots.rst``
-P3     detailed placement, 6 slots  54,962      -12.7     -14.6      12.7 (SS)  2 edges     n/a    9,104.7     ``placement_six_slots.rst``
-M1     mutants, 6 slots             n/a         n/a       n/a        n/a        n/a         n/a    n/a         ``mutant_baseline.rst``
-M2     mutants, culling run added   n/a         n/a       n/a        n/a        n/a         n/a    n/a         ``mutant_baseline.rst``
-C1     routed, GDS                  63,342      +9.8      0          +4.8 (FF)  0 edges     0      9,827.1     ``first_signoff.rst``
-F1     whole sign-off of C1         63,342      +19.1     0          +5.0 (FF)  n/a         820    9,832.9     ``first_signoff.rst``
-C2     routed, M7 grid straps       62,012      +12.6     0          +4.7 (FF)  0 edges     0      9,703.7     ``first_signoff.rst``
-F2     whole sign-off of C2         62,012      +17.8     0          +2.3 (FF)  n/a         0      9,703.7     ``first_signoff.rst``
-B3     throughput probe, workload   n/a         n/a       n/a        n/a        n/a         n/a    n/a         ``sizing.rst``
-M3     mutants, review tests        n/a         n/a       n/a        n/a        n/a         n/a    n/a         ``mutant_baseline.rst``
-K1     clean rebuild, 101b79f       61,424      +18.1     0          +5.0 (FF)  n/a         0      9,670.1     ``first_signoff.rst``
-P4     placement, 54% outline       56,672      -145.0    -1,874.8   14.2 (SS)  3 edges     n/a    9,250.7     ``freeze.rst``
-C3     routed, frozen RTL           61,243      +15.1     0          +7.6 (FF)  0 edges     0      9,678.2     ``freeze.rst``
-F3     whole sign-off of C3         61,243      +19.1     0          +5.1 (FF)  n/a         0      9,678.2     ``freeze.rst``
-K2     clean rebuild, bf3f97f       61,243      +19.1     0          +5.1 (FF)  n/a         0      9,678.2     ``freeze.rst``
-M4     mutants, survivor tests      n/a         n/a       n/a        n/a        n/a         n/a    n/a         ``mutant_baseline.rst``
-=====  ===========================  ==========  ========  =========  =========  ==========  =====  ==========  ========================================
+=====  ===========================  ==========  ========  =========  ==========  ==========  =====  ==========  ========================================
+run    stage reached                cells       WNS (ps)  TNS (ps)   hold (ps)   overflow    DRC    area (um2)  record
+=====  ===========================  ==========  ========  =========  ==========  ==========  =====  ==========  ========================================
+S1     synthesis, 4 slots           47,853      -138      n/a        n/a         n/a         n/a    7,233       ``sizing.rst``
+P1     detailed placement, 4 slots  52,555      -119.4    -1,359.4   15.9 (SS)   3 edges     n/a    8,512.9     ``placement_counters.rst``
+P2     detailed placement, 4 slots  n/r         -2.4      -2.4       13.7 (SS)   16 edges    n/a    8,600       ``placement_counters.rst``
+S2     synthesis, 6 and 8 slots     49,249 /    -157 /    n/a        n/a         n/a         n/a    7,618 /     ``sizing.rst``
+                                    51,963      -248                                                8,125
+M0     mutant baseline              n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``mutant_baseline.rst``
+S3     synthesis, 6 slots           49,888      -140      n/a        n/a         n/a         n/a    7,673       ``placement_six_slots.rst``
+P3     detailed placement, 6 slots  54,962      -12.7     -14.6      12.7 (SS)   2 edges     n/a    9,104.7     ``placement_six_slots.rst``
+M1     mutants, 6 slots             n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``mutant_baseline.rst``
+M2     mutants, culling run added   n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``mutant_baseline.rst``
+C1     routed, GDS                  63,342      +9.8      0          +4.8 (FF)   0 edges     0      9,827.1     ``first_signoff.rst``
+F1     whole sign-off of C1         63,342      +19.1     0          +5.0 (FF)   n/a         820    9,832.9     ``first_signoff.rst``
+C2     routed, M7 grid straps       62,012      +12.6     0          +4.7 (FF)   0 edges     0      9,703.7     ``first_signoff.rst``
+F2     whole sign-off of C2         62,012      +17.8     0          +2.3 (FF)   n/a         0      9,703.7     ``first_signoff.rst``
+B3     throughput probe, workload   n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``sizing.rst``
+M3     mutants, review tests        n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``mutant_baseline.rst``
+K1     clean rebuild, 101b79f       61,424      +18.1     0          +5.0 (FF)   n/a         0      9,670.1     ``first_signoff.rst``
+P4     placement, 54% outline       56,672      -145.0    -1,874.8   14.2 (SS)   3 edges     n/a    9,250.7     ``freeze.rst``
+C3     routed, frozen RTL           61,243      +15.1     0          +7.6 (FF)   0 edges     0      9,678.2     ``freeze.rst``
+F3     whole sign-off of C3         61,243      +19.1     0          +5.1 (FF)   n/a         0      9,678.2     ``freeze.rst``
+K2     clean rebuild, bf3f97f       61,243      +19.1     0          +5.1 (FF)   n/a         0      9,678.2     ``freeze.rst``
+M4     mutants, survivor tests      n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``mutant_baseline.rst``
+C4     routed, macro clock trim     61,330      +14.9     0          +8.4 (FF)   0 edges     0      9,689.1     ``clock_skew.rst``
+T4     sign-off timing of C4        61,330      +20.9     0          +6.2 (FF)   n/a         n/a    9,689.1     ``clock_skew.rst``
+K3     clean rebuild, 6c1c9dd       61,330      +20.9     0          +6.2 (FF)   n/a         0      9,689.1     ``freeze.rst``
+E0     ECO round 0, frozen at the   61,330      +9.0      0          +7.8 (FF)   n/a         0      9,689.1     ``eco.rst``
+       updated kit
+U0     sign-off timing of E0        61,330      +16.5     0          +5.6 (FF)   n/a         n/a    9,689.1     ``eco.rst``
+E1     ECO round 1                  61,433      +9.0      0          +9.9 (FF)   n/a         0      9,697.9     ``eco.rst``
+E2     ECO round 2, final           61,450      +9.0      0          +12.1 (FF)  n/a         0      9,699.1     ``eco.rst``
+U2     sign-off timing of E2        61,450      +16.5     0          +9.8 (FF)   n/a         n/a    9,699.1     ``eco.rst``
+=====  ===========================  ==========  ========  =========  ==========  ==========  =====  ==========  ========================================
 
 From C1 on, slack is the worst over the slow, typical and fast corners and both modes, in
 the flow's own extraction for C runs and in the sign-off command's for F runs. The DRC
@@ -42,3 +51,8 @@ estimate; it is not comparable with the placed figures. Hold at placement is rea
 slow corner with ideal clocks; the fast-corner hold check needs the clock tree. P2's cell
 count was not recorded (n/r) before the next run overwrote its report, and its area is
 taken from its utilization of 55.3%.
+
+E runs are the ECO's rounds on the frozen routed database of ``46438e4`` in the updated kit,
+timed in the ECO's own extraction with the updated rules; U runs are the sign-off command's
+timing of the same databases with the ECO configuration. Their DRC count is the router's
+own, and an incremental global route reports no overflow.
