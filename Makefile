@@ -278,16 +278,15 @@ $(HANDOFF)/$(1)/$(DESIGN).gds: $$($(2)_GDS)
 	cp $$< $$@
 endef
 
-# The signed-off database. A later database, built with an updated kit, gets a set of
-# its own beside it, e.g. ECO_DB, ECO_TECH_LEF, ECO_RULES and ECO_LIBS_slow set to its
-# files and $(eval $(call handoff_views,eco,ECO)).
+# The frozen database with the installed kit, and the ECO database with the updated kit
+# (its set is made after the ECO's rules, at the end of this file)
 FROZEN_DB ?= $(FINAL).odb
 FROZEN_DEF ?= $(FINAL).def
 FROZEN_GDS ?= $(FINAL).gds
 FROZEN_NETLIST ?= $(FINAL).v
 $(eval $(call handoff_views,frozen,FROZEN))
 
-handoff: handoff-frozen
+handoff: handoff-frozen handoff-eco
 
 # The read-back check must reject a plain file that names a port the design lacks, a file
 # that still sources the sign-off helper, and one whose budgets count from the ideal clock
@@ -363,12 +362,18 @@ bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # WHOLE SIGN-OFF
-# The routed layout through the whole sign-off command, then the project's own checks;
-# both run even if the first fails, and either failure fails the target.
+# The frozen layout through the whole sign-off command, then its own checks beside the late
+# kit update's ECO and its sign-off. Every part runs even if one before it fails, and any
+# failure fails the target. The two sign-off runs never overlap. SIGNOFF_FLAGS=--record
+# writes both runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
-	$(MAKE) checks || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) checks > build/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) signoff-eco || status=1; \
+	wait $$checks || status=1; \
+	cat build/checks.log; \
 	exit $$status
 
 ci:
@@ -378,3 +383,17 @@ clean:
 	rm -rf $(BUILD)
 
 include flow/eco.mk
+
+# ECO HAND-OFF VIEWS
+# The updated kit's Liberty files carry the installed ones' names without compression
+KIT_LIB_NAMES := $(patsubst %.gz,%,$(notdir $(SLOW_LIBS)))
+ECO_DB := $(ECO_FINAL).odb
+ECO_DEF := $(ECO_FINAL).def
+ECO_GDS := $(ECO_FINAL).gds
+ECO_NETLIST := $(ECO_FINAL).v
+ECO_TECH_LEF := $(KIT)/tech.lef
+ECO_RULES := $(KIT)/rules
+ECO_LIBS_slow := $(addprefix $(KIT)/lib/,$(KIT_LIB_NAMES)) $(MACRO_LIBS)
+ECO_LIBS_typical := $(addprefix $(KIT)/lib/,$(subst _SS_,_TT_,$(KIT_LIB_NAMES))) $(MACRO_LIBS)
+ECO_LIBS_fast := $(addprefix $(KIT)/lib/,$(subst _SS_,_FF_,$(KIT_LIB_NAMES))) $(MACRO_LIBS)
+$(eval $(call handoff_views,eco,ECO))

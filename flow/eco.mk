@@ -83,7 +83,9 @@ eco: kit $(FINAL).odb
 	$(MAKE) --no-print-directory eco-final ECO_ROUND=$$round
 
 # FINAL ECO DATABASE
-# The last round's database, DEF and netlist without fill and taps, its reports and a GDS
+# The last round's database, DEF and netlist without fill and taps, its reports and a GDS.
+# Outside the eco target the round is the one that the final database was taken from.
+ECO_ROUND ?= $(word 2,$(shell cat $(ECO)/final/round.txt 2>/dev/null))
 eco-final: $(ECO_FINAL).gds
 
 $(ECO)/final/inputs.sha: FORCE
@@ -95,6 +97,7 @@ $(ECO_FINAL).odb: $(ECO)/final/inputs.sha
 	cp $(ECO)/round_$(ECO_ROUND)/eco.def $(ECO_FINAL).def
 	cp $(ECO)/round_$(ECO_ROUND)/eco.v $(ECO_FINAL).v
 	cp $(ECO)/round_$(ECO_ROUND)/func/eco_func.rpt $(ECO)/round_$(ECO_ROUND)/shift/eco_shift.rpt $(ECO)/final/
+	cp $(ECO)/round_$(ECO_ROUND)/func/$(DESIGN).spef $(ECO_FINAL).spef
 	echo "round $(ECO_ROUND)" > $(ECO)/final/round.txt
 	mv $@.new $@
 
@@ -102,21 +105,22 @@ $(ECO_FINAL).gds: $(ECO_FINAL).odb scripts/gds_merge.py
 	$(call gds_merge,$(ECO_FINAL).def,$@)
 
 # ECO SIGN-OFF
-# The sign-off command on the ECO configuration, then the project's own checks on the ECO
-# layout, with the sign-off run's extraction; both run even if the first fails.
-ECO_PARASITICS := build/signoff/$(DESIGN)_eco/parasitics
-
+# The sign-off command on the ECO configuration and, beside it, the project's own checks
+# on the ECO layout with the last round's extraction at the updated kit (the same rules
+# that sign-off extracts with); both run even if one fails.
 signoff-eco: eco
 	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml || status=1; \
-	$(MAKE) checks-eco || status=1; \
+	$(MAKE) checks-eco > build/checks_eco.log 2>&1 & checks=$$!; \
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	wait $$checks || status=1; \
+	cat build/checks_eco.log; \
 	exit $$status
 
 checks-eco:
 	@status=0; \
 	$(MAKE) --no-print-directory checks CHECKS=build/checks_eco FINAL_DEF=$(ECO_FINAL).def FINAL_NETLIST=$(ECO_FINAL).v \
 	  CHECK_DEF=$(ECO_FINAL).def CHECK_NETLIST=$(ECO_FINAL).v TREE_DEF=$(ECO_FINAL).def \
-	  CLOCK_SPEF=$(ECO_PARASITICS)/SS.spef POWER_SPEF=$(ECO_PARASITICS)/TT.spef || status=1; \
+	  CLOCK_SPEF=$(ECO_FINAL).spef POWER_SPEF=$(ECO_FINAL).spef || status=1; \
 	tclsh scripts/check_banned_cells.tcl $(ECO_FINAL).v || status=1; \
 	tclsh scripts/check_banned_cells.tcl $(ECO_FINAL).def || status=1; \
 	exit $$status
