@@ -69,11 +69,48 @@ Physical
 Hand-off views
 --------------
 
-``make handoff`` writes the views for the top under ``build/handoff/frozen/`` from the
-signed-off database: a Liberty timing model and a SPEF for the slow, typical and fast
-corners, the LEF abstract, the final netlist, DEF and GDS, and the constraints of both
-modes as plain SDC. A database built later with an updated kit gets a set of its own from
-the same rules. Note the following:
+``make handoff`` writes two sets of views for the top, each with a Liberty timing model and
+a SPEF for the slow, typical and fast corners, the LEF abstract, the final netlist, DEF and
+GDS, and the constraints of both modes as plain SDC:
+
+===========================  ==========================  ====================================
+set                          database                    kit of its models and parasitics
+===========================  ==========================  ====================================
+``build/handoff/frozen/``    frozen routed database      installed ASAP7 kit
+``build/handoff/eco/``       ECO database of the late    updated kit: no xp33 cells or SLVT
+                             kit update                  clock gates, 12% more wire
+                                                         capacitance on M1 to M7
+===========================  ==========================  ====================================
+
+A top built with the updated kit takes the ECO set, and one built with the installed kit
+the frozen set. The two databases have the same outline, pins, macros and logic. The ECO
+adds 120 hold buffers and makes 42 of the frozen ones stronger, moves no cell, and routes
+310 nets again (``runs/eco.rst``). Its timing models differ from the frozen ones by the
+slower wires, mainly in the clock latency at the register pins.
+
+What the top must take from the views:
+
+===========================  ======================  ======================  =====================
+figure (slow corner)         frozen (K3)             ECO (E2)                limit
+===========================  ======================  ======================  =====================
+core_clk insertion delay     232.4 ps                239.3 ps                350 ps
+cfg_clk insertion delay      232.7 ps                238.6 ps                420 ps
+core_clk skew                38.0 ps                 37.1 ps                 80 ps
+static IR drop, own share    1.45% VDD, 1.43% VSS    see ``runs/eco.rst``    3% per rail
+===========================  ======================  ======================  =====================
+
+* The two clock ports must arrive together, and the top balances each against the
+  insertion delay above. The ECO figures come from the ECO's own extraction with the
+  updated rules.
+* The block was closed with these external delays on its ports, as maximum input and
+  output delay counted from the registers' mean clock arrival: triangle ports 364 ps,
+  depth update ports 455 ps, stamp ports 409 ps and AXI 1,000 ps, with minimum delays of
+  0. The top may spend up to these figures outside the block, and must keep every port's
+  hold path positive with no external delay.
+* The IR-drop limit of 3% is the block's own share from its M9 pins. The chip's grid above
+  adds its own drop on top.
+
+Note the following on both sets:
 
 * The models were written one corner a session, from the functional SDC without its
   driving cell. Ports without a timing arc are ``scan_en``, the input bits the formats

@@ -373,6 +373,29 @@ core     184.68 x 153.90       28,422.3
 Cells and macros fill 53.7% of the core at the floorplan. A later RTL change needs a reason
 from a report, a review or a failing test, and is listed in the README with it.
 
+The frozen routed database, from which the late kit update's ECO starts, is the one that
+``make`` builds from commit ``6c1c9dd`` (run K3). That commit adds the macro clock trim to
+the flow of the freeze and changes no RTL. The ECO leaves the frozen RTL and flow scripts
+as they are and works on a copy of that database.
+
+Late kit update
+~~~~~~~~~~~~~~~
+
+The late kit update bans every xp33 cell in the three threshold voltages and the SLVT clock
+gates, and raises wire capacitance per unit length by 12% on M1 to M7. ``make kit`` builds
+the updated kit under ``build/kit`` from the installed one: the Liberty files of the three
+corners without the banned cells, the extraction rules and the layer RC with the higher
+capacitance, and the list of banned cells. The technology LEF states no capacitance and is
+taken as it is.
+
+``make eco`` then works on a copy of the frozen routed database in rounds. Each round is
+extracted with the updated rules, timed at the three corners in both modes, and repaired
+only by sizing, buffering and hold cells from the allowed cells, with the flow's margins
+(5 ps of setup, 12 ps of hold). Cells that a round leaves alone stay locked in place, and
+only the nets whose pins changed are routed again. The outline, pins, macros and clock tree
+do not change, and the ECO netlist must be equivalent to the frozen routed netlist. The
+ECO has its own sign-off configuration with the same limits.
+
 Placement
 ~~~~~~~~~
 

@@ -102,3 +102,38 @@ command and the own checks, about 70 minutes in all:
 Every figure equals F3's (setup +19.1 ps, hold +5.1 ps, IR 1.58%, 61,243 routed cells),
 so the flow repeats exactly at eight threads, and the record check found the 22 recorded
 figures within their bounds.
+
+Run K3: clean rebuild with the macro clock trim
+-----------------------------------------------
+
+``make signoff`` on a clean checkout of commit ``6c1c9dd``, beside the lock folder and with
+an empty build folder, rebuilt the frozen RTL to GDS with the macro clock trim
+(``clock_skew.rst``) and the updated lock, then ran the whole command and the own checks:
+
+::
+
+  PASS  lock         2 of 2 items passed
+  FAIL  record       21 of 22 items passed
+          fail listed: 1 figures are not in runs/signoff.csv (--record writes them): core_aspect
+  SIGNOFF FAIL orache_rast (not signed off): 28 passed; failed: record
+  PASS  slvt share: 5210 of 61330 standard cells, 8.5 % (limit 35 %)
+  PASS  clock tree: core_clk over 12850 registers: insertion delay 232.4 ps ..., skew 38.0 ps (limit 80)
+  PASS  idle power: idle 1.689 mW against 22.947 mW under load, 7.4 % (limit 15 %)
+  PASS  scan shift: 8 chains of 1632 to 1633 flops, 2053 bits checked at scan_out, 0 wrong
+  PASS  reset x-state: no control output unknown in 400 cycles after reset
+
+The only failure was the record. The locked limits gained the outline goals at this
+commit, and the core aspect (1.2) was a figure that no earlier run had written. The goals
+themselves passed (die 29,904 um2, aspect 1.2), and every other recorded figure lay within
+its bound. The run K3R then ran the whole command on the same build with ``--record``:
+
+::
+
+  SIGNOFF PASS orache_rast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote the figures to ``runs/signoff.csv``. Against K2 the macro clock trim gave setup
++20.9 ps (was +19.1), hold +6.2 ps (was +5.1), IR drop 1.45% (was 1.58%), 87 more cells
+(61,330) and 10.9 um2 more cell area. Mutants: 30 of 30 over all modules and 19 of 20 in
+control logic with the clock-gate testbench, 29 and 18 by the design's bench alone. The
+rtl check settled 273 of 40,948 points by random cycles. K3's routed database is the frozen
+database of the late kit update.

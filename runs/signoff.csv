@@ -6,16 +6,17 @@ orache_rast,bench_load_end_ns,17182.6
 orache_rast,bench_load_start_ns,2653.1
 orache_rast,bench_peak_stamps_per_cycle,2
 orache_rast,bench_tile_evaluations_per_cycle,2
-orache_rast,cell_area_um2,9678.19
+orache_rast,cell_area_um2,9689.12
 orache_rast,core_area_um2,28422.3
+orache_rast,core_aspect,1.2
 orache_rast,die_area_um2,29903.6
 orache_rast,excepted_endpoints,8
 orache_rast,exceptions,10
-orache_rast,hold_slack_ns,0.005068
+orache_rast,hold_slack_ns,0.006213
 orache_rast,max_delays_ns,12.727
 orache_rast,period_ns,0.909
-orache_rast,power_mw,100.061
-orache_rast,setup_slack_ns,0.019118
+orache_rast,power_mw,100.212
+orache_rast,setup_slack_ns,0.020934
 orache_rast,synth_cells,50274
 orache_rast,timed_endpoints,54710
-orache_rast,wire_length_um,438194
+orache_rast,wire_length_um,438210

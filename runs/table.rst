@@ -33,6 +33,8 @@ M4     mutants, survivor tests      n/a         n/a       n/a        n/a        
 C4     routed, macro clock trim     61,330      +14.9     0          +8.4 (FF)   0 edges     0      9,689.1     ``clock_skew.rst``
 T4     sign-off timing of C4        61,330      +20.9     0          +6.2 (FF)   n/a         n/a    9,689.1     ``clock_skew.rst``
 K3     clean rebuild, 6c1c9dd       61,330      +20.9     0          +6.2 (FF)   n/a         0      9,689.1     ``freeze.rst``
+K3R    whole sign-off of K3,        61,330      +20.9     0          +6.2 (FF)   n/a         0      9,689.1     ``freeze.rst``
+       figures recorded
 E0     ECO round 0, frozen at the   61,330      +9.0      0          +7.8 (FF)   n/a         0      9,689.1     ``eco.rst``
        updated kit
 U0     sign-off timing of E0        61,330      +16.5     0          +5.6 (FF)   n/a         n/a    9,689.1     ``eco.rst``

@@ -11,48 +11,53 @@ SRAM macros.
 
 ![routed layout](runs/layout.png)
 
-Routed layout (run C3, signed off as F3): the triangle store and the combine cache on the
-west edge, the four depth banks across the middle, each evaluator's three tile-queue macros
-on the north and south edges, and the M7 routes. Supply wires and filler cells are not
-drawn.
+Routed layout of the frozen database (run K3): the triangle store and the combine cache on
+the west edge, the four depth banks across the middle, each evaluator's three tile-queue
+macros on the north and south edges, and the M7 routes. Supply wires and filler cells are
+not drawn.
 
 ## Status
 
-The design is **signed off**. `make signoff` from a clean checkout of commit `bf3f97f`
-(run K2) rebuilt the frozen RTL to GDS and ended in SIGNOFF PASS with 29 checks passed in
-both modes, the lock and the record included, and every one of the project's own checks
-passed. RTL freeze is declared at commit `fe89ac7`, which fixes the
-outline at a die of 189.00 x 158.22 um (29,903.6 um2) and a core of 184.68 x 153.90 um
-(28,422.3 um2), drawn at 53.7% (`doc/specification.rst`, "RTL freeze"). Figures of runs
-C3, F3 and K2 come from the frozen RTL with the final testbench (commit `2274139`; K2 at
-`bf3f97f` changes only documents and gives the same figures) unless a run says otherwise.
+The frozen design is **signed off**. The late kit update, which bans the xp33 cells and
+the SLVT clock gates and raises wire capacitance by 12% on M1 to M7, is **open**: its ECO
+has not yet been signed off.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| tile evaluations per cycle, sustained, 64-pixel triangles | at least 2.0 | 2.000 | bench `test=workload`, F3, K2 |
-| stamps per cycle, peak | at least 2.0 | 2.000 | bench `test=peak`, F3, K2 |
-| synthesized cells, the specification's rule (planned about 50,000) | at most 75,000 | 50,274 | F3, K2 |
-| setup slack, worst corner, 5% OCV, both modes | at least 0 | +19.1 ps | F3, K2 |
-| hold slack at FF and SS, both modes | at least 0 | +5.1 ps | F3, K2 |
-| SLVT share of cells | at most 35% | 8.2% routed, 11.5% synthesized | own check, F3, K2 |
-| idle standard-cell power over full load | at most 15% | 7.0% (1.60 of 22.80 mW) | own check, F3, K2 |
-| insertion delay core_clk / cfg_clk | 350 / 420 ps | 233.1 / 232.9 ps | own check, F3, K2 |
-| clock skew core_clk / cfg_clk | at most 80 ps | 75.9 / 4.4 ps | own check, F3, K2 |
-| static IR drop per rail | at most 3% | 1.57% VDD, 1.58% VSS | F3, K2 |
-| utilization at floorplan | 54% | 53.7% (54.9% placed) | C3, own check |
-| DRC, LVS | no marker | 0 markers, LVS clean | F3, K2 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 16 | F3, K2 |
-| line and branch coverage | 90% | 100% / 100% | F3, K2 |
-| scan shift through all eight chains | every bit | 2,053 bits, 0 wrong (final netlist) | own check, F3, K2 |
-| control outputs known after reset, four-state | none unknown | none in 400 cycles | own check, F3, K2 |
+`make signoff` from a clean checkout of commit `6c1c9dd` (run K3) rebuilt the frozen RTL
+to GDS, and every one of the project's own checks passed. Its sign-off run ended in
+SIGNOFF FAIL on one check only, the record, because the new outline goal's figure was not
+yet in `runs/signoff.csv`; every other check passed. The run K3R on the same build, with
+`--record`, wrote the figures and ended in SIGNOFF PASS. The database of K3 is the frozen
+database from which the ECO starts. RTL freeze is declared at commit `fe89ac7`, which
+fixes the outline at a die of 189.00 x 158.22 um (29,903.6 um2) and a core of 184.68 x
+153.90 um (28,422.3 um2), drawn at 53.7% (`doc/specification.rst`, "RTL freeze").
+
+| target | limit | frozen design | run | ECO at the updated kit |
+|---|---|---|---|---|
+| tile evaluations per cycle, sustained, 64-pixel triangles | at least 2.0 | 2.000 | bench `test=workload`, K3 | not yet run |
+| stamps per cycle, peak | at least 2.0 | 2.000 | bench `test=peak`, K3 | not yet run |
+| synthesized cells, the specification's rule (planned about 50,000) | at most 75,000 | 50,274 | K3 | not yet run |
+| setup slack, worst corner, 5% OCV, both modes | at least 0 | +20.9 ps | K3 | not yet run |
+| hold slack at FF and SS, both modes | at least 0 | +6.2 ps | K3 | not yet run |
+| SLVT share of cells | at most 35% | 8.5% routed, 11.5% synthesized | own check, K3 | not yet run |
+| idle standard-cell power over full load | at most 15% | 7.4% (1.69 of 22.95 mW) | own check, K3 | not yet run |
+| insertion delay core_clk / cfg_clk | 350 / 420 ps | 232.4 / 232.7 ps | own check, K3 | not yet run |
+| clock skew core_clk / cfg_clk | at most 80 ps | 38.0 / 4.4 ps | own check, K3 | not yet run |
+| static IR drop per rail | at most 3% | 1.45% VDD, 1.43% VSS | K3 | not yet run |
+| utilization at floorplan | 54% | 53.7% (54.9% placed) | own check, K3 | not yet run |
+| DRC, LVS | no marker | 0 markers, LVS clean | K3 | not yet run |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 19 (29 / 18 by the design's bench alone) | K3 | not yet run |
+| line and branch coverage | 90% | 100% / 100% | K3 | not yet run |
+| scan shift through all eight chains | every bit | 2,053 bits, 0 wrong (final netlist) | own check, K3 | not yet run |
+| control outputs known after reset, four-state | none unknown | none in 400 cycles | own check, K3 | not yet run |
+| banned cells of the kit update | none | 0 instances | own check on the K3 netlist | not yet run |
 
 Runs are named in `runs/table.rst`. The own clock-tree and idle-power checks read the
 sign-off run's extracted parasitics (slow and typical corner). The clock-tree check counts
-the SRAM clock pins with the registers, which sets the core_clk skew; at the registers
-alone the sign-off command reads 36.0 ps. The idle-power figure takes its activity from
-the routed netlist running the bench's workload run, over its loaded and idle windows, at
-the typical corner with the macros left out. Figures that rest on the SRAM macros'
-typical-only Liberty views carry the 10% derate and are estimates for those paths.
+the SRAM clock pins with the registers; the registers alone spread by 35.1 ps
+(`runs/clock_skew.rst`). The idle-power figure takes its activity from the routed netlist
+running the bench's workload run, over its loaded and idle windows, at the typical corner
+with the macros left out. Figures that rest on the SRAM macros' typical-only Liberty views
+carry the 10% derate and are estimates for those paths.
 
 No item stands open in `signoff/pending`. The locked size setting (`cells = 100000`) is the
 size check's ceiling at twice the planned 50,000 cells. The specification's own size rule,
@@ -60,14 +65,17 @@ at most 75,000 synthesized cells, is held in the table above.
 
 Known weaknesses, none of them a failing check:
 
-* Five mutants of the last draw survive. Two hold clock-gate enables on and change power
-  only; two sit in the command acknowledge, which the register file's own end-of-command
-  rule makes redundant at the ports; one stops the evaluation of larger tiles while the
-  stamp queue is full, which the interface allows (`runs/mutant_baseline.rst`).
-* The sign-off's rtl check compares 272 of 40,948 points by 20,000 random cycles rather
-  than by proof.
+* Mutant 98 of the last draw survives the design's bench and cannot be caught: it changes
+  a term that is always true after a reset (`runs/mutant_baseline.rst`). Mutants 9 and 106,
+  clock-gate enables held on, are caught only by the clock-gate testbench, which reaches
+  inside the design and therefore counts as an extra bench. A release counts by the
+  design's bench alone, 29 of 30 and 18 of 20, still above both bars.
+* The sign-off's rtl check compares 273 of 40,948 points by 64 random runs of 20,000
+  cycles rather than by proof (K3).
 * A marker that the depth unit still holds when a second core reset ends can be taken for
   the new one (`doc/integration.rst`, "Depth unit").
+* Depth bank 1's clock arrives 28.5 ps after the register mean. It does not set the skew,
+  but it is the macro that the kit update will move first.
 
 ## Building and testing
 
