@@ -88,15 +88,22 @@ address-map check, synthesis, the flow through placement with scan stitching, th
 equivalence of the placed netlist with the RTL, the early sign-off of the placed layout
 and the floorplan check, and ends with a count of passed and failed steps.
 
-`make signoff` builds the design from a clean checkout to GDS, runs the whole sign-off and
-then the project's own checks (`make checks`). Other targets: `make synth`, `make place`,
-`make cts`, `make route`, `make final`, `make timing`, `make bench`, `make equivalence`,
-`make early`, `make check-floorplan`, `make handoff` (views for chip integration),
+`make signoff` builds the frozen design from a clean checkout to GDS and runs its whole
+sign-off, then its own checks (`make checks`) beside the late kit update: the updated kit
+(`make kit`), the ECO rounds on a copy of the frozen database (`make eco`), the ECO's
+whole sign-off (`signoff/orache_rast_eco.toml`) and its own checks (`make checks-eco`).
+`make signoff SIGNOFF_FLAGS=--record` also writes both runs' figures to
+`runs/signoff.csv`.
+
+Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`,
+`make timing`, `make bench`, `make equivalence`, `make early`, `make check-floorplan`,
+`make worst-paths` (the worst paths by class at the sign-off run's extraction),
+`make handoff` (views of the frozen and the ECO database for chip integration),
 `make check-handoff-sdc-bad` (the read-back check of the hand-off SDC on files it must
-reject),
-`make probe-throughput` (why an evaluator misses a
-cycle on the workload run), `make check-own-bad` (each own check on an input it
-must reject).
+reject), `make check-kit-bad` (the kit update on inputs it must reject),
+`make kit-compare` (extracted capacitance before and after the kit update),
+`make probe-throughput` (why an evaluator misses a cycle on the workload run) and
+`make check-own-bad` (each own check on an input it must reject).
 
 The project needs the installed sign-off command `signoff`, which is the project's
 sign-off: only its SIGNOFF PASS counts. The synthesis, layout, simulation and equivalence
