@@ -117,9 +117,9 @@ from the flow installation (`$FLOW_HOME/platforms/asap7`). Results go under `bui
 | `rtl/` | RTL, one module per file; `rtl/macros/` holds the simulation models of the macros and the clock-gate cell |
 | `tb/`, `model/` | top-level testbench and the reference model it checks against |
 | `constraints/` | SDC per mode (func, shift) |
-| `flow/` | floorplan, macros, pins, power grid, scan, placement, clock tree, routing and final scripts |
+| `flow/` | floorplan, macros, pins, power grid, scan, placement, clock tree, routing, final and hand-off scripts; the kit update and the ECO rounds |
 | `tools/` | tool-specific make include, synthesis script and tool notes |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations of the frozen design and the ECO, their shared part, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and the layout picture |
 | `scripts/`, `tests/` | the project's own checks and their test inputs |
