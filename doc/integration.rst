@@ -91,12 +91,12 @@ slower wires, mainly in the clock latency at the register pins.
 What the top must take from the views:
 
 ===========================  ======================  ======================  =====================
-figure (slow corner)         frozen (K3)             ECO (E2)                limit
+figure (slow corner)         frozen (K4)             ECO (K4E)               limit
 ===========================  ======================  ======================  =====================
-core_clk insertion delay     232.4 ps                239.3 ps                350 ps
+core_clk insertion delay     232.4 ps                239.2 ps                350 ps
 cfg_clk insertion delay      232.7 ps                238.6 ps                420 ps
-core_clk skew                38.0 ps                 37.1 ps                 80 ps
-static IR drop, own share    1.45% VDD, 1.43% VSS    see ``runs/eco.rst``    3% per rail
+core_clk skew                38.0 ps                 36.9 ps                 80 ps
+static IR drop, own share    1.45% VDD, 1.43% VSS    1.49% VDD, 1.48% VSS    3% per rail
 ===========================  ======================  ======================  =====================
 
 * The two clock ports must arrive together, and the top balances each against the

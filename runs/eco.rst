@@ -19,7 +19,7 @@ while an end misses or is short of the flow's margins (setup 5 ps at the slow co
 Misses at the updated kit
 -------------------------
 
-Round 0 is the frozen database of ``46438e4`` in the updated kit, before any repair. Nothing
+Round 0 is the frozen database of run K3 (commit ``6c1c9dd``) in the updated kit, before any repair. Nothing
 misses, but the margins are gone on 154 hold ends at the fast corner (the same ends in both
 modes):
 
@@ -86,7 +86,7 @@ Before and after
 ----------------
 
 Flow figures are the flow's own extraction, worst over both modes: the final report of the
-frozen build of ``46438e4`` at the installed kit, and the ECO's reports of runs E0 and E2 at
+frozen build of K3 at the installed kit, and the ECO's reports of runs E0 and E2 at
 the updated one.
 
 ==========================  ================  ================  ================
@@ -136,24 +136,45 @@ kit (+6.2 against +8.4, and +20.9 against +14.9). The frozen
 database passes sign-off timing in the updated kit as it is; the ECO restores the hold
 margin that the frozen flow had asked for and the scan paths had lost.
 
+Whole run K4
+------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit ``66dc743``, beside
+the lock folder and with an empty build folder, rebuilt the frozen database, ran its whole
+sign-off, then the kit update, the ECO (the same two rounds as above, with the same
+netlist bit for bit) and the ECO's whole sign-off, and the project's own checks on both
+databases. It took 105 minutes. The ECO part (K4E):
+
+::
+
+  PASS  frozen       6 of 6 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  goals        8 of 8 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  ir           2 of 2 items passed      1.49% VDD, 1.48% VSS
+  figures: setup_slack_ns=0.016548 hold_slack_ns=0.009766 power_mw=100.48 cell_area_um2=9699.1
+  SIGNOFF PASS orache_rast_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  PASS  slvt share: 5210 of 61450 standard cells, 8.5 % (limit 35 %)
+  PASS  clock tree: core_clk over 12850 registers: insertion delay 239.2 ps (229.4 to 266.3, limit 350), skew 36.9 ps (limit 80)
+  PASS  clock tree: cfg_clk over 221 registers: insertion delay 238.6 ps (236.1 to 241.0, limit 420), skew 5.0 ps (limit 80)
+  PASS  idle power: idle 1.717 mW against 23.457 mW under load, 7.3 % (limit 15 %)
+  PASS  scan shift: 8 chains of 1632 to 1633 flops, 2053 bits checked at scan_out, 0 wrong
+  PASS  reset x-state: no control output unknown in 400 cycles after reset
+  PASS  banned cells: none in 61462 instances
+  PASS  banned cells: none in 411573 instances
+
+The frozen figures were cells_added 120, cells_resized 42, cells_moved 0, cells_removed 0
+and nets_rerouted 310. Equivalence proved all 13,068 registers and 181 outputs of the ECO
+netlist equal to the frozen routed netlist. The record check is not applicable in a run
+that writes the record, and K4 wrote both configurations' figures to
+``runs/signoff.csv``. The ECO's own clock-tree and idle-power checks read the last round's
+SPEF, extracted with the updated rules.
+
 Not run
 -------
 
-- The whole ECO sign-off, ``make signoff-eco``, was not run. Of its checks, a third run
-  with the ECO configuration (``--only`` all but those above and drc and lvs, in
-  ``build/signoff/eco_rest``) passed size, placement, structure, design, frozen, grid,
-  crossings, corners, coverage and macros, with lock, antenna and rebuilt not applicable.
-  Its routing check ended in an error, since the router's checker was killed for lack of
-  memory (exit -9) while other runs shared the machine; it says nothing of the layout and
-  must run again. The run was then stopped to free memory, so bench, mutants, gatesim,
-  rtl, power, ir, sdc, constrained, exceptions, levels, goals, faults and record were not
-  run on the ECO.
-- drc and lvs of the ECO's GDS were not run.
-- The project's own checks on the ECO layout, with the SPEF of run U2, passed where they
-  ran: SLVT share 8.5%, utilization 56.9%, clock tree (core_clk insertion 239.9 ps, skew
-  37.4 ps; cfg_clk 236.7 ps, 4.6 ps), scan shift through all 8 chains with 0 wrong bits,
-  and no banned cell in the netlist (61,450 cells and 12 macros) or the DEF. The idle-power
-  check and the reset x-state simulation (which reads the RTL) were not run on it.
+- ``signoff run --release`` on either configuration, so release 1.0 is not declared.
 - The repair runs in functional mode only. The shift mode's short ends were the same ones,
   and its report after round 2 shows none left, but shift-mode hold is not repaired on its
   own.

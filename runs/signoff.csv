@@ -20,3 +20,24 @@ orache_rast,setup_slack_ns,0.020934
 orache_rast,synth_cells,50274
 orache_rast,timed_endpoints,54710
 orache_rast,wire_length_um,438210
+orache_rast_eco,bench_cycles,23290
+orache_rast_eco,bench_idle_end_ns,21171.1
+orache_rast_eco,bench_idle_start_ns,19353.1
+orache_rast_eco,bench_load_end_ns,17182.6
+orache_rast_eco,bench_load_start_ns,2653.1
+orache_rast_eco,bench_peak_stamps_per_cycle,2
+orache_rast_eco,bench_tile_evaluations_per_cycle,2
+orache_rast_eco,cell_area_um2,9699.1
+orache_rast_eco,core_area_um2,28422.3
+orache_rast_eco,core_aspect,1.2
+orache_rast_eco,die_area_um2,29903.6
+orache_rast_eco,excepted_endpoints,8
+orache_rast_eco,exceptions,10
+orache_rast_eco,hold_slack_ns,0.009766
+orache_rast_eco,max_delays_ns,12.727
+orache_rast_eco,period_ns,0.909
+orache_rast_eco,power_mw,100.477
+orache_rast_eco,setup_slack_ns,0.016548
+orache_rast_eco,synth_cells,61330
+orache_rast_eco,timed_endpoints,54710
+orache_rast_eco,wire_length_um,438281

@@ -41,6 +41,10 @@ U0     sign-off timing of E0        61,330      +16.5     0          +5.6 (FF)  
 E1     ECO round 1                  61,433      +9.0      0          +9.9 (FF)   n/a         0      9,697.9     ``eco.rst``
 E2     ECO round 2, final           61,450      +9.0      0          +12.1 (FF)  n/a         0      9,699.1     ``eco.rst``
 U2     sign-off timing of E2        61,450      +16.5     0          +9.8 (FF)   n/a         n/a    9,699.1     ``eco.rst``
+K4     clean rebuild, 66dc743,      61,330      +20.9     0          +6.2 (FF)   n/a         0      9,689.1     ``eco.rst``
+       frozen part
+K4E    clean rebuild, 66dc743,      61,450      +16.5     0          +9.8 (FF)   n/a         0      9,699.1     ``eco.rst``
+       ECO part
 =====  ===========================  ==========  ========  =========  ==========  ==========  =====  ==========  ========================================
 
 From C1 on, slack is the worst over the slow, typical and fast corners and both modes, in

@@ -11,48 +11,56 @@ SRAM macros.
 
 ![routed layout](runs/layout.png)
 
-Routed layout of the frozen database (run K3): the triangle store and the combine cache on
+Routed layout of the frozen database (run K4): the triangle store and the combine cache on
 the west edge, the four depth banks across the middle, each evaluator's three tile-queue
 macros on the north and south edges, and the M7 routes. Supply wires and filler cells are
 not drawn.
 
 ## Status
 
-The frozen design is **signed off**. The late kit update, which bans the xp33 cells and
-the SLVT clock gates and raises wire capacitance by 12% on M1 to M7, is **open**: its ECO
-has not yet been signed off.
+The frozen design and its late kit update are both **signed off**. Release 1.0 is **not yet
+declared**: it needs `signoff run --release` on both configurations, which has not been
+completed.
 
-`make signoff` from a clean checkout of commit `6c1c9dd` (run K3) rebuilt the frozen RTL
-to GDS, and every one of the project's own checks passed. Its sign-off run ended in
-SIGNOFF FAIL on one check only, the record, because the new outline goal's figure was not
-yet in `runs/signoff.csv`; every other check passed. The run K3R on the same build, with
-`--record`, wrote the figures and ended in SIGNOFF PASS. The database of K3 is the frozen
-database from which the ECO starts. RTL freeze is declared at commit `fe89ac7`, which
-fixes the outline at a die of 189.00 x 158.22 um (29,903.6 um2) and a core of 184.68 x
-153.90 um (28,422.3 um2), drawn at 53.7% (`doc/specification.rst`, "RTL freeze").
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `66dc743` (run K4)
+rebuilt the frozen RTL to GDS, ran its whole sign-off (SIGNOFF PASS, 28 checks), then built
+the updated kit, ran the ECO on a copy of the frozen database and its whole sign-off with
+`signoff/orache_rast_eco.toml` (SIGNOFF PASS, 29 checks, `frozen` and `equiv` included),
+and every one of the project's own checks passed on both databases. The kit update bans
+the xp33 cells and the SLVT clock gates and raises wire capacitance by 12% on M1 to M7.
+The frozen database is the one that commit `6c1c9dd` builds (runs K3 and K3R), from the
+RTL frozen at commit `fe89ac7`. The frozen outline is a die of 189.00 x 158.22 um
+(29,903.6 um2) and a core of 184.68 x 153.90 um (28,422.3 um2), drawn at 53.7%
+(`doc/specification.rst`, "RTL freeze"). The ECO keeps outline, pins, pin order, macros,
+logic and every frozen cell's place, and adds 120 hold buffers and upsizes 42
+(`runs/eco.rst`).
 
-| target | limit | frozen design | run | ECO at the updated kit |
-|---|---|---|---|---|
-| tile evaluations per cycle, sustained, 64-pixel triangles | at least 2.0 | 2.000 | bench `test=workload`, K3 | not yet run |
-| stamps per cycle, peak | at least 2.0 | 2.000 | bench `test=peak`, K3 | not yet run |
-| synthesized cells, the specification's rule (planned about 50,000) | at most 75,000 | 50,274 | K3 | not yet run |
-| setup slack, worst corner, 5% OCV, both modes | at least 0 | +20.9 ps | K3 | not yet run |
-| hold slack at FF and SS, both modes | at least 0 | +6.2 ps | K3 | not yet run |
-| SLVT share of cells | at most 35% | 8.5% routed, 11.5% synthesized | own check, K3 | not yet run |
-| idle standard-cell power over full load | at most 15% | 7.4% (1.69 of 22.95 mW) | own check, K3 | not yet run |
-| insertion delay core_clk / cfg_clk | 350 / 420 ps | 232.4 / 232.7 ps | own check, K3 | not yet run |
-| clock skew core_clk / cfg_clk | at most 80 ps | 38.0 / 4.4 ps | own check, K3 | not yet run |
-| static IR drop per rail | at most 3% | 1.45% VDD, 1.43% VSS | K3 | not yet run |
-| utilization at floorplan | 54% | 53.7% (54.9% placed) | own check, K3 | not yet run |
-| DRC, LVS | no marker | 0 markers, LVS clean | K3 | not yet run |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 19 (29 / 18 by the design's bench alone) | K3 | not yet run |
-| line and branch coverage | 90% | 100% / 100% | K3 | not yet run |
-| scan shift through all eight chains | every bit | 2,053 bits, 0 wrong (final netlist) | own check, K3 | not yet run |
-| control outputs known after reset, four-state | none unknown | none in 400 cycles | own check, K3 | not yet run |
-| banned cells of the kit update | none | 0 instances | own check on the K3 netlist | not yet run |
+| target | limit | frozen design | run | ECO at the updated kit | run |
+|---|---|---|---|---|---|
+| tile evaluations per cycle, sustained, 64-pixel triangles | at least 2.0 | 2.000 | bench `test=workload`, K4 | 2.000 | K4E |
+| stamps per cycle, peak | at least 2.0 | 2.000 | bench `test=peak`, K4 | 2.000 | K4E |
+| synthesized cells, the specification's rule (planned about 50,000) | at most 75,000 | 50,274 | K4 | 50,274 (the ECO adds 120 buffers to the routed 61,330) | K4E |
+| setup slack, worst corner, 5% OCV, both modes | at least 0 | +20.9 ps | K4 | +16.5 ps | K4E |
+| hold slack at FF and SS, both modes | at least 0 | +6.2 ps | K4 | +9.8 ps | K4E |
+| SLVT share of cells | at most 35% | 8.5% routed, 11.5% synthesized | own check, K4 | 8.5% | own check, K4E |
+| idle standard-cell power over full load | at most 15% | 7.4% (1.69 of 22.95 mW) | own check, K4 | 7.3% (1.72 of 23.46 mW) | own check, K4E |
+| insertion delay core_clk / cfg_clk | 350 / 420 ps | 232.4 / 232.7 ps | own check, K4 | 239.2 / 238.6 ps | own check, K4E |
+| clock skew core_clk / cfg_clk | at most 80 ps | 38.0 / 4.4 ps | own check, K4 | 36.9 / 5.0 ps | own check, K4E |
+| static IR drop per rail | at most 3% | 1.45% VDD, 1.43% VSS | K4 | 1.49% VDD, 1.48% VSS | K4E |
+| utilization at floorplan | 54% | 53.7% (54.9% placed) | own check, K4 | unchanged (56.9% routed) | own check, K4E |
+| DRC, LVS | no marker | 0 markers, LVS clean | K4 | 0 markers, LVS clean | K4E |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 19 (29 / 18 by the design's bench alone) | K4 | 30 / 19 | K4E |
+| line and branch coverage | 90% | 100% / 100% | K4 | 100% / 100% | K4E |
+| scan shift through all eight chains | every bit | 2,053 bits, 0 wrong (final netlist) | own check, K4 | 2,053 bits, 0 wrong | own check, K4E |
+| control outputs known after reset, four-state | none unknown | none in 400 cycles | own check, K4 | none in 400 cycles | own check, K4E |
+| banned cells of the kit update | none | 0 instances | own check on the K3 netlist, same as K4 | 0 in the netlist and the DEF | own check, K4E |
+| netlist equal to the frozen routed netlist | proved | n/a | n/a | proved, every register and output | K4E |
+| outline, pins, macros and cell places unchanged | no change | n/a | n/a | no change, 0 cells moved or removed | K4E |
 
-Runs are named in `runs/table.rst`. The own clock-tree and idle-power checks read the
-sign-off run's extracted parasitics (slow and typical corner). The clock-tree check counts
+Runs are named in `runs/table.rst`; K4E is the ECO part of run K4. The frozen design's own
+clock-tree and idle-power checks read the sign-off run's extracted parasitics (slow and
+typical corner), and the ECO's read the last ECO round's extraction with the updated
+rules, which are the ones its sign-off extracts with. The clock-tree check counts
 the SRAM clock pins with the registers; the registers alone spread by 35.1 ps
 (`runs/clock_skew.rst`). The idle-power figure takes its activity from the routed netlist
 running the bench's workload run, over its loaded and idle windows, at the typical corner
@@ -71,11 +79,15 @@ Known weaknesses, none of them a failing check:
   inside the design and therefore counts as an extra bench. A release counts by the
   design's bench alone, 29 of 30 and 18 of 20, still above both bars.
 * The sign-off's rtl check compares 273 of 40,948 points by 64 random runs of 20,000
-  cycles rather than by proof (K3).
+  cycles rather than by proof (K4).
 * A marker that the depth unit still holds when a second core reset ends can be taken for
   the new one (`doc/integration.rst`, "Depth unit").
-* Depth bank 1's clock arrives 28.5 ps after the register mean. It does not set the skew,
-  but it is the macro that the kit update will move first.
+* Depth bank 1's clock arrives 28.5 ps after the register mean (K3). It does not set the
+  skew, and the trim only delays early macros.
+* The ECO repairs hold in functional mode only. Its shift-mode ends were the same ones and
+  none is left short, but shift mode is not repaired on its own (`runs/eco.rst`).
+* The hand-off SDC files lose up to 36 ps of reconvergence credit on outputs against the
+  sign-off's own constraints (`doc/integration.rst`, "Hand-off views").
 
 ## Building and testing
 
