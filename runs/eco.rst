@@ -174,7 +174,8 @@ SPEF, extracted with the updated rules.
 Not run
 -------
 
-- ``signoff run --release`` on either configuration, so release 1.0 is not declared.
+- ``signoff run --release`` on the ECO configuration, so release 1.0 is not declared. The
+  frozen configuration's release run R4 passed (``freeze.rst``).
 - The repair runs in functional mode only. The shift mode's short ends were the same ones,
   and its report after round 2 shows none left, but shift-mode hold is not repaired on its
   own.

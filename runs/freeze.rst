@@ -137,3 +137,18 @@ It wrote the figures to ``runs/signoff.csv``. Against K2 the macro clock trim ga
 control logic with the clock-gate testbench, 29 and 18 by the design's bench alone. The
 rtl check settled 273 of 40,948 points by random cycles. K3's routed database is the frozen
 database of the late kit update.
+
+Run R4: release bars on the frozen configuration
+------------------------------------------------
+
+``signoff run signoff/orache_rast.toml --release`` on the build of K4 (commit ``66dc743``),
+with the figures that K4 recorded, applied the release bars. The mutant and coverage bars
+then count the design's own bench alone.
+
+::
+
+  PASS  record       23 of 23 items passed
+  SIGNOFF PASS orache_rast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release run of the ECO configuration has not been made, so release 1.0 is not yet
+declared.

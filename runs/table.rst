@@ -45,6 +45,8 @@ K4     clean rebuild, 66dc743,      61,330      +20.9     0          +6.2 (FF)  
        frozen part
 K4E    clean rebuild, 66dc743,      61,450      +16.5     0          +9.8 (FF)   n/a         0      9,699.1     ``eco.rst``
        ECO part
+R4     release bars, frozen part    61,330      +20.9     0          +6.2 (FF)   n/a         0      9,689.1     ``freeze.rst``
+       of K4
 =====  ===========================  ==========  ========  =========  ==========  ==========  =====  ==========  ========================================
 
 From C1 on, slack is the worst over the slow, typical and fast corners and both modes, in

@@ -19,8 +19,8 @@ not drawn.
 ## Status
 
 The frozen design and its late kit update are both **signed off**. Release 1.0 is **not yet
-declared**: it needs `signoff run --release` on both configurations, which has not been
-completed.
+declared**: the release run of the frozen configuration passed (run R4, SIGNOFF PASS with
+the release bars), and the release run of the ECO configuration has not been made.
 
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `66dc743` (run K4)
 rebuilt the frozen RTL to GDS, ran its whole sign-off (SIGNOFF PASS, 28 checks), then built
