@@ -129,7 +129,8 @@ Note the following on both sets:
   constraints within a picosecond, and every input keeps its slack.
 * An output launched by a register that shares clock buffers with the reference register
   loses the reconvergence credit it had against it, at most that register's spread
-  between early and late arrival (36 ps on ``axi_rdata[5]``). The plain files are the
-  more pessimistic ones.
+  between early and late arrival: 41.7 ps on ``scan_out[4]`` in the frozen set and
+  29.1 ps on ``axi_rdata[28]`` in the ECO set (run H4, ``runs/release.rst``). The plain
+  files are the more pessimistic ones.
 * The abstract blocks every layer over the whole die and carries no antenna values, so
   the top's antenna check cannot see the nets that cross the block's edge.

@@ -171,11 +171,16 @@ that writes the record, and K4 wrote both configurations' figures to
 ``runs/signoff.csv``. The ECO's own clock-tree and idle-power checks read the last round's
 SPEF, extracted with the updated rules.
 
+Release
+-------
+
+The release bars passed on the build of K4 for the ECO configuration (run R4E, SIGNOFF
+PASS, 30 checks) as for the frozen one (run R4); ``release.rst`` holds both and the
+hand-off views of run H4.
+
 Not run
 -------
 
-- ``signoff run --release`` on the ECO configuration, so release 1.0 is not declared. The
-  frozen configuration's release run R4 passed (``freeze.rst``).
 - The repair runs in functional mode only. The shift mode's short ends were the same ones,
   and its report after round 2 shows none left, but shift-mode hold is not repaired on its
   own.

@@ -150,5 +150,5 @@ then count the design's own bench alone.
   PASS  record       23 of 23 items passed
   SIGNOFF PASS orache_rast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The release run of the ECO configuration has not been made, so release 1.0 is not yet
-declared.
+The ECO configuration's release run R4E passed as well, and release 1.0 is declared on
+both (``release.rst``).

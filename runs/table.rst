@@ -47,6 +47,10 @@ K4E    clean rebuild, 66dc743,      61,450      +16.5     0          +9.8 (FF)  
        ECO part
 R4     release bars, frozen part    61,330      +20.9     0          +6.2 (FF)   n/a         0      9,689.1     ``freeze.rst``
        of K4
+R4E    release bars, ECO part of    61,450      +16.5     0          +9.8 (FF)   n/a         0      9,699.1     ``release.rst``
+       K4
+H4     hand-off views of K4, both   61,330 /    n/a       n/a        n/a         n/a         n/a    n/a         ``release.rst``
+       sets                         61,450
 =====  ===========================  ==========  ========  =========  ==========  ==========  =====  ==========  ========================================
 
 From C1 on, slack is the worst over the slow, typical and fast corners and both modes, in

@@ -1,0 +1,128 @@
+Release 1.0
+===========
+
+Release 1.0 is the design that commit ``66dc743`` builds. Run K4 built it from a clean
+checkout with ``make signoff SIGNOFF_FLAGS=--record``: the frozen database and its
+sign-off (SIGNOFF PASS, 28 checks), then the updated kit, the ECO and its sign-off
+(K4E, SIGNOFF PASS, 29 checks), with every own check passing on both (``freeze.rst``,
+``eco.rst``). On that build, the sign-off command's release bars were applied to both
+configurations (runs R4 and R4E), and ``make handoff`` wrote both view sets (run H4). The
+commits after ``66dc743`` change records and documents only; no file that the build reads
+was changed, other than the figures that K4 recorded in ``runs/signoff.csv``.
+
+Run R4: release bars, frozen configuration
+------------------------------------------
+
+``signoff run signoff/orache_rast.toml --release`` on the build of K4, with the figures
+that K4 recorded (``freeze.rst``, "Run R4"):
+
+::
+
+  PASS  record       23 of 23 items passed
+  SIGNOFF PASS orache_rast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run R4E: release bars, ECO configuration
+----------------------------------------
+
+``signoff run signoff/orache_rast_eco.toml --release --out build/signoff/release_eco`` on
+the build of K4, with the figures that K4 recorded. Excerpt of its summary (times are
+seconds from the start of the run; the run took 39 minutes):
+
+::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  placement    4 of 4 items passed, 118 s
+  PASS  equiv        6 of 6 items passed, 289 s
+  PASS  mutants      2 of 2 items passed, 387 s
+        note: survivor 9 (all): rtl/orache_depth_store.sv:57: u_core_ctrl.clear_start stuck at 1 ...
+        note: survivor 98 (control): rtl/orache_core_ctrl.sv:123: '~command_ack' stuck at 1 ...
+        note: survivor 106 (control): rtl/orache_tile_queue.sv:174: u_queue0.top_from_ram stuck at 1 ...
+  PASS  slack        36 of 36 items passed, 432 s
+  PASS  corners      17 of 17 items passed, 438 s
+  PASS  frozen       6 of 6 items passed, 490 s
+  PASS  lvs          7 of 7 items passed, 663 s
+  PASS  gatesim      24 of 24 items passed, 1498 s
+  PASS  drc          3 of 3 items passed, 1499 s
+  PASS  clocks       16 of 16 items passed, 2307 s
+  PASS  sdc          21 of 21 items passed, 2309 s
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  record       23 of 23 items passed, 0 s
+  figures: ... setup_slack_ns=0.016548 hold_slack_ns=0.009766 power_mw=100.48 cell_area_um2=9699.1 ...
+  SIGNOFF PASS orache_rast_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The 30 passing checks are lock, placement, size, structure, design, bench, coverage,
+grid, equiv, macros, crossings, mutants, parasitics, electrical, slack, corners, frozen,
+lvs, gatesim, drc, routing, power, rtl, ir, exceptions, constrained, clocks, sdc, goals
+and record. With the release bars the mutant check counts the design's own bench alone,
+which catches 29 of 30 mutants over all modules and 18 of 20 in control logic (bars 26
+and 14). The survivors are the ones that ``mutant_baseline.rst`` explains: 98 is
+equivalent, and 9 and 106, clock-gate enables held on, are caught by the clock-gate
+testbench, which the release does not count. The drc check ran its deck on 61 of the
+die's 304 windows, the command's default draw.
+
+Run H4: hand-off views
+----------------------
+
+``make handoff`` on the build of K4 (2 minutes 20 seconds) wrote both sets. The netlists
+are those of the sign-off runs: ``build/handoff/frozen/orache_rast.v`` is byte for byte the
+frozen routed netlist, and ``build/handoff/eco/orache_rast.v`` the ECO netlist.
+
+==========================  ===========  ===========
+file                        frozen       ECO
+==========================  ===========  ===========
+orache_rast.gds             99,760,560   99,785,454
+orache_rast.def             93,784,181   93,804,480
+orache_rast.v               8,018,850    8,028,330
+orache_rast.lef             123,097      123,097
+orache_rast_slow.lib        1,906,143    1,910,836
+orache_rast_typical.lib     1,892,376    1,897,675
+orache_rast_fast.lib        1,907,474    1,910,278
+orache_rast_slow.spef       48,035,321   48,070,811
+orache_rast_typical.spef    48,035,318   48,070,907
+orache_rast_fast.spef       48,035,408   48,070,917
+orache_rast_func.sdc        259,076      259,076
+orache_rast_shift.sdc       259,043      259,043
+==========================  ===========  ===========
+
+Sizes are in bytes. The two LEF abstracts are the same size, since outline, pins and
+macros did not change.
+
+Each plain SDC was read back on its routed database, in a session of its own, at the slow
+corner (``flow/check_sdc.tcl``):
+
+::
+
+  frozen func   setup WNS source 14.885 ps plain 14.885 ps   hold WNS 28.167 / 28.167 ps
+                output ports 181, largest slack change -41.742 ps (scan_out[4], setup)
+                input ports 600, largest slack change 0.000 ps                  PASS
+  frozen shift  setup WNS 4762.566 / 4762.566 ps               hold WNS 28.167 / 28.167 ps
+                output ports 181, largest slack change -41.743 ps (scan_out[4], setup)  PASS
+  ECO func      setup WNS source 9.013 ps plain 9.013 ps     hold WNS 28.732 / 28.732 ps
+                output ports 181, largest slack change -29.112 ps (axi_rdata[28], setup)
+                input ports 600, largest slack change 0.000 ps                  PASS
+  ECO shift     setup WNS 4753.679 / 4753.679 ps               hold WNS 28.732 / 28.732 ps
+                output ports 181, largest slack change -29.112 ps (axi_bvalid, setup)   PASS
+
+The slack here is the flow's own timing of the hand-off SPEF at the slow corner without
+the sign-off's derates, so it is not the sign-off figure. The output-port loss is the
+reconvergence credit that the plain files give up (``doc/integration.rst``, "Hand-off
+views").
+
+The models were written one corner a session. As a plausibility read, the first entry of
+the ``axi_bvalid`` rising arc from ``cfg_clk`` falls with the corner as it should:
+
+===========  ==========  ==========
+corner       frozen      ECO
+===========  ==========  ==========
+slow         341.06 ps   345.36 ps
+typical      240.05 ps   242.95 ps
+fast         182.37 ps   184.44 ps
+===========  ==========  ==========
+
+Not run
+-------
+
+- No top was built on the views, so they were read back only as described above: the SDC
+  files on their own databases, and one arc of each model by eye.
+- The hand-off views were not read by the sign-off command, which signs off the layout
+  itself, not its abstracts.

@@ -18,9 +18,12 @@ not drawn.
 
 ## Status
 
-The frozen design and its late kit update are both **signed off**. Release 1.0 is **not yet
-declared**: the release run of the frozen configuration passed (run R4, SIGNOFF PASS with
-the release bars), and the release run of the ECO configuration has not been made.
+The frozen design and its late kit update are both **signed off**, and **release 1.0** is
+declared on both: the design that commit `66dc743` builds, with the frozen database for the
+installed kit and the ECO database for the updated kit. The sign-off command's release bars
+passed on the build of run K4 for both configurations (runs R4 and R4E: SIGNOFF PASS, 29
+and 30 checks, the record included), and `make handoff` wrote both view sets from it (run
+H4). The commits after `66dc743` change records and documents only (`runs/release.rst`).
 
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `66dc743` (run K4)
 rebuilt the frozen RTL to GDS, ran its whole sign-off (SIGNOFF PASS, 28 checks), then built
@@ -77,7 +80,7 @@ Known weaknesses, none of them a failing check:
   a term that is always true after a reset (`runs/mutant_baseline.rst`). Mutants 9 and 106,
   clock-gate enables held on, are caught only by the clock-gate testbench, which reaches
   inside the design and therefore counts as an extra bench. A release counts by the
-  design's bench alone, 29 of 30 and 18 of 20, still above both bars.
+  design's bench alone, 29 of 30 and 18 of 20, still above both bars (R4, R4E).
 * The sign-off's rtl check compares 273 of 40,948 points by 64 random runs of 20,000
   cycles rather than by proof (K4).
 * A marker that the depth unit still holds when a second core reset ends can be taken for
@@ -86,8 +89,12 @@ Known weaknesses, none of them a failing check:
   skew, and the trim only delays early macros.
 * The ECO repairs hold in functional mode only. Its shift-mode ends were the same ones and
   none is left short, but shift mode is not repaired on its own (`runs/eco.rst`).
-* The hand-off SDC files lose up to 36 ps of reconvergence credit on outputs against the
-  sign-off's own constraints (`doc/integration.rst`, "Hand-off views").
+* The hand-off SDC files lose reconvergence credit on outputs against the sign-off's own
+  constraints, up to 41.7 ps in the frozen set and 29.1 ps in the ECO set (run H4,
+  `doc/integration.rst`, "Hand-off views").
+* No top was built on the hand-off views. They were read back on their own databases
+  only: each SDC in a session of its own, and the Liberty models by one arc per corner
+  (`runs/release.rst`).
 
 ## Building and testing
 
