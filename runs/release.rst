@@ -119,6 +119,31 @@ typical      240.05 ps   242.95 ps
 fast         182.37 ps   184.44 ps
 ===========  ==========  ==========
 
+Run K5: clean checkout of the release commit
+--------------------------------------------
+
+``make signoff`` (without ``--record``) on a clean checkout of commit ``9bb7870``, the
+commit that declares the release, with an empty build folder, then ``make handoff`` on
+the same build. It took 99 minutes, and the hand-off 1 minute 42 seconds.
+
+::
+
+  SIGNOFF PASS orache_rast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  kit: 45 libraries read, no banned cell in any corner
+  SIGNOFF PASS orache_rast_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both record checks passed (23 of 23 items each): the figures of both configurations equal
+those that K4 recorded. The frozen routed netlist and the ECO netlist are byte for byte
+those of K4, and every own check gave K4's figures on both databases (frozen: skew 38.0 /
+4.4 ps, insertion 232.4 / 232.7 ps, idle 7.4%; ECO: skew 36.9 / 5.0 ps, insertion 239.2
+/ 238.6 ps, idle 7.3%, 0 banned instances in netlist and DEF; scan shift 0 wrong and no
+unknown control output on both). The Liberty models, the SDC files and the LEF abstracts
+of both hand-off sets are byte for byte those of H4, and the four SDC read-backs pass with
+the same figures.
+
+``make ci`` passed on a clean checkout of ``9bb7870`` with an empty home folder (8 of 8
+steps, 12 minutes 16 seconds, beside K5).
+
 Not run
 -------
 

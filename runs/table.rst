@@ -51,6 +51,8 @@ R4E    release bars, ECO part of    61,450      +16.5     0          +9.8 (FF)  
        K4
 H4     hand-off views of K4, both   61,330 /    n/a       n/a        n/a         n/a         n/a    n/a         ``release.rst``
        sets                         61,450
+K5     clean rebuild, 9bb7870,      61,330 /    +20.9 /   0          +6.2 /      n/a         0      9,689.1 /   ``release.rst``
+       both parts and hand-off      61,450      +16.5                +9.8 (FF)                      9,699.1
 =====  ===========================  ==========  ========  =========  ==========  ==========  =====  ==========  ========================================
 
 From C1 on, slack is the worst over the slow, typical and fast corners and both modes, in

@@ -23,7 +23,11 @@ declared on both: the design that commit `66dc743` builds, with the frozen datab
 installed kit and the ECO database for the updated kit. The sign-off command's release bars
 passed on the build of run K4 for both configurations (runs R4 and R4E: SIGNOFF PASS, 29
 and 30 checks, the record included), and `make handoff` wrote both view sets from it (run
-H4). The commits after `66dc743` change records and documents only (`runs/release.rst`).
+H4). The commits after `66dc743` change records and documents only. `make signoff` from a
+clean checkout of `9bb7870`, the commit that declares the release (run K5), gave SIGNOFF
+PASS for both configurations with the record check, the same netlists byte for byte, every
+own check with K4's figures, and the same hand-off models and constraints
+(`runs/release.rst`).
 
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `66dc743` (run K4)
 rebuilt the frozen RTL to GDS, ran its whole sign-off (SIGNOFF PASS, 28 checks), then built
