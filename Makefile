@@ -3,12 +3,19 @@ BUILD   ?= build/flow
 THREADS ?= 8
 
 # SOURCES
-# The RTL list lives in design.json, package first.
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# The RTL list lives in the level's design description, package first: design.json for
+# release 1.0, design_1200.json for the 1.2 GHz grade.
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+CORE_PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['clocks'][0]['period_ns'])")
 SDC_FUNC  := constraints/$(DESIGN)_func.sdc
 SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
-FLOW_LIB  := flow/settings.tcl flow/setup.tcl
-CORNER_LIB := flow/settings.tcl flow/corners.tcl
+# With FLOW_KIT set, every stage reads the updated kit in that folder, and its files join
+# the stages' stamps; release 1.0 leaves it empty.
+FLOW_KIT ?=
+FLOW_KIT_FILES = $(if $(FLOW_KIT),$(addprefix $(FLOW_KIT)/,kit.rpt rules setRC.tcl dont_use.txt tech.lef) $(sort $(wildcard $(FLOW_KIT)/lib/*.lib)))
+FLOW_LIB  := flow/settings.tcl flow/setup.tcl $(FLOW_KIT_FILES)
+CORNER_LIB := flow/settings.tcl flow/corners.tcl $(FLOW_KIT_FILES)
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -34,7 +41,7 @@ endef
 synth: $(BUILD)/synth/$(DESIGN).v
 
 $(BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(SYNTH_LIBS) $(SYNTH_DONT_USE))
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(FLOW_KIT_FILES),$(SYNTH_LIBS) $(SYNTH_DONT_USE))
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 	$(call synthesize,$(@D))
@@ -195,8 +202,8 @@ worst-paths:
 	@mkdir -p $(WORST_PATHS)/func_slow $(WORST_PATHS)/func_fast $(WORST_PATHS)/shift_slow $(WORST_PATHS)/shift_fast
 	$(foreach mode,func shift,$(foreach corner,slow fast,\
 	  $(call layout,flow/worst_paths.tcl,$(WORST_PATHS)/$(mode)_$(corner),FLOW_DB=$(WORST_DB) \
-	    FLOW_SDC=constraints/$(DESIGN)_$(mode).sdc FLOW_CORNER=$(corner) \
-	    FLOW_SPEF=$(WORST_SPEF)/$(if $(filter slow,$(corner)),SS,FF).spef $(WORST_LIBS)) &&)) true
+	    FLOW_SDC=$(if $(filter func,$(mode)),$(SDC_FUNC),$(SDC_SHIFT)) FLOW_CORNER=$(corner) \
+	    FLOW_SPEF=$(WORST_SPEF)/$(if $(filter slow,$(corner)),SS,FF).spef $(if $(FLOW_KIT),FLOW_KIT=$(FLOW_KIT))) &&)) true
 	cat $(WORST_PATHS)/*/worst_paths_*.rpt
 
 # HAND-OFF VIEWS
@@ -347,7 +354,7 @@ check-address-map:
 # THROUGHPUT PROBE
 # The workload run with a probe bound into each evaluator that sorts the cycles without
 # an evaluation by their cause.
-BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
 
 probe-throughput:
 	@mkdir -p $(BUILD)/probe
@@ -397,3 +404,23 @@ ECO_LIBS_slow := $(addprefix $(KIT)/lib/,$(KIT_LIB_NAMES)) $(MACRO_LIBS)
 ECO_LIBS_typical := $(addprefix $(KIT)/lib/,$(subst _SS_,_TT_,$(KIT_LIB_NAMES))) $(MACRO_LIBS)
 ECO_LIBS_fast := $(addprefix $(KIT)/lib/,$(subst _SS_,_FF_,$(KIT_LIB_NAMES))) $(MACRO_LIBS)
 $(eval $(call handoff_views,eco,ECO))
+
+include flow/grade.mk
+
+# SLACK BY END GROUP
+# A routed database by end group at the slow and fast corner in both modes, each in a
+# session of its own, with the sign-off run's extraction. For the grade's first timing of
+# the release: make end-groups END_DB=<ECO database> END_SPEF=<its sign-off extraction>
+# with the grade's constraints and the updated kit (make grade-end-groups END_DB=...).
+END_GROUPS ?= $(BUILD)/end_groups
+END_DB ?= $(FINAL).odb
+END_SPEF ?= $(PARASITICS)
+
+end-groups:
+	@mkdir -p $(foreach mode,func shift,$(foreach corner,slow fast,$(END_GROUPS)/$(mode)_$(corner)))
+	$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  ( $(call layout,flow/end_groups.tcl,$(END_GROUPS)/$(mode)_$(corner),FLOW_DB=$(END_DB) \
+	    FLOW_SDC=$(if $(filter func,$(mode)),$(SDC_FUNC),$(SDC_SHIFT)) FLOW_CORNER=$(corner) \
+	    FLOW_SPEF=$(END_SPEF)/$(if $(filter slow,$(corner)),SS,FF).spef) ) & )) wait
+	@for f in $(foreach mode,func shift,$(foreach corner,SS FF,$(END_GROUPS)/$(mode)_$(if $(filter SS,$(corner)),slow,fast)/end_groups_$(mode)_$(corner).rpt)); do \
+	  test -s $$f || { echo "end groups: $$f was not written"; exit 1; }; done

@@ -52,7 +52,7 @@ proc read_constraints {path} {
   }
 }
 read_constraints $::env(FLOW_SDC)
-source $platform_dir/setRC.tcl
+source $layer_rc
 set_dont_use $dont_use
 
 # M8 and M9 carry the mesh only and have no resistance in the platform

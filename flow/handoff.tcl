@@ -15,7 +15,7 @@ close $file
 set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+source $layer_rc
 
 # M8 and M9 carry the mesh only and have no resistance in the platform
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10

@@ -137,3 +137,27 @@ set scan_enable_slew_margin 15          ;# percent of the slew limit, on the sca
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# UPDATED KIT
+# With FLOW_KIT set (the 1.2 GHz grade), every stage reads the late kit update under that
+# folder: its Liberty of each corner, whose banned cells join the dont-use list, and its
+# technology LEF, layer RC and extraction rules. Without it the installed kit stands.
+set layer_rc $platform_dir/setRC.tcl
+if {[info exists ::env(FLOW_KIT)] && $::env(FLOW_KIT) ne ""} {
+  set flow_kit $::env(FLOW_KIT)
+  set tech_lef $flow_kit/tech.lef
+  set layer_rc $flow_kit/setRC.tcl
+  set extraction_rules $flow_kit/rules
+  set slow_libs [lmap lib $slow_libs { file join $flow_kit lib [regsub {\.gz$} [file tail $lib] {}] }]
+  foreach lib $slow_libs {
+    if {![file exists $lib]} { error "settings: $lib of the updated kit does not exist" }
+  }
+  foreach {corner tag} {slow SS typical TT fast FF} {
+    dict set corner_libs $corner [concat [lmap lib $slow_libs { string map [list _SS_ _${tag}_] $lib }] $macro_libs]
+  }
+  set file [open $flow_kit/dont_use.txt]
+  set banned [split [string trim [read $file]]]
+  close $file
+  if {![llength $banned]} { error "settings: $flow_kit/dont_use.txt names no banned cell" }
+  lappend dont_use {*}$banned
+}

@@ -27,7 +27,7 @@ puts -nonewline $sdc_messages
 if {[regexp -line {^\[WARNING STA-[0-9]+\].*$} $sdc_messages warning]} {
   error "constraints: $warning"
 }
-source $platform_dir/setRC.tcl
+source $layer_rc
 set_dont_use $dont_use
 
 # M8 and M9 carry the mesh only and have no resistance in the platform

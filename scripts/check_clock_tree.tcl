@@ -26,7 +26,7 @@ read_def $::env(CLOCK_TREE_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+source $layer_rc
 if {[info exists ::env(CLOCK_TREE_SPEF)] && $::env(CLOCK_TREE_SPEF) ne ""} {
   read_spef $::env(CLOCK_TREE_SPEF)
   set parasitics "extracted"

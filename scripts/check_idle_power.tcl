@@ -22,7 +22,7 @@ foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib [concat [lmap lib $slow_libs { string map {_SS_ _TT_} $lib }] $macro_libs] { read_liberty $lib }
 read_def $::env(IDLE_POWER_DEF)
 read_sdc $::env(IDLE_POWER_SDC)
-source $platform_dir/setRC.tcl
+source $layer_rc
 if {[info exists ::env(IDLE_POWER_SPEF)] && $::env(IDLE_POWER_SPEF) ne ""} {
   read_spef $::env(IDLE_POWER_SPEF)
   puts "      parasitics extracted"

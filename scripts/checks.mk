@@ -9,7 +9,7 @@ FINAL_NETLIST := $(BUILD)/final/$(DESIGN).v
 CHECK_DEF     ?= $(firstword $(wildcard $(FINAL_DEF)) $(BUILD)/place/placed.def)
 CHECK_NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST)) $(BUILD)/place/placed.v)
 # The sign-off run's own extraction, once it is newer than the final layout
-PARASITICS    := build/signoff/$(DESIGN)/parasitics
+PARASITICS    ?= build/signoff/$(DESIGN)/parasitics
 fresh_spef     = $(shell f=$(PARASITICS)/$(1).spef; [ -f $(FINAL_DEF) ] && [ $$f -nt $(FINAL_DEF) ] && echo $$f)
 CLOCK_SPEF    ?= $(call fresh_spef,SS)
 POWER_SPEF    ?= $(call fresh_spef,TT)
@@ -50,7 +50,7 @@ $(CHECKS)/models/kit_cells.v: scripts/kit_models.tcl
 	@mkdir -p $(@D)
 	tclsh scripts/kit_models.tcl $@
 
-POWER_BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+POWER_BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
 POWER_SOURCES = $(CHECKS)/models/kit_cells.v scripts/sequential_cells.sv $(wildcard rtl/macros/fake*.sv) \
   $(CHECK_NETLIST) $(POWER_BENCH) scripts/power_window.sv
 
@@ -62,7 +62,7 @@ $(POWER)/sim: $(POWER_SOURCES)
 	  --output-groups 4 --output-split-cfuncs 1000 --Mdir $(@D)/obj -o ../sim $(POWER_SOURCES) \
 	  > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
-POWER_RUN = $(POWER)/sim +verilator+seed+1 +verilator+rand+reset+2 +test=workload +period_ns=0.909
+POWER_RUN = $(POWER)/sim +verilator+seed+1 +verilator+rand+reset+2 +test=workload +period_ns=$(CORE_PERIOD_NS)
 
 # A bench failure on the netlist is printed, not hidden: the activity still stands, but
 # the gate-level run of the sign-off command will fail on it too.

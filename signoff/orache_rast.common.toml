@@ -1,15 +1,7 @@
-design = "design.json"
+# Shared by release 1.0 (frozen and ECO) and the 1.2 GHz grade. The design description,
+# the modes' constraints and the shift-mode budgets of the functional ports differ per
+# grade and sit in each level's own configuration.
 related_clocks = [["core_clk", "cfg_clk"]]
-
-# MODES
-
-[[mode]]
-name = "func"
-sdc = ["constraints/orache_rast_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/orache_rast_shift.sdc"]
 
 # MACROS
 
@@ -67,34 +59,6 @@ reason = "byte offsets of 32-bit registers, protection bits that the register fi
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
-
-# SHIFT-MODE PORT BUDGETS
-# Functional ports keep their functional budgets while the chains shift, since they still
-# reach the macros and the clock-gate enables in that mode.
-
-[[timing.port]]
-name = "tri_*"
-modes = ["shift"]
-input_ns = [0.0, 0.364]
-output_ns = [0.0, 0.364]
-
-[[timing.port]]
-name = "depth_*"
-modes = ["shift"]
-input_ns = [0.0, 0.455]
-output_ns = [0.0, 0.455]
-
-[[timing.port]]
-name = "stamp*"
-modes = ["shift"]
-input_ns = [0.0, 0.409]
-output_ns = [0.0, 0.409]
-
-[[timing.port]]
-name = "axi_*"
-modes = ["shift"]
-input_ns = [0.0, 1.0]
-output_ns = [0.0, 1.0]
 
 # FUNCTIONAL-MODE SCAN PORTS
 # The chains carry no data in functional mode; the SDC gives the scan ports a token 100 ps.

@@ -1,4 +1,4 @@
-include = ["signoff/orache_rast.limits.toml", "signoff/orache_rast.common.toml"]
+include = ["signoff/orache_rast.limits.toml", "signoff/orache_rast.common.toml", "signoff/orache_rast.release.toml"]
 
 [files]
 synth = "build/flow/synth/orache_rast.v"

@@ -1,4 +1,4 @@
-include = ["signoff/orache_rast.limits.toml", "signoff/orache_rast.common.toml"]
+include = ["signoff/orache_rast.limits.toml", "signoff/orache_rast.common.toml", "signoff/orache_rast.release.toml"]
 
 # The ECO database by default; -D layout=build/flow/final times the frozen database at the
 # updated kit

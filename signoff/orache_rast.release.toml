@@ -1,0 +1,43 @@
+# RELEASE 1.0
+# What the frozen and the ECO configuration share and the 1.2 GHz grade does not: the design
+# description at 0.909 / 1.818 ns, the constraints of both modes and the shift-mode budgets
+# of the functional ports at release 1.0's functional figures.
+design = "design.json"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/orache_rast_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/orache_rast_shift.sdc"]
+
+# SHIFT-MODE PORT BUDGETS
+# Functional ports keep their functional budgets while the chains shift, since they still
+# reach the macros and the clock-gate enables in that mode.
+
+[[timing.port]]
+name = "tri_*"
+modes = ["shift"]
+input_ns = [0.0, 0.364]
+output_ns = [0.0, 0.364]
+
+[[timing.port]]
+name = "depth_*"
+modes = ["shift"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = "stamp*"
+modes = ["shift"]
+input_ns = [0.0, 0.409]
+output_ns = [0.0, 0.409]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
