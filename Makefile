@@ -22,7 +22,7 @@ include scripts/checks.mk
 include flow/kit.mk
 
 .PHONY: all synth floorplan place picture check-floorplan check-floorplan-bad check-address-map probe-throughput equivalence early bench ci clean FORCE
-.PHONY: cts route final gds picture-final timing equivalence-final signoff handoff worst-paths check-handoff-sdc-bad
+.PHONY: cts route final gds picture-final timing equivalence-final signoff handoff worst-paths check-handoff-sdc-bad check-model-bad
 .DELETE_ON_ERROR:
 
 all: place
@@ -217,6 +217,14 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_SESSION := flow/settings.tcl flow/handoff_session.tcl
 
+# The model check times each mode and corner twice, the block's database and a wrapper
+# around the model alone, and compares each port's slack
+MODEL_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode)_%))
+MODEL_TOLERANCE ?= 2.0
+MODEL_SESSION := $(HANDOFF_SESSION) flow/model_check.tcl
+model_mode = $(word 1,$(subst _, ,$(1)))
+model_corner = $(word 2,$(subst _, ,$(1)))
+
 KIT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 KIT_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 KIT_LIBS_slow := $(SLOW_LIBS) $(MACRO_LIBS)
@@ -272,6 +280,29 @@ $(HANDOFF)/$(1)/check_%/check_sdc.rpt: $(HANDOFF)/$(1)/$(DESIGN)_%.sdc flow/chec
 	  FLOW_SPEF=$(HANDOFF)/$(1)/$(DESIGN)_slow.spef FLOW_SDC=$$< FLOW_FIGURES=$(HANDOFF)/$(1)/freeze_$$*/figures.txt)
 	cat $$@
 
+# MODEL CHECK
+.PHONY: model-check-$(1)
+model-check-$(1): $(foreach check,$(MODEL_CHECKS),$(HANDOFF)/$(1)/model_check/$(check)/block/slacks.txt \
+  $(HANDOFF)/$(1)/model_check/$(check)/model/slacks.txt) flow/model_check.py
+	python3 flow/model_check.py compare --tolerance $(MODEL_TOLERANCE) --report $(HANDOFF)/$(1)/model_check/model_check.rpt \
+	  $(MODEL_CHECKS:%=$(HANDOFF)/$(1)/model_check/%)
+
+$(HANDOFF)/$(1)/model_check/wrapper.v: $(HANDOFF)/$(1)/$(DESIGN).v flow/model_check.py
+	@mkdir -p $$(@D)
+	python3 flow/model_check.py wrapper $$< $(DESIGN) > $$@
+
+$(HANDOFF)/$(1)/model_check/%/block/slacks.txt: $$($(2)_DB) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(DESIGN)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(DESIGN)_$(mode).sdc) $(MODEL_SESSION)
+	@mkdir -p $$(@D)
+	$$(call layout,flow/model_check.tcl,$$(@D),$$($(2)_KIT) FLOW_CORNER=$$(call model_corner,$$*) FLOW_LIBS="$$($(2)_LIBS_$$(call model_corner,$$*))" \
+	  FLOW_SPEF=$(HANDOFF)/$(1)/$(DESIGN)_$$(call model_corner,$$*).spef FLOW_SDC=$(HANDOFF)/$(1)/$(DESIGN)_$$(call model_mode,$$*).sdc FLOW_SLACKS=$$@)
+
+$(HANDOFF)/$(1)/model_check/%/model/slacks.txt: $(HANDOFF)/$(1)/model_check/wrapper.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(DESIGN)_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(DESIGN)_$(mode).sdc) $(MODEL_SESSION)
+	@mkdir -p $$(@D)
+	$$(call layout,flow/model_check.tcl,$$(@D),FLOW_MODEL=$(HANDOFF)/$(1)/$(DESIGN)_$$(call model_corner,$$*).lib FLOW_WRAPPER=$$< \
+	  FLOW_SDC=$(HANDOFF)/$(1)/$(DESIGN)_$$(call model_mode,$$*).sdc FLOW_SLACKS=$$@)
+
 $(HANDOFF)/$(1)/$(DESIGN).v: $$($(2)_DB)
 	@mkdir -p $$(@D)
 	cp $$($(2)_NETLIST) $$@
@@ -313,6 +344,22 @@ check-handoff-sdc-bad: $(HANDOFF)/frozen/$(DESIGN)_func.sdc
 	  grep -m1 "plain constraints:" $(HANDOFF)/frozen/bad/$$case/check_sdc.log; \
 	  echo "the read-back check rejected $$case.sdc, as it must"; \
 	done
+
+# The model check must reject a copy of the slow model whose clock-to-output at tri_ready
+# is 20 ps longer, and name that port
+check-model-bad: $(HANDOFF)/frozen/model_check/func_slow/block/slacks.txt $(HANDOFF)/frozen/model_check/wrapper.v \
+  $(HANDOFF)/frozen/$(DESIGN)_slow.lib
+	@mkdir -p $(HANDOFF)/frozen/model_bad/func_slow/block $(HANDOFF)/frozen/model_bad/func_slow/model
+	python3 flow/model_check.py shift --pin tri_ready --ps 20 $(HANDOFF)/frozen/$(DESIGN)_slow.lib > $(HANDOFF)/frozen/model_bad/$(DESIGN)_slow.lib
+	cp $< $(HANDOFF)/frozen/model_bad/func_slow/block/
+	$(call layout,flow/model_check.tcl,$(HANDOFF)/frozen/model_bad/func_slow/model,FLOW_MODEL=$(HANDOFF)/frozen/model_bad/$(DESIGN)_slow.lib \
+	  FLOW_WRAPPER=$(HANDOFF)/frozen/model_check/wrapper.v FLOW_SDC=$(HANDOFF)/frozen/$(DESIGN)_func.sdc \
+	  FLOW_SLACKS=$(HANDOFF)/frozen/model_bad/func_slow/model/slacks.txt)
+	@if python3 flow/model_check.py compare --tolerance $(MODEL_TOLERANCE) --report $(HANDOFF)/frozen/model_bad/model_check.rpt \
+	  $(HANDOFF)/frozen/model_bad/func_slow > /dev/null; then echo "the model check passed the shifted model"; exit 1; fi
+	@grep "^failure tri_ready " $(HANDOFF)/frozen/model_bad/model_check.rpt || { echo "the model check did not name tri_ready"; exit 1; }
+	@tail -1 $(HANDOFF)/frozen/model_bad/model_check.rpt
+	@echo "the model check rejected the shifted model at tri_ready, as it must"
 
 # CHECKS
 check-floorplan: $(BUILD)/place/placed.odb

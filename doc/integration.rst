@@ -134,3 +134,62 @@ Note the following on both sets:
   files are the more pessimistic ones.
 * The abstract blocks every layer over the whole die and carries no antenna values, so
   the top's antenna check cannot see the nets that cross the block's edge.
+
+Model check
+-----------
+
+``make model-check-frozen`` and ``make model-check-eco`` check each set's Liberty models
+against the block itself. For each mode and corner, one session times the routed
+database with that corner's Liberty of the set's kit and the set's SPEF of that corner,
+and a second session links a wrapper with the block's port names and one instance of the
+model cell against that corner's model alone. Both read the set's plain SDC of the mode,
+one corner a session, and record the worst setup and hold slack of every port. The model
+is in error at a port by the difference between the two slacks.
+
+* Both sessions leave out the driving cells, since the models were written without them.
+  The wrapper session also leaves out ``current_design`` and the derates of the SRAM
+  cells, which its library does not hold. No port path of the block passes an SRAM, so
+  those derates change no port's slack.
+* A port timed in one session only, a figure that does not parse or a missing file fails
+  the check. The clock ports are not compared, since in the block their slack is that of
+  every path their clock launches.
+* The tolerance is 2 ps on either side of each port. Table interpolation in the models
+  gave at most 0.83 ps, and 2 ps stays well inside the 5 ps setup and 12 ps hold margins
+  that the block was closed with. ``make check-model-bad`` raises the slow model's
+  clock-to-output at ``tri_ready`` by 20 ps, and the check must fail there.
+
+Run M1 checked both release 1.0 sets in both modes, each set in under half a minute. The
+two modes give the same differences. The largest difference at each corner, leaving out
+the reset inputs (a negative difference means the model is pessimistic):
+
+===========  ===================================  ===================================
+corner       frozen                               ECO
+===========  ===================================  ===================================
+slow         -0.83 ps, ``axi_araddr[2]`` setup    -0.75 ps, ``scan_out[5]`` setup
+typical      -0.55 ps, ``scan_out[3]`` setup      -0.61 ps, ``tri_ready`` setup
+fast         -0.36 ps, ``scan_out[5]`` setup      -0.39 ps, ``scan_out[6]`` setup
+===========  ===================================  ===================================
+
+No model slack is more than 0.011 ps above the block's. Both sets still fail the check,
+at ``core_rst_n`` and ``cfg_rst_n`` only:
+
+=============  ============  ===========  ===========  ===========
+set            reset input   slow         typical      fast
+=============  ============  ===========  ===========  ===========
+frozen         core_rst_n    +224.3 ps    +165.4 ps    +132.2 ps
+frozen         cfg_rst_n     +193.5 ps    +141.9 ps    +112.0 ps
+ECO            core_rst_n    +230.9 ps    +170.0 ps    +135.7 ps
+ECO            cfg_rst_n     +195.5 ps    +143.3 ps    +113.0 ps
+=============  ============  ===========  ===========  ===========
+
+The SDC budgets the reset inputs with ``set_max_delay -ignore_clock_latency``, while the
+models fold the clock insertion delay into the setup arc of every input. A latency-free
+budget on the model therefore gains that delay. With the same budget counted from the
+clock, both sessions agree within 0.01 ps at the slow corner of the frozen set. The top
+should time the model's reset inputs against their clocks, or take the insertion delay
+off a latency-free budget.
+
+The models' clock-to-output arcs carry no derate. Without the SDC's 5% late and early
+derates on the model cell, the outputs of the frozen set come out 19 to 32 ps optimistic
+in setup and 17 to 30 ps in hold at the slow corner, so the top must derate the model as
+the block was derated.
