@@ -324,7 +324,7 @@ FROZEN_GDS ?= $(FINAL).gds
 FROZEN_NETLIST ?= $(FINAL).v
 $(eval $(call handoff_views,frozen,FROZEN))
 
-handoff: handoff-frozen handoff-eco
+handoff: handoff-frozen handoff-eco model-check-frozen model-check-eco
 
 # The read-back check must reject a plain file that names a port the design lacks, a file
 # that still sources the sign-off helper, and one whose budgets count from the ideal clock

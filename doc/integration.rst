@@ -158,9 +158,17 @@ is in error at a port by the difference between the two slacks.
   that the block was closed with. ``make check-model-bad`` raises the slow model's
   clock-to-output at ``tri_ready`` by 20 ps, and the check must fail there.
 
-Run M1 checked both release 1.0 sets in both modes, each set in under half a minute. The
-two modes give the same differences. The largest difference at each corner, leaving out
-the reset inputs (a negative difference means the model is pessimistic):
+A Liberty arc counts the clock insertion delay into the setup of an input, so a model
+cannot carry the reset inputs' ``set_max_delay -ignore_clock_latency`` bounds. On the model
+such a bound gains the insertion delay: at the slow corner ``core_rst_n`` came out 224.3 ps
+(frozen) and 230.9 ps (ECO) better than on the block, and ``cfg_rst_n`` 193.5 ps and
+195.5 ps. The check therefore times these bounds with the clock latency in both sessions,
+and the top must time the models' reset inputs the same way, against their clocks, or
+take the insertion delay off a latency-free bound.
+
+Run M1 checked both release 1.0 sets in both modes, each set in under half a minute, and
+both pass. The two modes give the same differences. The largest difference at each corner
+(a negative difference means the model is pessimistic):
 
 ===========  ===================================  ===================================
 corner       frozen                               ECO
@@ -170,24 +178,9 @@ typical      -0.55 ps, ``scan_out[3]`` setup      -0.61 ps, ``tri_ready`` setup
 fast         -0.36 ps, ``scan_out[5]`` setup      -0.39 ps, ``scan_out[6]`` setup
 ===========  ===================================  ===================================
 
-No model slack is more than 0.011 ps above the block's. Both sets still fail the check,
-at ``core_rst_n`` and ``cfg_rst_n`` only:
-
-=============  ============  ===========  ===========  ===========
-set            reset input   slow         typical      fast
-=============  ============  ===========  ===========  ===========
-frozen         core_rst_n    +224.3 ps    +165.4 ps    +132.2 ps
-frozen         cfg_rst_n     +193.5 ps    +141.9 ps    +112.0 ps
-ECO            core_rst_n    +230.9 ps    +170.0 ps    +135.7 ps
-ECO            cfg_rst_n     +195.5 ps    +143.3 ps    +113.0 ps
-=============  ============  ===========  ===========  ===========
-
-The SDC budgets the reset inputs with ``set_max_delay -ignore_clock_latency``, while the
-models fold the clock insertion delay into the setup arc of every input. A latency-free
-budget on the model therefore gains that delay. With the same budget counted from the
-clock, both sessions agree within 0.01 ps at the slow corner of the frozen set. The top
-should time the model's reset inputs against their clocks, or take the insertion delay
-off a latency-free budget.
+No model slack is more than 0.011 ps above the block's. The reset inputs' latency-free
+bounds were compared first as written, which failed both sets at those two ports only, as
+above.
 
 The models' clock-to-output arcs carry no derate. Without the SDC's 5% late and early
 derates on the model cell, the outputs of the frozen set come out 19 to 32 ps optimistic

@@ -69,22 +69,22 @@ foreach {check side} $checks {
   set paths [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1]
   if {![llength $paths]} { error "end groups: no $check path" }
   set tables [dict create end [dict create] start [dict create]]
-  foreach path $paths {
-    set points [get_property $path points]
-    set slack [get_property $path slack]
+  foreach timed $paths {
+    set points [get_property $timed points]
+    set slack [get_property $timed slack]
     set keys [list end [end_group [get_property [lindex $points end] pin]]]
     set from [start_group [get_property [lindex $points 0] pin]]
     if {$from ne {}} { lappend keys start $from }
     foreach {table group} $keys {
       if {![dict exists $tables $table $group]} {
-        dict set tables $table $group [dict create ends 0 tns 0.0 failing 0 short 0 worst $slack path $path]
+        dict set tables $table $group [dict create ends 0 tns 0.0 failing 0 short 0 worst $slack path $timed]
       }
       set entry [dict get $tables $table $group]
       dict with entry {
         incr ends
         if {$slack < 0} { set tns [expr {$tns + $slack}]; incr failing }
         if {$slack < $margin} { incr short }
-        if {$slack < $worst} { set worst $slack; set path $path }
+        if {$slack < $worst} { set worst $slack; set path $timed }
       }
       dict set tables $table $group $entry
     }

@@ -30,6 +30,16 @@ foreach pattern $left_out {
   set kept [lsearch -all -inline -not -regexp $kept $pattern]
   lappend counts "[expr {$before - [llength $kept]}] '$pattern'"
 }
+# A Liberty arc counts the clock's insertion delay into the setup of an input, so it cannot
+# carry a bound that ignores clock latency. The reset inputs' bounds are timed with the
+# latency in both sessions, as a top must time them on the model.
+set bounds 0
+set kept [lmap line $kept {
+  if {[regsub {^(\s*set_max_delay\s.*)-ignore_clock_latency\s+} $line {\1} line]} { incr bounds }
+  set line
+}]
+lappend counts "-ignore_clock_latency dropped from $bounds bounds"
+
 set sdc $out/constraints.sdc
 set file [open $sdc w]
 puts -nonewline $file [join $kept \n]
