@@ -21,7 +21,7 @@ $(KIT)/kit.rpt: $(KIT)/inputs.sha
 
 # $(call kit_check,TECH_LEF,LIBS,OUT)
 kit_check = mkdir -p $(3) && ( KIT_TECH_LEF=$(1) KIT_LIBS="$(2)" \
-  $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/kit_check.tcl > $(3)/kit_check.log 2>&1; \
+  $(LAYPNR) -exit -no_init -no_splash -threads 4 flow/kit_check.tcl > $(3)/kit_check.log 2>&1; \
   status=$$?; grep -h "^      \|^PASS\|^FAIL\|ERROR" $(3)/kit_check.log; exit $$status )
 
 # Every corner's Liberty read back by the timer, without a banned cell
@@ -33,7 +33,9 @@ $(KIT)/check/kit_check.rpt: $(KIT)/kit.rpt flow/kit_check.tcl
 
 # CAPACITANCE BEFORE AND AFTER
 # Both kits extract the probe wires, and the frozen routed design once its DEF exists.
-# The Liberty only gives the layer RC its units.
+# The Liberty only gives the layer RC its units. OpenROAD extracts, since its result
+# matches the sign-off's extraction net for net, and the router's extraction drops the
+# probe's wires, which have no pins.
 KIT_COMPARE  := build/kit_compare
 FROZEN_DEF   ?= $(BUILD)/final/$(DESIGN).def
 KIT_UNITS    := $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz

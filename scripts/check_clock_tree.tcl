@@ -1,4 +1,4 @@
-# openroad passes no arguments to a script, so the inputs come as CLOCK_TREE_DEF,
+# The layout tool passes no arguments to a script, so the inputs come as CLOCK_TREE_DEF,
 # CLOCK_TREE_SDC and, once the layout is routed and extracted, CLOCK_TREE_SPEF.
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set limits {core_clk 350.0 cfg_clk 420.0}

@@ -1,4 +1,4 @@
-# openroad passes no arguments to a script, so the inputs come as IDLE_POWER_DEF,
+# The layout tool passes no arguments to a script, so the inputs come as IDLE_POWER_DEF,
 # IDLE_POWER_SDC, IDLE_POWER_LOAD and IDLE_POWER_IDLE (the activity of the two windows of
 # the workload run, SAIF from the netlist simulation), IDLE_POWER_SCOPE (the netlist's
 # instance in the bench) and, once extracted, IDLE_POWER_SPEF.
