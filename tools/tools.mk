@@ -34,6 +34,12 @@ synthesize = TOP=$(DESIGN) RTL_FILES="$(RTL_FILES)" SDC=$(SDC_FUNC) LIBS="$(SYNT
   $(GATESYN) --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
   || { tail -20 $(1)/synth.log; exit 1; }
 
+# SCRIPTS IN A SESSION
+# The own checks and the kit's read-back run a script in a session of four threads, with
+# the whole log on standard output; the kit comparison's extraction stays with openroad.
+LAYOUT_SCRIPT   = $(LAYPNR) -exit -no_init -no_splash -threads 4
+OPENROAD_SCRIPT = $(OPENROAD) -no_init -no_splash -exit -threads 4
+
 # LAYOUT STAGES
 # $(call layout,SCRIPT,OUT,INPUT VARIABLE)
 layout = FLOW_SDC=$(SDC_FUNC) FLOW_OUT=$(2) $(3) \
