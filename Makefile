@@ -232,10 +232,12 @@ KIT_LIBS_typical := $(subst _SS_,_TT_,$(SLOW_LIBS)) $(MACRO_LIBS)
 KIT_LIBS_fast := $(subst _SS_,_FF_,$(SLOW_LIBS)) $(MACRO_LIBS)
 
 # The views of database SET_DB in $(HANDOFF)/NAME. SET_DB, SET_DEF, SET_GDS and
-# SET_NETLIST must be set, and SET_TECH_LEF, SET_RULES and SET_LIBS_<corner> default to
-# the installed kit.
+# SET_NETLIST must be set, SET_TECH_LEF, SET_RULES and SET_LIBS_<corner> default to the
+# installed kit, and SET_SDC_<mode> to release 1.0's constraints.
 # $(eval $(call handoff_views,NAME,SET))
 define handoff_views
+$(2)_SDC_func ?= $$(SDC_FUNC)
+$(2)_SDC_shift ?= $$(SDC_SHIFT)
 $(2)_TECH_LEF ?= $$(KIT_TECH_LEF)
 $(2)_RULES ?= $$(KIT_RULES)
 $(2)_LIBS_slow ?= $$(KIT_LIBS_slow)
@@ -250,10 +252,11 @@ handoff-$(1): $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(DESIGN)_$(co
 	@cd $(HANDOFF)/$(1) && ls -l $(DESIGN)*
 
 $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/%/inputs.sha): $(HANDOFF)/$(1)/%/inputs.sha: $$($(2)_DB) FORCE
-	$$(call stamp,$$($(2)_DB) $(SDC_FUNC) $(HANDOFF_SESSION) flow/handoff.tcl $$($(2)_TECH_LEF) $$($(2)_RULES) $$($(2)_LIBS_$$*))
+	$$(call stamp,$$($(2)_DB) $$($(2)_SDC_func) $(HANDOFF_SESSION) flow/handoff.tcl $$($(2)_TECH_LEF) $$($(2)_RULES) $$($(2)_LIBS_$$*))
 
 $(HANDOFF)/$(1)/$(DESIGN)_%.lib $(HANDOFF)/$(1)/$(DESIGN)_%.spef: $(HANDOFF)/$(1)/%/inputs.sha
-	$$(call layout,flow/handoff.tcl,$(HANDOFF)/$(1)/$$*,$$($(2)_KIT) FLOW_CORNER=$$* FLOW_LIBS="$$($(2)_LIBS_$$*)" FLOW_RULES=$$($(2)_RULES))
+	$$(call layout,flow/handoff.tcl,$(HANDOFF)/$(1)/$$*,$$($(2)_KIT) FLOW_CORNER=$$* FLOW_LIBS="$$($(2)_LIBS_$$*)" FLOW_RULES=$$($(2)_RULES) \
+	  FLOW_SDC=$$($(2)_SDC_func))
 	mv $(HANDOFF)/$(1)/$$*/$(DESIGN)_$$*.lib $(HANDOFF)/$(1)/$$*/$(DESIGN)_$$*.spef $(HANDOFF)/$(1)/
 
 $(HANDOFF)/$(1)/abstract/inputs.sha: $$($(2)_DB) FORCE
@@ -266,13 +269,13 @@ $(HANDOFF)/$(1)/$(DESIGN).lef: $(HANDOFF)/$(1)/abstract/inputs.sha
 # Port budgets are written as numbers at the slow corner, from its SPEF, and the file is
 # read back in a session of its own without the sign-off helper.
 $(HANDOFF_MODES:%=$(HANDOFF)/$(1)/freeze_%/inputs.sha): $(HANDOFF)/$(1)/freeze_%/inputs.sha: $(HANDOFF)/$(1)/$(DESIGN)_slow.spef FORCE
-	$$(call stamp,$$($(2)_DB) $$< constraints/$(DESIGN)_$$*.sdc $(HANDOFF_SESSION) flow/freeze_sdc.tcl $$($(2)_TECH_LEF) $$($(2)_LIBS_slow))
+	$$(call stamp,$$($(2)_DB) $$< $$($(2)_SDC_$$*) $(HANDOFF_SESSION) flow/freeze_sdc.tcl $$($(2)_TECH_LEF) $$($(2)_LIBS_slow))
 
 $(HANDOFF)/$(1)/$(DESIGN)_%.sdc: $(HANDOFF)/$(1)/freeze_%/inputs.sha
 	$$(call layout,flow/freeze_sdc.tcl,$(HANDOFF)/$(1)/freeze_$$*,$$($(2)_KIT) FLOW_CORNER=slow FLOW_LIBS="$$($(2)_LIBS_slow)" \
-	  FLOW_SPEF=$(HANDOFF)/$(1)/$(DESIGN)_slow.spef FLOW_SDC=constraints/$(DESIGN)_$$*.sdc)
+	  FLOW_SPEF=$(HANDOFF)/$(1)/$(DESIGN)_slow.spef FLOW_SDC=$$($(2)_SDC_$$*))
 	grep "^source constraints" $(HANDOFF)/$(1)/freeze_$$*/freeze_sdc.log
-	mv $(HANDOFF)/$(1)/freeze_$$*/$(DESIGN)_$$*.sdc $$@
+	mv $(HANDOFF)/$(1)/freeze_$$*/$$(notdir $$($(2)_SDC_$$*)) $$@
 
 $(HANDOFF)/$(1)/check_%/check_sdc.rpt: $(HANDOFF)/$(1)/$(DESIGN)_%.sdc flow/check_sdc.tcl $(HANDOFF_SESSION)
 	@mkdir -p $$(@D)
@@ -416,10 +419,11 @@ bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # WHOLE SIGN-OFF
-# The frozen layout through the whole sign-off command, then its own checks beside the late
-# kit update's ECO and its sign-off. Every part runs even if one before it fails, and any
-# failure fails the target. The two sign-off runs never overlap. SIGNOFF_FLAGS=--record
-# writes both runs' figures to runs/signoff.csv.
+# Release 1.0's frozen layout through the whole sign-off command, then its own checks beside
+# the late kit update's ECO and its sign-off, then the 1.2 GHz grade's flow, sign-off and
+# own checks. Every part runs even if one before it fails, and any failure fails the
+# target. The sign-off runs never overlap. SIGNOFF_FLAGS=--record writes each run's
+# figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
@@ -428,6 +432,7 @@ signoff: final
 	$(MAKE) signoff-eco || status=1; \
 	wait $$checks || status=1; \
 	cat build/checks.log; \
+	$(MAKE) signoff-grade || status=1; \
 	exit $$status
 
 ci:

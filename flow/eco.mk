@@ -66,7 +66,7 @@ eco-round:
 eco: kit $(FINAL).odb
 	@$(MAKE) --no-print-directory $(ECO)/round_0/shift/eco_shift.rpt
 	@last=$$(( $(call eco_count,0,misses) + $(call eco_count,0,short) )) || exit 1; \
-	echo "eco: round 0 (frozen database, updated kit): $(call eco_count,0,misses) misses, $(call eco_count,0,short) short of the margins"; \
+	echo "eco: round 0 (the routed database at the updated kit): $(call eco_count,0,misses) misses, $(call eco_count,0,short) short of the margins"; \
 	round=1; \
 	while :; do \
 	  $(MAKE) --no-print-directory eco-round ECO_ROUND=$$round || exit 1; \

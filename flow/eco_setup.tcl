@@ -65,7 +65,7 @@ if {[regexp -line {^\[WARNING STA-[0-9]+\].*$} $messages warning]} {
   error "constraints: $warning"
 }
 set_propagated_clock [all_clocks]
-set mode [string map [list ${design}_ {}] [file rootname [file tail $::env(FLOW_SDC)]]]
+set mode [lindex [split [file rootname [file tail $::env(FLOW_SDC)]] _] end]
 
 # WIRES
 source $kit/setRC.tcl

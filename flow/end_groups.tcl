@@ -60,7 +60,7 @@ proc end_group {pin} {
   return "registers: $unit"
 }
 
-set mode [string map [list ${design}_1200_ {} ${design}_ {}] [file rootname [file tail $::env(FLOW_SDC)]]]
+set mode [lindex [split [file rootname [file tail $::env(FLOW_SDC)]] _] end]
 set report [open $::env(FLOW_OUT)/end_groups_${mode}_${tag}.rpt w]
 puts $report "END GROUPS ($mode, $tag)"
 set checks [expr {$corner eq "slow" ? {setup max hold min} : {hold min}}]

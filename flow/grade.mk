@@ -2,14 +2,16 @@
 # The released flow and RTL at 0.833 ns in the updated kit, in a build folder of its own:
 # 'make grade-TARGET' runs TARGET of this Makefile with the grade's design description,
 # constraints and kit (grade-synth, grade-place, grade-final, grade-checks and so on).
-# The die, pins and macro places are release 1.0's, since settings.tcl fixes them.
+# The die, pins and macro places are release 1.0's, since settings.tcl fixes them. The
+# routed database closes in the ECO rounds of flow/eco.mk (make grade-eco), which repair
+# what the extraction leaves under the margins, and build/grade/eco/final is the grade's.
 GRADE       := $(DESIGN)_1200
 GRADE_BUILD := build/grade
 GRADE_VARS   = BUILD=$(GRADE_BUILD) DESIGN_JSON=design_1200.json FLOW_KIT=$(KIT) \
   SDC_FUNC=constraints/$(GRADE)_func.sdc SDC_SHIFT=constraints/$(GRADE)_shift.sdc \
   SYNTH_LIBS="$(addprefix $(KIT)/lib/,$(KIT_LIB_NAMES)) $(MACRO_LIBS)" \
   SYNTH_DONT_USE="$(SYNTH_DONT_USE) $$(tr -s "\n" " " < $(KIT)/dont_use.txt)" \
-  CHECKS=build/checks_1200 PARASITICS=build/signoff/$(GRADE)/parasitics
+  ECO=$(GRADE_BUILD)/eco CHECKS=build/checks_1200 PARASITICS=build/signoff/$(GRADE)/parasitics
 
 .PHONY: signoff-grade checks-grade
 
@@ -17,9 +19,12 @@ grade-%: kit
 	$(MAKE) --no-print-directory $* $(GRADE_VARS)
 
 # GRADE SIGN-OFF
-# The sign-off command on the grade's configuration and, after it, the project's own checks
-# on the grade's layout with that run's extraction; both run even if one fails.
-signoff-grade: grade-final
+# The sign-off command on the grade's configuration, then the project's own checks on the
+# grade's final layout with its last round's extraction at the updated kit; both run even
+# if one fails.
+GRADE_FINAL := $(GRADE_BUILD)/eco/final/$(DESIGN)
+
+signoff-grade: grade-eco
 	@status=0; \
 	$(SIGNOFF) run signoff/$(GRADE).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks-grade > build/checks_1200.log 2>&1 || status=1; \
@@ -28,7 +33,26 @@ signoff-grade: grade-final
 
 checks-grade: kit
 	@status=0; \
-	$(MAKE) --no-print-directory checks $(GRADE_VARS) || status=1; \
-	tclsh scripts/check_banned_cells.tcl $(GRADE_BUILD)/final/$(DESIGN).v || status=1; \
-	tclsh scripts/check_banned_cells.tcl $(GRADE_BUILD)/final/$(DESIGN).def || status=1; \
+	$(MAKE) --no-print-directory checks $(GRADE_VARS) FINAL_DEF=$(GRADE_FINAL).def FINAL_NETLIST=$(GRADE_FINAL).v \
+	  CHECK_DEF=$(GRADE_FINAL).def CHECK_NETLIST=$(GRADE_FINAL).v TREE_DEF=$(GRADE_FINAL).def \
+	  CLOCK_SPEF=$(GRADE_FINAL).spef POWER_SPEF=$(GRADE_FINAL).spef || status=1; \
+	tclsh scripts/check_banned_cells.tcl $(GRADE_FINAL).v || status=1; \
+	tclsh scripts/check_banned_cells.tcl $(GRADE_FINAL).def || status=1; \
 	exit $$status
+
+# HAND-OFF VIEWS
+# The grade's view set, from its final database in the updated kit
+GRADE_SET_DB := $(GRADE_FINAL).odb
+GRADE_SET_DEF := $(GRADE_FINAL).def
+GRADE_SET_GDS := $(GRADE_FINAL).gds
+GRADE_SET_NETLIST := $(GRADE_FINAL).v
+GRADE_SET_SDC_func := constraints/$(GRADE)_func.sdc
+GRADE_SET_SDC_shift := constraints/$(GRADE)_shift.sdc
+GRADE_SET_TECH_LEF := $(ECO_TECH_LEF)
+GRADE_SET_RULES := $(ECO_RULES)
+GRADE_SET_LIBS_slow := $(ECO_LIBS_slow)
+GRADE_SET_LIBS_typical := $(ECO_LIBS_typical)
+GRADE_SET_LIBS_fast := $(ECO_LIBS_fast)
+$(eval $(call handoff_views,grade,GRADE_SET))
+
+handoff: handoff-grade model-check-grade

@@ -21,7 +21,7 @@ $(KIT)/kit.rpt: $(KIT)/inputs.sha
 
 # $(call kit_check,TECH_LEF,LIBS,OUT)
 kit_check = mkdir -p $(3) && ( KIT_TECH_LEF=$(1) KIT_LIBS="$(2)" \
-  $(LAYPNR) -exit -no_init -no_splash -threads 4 flow/kit_check.tcl > $(3)/kit_check.log 2>&1; \
+  $(LAYOUT_SCRIPT) flow/kit_check.tcl > $(3)/kit_check.log 2>&1; \
   status=$$?; grep -h "^      \|^PASS\|^FAIL\|ERROR" $(3)/kit_check.log; exit $$status )
 
 # Every corner's Liberty read back by the timer, without a banned cell
@@ -46,7 +46,7 @@ KIT_CELL_LEFS = $(filter-out $(KIT_TECH_LEF),$(CELL_LEFS))
 # $(call kit_extract,KIT VARIABLES,DEF,OUT)
 kit_extract = mkdir -p $(3) && FLOW_OUT=$(3) $(1) KIT_LIBERTY=$(KIT_UNITS) KIT_DEF=$(2) \
   KIT_LEFS="$(if $(2),$(KIT_CELL_LEFS))" KIT_SPEF=$(3)/extracted.spef \
-  $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/kit_extract.tcl > $(3)/extract.log 2>&1 \
+  $(OPENROAD_SCRIPT) flow/kit_extract.tcl > $(3)/extract.log 2>&1 \
   || { tail -20 $(3)/extract.log; exit 1; }
 
 kit-compare: $(KIT)/kit.rpt flow/kit_extract.tcl flow/kit_compare.tcl

@@ -36,7 +36,7 @@ check-utilization:
 check-clock-tree:
 	@mkdir -p $(CHECKS)/clock_tree
 	CLOCK_TREE_DEF=$(TREE_DEF) CLOCK_TREE_SDC=$(SDC_FUNC) CLOCK_TREE_SPEF=$(CLOCK_SPEF) \
-	  $(LAYPNR) -exit -no_init -no_splash -threads 4 scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree/check.log 2>&1; \
+	  $(LAYOUT_SCRIPT) scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree/check.log 2>&1; \
 	  status=$$?; grep "^FIGURE\|^PASS\|^FAIL\|sinks, " $(CHECKS)/clock_tree/check.log; exit $$status
 
 # IDLE POWER
@@ -91,7 +91,7 @@ $(POWER)/idle.saif: $(POWER)/until_idle_start_ns.saif $(POWER)/until_idle_end_ns
 check-idle-power: $(POWER)/load.saif $(POWER)/idle.saif
 	IDLE_POWER_DEF=$(CHECK_DEF) IDLE_POWER_SDC=$(SDC_FUNC) IDLE_POWER_SPEF=$(POWER_SPEF) \
 	  IDLE_POWER_LOAD=$(POWER)/load.saif IDLE_POWER_IDLE=$(POWER)/idle.saif \
-	  $(LAYPNR) -exit -no_init -no_splash -threads 4 scripts/check_idle_power.tcl > $(POWER)/check.log 2>&1; \
+	  $(LAYOUT_SCRIPT) scripts/check_idle_power.tcl > $(POWER)/check.log 2>&1; \
 	  status=$$?; grep "^FIGURE\|^PASS\|^FAIL\|^note" $(POWER)/check.log; exit $$status
 
 # SCAN SHIFT
@@ -101,7 +101,7 @@ check-scan-shift: $(CHECKS)/models/kit_cells.v
 # RESET X-STATE
 # The RTL from unknown registers in the four-state simulator; four_state_sim comes from
 # tools/tools.mk. The run must print its own PASS line, so a missing simulator fails.
-RESET_SOURCES = $(wildcard $(1)/macros/*.sv) $(addprefix $(1)/,$(notdir $(RTL_FILES))) tests/reset_xstate_tb.sv
+RESET_SOURCES = $(patsubst rtl/%,$(1)/%,$(wildcard rtl/macros/*.sv)) $(addprefix $(1)/,$(notdir $(RTL_FILES))) tests/reset_xstate_tb.sv
 
 # $(call reset_xstate,RTL_DIR,OUT)
 define reset_xstate
@@ -140,10 +140,10 @@ check-own-bad: $(CHECKS)/models/kit_cells.v
 	$(call must_fail,slvt,tclsh scripts/check_slvt_share.tcl tests/cases/slvt_heavy.v)
 	$(call must_fail,utilization,tclsh scripts/check_utilization.tcl tests/cases/utilization_sparse.def place)
 	$(call must_fail,clock_tree,CLOCK_TREE_DEF=tests/cases/clock_no_tree.def CLOCK_TREE_SDC=tests/cases/clock_no_tree.sdc \
-	  $(LAYPNR) -exit -no_init -no_splash -threads 4 scripts/check_clock_tree.tcl)
+	  $(LAYOUT_SCRIPT) scripts/check_clock_tree.tcl)
 	$(call must_fail,idle_power,IDLE_POWER_DEF=tests/cases/clock_no_tree.def IDLE_POWER_SDC=tests/cases/clock_no_tree.sdc \
 	  IDLE_POWER_LOAD=tests/cases/idle_power_load.saif IDLE_POWER_IDLE=tests/cases/idle_power_busy.saif \
-	  IDLE_POWER_SCOPE=bench/dut $(LAYPNR) -exit -no_init -no_splash -threads 4 scripts/check_idle_power.tcl)
+	  IDLE_POWER_SCOPE=bench/dut $(LAYOUT_SCRIPT) scripts/check_idle_power.tcl)
 	$(call must_fail,scan_shift,tclsh scripts/check_scan_shift.tcl tests/cases/scan_chain_broken.v \
 	  tests/cases/scan_chain_broken.rpt $< $(CHECKS)/bad/scan_shift)
 	$(call must_fail,scan_unstitched,tclsh scripts/check_scan_shift.tcl $(CHECK_NETLIST) \

@@ -8,8 +8,8 @@ design = "design_1200.json"
 
 [files]
 synth = "build/grade/synth/orache_rast.v"
-def = "build/grade/final/orache_rast.def"
-gds = "build/grade/final/orache_rast.gds"
+def = "build/grade/eco/final/orache_rast.def"
+gds = "build/grade/eco/final/orache_rast.gds"
 
 # MODES
 
