@@ -420,18 +420,20 @@ bench:
 
 # WHOLE SIGN-OFF
 # Release 1.0's frozen layout through the whole sign-off command, then its own checks beside
-# the late kit update's ECO and its sign-off, then the 1.2 GHz grade's flow, sign-off and
-# own checks. Every part runs even if one before it fails, and any failure fails the
-# target. The sign-off runs never overlap. SIGNOFF_FLAGS=--record writes each run's
-# figures to runs/signoff.csv.
+# the late kit update's ECO and its sign-off, then the 1.2 GHz grade's sign-off and own
+# checks. The grade's flow runs beside the first sign-off. Every part runs even if one
+# before it fails, and any failure fails the target. The sign-off runs never overlap.
+# SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
+	$(MAKE) grade-eco > build/grade_flow.log 2>&1 & grade=$$!; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks > build/checks.log 2>&1 & checks=$$!; \
 	$(MAKE) signoff-eco || status=1; \
 	wait $$checks || status=1; \
 	cat build/checks.log; \
+	wait $$grade || { status=1; tail -20 build/grade_flow.log; }; \
 	$(MAKE) signoff-grade || status=1; \
 	exit $$status
 

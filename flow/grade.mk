@@ -13,21 +13,23 @@ GRADE_VARS   = BUILD=$(GRADE_BUILD) DESIGN_JSON=design_1200.json FLOW_KIT=$(KIT)
   SYNTH_DONT_USE="$(SYNTH_DONT_USE) $$(tr -s "\n" " " < $(KIT)/dont_use.txt)" \
   ECO=$(GRADE_BUILD)/eco CHECKS=build/checks_1200 PARASITICS=build/signoff/$(GRADE)/parasitics
 
-.PHONY: signoff-grade checks-grade
+.PHONY: signoff-grade checks-grade grade-picture
 
 grade-%: kit
 	$(MAKE) --no-print-directory $* $(GRADE_VARS)
 
 # GRADE SIGN-OFF
-# The sign-off command on the grade's configuration, then the project's own checks on the
-# grade's final layout with its last round's extraction at the updated kit; both run even
-# if one fails.
+# The sign-off command on the grade's configuration and, beside it, the project's own checks
+# on the grade's final layout with its last round's extraction at the updated kit; both run
+# even if one fails. GRADE_SIGNOFF_FLAGS=--record writes the grade's figures alone.
 GRADE_FINAL := $(GRADE_BUILD)/eco/final/$(DESIGN)
 
+GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff-grade: grade-eco
 	@status=0; \
-	$(SIGNOFF) run signoff/$(GRADE).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks-grade > build/checks_1200.log 2>&1 || status=1; \
+	$(MAKE) checks-grade > build/checks_1200.log 2>&1 & checks=$$!; \
+	$(SIGNOFF) run signoff/$(GRADE).toml $(GRADE_SIGNOFF_FLAGS) || status=1; \
+	wait $$checks || status=1; \
 	cat build/checks_1200.log; \
 	exit $$status
 
@@ -56,3 +58,9 @@ GRADE_SET_LIBS_fast := $(ECO_LIBS_fast)
 $(eval $(call handoff_views,grade,GRADE_SET))
 
 handoff: handoff-grade model-check-grade
+
+# PICTURE
+grade-picture: $(GRADE_FINAL).png
+
+$(GRADE_FINAL).png: $(GRADE_FINAL).def flow/picture_final.tcl
+	$(call picture_with,flow/picture_final.tcl,$<,$@)
