@@ -15,6 +15,9 @@ SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
 FLOW_KIT ?=
 FLOW_KIT_FILES = $(if $(FLOW_KIT),$(addprefix $(FLOW_KIT)/,kit.rpt rules setRC.tcl dont_use.txt tech.lef) $(sort $(wildcard $(FLOW_KIT)/lib/*.lib)))
 FLOW_LIB  := flow/settings.tcl flow/setup.tcl $(FLOW_KIT_FILES)
+
+# With FLOW_PINS_DEF set, the floorplan copies its pins from that DEF instead of placing them
+FLOW_PINS_DEF ?=
 CORNER_LIB := flow/settings.tcl flow/corners.tcl $(FLOW_KIT_FILES)
 
 include tools/tools.mk
@@ -54,7 +57,7 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 floorplan: $(BUILD)/grid/grid.odb
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(DESIGN).v FORCE
-	$(call stamp,$(BUILD)/synth/$(DESIGN).v $(SDC_FUNC) $(FLOW_LIB) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl)
+	$(call stamp,$(BUILD)/synth/$(DESIGN).v $(SDC_FUNC) $(FLOW_LIB) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(FLOW_PINS_DEF))
 
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
 	$(call layout,flow/floorplan.tcl,$(@D),FLOW_NETLIST=$(BUILD)/synth/$(DESIGN).v)

@@ -2,12 +2,14 @@
 # The released flow and RTL at 0.833 ns in the updated kit, in a build folder of its own:
 # 'make grade-TARGET' runs TARGET of this Makefile with the grade's design description,
 # constraints and kit (grade-synth, grade-place, grade-final, grade-checks and so on).
-# The die, pins and macro places are release 1.0's, since settings.tcl fixes them. The
-# routed database closes in the ECO rounds of flow/eco.mk (make grade-eco), which repair
-# what the extraction leaves under the margins, and build/grade/eco/final is the grade's.
+# The die and macro places are release 1.0's, since settings.tcl fixes them, and the pins
+# are copied from release 1.0's floorplan. The routed database closes in the ECO rounds of
+# flow/eco.mk (make grade-eco), which repair what the extraction leaves under the margins,
+# and build/grade/eco/final is the grade's.
 GRADE       := $(DESIGN)_1200
 GRADE_BUILD := build/grade
-GRADE_VARS   = BUILD=$(GRADE_BUILD) DESIGN_JSON=design_1200.json FLOW_KIT=$(KIT) \
+GRADE_PINS  := $(BUILD)/floorplan/floorplan.def
+GRADE_VARS   = BUILD=$(GRADE_BUILD) DESIGN_JSON=design_1200.json FLOW_KIT=$(KIT) FLOW_PINS_DEF=$(GRADE_PINS) \
   SDC_FUNC=constraints/$(GRADE)_func.sdc SDC_SHIFT=constraints/$(GRADE)_shift.sdc \
   SYNTH_LIBS="$(addprefix $(KIT)/lib/,$(KIT_LIB_NAMES)) $(MACRO_LIBS)" \
   SYNTH_DONT_USE="$(SYNTH_DONT_USE) $$(tr -s "\n" " " < $(KIT)/dont_use.txt)" \
@@ -15,7 +17,7 @@ GRADE_VARS   = BUILD=$(GRADE_BUILD) DESIGN_JSON=design_1200.json FLOW_KIT=$(KIT)
 
 .PHONY: signoff-grade checks-grade grade-picture
 
-grade-%: kit
+grade-%: kit $(BUILD)/floorplan/floorplan.odb
 	$(MAKE) --no-print-directory $* $(GRADE_VARS)
 
 # GRADE SIGN-OFF

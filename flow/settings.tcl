@@ -46,6 +46,10 @@ set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
 set pin_min_distance 2                  ;# tracks
 
+# The 1.2 GHz grade takes release 1.0's pins as they stand in its floorplan (FLOW_PINS_DEF),
+# so that the top gives both the same slot
+set pin_reference [expr {[info exists ::env(FLOW_PINS_DEF)] ? $::env(FLOW_PINS_DEF) : {}}]
+
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -35,7 +35,7 @@ macro inputs: triangle store       264    -21.8     -44.5     3        3
 registers: tile queue 0            1,174  -12.2     -12.5     2        5
 registers: combine cache           902    -11.6     -11.6     1        2
 registers: tile queue 1            1,174  -6.3      -9.4      2        2
-clock-gate enables (worst, intake) 1      +2.4      0         0        1
+clock-gate enables: intake         1      +2.4      0         0        1
 registers: triangle store          132    +10.2     0         0        0
 macro inputs: depth banks          296    +54.0     0         0        0
 macro inputs: combine cache        63     +128.6    0         0        0
@@ -50,25 +50,24 @@ By start: the depth banks' read paths -58.6 ps (9 ends), stamp0_ready -10.6 ps (
 the queue regfiles' reads +2.0 ps, tri_valid +2.4 ps, stamp1_ready +6.0 ps, the triangle
 store's reads +394.9 ps.
 
-The worst path of each failing group (launch and capture clock at the pins, data delay,
-wire share, largest arc):
+The worst path of each failing group, with the launch and capture clock at the pins, the
+data delay, the wire's share of it and the largest arc:
 
-=============================  =============================================  =========================================  ======================
-group                          path                                           clocks and data                            largest arc
-=============================  =============================================  =========================================  ======================
-evaluator 1                    ``s3_depth_high[31]`` to ``s4_culled[0]``       255.6 / 211.2 ps, 752.0 ps, wire 1%        68.3 ps OA33x2
-                               (depth test and cull)
-evaluator 0                    depth bank 1 ``rd_out[2]`` to ``s4_mask[3]``    289.3 / 216.4 ps, 549.1 ps after the       67.5 ps OR5x1 (SLVT)
-                                                                              macro's 239.8 ps, wire 4%
-intake                         ``product_x_copy[14]`` to the x product of      262.0 / 217.7 ps, 747.9 ps, wire 0%        65.8 ps FAx1
-                               plane 1 (plane products)
-queue regfiles                 evaluator 0 ``s3_level[0]`` to queue 0          257.3 / 219.1 ps, 656.6 ps, wire 5%        58.4 ps AO21x2 (SLVT)
-                               regfile 1 ``wdata_in[55]`` (push)
-core control                   ``event_count[20]`` to ``counters[191]``        268.4 / 228.2 ps, 702.9 ps, wire 1%        47.6 ps BUFx2
-triangle store                 ``free_slots[63]`` to ``addr_in[0]``            255.8 / 230.5 ps, 691.3 ps, wire 6%        44.8 ps AO332x1 (SLVT)
-                               (free-list pick)
-stamp0_ready                   port to ``u_eval0.u_stamps.head[2]``            budget 375 ps, 364.6 ps, wire 2%           61.2 ps OA211x2
-=============================  =============================================  =========================================  ======================
+- Evaluator 1: ``s3_depth_high[31]`` to ``s4_culled[0]`` (depth test and cull), clocks
+  255.6 / 211.2 ps, 752.0 ps of data, wire 1%, largest arc 68.3 ps (OA33x2).
+- Evaluator 0: depth bank 1 ``rd_out[2]`` to ``s4_mask[3]``, clocks 289.3 / 216.4 ps, the
+  macro's 239.8 ps and 549.1 ps of data after it, wire 4%, largest arc 67.5 ps (OR5x1,
+  SLVT).
+- Intake: ``product_x_copy[14]`` to the x product of plane 1 (plane products), clocks
+  262.0 / 217.7 ps, 747.9 ps of data, wire 0%, largest arc 65.8 ps (FAx1).
+- Queue regfiles: evaluator 0 ``s3_level[0]`` to queue 0 regfile 1 ``wdata_in[55]`` (push),
+  clocks 257.3 / 219.1 ps, 656.6 ps of data, wire 5%, largest arc 58.4 ps (AO21x2, SLVT).
+- Core control: ``event_count[20]`` to ``counters[191]``, clocks 268.4 / 228.2 ps, 702.9 ps
+  of data, wire 1%, largest arc 47.6 ps (BUFx2).
+- Triangle store: ``free_slots[63]`` to ``addr_in[0]`` (free-list pick), clocks 255.8 /
+  230.5 ps, 691.3 ps of data, wire 6%, largest arc 44.8 ps (AO332x1, SLVT).
+- stamp0_ready: the port to ``u_eval0.u_stamps.head[2]`` against its 375 ps budget,
+  364.6 ps of data, wire 2%, largest arc 61.2 ps (OA211x2).
 
 Hold at FF is met in both modes (worst +9.8 ps in evaluator 0), but 68 ends lie under
 the flow's 12 ps margin (49 in evaluator 0, 17 in evaluator 1, one each in the intake and
@@ -87,3 +86,74 @@ What the table chose:
   289.3 ps, 73 ps after the capturing registers: the lever there is an earlier, not a
   later, bank clock.
 - The functional-mode scan_out budget (100 ps, which does not scale) keeps +215.5 ps.
+
+T1: the grade's own build
+-------------------------
+
+The grade is built from the released RTL by the released flow with three settings
+changed: the period and budgets (the grade's SDC), the updated kit for synthesis and every
+layout stage (``FLOW_KIT``: its Liberty without the banned cells, its dont-use list, layer
+RC, extraction rules and technology LEF), and the build folder. Die, pins, pin order and
+macro places are release 1.0's, since ``flow/settings.tcl`` fixes them, and the floorplan
+places the macros by the same script.
+
+The levers that T0 chose come from this build without any further setting:
+
+- Synthesis at 0.833 ns restructures the evaluator and intake chains. The worst register
+  path of evaluator 0 carries 670.6 ps of data against 752.0 ps in the release database,
+  and the SLVT share of the netlist rises from 11.5% to 13.4% (7.4% less LVT).
+- The flow's repair after the clock tree and on global routes sizes the rest.
+- The flow's macro clock trim on global routes (``flow/macro_clock_trim.tcl``) brings every
+  macro clock that arrives early up to the register mean, which is the late window that
+  T0 asked for at the triangle store. Its clock went from 77.2 ps to 15.7 ps ahead of the
+  register mean in five rounds, and the queue regfile clocks, whose read paths have little
+  room, from up to 70.1 ps to within 13.7 ps. No macro clock is moved later than the mean.
+- Depth bank 1's clock, 73 ps late against its capturing registers in T0, arrives within
+  8.2 ps of its registers' mean in the grade's tree, so the bank reads gain without an
+  earlier clock of their own.
+
+=========================  =================  =================  ===============  =========
+stage                      setup WNS / TNS    hold WNS           cells            note
+=========================  =================  =================  ===============  =========
+synthesis                  -111.7 ps          n/a                50,575           tool's own estimate
+detailed placement         -20.0 / -56.0 ps   +13.3 ps (SS)      56,169           ideal clocks, 55.2% utilization
+clock tree, before repair  -53.8 / -657.3 ps  -49.4 ps           n/r
+clock tree, after repair   -0.8 / -0.8 ps     +12.0 ps           n/r
+global routes, repaired    +11.2 ps           +10.0 ps           n/r              overflow 0
+final, flow extraction     +14.1 ps           +7.4 ps (FF)       61,967           router violations 0
+=========================  =================  =================  ===============  =========
+
+Placement to final took 6 min 16 s at eight threads. In the sign-off command's extraction
+(run T1S below) T1 meets setup at SS by +19.4 ps (evaluator 0, ``s1_b[66]`` to
+``s2_2ab[95]``, 670.6 ps of data, wire 0%) and hold at FF by +4.5 ps (combine cache). Every
+group by end meets: the queue regfile inputs by +51.3 ps, the triangle store inputs by
++63.1 ps, the depth bank reads by +44.0 ps and stamp0_ready by +39.0 ps.
+
+Hold at FF had 137 ends under the flow's 12 ps margin in the sign-off extraction and 76 in
+each mode in the flow's own. That is the release's state before its ECO, so the grade's
+routed database goes through the same post-route repair rounds (``make grade-eco``,
+``flow/eco.tcl``), which add hold buffers and resize cells on the routed database and
+route the changed nets again, until no end is short of the margins:
+
+=====  ==============  =============  =============  ========
+round  short of the    cells added    cells resized  nets
+       margins (both                                 rerouted
+       modes)
+=====  ==============  =============  =============  ========
+0      152             n/a            n/a            n/a
+1      18              75             3              156
+2      2               9              0              18
+3      0               1              0              2
+=====  ==============  =============  =============  ========
+
+After round 3 the flow's own extraction gives setup +14.07 ps at SS and hold +12.07 ps at
+FF, every end at or above the margin, with 62,052 cells. The rounds took 38, 37 and 37 s.
+
+T1S: the sign-off command on T1
+-------------------------------
+
+Before the repair rounds we ran the whole sign-off command on T1's routed database
+(``signoff run signoff/orache_rast_1200.toml``). Slack, corners, electrical, clocks of the
+tree, grid, IR, power, DRC, LVS, equivalence, gatesim, mutants, coverage and the rtl check
+all passed; the run is a trial on the database before the rounds, and the grade is signed
+off on the final database by run K6.

@@ -11,6 +11,16 @@ synth = "build/grade/synth/orache_rast.v"
 def = "build/grade/eco/final/orache_rast.def"
 gds = "build/grade/eco/final/orache_rast.gds"
 
+# RELEASE 1.0'S SLOT
+# The grade takes release 1.0's place in the top: the same die, ports, pins and pin order
+# as release 1.0's frozen database, which make signoff builds first. Logic and placement
+# are the grade's own.
+
+[frozen]
+start = "build/flow/final/orache_rast.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade is built again from the released RTL at 0.833 ns, so only the slot that the top gives it is held"
+
 # MODES
 
 [[mode]]
