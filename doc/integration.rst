@@ -166,7 +166,7 @@ such a bound gains the insertion delay: at the slow corner ``core_rst_n`` came o
 and the top must time the models' reset inputs the same way, against their clocks, or
 take the insertion delay off a latency-free bound.
 
-Run M1 checked both release 1.0 sets in both modes, each set in under half a minute, and
+Run V1 checked both release 1.0 sets in both modes, each set in under half a minute, and
 both pass. The two modes give the same differences. The largest difference at each corner
 (a negative difference means the model is pessimistic):
 

@@ -9,7 +9,7 @@ power for IR raised by 1.2 / 1.1. The grade has its own design description
 budgets as settings at the top), configuration (``signoff/orache_rast_1200.toml``) and
 build folder (``build/grade``, made by ``make grade-TARGET``).
 
-T0: release 1.0 at 0.833 ns, by end group
+Q0: release 1.0 at 0.833 ns, by end group
 -----------------------------------------
 
 Before any change we timed the ECO database of release 1.0 (run K4, commit ``66dc743``)
@@ -87,7 +87,7 @@ What the table chose:
   later, bank clock.
 - The functional-mode scan_out budget (100 ps, which does not scale) keeps +215.5 ps.
 
-T1: the grade's own build
+Q1: the grade's own build
 -------------------------
 
 The grade is built from the released RTL by the released flow with three settings
@@ -97,7 +97,7 @@ RC, extraction rules and technology LEF), and the build folder. Die, pins, pin o
 macro places are release 1.0's, since ``flow/settings.tcl`` fixes them, and the floorplan
 places the macros by the same script.
 
-The levers that T0 chose come from this build without any further setting:
+The levers that Q0 chose come from this build without any further setting:
 
 - Synthesis at 0.833 ns restructures the evaluator and intake chains. The worst register
   path of evaluator 0 carries 670.6 ps of data against 752.0 ps in the release database,
@@ -105,10 +105,10 @@ The levers that T0 chose come from this build without any further setting:
 - The flow's repair after the clock tree and on global routes sizes the rest.
 - The flow's macro clock trim on global routes (``flow/macro_clock_trim.tcl``) brings every
   macro clock that arrives early up to the register mean, which is the late window that
-  T0 asked for at the triangle store. Its clock went from 77.2 ps to 15.7 ps ahead of the
+  Q0 asked for at the triangle store. Its clock went from 77.2 ps to 15.7 ps ahead of the
   register mean in five rounds, and the queue regfile clocks, whose read paths have little
   room, from up to 70.1 ps to within 13.7 ps. No macro clock is moved later than the mean.
-- Depth bank 1's clock, 73 ps late against its capturing registers in T0, arrives within
+- Depth bank 1's clock, 73 ps late against its capturing registers in Q0, arrives within
   8.2 ps of its registers' mean in the grade's tree, so the bank reads gain without an
   earlier clock of their own.
 
@@ -124,7 +124,7 @@ final, flow extraction     +14.1 ps           +7.4 ps (FF)       61,967         
 =========================  =================  =================  ===============  =========
 
 Placement to final took 6 min 16 s at eight threads. In the sign-off command's extraction
-(run T1S below) T1 meets setup at SS by +19.4 ps (evaluator 0, ``s1_b[66]`` to
+(run Q1S below) Q1 meets setup at SS by +19.4 ps (evaluator 0, ``s1_b[66]`` to
 ``s2_2ab[95]``, 670.6 ps of data, wire 0%) and hold at FF by +4.5 ps (combine cache). Every
 group by end meets: the queue regfile inputs by +51.3 ps, the triangle store inputs by
 +63.1 ps, the depth bank reads by +44.0 ps and stamp0_ready by +39.0 ps.
@@ -149,11 +149,49 @@ round  short of the    cells added    cells resized  nets
 After round 3 the flow's own extraction gives setup +14.07 ps at SS and hold +12.07 ps at
 FF, every end at or above the margin, with 62,052 cells. The rounds took 38, 37 and 37 s.
 
-T1S: the sign-off command on T1
+Q1S: the sign-off command on Q1
 -------------------------------
 
-Before the repair rounds we ran the whole sign-off command on T1's routed database
-(``signoff run signoff/orache_rast_1200.toml``). Slack, corners, electrical, clocks of the
-tree, grid, IR, power, DRC, LVS, equivalence, gatesim, mutants, coverage and the rtl check
-all passed; the run is a trial on the database before the rounds, and the grade is signed
-off on the final database by run K6.
+Before the repair rounds we ran the whole sign-off command on Q1's routed database
+(``signoff run signoff/orache_rast_1200.toml``, 49 min). 28 checks passed, among them
+slack (setup +19.5 ps, hold +4.4 ps), corners, clocks, electrical, sdc, grid, IR (2.39%
+VDD, 2.54% VSS), power (109.6 mW on the workload at 0.833 ns), DRC, LVS, equivalence,
+gatesim, mutants and coverage. The record check failed, since the grade had no row in
+``runs/signoff.csv`` yet. The configuration had no ``[frozen]`` table at that time.
+
+Q2: release 1.0's pins
+----------------------
+
+The grade must take release 1.0's slot in the top. With a ``[frozen]`` table that holds
+the grade's outline, ports, pins and pin order to release 1.0's frozen database, the
+sign-off command's frozen check failed Q1 (``--only frozen``):
+
+::
+
+  FAIL  frozen       2 of 4 items passed, 230 s
+        fail pins: 719 changes: axi_araddr[10] (was M5 89.76 0.0 89.784 0.084, is M7 88.256 0.0 88.288 0.069), ...
+        fail pin_order: 681 changes: axi_araddr[10] (was bottom edge after axi_wready, is bottom edge after axi_araddr[11]), ...
+
+The pin placer had placed the grade's pins for the grade's own netlist, within the same
+edge regions. The floorplan now copies every pin's layer and shape from release 1.0's
+floorplan (``FLOW_PINS_DEF``, ``flow/pins.tcl``) instead of placing them, and the frozen
+check passes (4 of 4). The rest of the flow is unchanged.
+
+=========================  ==================  =================  =========  ===============
+stage (Q2)                 setup WNS / TNS     hold WNS           cells      note
+=========================  ==================  =================  =========  ===============
+global routes              -24.4 / -110.2 ps   +1.3 ps            n/r        overflow 0
+global routes, repaired    +10.2 ps            +10.9 ps           n/r        overflow 0
+routed, round 0            +11.68 ps (SS)      +3.43 ps (FF)      62,773     231 ends short
+                                                                             in each mode
+round 1                    n/r                 n/r                n/r        21 short
+round 2                    +11.70 ps (SS)      +12.08 ps (FF)     62,999     0 short
+=========================  ==================  =================  =========  ===============
+
+Round 1 added 205 hold buffers and resized 14 cells, round 2 added 21 buffers, and no
+cell moved. The copied pins cost the grade 2.4 ps of setup against Q1 and left more hold
+ends short after routing (462 over both modes against 152), all of which the rounds
+repaired. By end group in the flow's extraction, one corner a session (run Q2E), the worst
+groups at SS are evaluator 1 (+11.7 ps), the intake (+14.5 ps) and evaluator 0 (+16.5 ps),
+the queue regfile inputs meet by +34.9 ps and the triangle store inputs by +63.6 ps; at FF
+every end in both modes holds by at least +12.1 ps.

@@ -53,6 +53,14 @@ H4     hand-off views of K4, both   61,330 /    n/a       n/a        n/a        
        sets                         61,450
 K5     clean rebuild, 9bb7870,      61,330 /    +20.9 /   0          +6.2 /      n/a         0      9,689.1 /   ``release.rst``
        both parts and hand-off      61,450      +16.5                +9.8 (FF)                      9,699.1
+Q0     release ECO database at      61,450      -60.1     -11,340.1  +9.8 (FF)   n/a         n/a    9,699.1     ``speed_grade.rst``
+       0.833 ns, by end group
+V1     model check, release 1.0     n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``doc/integration.rst``
+       views
+Q1     grade routed, own pins       61,967      +14.1     0          +7.4 (FF)   0 edges     0      9,748.2     ``speed_grade.rst``
+Q1S    whole sign-off of Q1         61,967      +19.5     0          +4.4 (FF)   n/a         0      9,748.2     ``speed_grade.rst``
+Q2     grade routed, release pins,  62,999      +11.7     0          +12.1 (FF)  0 edges     0      9,853.6     ``speed_grade.rst``
+       two repair rounds
 =====  ===========================  ==========  ========  =========  ==========  ==========  =====  ==========  ========================================
 
 From C1 on, slack is the worst over the slow, typical and fast corners and both modes, in
