@@ -93,9 +93,10 @@ Q1: the grade's own build
 The grade is built from the released RTL by the released flow with three settings
 changed: the period and budgets (the grade's SDC), the updated kit for synthesis and every
 layout stage (``FLOW_KIT``: its Liberty without the banned cells, its dont-use list, layer
-RC, extraction rules and technology LEF), and the build folder. Die, pins, pin order and
-macro places are release 1.0's, since ``flow/settings.tcl`` fixes them, and the floorplan
-places the macros by the same script.
+RC, extraction rules and technology LEF), and the build folder. Die and macro places are
+release 1.0's, since ``flow/settings.tcl`` fixes them and the floorplan places the macros
+by the same script. The pin placer ran again on the grade's netlist within the same edge
+regions, which Q2 corrects.
 
 The levers that Q0 chose come from this build without any further setting:
 
@@ -182,9 +183,9 @@ stage (Q2)                 setup WNS / TNS     hold WNS           cells      not
 =========================  ==================  =================  =========  ===============
 global routes              -24.4 / -110.2 ps   +1.3 ps            n/r        overflow 0
 global routes, repaired    +10.2 ps            +10.9 ps           n/r        overflow 0
-routed, round 0            +11.68 ps (SS)      +3.43 ps (FF)      62,773     231 ends short
-                                                                             in each mode
-round 1                    n/r                 n/r                n/r        21 short
+routed, round 0            +11.68 ps (SS)      +3.43 ps (FF)      62,773     462 ends short
+                                                                             (both modes)
+round 1                    n/r                 n/r                62,978     42 short
 round 2                    +11.70 ps (SS)      +12.08 ps (FF)     62,999     0 short
 =========================  ==================  =================  =========  ===============
 
