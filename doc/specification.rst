@@ -396,6 +396,36 @@ only the nets whose pins changed are routed again. The outline, pins, macros and
 do not change, and the ECO netlist must be equivalent to the frozen routed netlist. The
 ECO has its own sign-off configuration with the same limits.
 
+Speed grade 1.2 GHz
+~~~~~~~~~~~~~~~~~~~
+
+The faster grade is the same engine at a core_clk period of 0.833 ns, built from the
+released RTL in the updated kit only. Die, macros and pins are release 1.0's, so the top
+takes either grade in the same slot, and the floorplan copies every pin from release
+1.0's floorplan. The port budgets keep their shares of the period:
+
+============  ===============  ==========  ============
+ports         share            1.1 GHz     1.2 GHz
+============  ===============  ==========  ============
+tri_*         40% of core_clk  364 ps      333 ps
+depth_*       50% of core_clk  455 ps      417 ps
+stamp*        45% of core_clk  409 ps      375 ps
+axi_*         55% of cfg_clk   1,000 ps    917 ps
+scan_in/out   shift mode       4,000 ps    4,000 ps
+============  ===============  ==========  ============
+
+The functional ports keep these budgets in shift mode. Uncertainty (27 ps setup, 8 ps
+hold) do not scale, so the release's worst register paths, with their clock skew and the
+5% derates, have about 690 ps for their data at SS against about 770 ps at 1.1 GHz. A
+path into a macro has about 40 ps less than a register path with the same clocks, since
+the macros' inputs need 50 ps of setup against about 10 ps for a flip-flop. SRAM power for IR scales with the clock to
+2.73 mW for each 256x64 and 64x64 macro and 5.45 mW for the triangle store.
+
+Synthesis runs at the grade's period, the layout stages read the updated kit, and the
+routed database goes through the same repair rounds as the late kit update's ECO until
+no end is short of the flow's margins. The grade has its own design description
+(``design_1200.json``), constraints and sign-off configuration.
+
 Placement
 ~~~~~~~~~
 
