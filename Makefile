@@ -466,9 +466,8 @@ include flow/grade.mk
 
 # SLACK BY END GROUP
 # A routed database by end group at the slow and fast corner in both modes, each in a
-# session of its own, with the sign-off run's extraction. For the grade's first timing of
-# the release: make end-groups END_DB=<ECO database> END_SPEF=<its sign-off extraction>
-# with the grade's constraints and the updated kit (make grade-end-groups END_DB=...).
+# session of its own, with the sign-off run's extraction. make grade-end-groups times the
+# grade's final database, or GRADE_END_DB with the grade's constraints and the updated kit.
 END_GROUPS ?= $(BUILD)/end_groups
 END_DB ?= $(FINAL).odb
 END_SPEF ?= $(PARASITICS)

@@ -69,9 +69,9 @@ Physical
 Hand-off views
 --------------
 
-``make handoff`` writes two sets of views for the top, each with a Liberty timing model and
-a SPEF for the slow, typical and fast corners, the LEF abstract, the final netlist, DEF and
-GDS, and the constraints of both modes as plain SDC:
+``make handoff`` writes three sets of views for the top, each with a Liberty timing model
+and a SPEF for the slow, typical and fast corners, the LEF abstract, the final netlist,
+DEF and GDS, and the constraints of both modes as plain SDC:
 
 ===========================  ==========================  ====================================
 set                          database                    kit of its models and parasitics
@@ -80,7 +80,13 @@ set                          database                    kit of its models and p
 ``build/handoff/eco/``       ECO database of the late    updated kit: no xp33 cells or SLVT
                              kit update                  clock gates, 12% more wire
                                                          capacitance on M1 to M7
+``build/handoff/grade/``     1.2 GHz grade               updated kit
 ===========================  ==========================  ====================================
+
+Release 1.0 is the frozen and the ECO set, at 1.1 GHz. The grade's set is the same engine
+at 1.2 GHz, built again from the same RTL in the updated kit, so its netlist and placement
+are its own. All three have the same die, ports, pins and pin order, which the grade's
+sign-off holds to the frozen database, so the top takes any of them in the same slot.
 
 A top built with the updated kit takes the ECO set, and one built with the installed kit
 the frozen set. The two databases have the same outline, pins, macros and logic. The ECO
@@ -90,27 +96,32 @@ slower wires, mainly in the clock latency at the register pins.
 
 What the top must take from the views:
 
-===========================  ======================  ======================  =====================
-figure (slow corner)         frozen (K4)             ECO (K4E)               limit
-===========================  ======================  ======================  =====================
-core_clk insertion delay     232.4 ps                239.2 ps                350 ps
-cfg_clk insertion delay      232.7 ps                238.6 ps                420 ps
-core_clk skew                38.0 ps                 36.9 ps                 80 ps
-static IR drop, own share    1.45% VDD, 1.43% VSS    1.49% VDD, 1.48% VSS    3% per rail
-===========================  ======================  ======================  =====================
+===========================  ======================  ======================  ======================  =============
+figure (slow corner)         frozen (K4)             ECO (K4E)               1.2 GHz grade (K7G)     limit
+===========================  ======================  ======================  ======================  =============
+core_clk insertion delay     232.4 ps                239.2 ps                237.9 ps                350 ps
+cfg_clk insertion delay      232.7 ps                238.6 ps                251.2 ps                420 ps
+core_clk skew                38.0 ps                 36.9 ps                 34.3 ps                 80 ps
+static IR drop, own share    1.45% VDD, 1.43% VSS    1.49% VDD, 1.48% VSS    @@IR@@    3% per rail
+===========================  ======================  ======================  ======================  =============
 
 * The two clock ports must arrive together, and the top balances each against the
   insertion delay above. The ECO figures come from the ECO's own extraction with the
   updated rules.
-* The block was closed with these external delays on its ports, as maximum input and
+* Release 1.0 was closed with these external delays on its ports, as maximum input and
   output delay counted from the registers' mean clock arrival: triangle ports 364 ps,
   depth update ports 455 ps, stamp ports 409 ps and AXI 1,000 ps, with minimum delays of
-  0. The top may spend up to these figures outside the block, and must keep every port's
-  hold path positive with no external delay.
+  0. The grade was closed with 333 ps, 417 ps, 375 ps and 917 ps, the same shares of its
+  period. The top may spend up to these figures outside the block, and must keep every
+  port's hold path positive with no external delay. In shift mode the functional ports
+  keep the same budgets, and the scan ports have 4.0 ns in every set.
+* The grade's clock latencies at the register pins span 227.9 to 262.2 ps on core_clk
+  and 249.8 to 252.9 ps on cfg_clk at the slow corner, and its SRAM clock pins 228.8 to
+  250.5 ps.
 * The IR-drop limit of 3% is the block's own share from its M9 pins. The chip's grid above
   adds its own drop on top.
 
-Note the following on both sets:
+Note the following on every set:
 
 * The models were written one corner a session, from the functional SDC without its
   driving cell. Ports without a timing arc are ``scan_en``, the input bits the formats
@@ -130,8 +141,9 @@ Note the following on both sets:
 * An output launched by a register that shares clock buffers with the reference register
   loses the reconvergence credit it had against it, at most that register's spread
   between early and late arrival: 41.7 ps on ``scan_out[4]`` in the frozen set and
-  29.1 ps on ``axi_rdata[28]`` in the ECO set (run H4, ``runs/release.rst``). The plain
-  files are the more pessimistic ones.
+  29.1 ps on ``axi_rdata[28]`` in the ECO set (run H4, ``runs/release.rst``), and
+  36.9 ps on ``axi_rdata[11]`` in the grade's set (run H7). The plain files are the more
+  pessimistic ones.
 * The abstract blocks every layer over the whole die and carries no antenna values, so
   the top's antenna check cannot see the nets that cross the block's edge.
 

@@ -8,6 +8,7 @@
 # and build/grade/eco/final is the grade's.
 GRADE       := $(DESIGN)_1200
 GRADE_BUILD := build/grade
+GRADE_FINAL := $(GRADE_BUILD)/eco/final/$(DESIGN)
 GRADE_PINS  := $(BUILD)/floorplan/floorplan.def
 GRADE_VARS   = BUILD=$(GRADE_BUILD) DESIGN_JSON=design_1200.json FLOW_KIT=$(KIT) FLOW_PINS_DEF=$(GRADE_PINS) \
   SDC_FUNC=constraints/$(GRADE)_func.sdc SDC_SHIFT=constraints/$(GRADE)_shift.sdc \
@@ -15,17 +16,21 @@ GRADE_VARS   = BUILD=$(GRADE_BUILD) DESIGN_JSON=design_1200.json FLOW_KIT=$(KIT)
   SYNTH_DONT_USE="$(SYNTH_DONT_USE) $$(tr -s "\n" " " < $(KIT)/dont_use.txt)" \
   ECO=$(GRADE_BUILD)/eco CHECKS=build/checks_1200 PARASITICS=build/signoff/$(GRADE)/parasitics
 
-.PHONY: signoff-grade checks-grade grade-picture
+.PHONY: signoff-grade checks-grade grade-picture grade-end-groups
 
 grade-%: kit $(BUILD)/floorplan/floorplan.odb
 	$(MAKE) --no-print-directory $* $(GRADE_VARS)
+
+# The grade's final database by end group; GRADE_END_DB times another one with the grade's
+# constraints
+GRADE_END_DB ?= $(GRADE_FINAL).odb
+grade-end-groups: kit
+	$(MAKE) --no-print-directory end-groups $(GRADE_VARS) END_DB=$(GRADE_END_DB)
 
 # GRADE SIGN-OFF
 # The sign-off command on the grade's configuration and, beside it, the project's own checks
 # on the grade's final layout with its last round's extraction at the updated kit; both run
 # even if one fails. GRADE_SIGNOFF_FLAGS=--record writes the grade's figures alone.
-GRADE_FINAL := $(GRADE_BUILD)/eco/final/$(DESIGN)
-
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff-grade: grade-eco
 	@status=0; \

@@ -20,6 +20,27 @@ orache_rast,setup_slack_ns,0.020934
 orache_rast,synth_cells,50274
 orache_rast,timed_endpoints,54710
 orache_rast,wire_length_um,438210
+orache_rast_1200,bench_cycles,23290
+orache_rast_1200,bench_idle_end_ns,19401
+orache_rast_1200,bench_idle_start_ns,17735
+orache_rast_1200,bench_load_end_ns,15745.9
+orache_rast_1200,bench_load_start_ns,2431.3
+orache_rast_1200,bench_peak_stamps_per_cycle,2
+orache_rast_1200,bench_tile_evaluations_per_cycle,2
+orache_rast_1200,cell_area_um2,9853.56
+orache_rast_1200,core_area_um2,28422.3
+orache_rast_1200,core_aspect,1.2
+orache_rast_1200,die_area_um2,29903.6
+orache_rast_1200,excepted_endpoints,8
+orache_rast_1200,exceptions,10
+orache_rast_1200,hold_slack_ns,0.008728
+orache_rast_1200,max_delays_ns,12.499
+orache_rast_1200,period_ns,0.833
+orache_rast_1200,power_mw,109.742
+orache_rast_1200,setup_slack_ns,0.021032
+orache_rast_1200,synth_cells,50575
+orache_rast_1200,timed_endpoints,54710
+orache_rast_1200,wire_length_um,441389
 orache_rast_eco,bench_cycles,23290
 orache_rast_eco,bench_idle_end_ns,21171.1
 orache_rast_eco,bench_idle_start_ns,19353.1

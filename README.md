@@ -6,8 +6,9 @@ quads with two tile evaluators, and sends a stamp for every quad that may be cov
 visible in its own eighth of a 3840x2160 target. Quadrants outside an edge, the viewport,
 the engine's blocks or behind the 16-bit hierarchical-Z value of their 16x16 block are
 dropped on the way down, and a direct-mapped combine cache folds the depth unit's reports
-into those values. The block is SystemVerilog, implemented flat on ASAP7 at 1.1 GHz with 12
-SRAM macros.
+into those values. The block is SystemVerilog, implemented flat on ASAP7 with 12 SRAM
+macros: at 1.1 GHz (release 1.0, with its late kit update) and, as a faster speed grade in
+the updated kit, at 1.2 GHz.
 
 ![routed layout](runs/layout.png)
 
