@@ -102,7 +102,7 @@ figure (slow corner)         frozen (K4)             ECO (K4E)               1.2
 core_clk insertion delay     232.4 ps                239.2 ps                237.9 ps                350 ps
 cfg_clk insertion delay      232.7 ps                238.6 ps                251.2 ps                420 ps
 core_clk skew                38.0 ps                 36.9 ps                 34.3 ps                 80 ps
-static IR drop, own share    1.45% VDD, 1.43% VSS    1.49% VDD, 1.48% VSS    @@IR@@    3% per rail
+static IR drop, own share    1.45% VDD, 1.43% VSS    1.49% VDD, 1.48% VSS    1.76% VDD, 1.37% VSS    3% per rail
 ===========================  ======================  ======================  ======================  =============
 
 * The two clock ports must arrive together, and the top balances each against the
@@ -190,7 +190,11 @@ typical      -0.55 ps, ``scan_out[3]`` setup      -0.61 ps, ``tri_ready`` setup
 fast         -0.36 ps, ``scan_out[5]`` setup      -0.39 ps, ``scan_out[6]`` setup
 ===========  ===================================  ===================================
 
-No model slack is more than 0.011 ps above the block's. The reset inputs' latency-free
+Run H7 wrote all three sets again on the build of the clean-checkout run K7 and checked
+them: both release 1.0 sets give V1's figures, and the grade's set passes with its
+largest difference -0.61 ps (``scan_out[7]``, setup at the slow corner) and no model slack
+more than 0.007 ps above the block's. No model slack of the release sets is more than
+0.011 ps above the block's. The reset inputs' latency-free
 bounds were compared first as written, which failed both sets at those two ports only, as
 above.
 

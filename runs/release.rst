@@ -151,3 +151,72 @@ Not run
   files on their own databases, and one arc of each model by eye.
 - The hand-off views were not read by the sign-off command, which signs off the layout
   itself, not its abstracts.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's two databases unchanged and the 1.2 GHz speed grade
+(``speed_grade.rst``), as commit ``3f93d96`` builds them. Run K7 built all three from a
+clean checkout with ``make signoff GRADE_SIGNOFF_FLAGS=--record`` in 146 min:
+
+==================  ===========================================  ==============================
+configuration       sign-off                                     database
+==================  ===========================================  ==============================
+frozen              SIGNOFF PASS, 29 checks, record 23 of 23     netlist and DEF of K4, byte
+                                                                 for byte
+ECO                 SIGNOFF PASS, 30 checks, record 23 of 23     netlist and DEF of K4, byte
+                                                                 for byte
+1.2 GHz grade       SIGNOFF PASS, 29 checks, record written      that of run Q2, byte for byte
+==================  ===========================================  ==============================
+
+Every own check passed on all three. The clock-tree and idle-power checks of release 1.0
+now run in the layout tool (``tools/README.rst``), which reads the SRAM outputs' activity
+that the earlier tool dropped, so two of K4's figures moved by a tenth:
+
+=============================  =================  =================  =================  =================
+figure                         frozen, K4         frozen, K7         ECO, K4E           ECO, K7
+=============================  =================  =================  =================  =================
+core_clk insertion / skew      232.4 / 38.0 ps    232.5 / 38.0 ps    239.2 / 36.9 ps    239.3 / 37.1 ps
+cfg_clk insertion / skew       232.7 / 4.4 ps     232.6 / 4.4 ps     238.6 / 5.0 ps     238.6 / 5.0 ps
+idle over full load            7.4%               7.3%               7.3%               7.3%
+=============================  =================  =================  =================  =================
+
+SLVT share, utilization, scan shift, the four-state reset check and the banned cells gave
+K4's figures. On K7's build, ``make handoff`` wrote the three view sets and ran the model
+check on each (run H7, 7 min at four threads). Both release 1.0 sets came out byte for
+byte as H4 wrote them (Liberty of each corner, plain SDC of each mode, LEF abstract), all
+six SDC read-backs passed, and the model check passed on every set (``doc/integration.rst``,
+"Model check"). ``make check-model-bad`` rejected the shifted model.
+
+Run R7: release bars, grade configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/orache_rast_1200.toml --release --out build/signoff/release_grade``
+on the build of K7, with the grade's figures that K7 recorded, took 47 minutes. Excerpt
+of its summary (times are seconds from the start of the run):
+
+::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  mutants      2 of 2 items passed, 440 s
+        note: survivor 9 (all): rtl/orache_depth_store.sv:57: u_core_ctrl.clear_start stuck at 1 ...
+        note: survivor 98 (control): rtl/orache_core_ctrl.sv:123: '~command_ack' stuck at 1 ...
+        note: survivor 106 (control): rtl/orache_tile_queue.sv:174: u_queue0.top_from_ram stuck at 1 ...
+  PASS  slack        36 of 36 items passed, 499 s
+  PASS  corners      17 of 17 items passed, 514 s
+  PASS  frozen       4 of 4 items passed, 529 s
+  PASS  lvs          7 of 7 items passed, 783 s
+  PASS  gatesim      24 of 24 items passed, 1478 s
+  PASS  drc          3 of 3 items passed, 1552 s
+  PASS  ir           2 of 2 items passed, 1953 s
+  PASS  clocks       16 of 16 items passed, 2803 s
+  PASS  sdc          21 of 21 items passed, 2804 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       23 of 23 items passed, 0 s
+  figures: ... setup_slack_ns=0.021032 hold_slack_ns=0.008728 power_mw=109.74 cell_area_um2=9853.6 ...
+  SIGNOFF PASS orache_rast_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+With the release bars the mutant check counts the design's own bench alone, which catches
+29 of 30 mutants over all modules and 18 of 20 in control logic, as for release 1.0; the
+survivors are the same three. With K7's three sign-offs, R4 and R4E on release 1.0's
+unchanged databases, and H7, release 1.1 is declared on commit ``3f93d96``.

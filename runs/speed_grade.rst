@@ -14,8 +14,8 @@ Q0: release 1.0 at 0.833 ns, by end group
 
 Before any change we timed the ECO database of release 1.0 (run K4, commit ``66dc743``)
 with the grade's constraints and the updated kit, in the sign-off run R4E's own extraction
-(``make grade-end-groups END_DB=... END_SPEF=...``, ``flow/end_groups.tcl``). Each mode
-and corner is a session of its own. Every timed end goes into one group: the inputs of each
+(``make grade-end-groups GRADE_END_DB=... END_SPEF=...``, ``flow/end_groups.tcl``). Each
+mode and corner is a session of its own. Every timed end goes into one group: the inputs of each
 macro group, the clock-gate enables, the registers of each unit and the output ports by
 interface. A second table sorts the same ends by their start where a path starts at a
 macro or an input port. It counts an end under its worst path only, so a macro's read
@@ -196,3 +196,61 @@ repaired. By end group in the flow's extraction, one corner a session (run Q2E),
 groups at SS are evaluator 1 (+11.7 ps), the intake (+14.5 ps) and evaluator 0 (+16.5 ps),
 the queue regfile inputs meet by +34.9 ps and the triangle store inputs by +63.6 ps; at FF
 every end in both modes holds by at least +12.1 ps.
+
+K7: the grade from a clean checkout
+-----------------------------------
+
+``make signoff GRADE_SIGNOFF_FLAGS=--record`` from a clean checkout of commit ``3f93d96``
+with an empty build folder took 146 min. It built release 1.0's two databases and the
+grade, whose netlist and DEF are byte for byte those of Q2, ran the three sign-offs one
+after the other, and recorded the grade's figures. Excerpt of the grade's run (K7G):
+
+::
+
+  PASS  frozen       4 of 4 items passed, 510 s
+  PASS  mutants      2 of 2 items passed, 466 s
+        note: all: 96.7% by the design's own bench alone, which is what binds at a release
+        note: control: 90.0% by the design's own bench alone, which is what binds at a release
+  PASS  slack        36 of 36 items passed, 482 s
+  PASS  lvs          7 of 7 items passed, 758 s
+  PASS  drc          3 of 3 items passed, 1381 s
+  PASS  power        4 of 4 items passed, 1483 s
+  PASS  ir           2 of 2 items passed, 1704 s
+  figures: ... synth_cells=50575 cell_area_um2=9853.6 power_mw=109.74 period_ns=0.833 setup_slack_ns=0.021032 hold_slack_ns=0.008728 ...
+  SIGNOFF PASS orache_rast_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The record check had nothing to judge in a run that writes the record. Setup meets by
++21.0 ps (evaluator 0, ``s1_b[66]`` to ``s2_2ab[95]``) and hold by +8.7 ps. IR drop is
+1.76% on VDD and 1.37% on VSS, both at the macro clock trim's delay buffers beside the
+triangle store, and power on the workload at 0.833 ns is 109.7 mW, of which the macros'
+stated power is 84.5 mW. The equivalence check proved all 173 outputs and 13,119 register
+next states of the routed netlist equal to the synthesized one. The rtl check proved the
+synthesized netlist equal to the RTL at all outputs and at 12,870 of 13,143 register next
+states, and left 273 of 40,948 compare points to 64 random runs of 20,000 cycles, as in
+release 1.0.
+
+The own checks on the grade, beside its sign-off:
+
+==========================================  ====================================  ============
+check                                       figure                                limit
+==========================================  ====================================  ============
+SLVT share, synthesized / routed            13.4% / 10.1% of cells                35%
+idle power over full load                   7.4% (1.915 of 25.899 mW)             15%
+core_clk insertion, registers and SRAMs     237.9 ps (227.9 to 262.2)             350 ps
+core_clk skew, registers and SRAMs          34.3 ps (registers alone 34.3 ps)     80 ps
+cfg_clk insertion, skew                     251.2 ps, 3.0 ps                      420 ps, 80 ps
+utilization at placement / final            55.2% / 57.4%                         50 to 58%
+scan shift, eight chains                    2,053 bits, 0 wrong                   every bit
+control outputs after reset, four-state     none unknown in 400 cycles            none
+banned cells, netlist / DEF                 0 / 0                                 none
+==========================================  ====================================  ============
+
+The clock figures come from the last repair round's extraction at the updated kit, the
+power from the routed netlist running the workload at 0.833 ns with the typical corner.
+
+Hold margin in the two extractions. The flow's own extraction leaves no end under the
+12 ps margin at FF (Q2). The sign-off command's extraction of the same database, timed one
+corner a session by end group, gives a worst hold of +9.9 ps at FF and 62 ends between
++9.9 and +12 ps (40 in evaluator 0, 16 in evaluator 1, 3 in tile queue 0, 2 in the intake,
+1 in the register file), in both modes alike. Every end meets hold. The difference comes
+from the two extractions, which the repair rounds do not see.

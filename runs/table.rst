@@ -61,6 +61,14 @@ Q1     grade routed, own pins       61,967      +14.1     0          +7.4 (FF)  
 Q1S    whole sign-off of Q1         61,967      +19.5     0          +4.4 (FF)   n/a         0      9,748.2     ``speed_grade.rst``
 Q2     grade routed, release pins,  62,999      +11.7     0          +12.1 (FF)  0 edges     0      9,853.6     ``speed_grade.rst``
        two repair rounds
+K7     clean rebuild, 3f93d96,      61,330 /    +20.9 /   0          +6.2 /      n/a         0      9,689.1 /   ``release.rst``
+       release 1.0 parts            61,450      +16.5                +9.8 (FF)                      9,699.1
+K7G    clean rebuild, 3f93d96,      62,999      +21.0     0          +8.7 (FF)   n/a         0      9,853.6     ``speed_grade.rst``
+       1.2 GHz grade
+H7     hand-off views of K7, three  n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``release.rst``
+       sets, model checks
+R7     release bars, grade part of  62,999      +21.0     0          +8.7 (FF)   n/a         0      9,853.6     ``release.rst``
+       K7
 =====  ===========================  ==========  ========  =========  ==========  ==========  =====  ==========  ========================================
 
 From C1 on, slack is the worst over the slow, typical and fast corners and both modes, in
@@ -73,6 +81,11 @@ estimate; it is not comparable with the placed figures. Hold at placement is rea
 slow corner with ideal clocks; the fast-corner hold check needs the clock tree. P2's cell
 count was not recorded (n/r) before the next run overwrote its report, and its area is
 taken from its utilization of 55.3%.
+
+Q runs are the 1.2 GHz grade's trials in the updated kit at 0.833 ns (``speed_grade.rst``):
+Q0 times release 1.0's ECO database with the grade's constraints in the sign-off run R4E's
+extraction, and its TNS is the sum over the failing end groups. V1 is the model check of
+release 1.0's hand-off views.
 
 E runs are the ECO's rounds on the frozen routed database of ``46438e4`` in the updated kit,
 timed in the ECO's own extraction with the updated rules; U runs are the sign-off command's

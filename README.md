@@ -19,60 +19,72 @@ not drawn.
 
 ## Status
 
-The frozen design and its late kit update are both **signed off**, and **release 1.0** is
-declared on both: the design that commit `66dc743` builds, with the frozen database for the
-installed kit and the ECO database for the updated kit. The sign-off command's release bars
-passed on the build of run K4 for both configurations (runs R4 and R4E: SIGNOFF PASS, 29
-and 30 checks, the record included), and `make handoff` wrote both view sets from it (run
-H4). The commits after `66dc743` change records and documents only. `make signoff` from a
-clean checkout of `9bb7870`, the commit that declares the release (run K5), gave SIGNOFF
-PASS for both configurations with the record check, the same netlists byte for byte, every
-own check with K4's figures, and the same hand-off models and constraints
-(`runs/release.rst`).
+**Release 1.1** is declared: release 1.0's two databases unchanged, and the 1.2 GHz speed
+grade, which is **signed off**. Run K7, `make signoff GRADE_SIGNOFF_FLAGS=--record` from a
+clean checkout of commit `3f93d96`, rebuilt release 1.0's frozen and ECO databases
+byte for byte as K4 built them, and both passed their whole sign-off again with the record
+check (SIGNOFF PASS, 29 and 30 checks). It then built the grade from the released RTL at
+0.833 ns in the updated kit and signed it off with `signoff/orache_rast_1200.toml`
+(SIGNOFF PASS, 29 checks, `frozen` included, which holds die, ports, pins and
+pin order to release 1.0's frozen database), and every own check passed on all three
+databases. The sign-off command's release bars passed on the grade's configuration on K7's
+build (run R7: SIGNOFF PASS, 30 checks, the record included), and `make handoff`
+wrote and model-checked all three view sets (run H7). The commits after `3f93d96`
+change records and documents, the grade's row in `runs/signoff.csv` that K7 recorded, and
+the default database of `make grade-end-groups`, which `make signoff` does not run
+(`runs/release.rst`, "Release 1.1"). The grade's routed layout is `runs/layout_1200.png`.
 
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `66dc743` (run K4)
-rebuilt the frozen RTL to GDS, ran its whole sign-off (SIGNOFF PASS, 28 checks), then built
-the updated kit, ran the ECO on a copy of the frozen database and its whole sign-off with
-`signoff/orache_rast_eco.toml` (SIGNOFF PASS, 29 checks, `frozen` and `equiv` included),
-and every one of the project's own checks passed on both databases. The kit update bans
-the xp33 cells and the SLVT clock gates and raises wire capacitance by 12% on M1 to M7.
-The frozen database is the one that commit `6c1c9dd` builds (runs K3 and K3R), from the
-RTL frozen at commit `fe89ac7`. The frozen outline is a die of 189.00 x 158.22 um
-(29,903.6 um2) and a core of 184.68 x 153.90 um (28,422.3 um2), drawn at 53.7%
-(`doc/specification.rst`, "RTL freeze"). The ECO keeps outline, pins, pin order, macros,
-logic and every frozen cell's place, and adds 120 hold buffers and upsizes 42
+Release 1.0 is the design that commit `66dc743` builds (runs K4, R4, R4E, H4 and K5 in
+`runs/release.rst`): the frozen database for the installed kit and its late kit update's
+ECO database for the updated kit. The kit update bans the xp33 cells and the SLVT clock
+gates and raises wire capacitance by 12% on M1 to M7. The frozen outline is a die of
+189.00 x 158.22 um (29,903.6 um2) and a core of 184.68 x 153.90 um (28,422.3 um2), drawn
+at 53.7% (`doc/specification.rst`, "RTL freeze"). The ECO keeps outline, pins, pin order,
+macros, logic and every frozen cell's place, and adds 120 hold buffers and upsizes 42
 (`runs/eco.rst`).
 
-| target | limit | frozen design | run | ECO at the updated kit | run |
-|---|---|---|---|---|---|
-| tile evaluations per cycle, sustained, 64-pixel triangles | at least 2.0 | 2.000 | bench `test=workload`, K4 | 2.000 | K4E |
-| stamps per cycle, peak | at least 2.0 | 2.000 | bench `test=peak`, K4 | 2.000 | K4E |
-| synthesized cells, the specification's rule (planned about 50,000) | at most 75,000 | 50,274 | K4 | 50,274 (the ECO adds 120 buffers to the routed 61,330) | K4E |
-| setup slack, worst corner, 5% OCV, both modes | at least 0 | +20.9 ps | K4 | +16.5 ps | K4E |
-| hold slack at FF and SS, both modes | at least 0 | +6.2 ps | K4 | +9.8 ps | K4E |
-| SLVT share of cells | at most 35% | 8.5% routed, 11.5% synthesized | own check, K4 | 8.5% | own check, K4E |
-| idle standard-cell power over full load | at most 15% | 7.4% (1.69 of 22.95 mW) | own check, K4 | 7.3% (1.72 of 23.46 mW) | own check, K4E |
-| insertion delay core_clk / cfg_clk | 350 / 420 ps | 232.4 / 232.7 ps | own check, K4 | 239.2 / 238.6 ps | own check, K4E |
-| clock skew core_clk / cfg_clk | at most 80 ps | 38.0 / 4.4 ps | own check, K4 | 36.9 / 5.0 ps | own check, K4E |
-| static IR drop per rail | at most 3% | 1.45% VDD, 1.43% VSS | K4 | 1.49% VDD, 1.48% VSS | K4E |
-| utilization at floorplan | 54% | 53.7% (54.9% placed) | own check, K4 | unchanged (56.9% routed) | own check, K4E |
-| DRC, LVS | no marker | 0 markers, LVS clean | K4 | 0 markers, LVS clean | K4E |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 19 (29 / 18 by the design's bench alone) | K4 | 30 / 19 | K4E |
-| line and branch coverage | 90% | 100% / 100% | K4 | 100% / 100% | K4E |
-| scan shift through all eight chains | every bit | 2,053 bits, 0 wrong (final netlist) | own check, K4 | 2,053 bits, 0 wrong | own check, K4E |
-| control outputs known after reset, four-state | none unknown | none in 400 cycles | own check, K4 | none in 400 cycles | own check, K4E |
-| banned cells of the kit update | none | 0 instances | own check on the K3 netlist, same as K4 | 0 in the netlist and the DEF | own check, K4E |
-| netlist equal to the frozen routed netlist | proved | n/a | n/a | proved, every register and output | K4E |
-| outline, pins, macros and cell places unchanged | no change | n/a | n/a | no change, 0 cells moved or removed | K4E |
+The 1.2 GHz grade is the same RTL, macros, die and pins, synthesized at 0.833 ns in the
+updated kit, placed and routed by the released flow and closed by two post-route repair
+rounds that leave no end under the flow's margins in the flow's own extraction
+(`runs/speed_grade.rst`, `doc/specification.rst`, "Speed grade 1.2 GHz"). Its worst paths
+met without a change to the RTL, so no patch exists and CI runs the same design and bench
+checks for both grades. `make ci` passes on a clean checkout of commit `348ce7d`, the
+last one that changes a file the build reads (8 of 8 steps, 14 min 36 s).
 
-Runs are named in `runs/table.rst`; K4E is the ECO part of run K4. The frozen design's own
-clock-tree and idle-power checks read the sign-off run's extracted parasitics (slow and
-typical corner), and the ECO's read the last ECO round's extraction with the updated
-rules, which are the ones its sign-off extracts with. The clock-tree check counts
+| target | limit | frozen design | run | ECO at the updated kit | run | 1.2 GHz grade, updated kit | run |
+|---|---|---|---|---|---|---|---|
+| tile evaluations per cycle, sustained, 64-pixel triangles | at least 2.0 | 2.000 | bench `test=workload`, K4 | 2.000 | K4E | 2.000 | bench `test=workload`, K7G |
+| stamps per cycle, peak | at least 2.0 | 2.000 | bench `test=peak`, K4 | 2.000 | K4E | 2.000 | bench `test=peak`, K7G |
+| synthesized cells, the specification's rule (planned about 50,000) | at most 75,000 | 50,274 | K4 | 50,274 (the ECO adds 120 buffers to the routed 61,330) | K4E | 50,575 (62,999 routed) | K7G |
+| setup slack, worst corner, 5% OCV, both modes | at least 0 | +20.9 ps | K4 | +16.5 ps | K4E | +21.0 ps | K7G |
+| hold slack at FF and SS, both modes | at least 0 | +6.2 ps | K4 | +9.8 ps | K4E | +8.7 ps | K7G |
+| SLVT share of cells | at most 35% | 8.5% routed, 11.5% synthesized | own check, K4 | 8.5% | own check, K4E | 10.1% routed, 13.4% synthesized | own check, K7G |
+| idle standard-cell power over full load | at most 15% | 7.4% (1.69 of 22.95 mW) | own check, K4 | 7.3% (1.72 of 23.46 mW) | own check, K4E | 7.4% (1.92 of 25.90 mW at 0.833 ns) | own check, K7G |
+| insertion delay core_clk / cfg_clk | 350 / 420 ps | 232.4 / 232.7 ps | own check, K4 | 239.2 / 238.6 ps | own check, K4E | 237.9 / 251.2 ps | own check, K7G |
+| clock skew core_clk / cfg_clk | at most 80 ps | 38.0 / 4.4 ps | own check, K4 | 36.9 / 5.0 ps | own check, K4E | 34.3 / 3.0 ps | own check, K7G |
+| static IR drop per rail | at most 3% | 1.45% VDD, 1.43% VSS | K4 | 1.49% VDD, 1.48% VSS | K4E | 1.76% VDD, 1.37% VSS (SRAMs at 2.73 / 5.45 mW) | K7G |
+| utilization at floorplan | 54% | 53.7% (54.9% placed) | own check, K4 | unchanged (56.9% routed) | own check, K4E | 53.9% (55.2% placed, same outline) | own check, K7G |
+| DRC, LVS | no marker | 0 markers, LVS clean | K4 | 0 markers, LVS clean | K4E | 0 markers, LVS clean | K7G |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 19 (29 / 18 by the design's bench alone) | K4 | 30 / 19 | K4E | 30 / 19 (29 / 18 by the design's bench alone) | K7G |
+| line and branch coverage | 90% | 100% / 100% | K4 | 100% / 100% | K4E | 100% / 100% | K7G |
+| scan shift through all eight chains | every bit | 2,053 bits, 0 wrong (final netlist) | own check, K4 | 2,053 bits, 0 wrong | own check, K4E | 2,053 bits, 0 wrong | own check, K7G |
+| control outputs known after reset, four-state | none unknown | none in 400 cycles | own check, K4 | none in 400 cycles | own check, K4E | none in 400 cycles | own check, K7G |
+| banned cells of the kit update | none | 0 instances | own check on the K3 netlist, same as K4 | 0 in the netlist and the DEF | own check, K4E | 0 in the netlist and the DEF | own check, K7G |
+| netlist equal to the frozen routed netlist | proved | n/a | n/a | proved, every register and output | K4E | n/a (its own synthesis; the routed netlist proved equal to it) | K7G |
+| outline, pins, macros and cell places unchanged | no change | n/a | n/a | no change, 0 cells moved or removed | K4E | die, ports, pins and pin order of the frozen database; own placement | K7G |
+
+Runs are named in `runs/table.rst`; K4E is the ECO part of run K4 and K7G the grade's part
+of run K7. The frozen design's own clock-tree and idle-power checks read the sign-off run's
+extracted parasitics (slow and typical corner), and the ECO's and the grade's read their
+last repair round's extraction with the updated rules, which are the ones their sign-off
+extracts with. Release 1.0's own-check figures above are K4's. K7 gave the same ones but
+for the clock-tree and idle-power checks, which now run in the layout tool: idle 7.3% for
+both release databases and insertion delays within 0.1 ps (`runs/release.rst`, "Release
+1.1"). The clock-tree check counts
 the SRAM clock pins with the registers; the registers alone spread by 35.1 ps
-(`runs/clock_skew.rst`). The idle-power figure takes its activity from the routed netlist
-running the bench's workload run, over its loaded and idle windows, at the typical corner
-with the macros left out. Figures that rest on the SRAM macros' typical-only Liberty views
+(`runs/clock_skew.rst`), and the grade's by 34.3 ps. The idle-power figure takes its
+activity from the routed netlist running the bench's workload run at the level's own
+period, over its loaded and idle windows, at the typical corner with the macros left out. Figures that rest on the SRAM macros' typical-only Liberty views
 carry the 10% derate and are estimates for those paths.
 
 No item stands open in `signoff/pending`. The locked size setting (`cells = 100000`) is the
@@ -85,9 +97,9 @@ Known weaknesses, none of them a failing check:
   a term that is always true after a reset (`runs/mutant_baseline.rst`). Mutants 9 and 106,
   clock-gate enables held on, are caught only by the clock-gate testbench, which reaches
   inside the design and therefore counts as an extra bench. A release counts by the
-  design's bench alone, 29 of 30 and 18 of 20, still above both bars (R4, R4E).
+  design's bench alone, 29 of 30 and 18 of 20, still above both bars (R4, R4E, R7).
 * The sign-off's rtl check compares 273 of 40,948 points by 64 random runs of 20,000
-  cycles rather than by proof (K4).
+  cycles rather than by proof (K4, K7G).
 * A marker that the depth unit still holds when a second core reset ends can be taken for
   the new one (`doc/integration.rst`, "Depth unit").
 * Depth bank 1's clock arrives 28.5 ps after the register mean (K3). It does not set the
@@ -95,11 +107,24 @@ Known weaknesses, none of them a failing check:
 * The ECO repairs hold in functional mode only. Its shift-mode ends were the same ones and
   none is left short, but shift mode is not repaired on its own (`runs/eco.rst`).
 * The hand-off SDC files lose reconvergence credit on outputs against the sign-off's own
-  constraints, up to 41.7 ps in the frozen set and 29.1 ps in the ECO set (run H4,
-  `doc/integration.rst`, "Hand-off views").
-* No top was built on the hand-off views. They were read back on their own databases
-  only: each SDC in a session of its own, and the Liberty models by one arc per corner
-  (`runs/release.rst`).
+  constraints, up to 41.7 ps in the frozen set, 29.1 ps in the ECO set and 36.9 ps in the
+  grade's set (runs H4 and H7, `doc/integration.rst`, "Hand-off views").
+* No top was built on the hand-off views. Each SDC was read back on its own database, and
+  the model check timed each Liberty model in a wrapper against its database (run H7),
+  but no LEF, GDS or SPEF was read in a top.
+* The Liberty models cannot carry the reset inputs' latency-free bounds, which gain the
+  clock insertion delay on a model (up to 231 ps), and their clock-to-output arcs carry no
+  derate. The model check times the reset bounds with the latency, and the integration
+  notes tell the top to do the same and to derate the model as the block was derated
+  (`doc/integration.rst`, "Model check").
+* The grade meets the flow's 12 ps hold margin at FF on every end in the flow's own
+  extraction, but in the sign-off's extraction 62 ends lie between +9.9 and +12 ps; all
+  meet hold (`runs/speed_grade.rst`, "K7").
+* The grade's repair rounds, like the ECO's, repair hold in functional mode only; its
+  shift-mode hold ends were the same ones.
+* The kit comparison's extraction still runs in OpenROAD, since the layout tool's
+  extraction takes no net without a pin and the probe wires have none
+  (`tools/README.rst`).
 
 ## Building and testing
 
@@ -116,13 +141,19 @@ and the floorplan check, and ends with a count of passed and failed steps.
 sign-off, then its own checks (`make checks`) beside the late kit update: the updated kit
 (`make kit`), the ECO rounds on a copy of the frozen database (`make eco`), the ECO's
 whole sign-off (`signoff/orache_rast_eco.toml`) and its own checks (`make checks-eco`).
-`make signoff SIGNOFF_FLAGS=--record` also writes both runs' figures to
-`runs/signoff.csv`.
+Beside the first sign-off it builds the 1.2 GHz grade (`make grade-eco`, in
+`build/grade`), and last runs the grade's whole sign-off (`signoff/orache_rast_1200.toml`)
+beside its own checks (`make checks-grade`). `make signoff SIGNOFF_FLAGS=--record` writes
+every run's figures to `runs/signoff.csv`, and `GRADE_SIGNOFF_FLAGS=--record` the grade's
+alone. `make grade-TARGET` runs any flow target for the grade.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`,
 `make timing`, `make bench`, `make equivalence`, `make early`, `make check-floorplan`,
 `make worst-paths` (the worst paths by class at the sign-off run's extraction),
-`make handoff` (views of the frozen and the ECO database for chip integration),
+`make handoff` (views of the frozen, the ECO and the grade's database for chip
+integration, each with its model check), `make check-model-bad` (the model check on a
+model it must reject), `make end-groups` and `make grade-end-groups` (slack by macro
+group, unit and interface),
 `make check-handoff-sdc-bad` (the read-back check of the hand-off SDC on files it must
 reject), `make check-kit-bad` (the kit update on inputs it must reject),
 `make kit-compare` (extracted capacitance before and after the kit update),
@@ -140,10 +171,10 @@ from the flow installation (`$FLOW_HOME/platforms/asap7`). Results go under `bui
 |---|---|
 | `rtl/` | RTL, one module per file; `rtl/macros/` holds the simulation models of the macros and the clock-gate cell |
 | `tb/`, `model/` | top-level testbench and the reference model it checks against |
-| `constraints/` | SDC per mode (func, shift) |
-| `flow/` | floorplan, macros, pins, power grid, scan, placement, clock tree, routing, final and hand-off scripts; the kit update and the ECO rounds |
+| `constraints/` | SDC per mode (func, shift) of release 1.0 and of the 1.2 GHz grade |
+| `flow/` | floorplan, macros, pins, power grid, scan, placement, clock tree, routing, final and hand-off scripts; the kit update, the ECO rounds, the grade's targets and the model check |
 | `tools/` | tool-specific make include, synthesis script and tool notes |
-| `signoff/` | sign-off configurations of the frozen design and the ECO, their shared part, locked limits and open items |
+| `signoff/` | sign-off configurations of the frozen design, the ECO and the 1.2 GHz grade, their shared parts, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records and the layout pictures |
 | `scripts/`, `tests/` | the project's own checks and their test inputs |
