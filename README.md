@@ -48,8 +48,9 @@ updated kit, placed and routed by the released flow and closed by two post-route
 rounds that leave no end under the flow's margins in the flow's own extraction
 (`runs/speed_grade.rst`, `doc/specification.rst`, "Speed grade 1.2 GHz"). Its worst paths
 met without a change to the RTL, so no patch exists and CI runs the same design and bench
-checks for both grades. `make ci` passes on a clean checkout of commit `348ce7d`, the
-last one that changes a file the build reads (8 of 8 steps, 14 min 36 s).
+checks for both grades. `make ci` passes on clean checkouts of commit `348ce7d`, the
+last one that changes a file the build reads (8 of 8 steps, 14 min 36 s beside R7), and
+of `2f9dec3` (10 min 16 s alone).
 
 | target | limit | frozen design | run | ECO at the updated kit | run | 1.2 GHz grade, updated kit | run |
 |---|---|---|---|---|---|---|---|
