@@ -84,3 +84,51 @@ for the cases that already held (``depth_window``, ``viewport_edge`` and the sta
 of ``order_idle``) pass there, and each was seen to fail on a copy of the RTL broken for its
 case: depth products cut to 32 bits, the viewport tested per quad, every root child
 selected, and IDLE blind to the stamp queue.
+
+Marker ECO review
+-----------------
+
+The plan for the marker ECO (specification, "Marker ECO") was reviewed as first written.
+That plan kept, per stamp port, a count of the tag-0 markers transferred and not returned,
+which a core reset alone did not clear, and ended the wait after a core reset when both
+counts came back to zero. M1 to M3 replaced the counts with the reset generation. M6 is
+the second case of release 1.1's marker fault, which the generation closes as well. The
+patched bench's directed runs are named by what they do.
+
+====  ========  =========================================================  ========================================================  ===============================================
+ID    severity  failing case                                               fix                                                       covered by
+====  ========  =========================================================  ========================================================  ===============================================
+M1    high      A depth-unit reset left the counts waiting for markers     The counts are replaced by the reset generation, and a    The patched bench's directed runs with the
+                that never come. Core reset A ends and A0 is transferred   return matches on port, tag and generation. Lost markers  depth unit reset with the engine's core, and
+                (count 1). The depth unit is reset with core reset B and   of an earlier generation are not waited for. Only both    with both resets asserted together.
+                loses A0. B0 leaves (count 2) and returns (count 1), so    resets together clear the generation, and the depth unit
+                the wait never ends, every update is dropped, MARKERS_OUT  is reset then.
+                stays set and the next CLEAR never flips. A cfg reset
+                that overlaps reset B for one cycle clears the counts
+                instead, and A0 then ends the wait early.
+M2    high      A stray tag-0 return wrapped the count. Test (c) of the    With the generation, a return that does not match         Test (c) of the released bench's marker run,
+                released bench's marker run returns wrong tags, and at     changes nothing, as in release 1.1.                       run on the patched RTL.
+                its third clear the wrong tag is 0 while both counts are
+                zero. A 3-bit count falls to 7, MARKERS_OUT stays set and
+                the next reset's wait needs eight returns.
+M3    medium    The count's next state needed both port edges in one       The generation changes only when a core reset's           The sign-off slack check of the marker
+                cycle. At the core control it needs the stamp handshake    initialization starts. The match adds a 4-bit compare to  configurations at 0.909 and 0.833 ns.
+                from the east edge, the path of run P1 that missed by      the update port's tag compare. The generation reaches
+                119.4 ps at 0.909 ns. At the stamp queue it needs the      the stamp ports as a static value, whose path to the
+                update handshake across about 185 um and sits behind the   east edge the ECO rounds time and buffer.
+                evaluator's clock gate, which is closed when the return
+                reaches an idle engine.
+M4    medium    The plan left the new flops off the scan chains.           The ECO stitches each new flop into the nearest chain by  The scan shift simulation through all eight
+                                                                           reconnecting one scan input, bypasses any removed flop,   chains of each ECO netlist, and the sign-off
+                                                                           writes a chain report and repairs hold in shift mode      slack check in shift mode.
+                                                                           too.
+M5    medium    The reset edges were never tested. Stamp valids and        Directed runs put a marker transfer, and separately a     Those directed runs in the patched bench.
+                depth_ready fall one edge after the synchronized reset     marker return, at that edge and at the edges either
+                rises, so a marker can still be transferred, or a return   side.
+                taken, at that edge.
+M6    high      A flip marker of a clear before a core reset, returned     The reset generation, as for M1. The old marker's         The patched bench's directed run that returns a
+                after the first clear that follows the reset, matches      generation differs from the current one, so it matches    flip marker of a clear before a core reset
+                that clear's marker, since the tags restart at the reset.  no later flip marker unless it was held across 16 core    after the first clear that follows it.
+                It ends the wait for that clear's markers early.           resets.
+====  ========  =========================================================  ========================================================  ===============================================
+

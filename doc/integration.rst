@@ -15,6 +15,9 @@ Clocks and resets
   synchronizer inside the block, and either can be pulsed alone.
 * After a core reset the engine needs an APPLY before it takes triangles, and the
   register file keeps its values through that reset, so software only writes CONTROL.
+* The marker-ECO sets need a power-on reset, with both reset ports low together for at
+  least three core_clk cycles. Only that clears the engine's reset generation (interface,
+  "Resets"), and the depth unit must be reset with it.
 
 Set-up unit
 -----------
@@ -38,16 +41,26 @@ Depth unit
   updates of the old epoch are dropped, so a depth unit that does not copy the bit loses
   culling after every clear.
 * Marker words (stamp bit 43) must come back on the update port with their port and tag,
-  after every update caused by the stamps taken before them on that port. Nothing bounds
+  after every update caused by the stamps taken before them on that port. With the
+  marker-ECO sets they must also come back with their generation (below). Nothing bounds
   the depth unit's delay, but a clear waits for the markers of the previous clear and
   the engine drops all updates after a core reset until its two markers return: a depth
   unit that drops markers stops the next clear and every culling update after a reset.
 * The engine keeps taking updates while a clear waits for the engine to drain. A depth unit
   that stops taking stamps until its updates are taken cannot deadlock the clear.
-* A marker of tag 0 that the depth unit still holds when a second core reset of the
-  engine ends cannot be told from the new one, and would end the update wait early. The
-  depth unit should therefore be reset with the engine, or core resets of the engine
-  alone should be spaced by the depth unit's longest delay.
+* Release 1.1's three sets (frozen, ECO and grade) match a returned marker on port and
+  tag alone. A marker of tag 0 that the depth unit still holds when a second core reset
+  of the engine ends cannot be told from the new one, and would end the update wait
+  early. A flip marker of a clear before a core reset, returned after the first clear
+  that follows it, ends the wait for that clear's markers early in the same way. With
+  these sets the depth unit should therefore be reset with the engine, or core resets of
+  the engine alone should be spaced by the depth unit's longest delay.
+* The two marker-ECO sets carry the fix (specification, "Marker ECO"). The depth unit
+  must copy stamp bits 49:46 of each marker into bits 41:38 of the returned-marker word,
+  next to the port and tag, and must return every marker of the current generation. It
+  must be reset whenever both of the engine's resets are asserted together. It may be
+  reset with the engine's core, and core resets need no spacing. A marker held across 16
+  core resets, or a multiple of 16, can still be taken for a new one.
 
 Stamp consumers
 ---------------
@@ -69,19 +82,23 @@ Physical
 Hand-off views
 --------------
 
-``make handoff`` writes three sets of views for the top, each with a Liberty timing model
+``make handoff`` writes five sets of views for the top, each with a Liberty timing model
 and a SPEF for the slow, typical and fast corners, the LEF abstract, the final netlist,
 DEF and GDS, and the constraints of both modes as plain SDC:
 
-===========================  ==========================  ====================================
-set                          database                    kit of its models and parasitics
-===========================  ==========================  ====================================
-``build/handoff/frozen/``    frozen routed database      installed ASAP7 kit
-``build/handoff/eco/``       ECO database of the late    updated kit: no xp33 cells or SLVT
-                             kit update                  clock gates, 12% more wire
-                                                         capacitance on M1 to M7
-``build/handoff/grade/``     1.2 GHz grade               updated kit
-===========================  ==========================  ====================================
+==============================  ==========================  ====================================
+set                             database                    kit of its models and parasitics
+==============================  ==========================  ====================================
+``build/handoff/frozen/``       frozen routed database      installed ASAP7 kit
+``build/handoff/eco/``          ECO database of the late    updated kit: no xp33 cells or SLVT
+                                kit update                  clock gates, 12% more wire
+                                                            capacitance on M1 to M7
+``build/handoff/grade/``        1.2 GHz grade               updated kit
+``build/handoff/marker/``       marker ECO of the ECO       updated kit
+                                database, 1.1 GHz
+``build/handoff/marker_1200/``  marker ECO of the 1.2 GHz   updated kit
+                                grade
+==============================  ==========================  ====================================
 
 Release 1.0 is the frozen and the ECO set, at 1.1 GHz. The grade's set is the same engine
 at 1.2 GHz, built again from the same RTL in the updated kit, so its netlist and placement
@@ -94,6 +111,19 @@ adds 120 hold buffers and makes 42 of the frozen ones stronger, moves no cell, a
 310 nets again (``runs/eco.rst``). Its timing models differ from the frozen ones by the
 slower wires, mainly in the clock latency at the register pins.
 
+The two marker-ECO sets are release 1.0's ECO database and the grade, each revised by the
+marker ECO (specification, "Marker ECO"). Each netlist is its base's routed netlist with
+the change's cells added in free sites and the changed nets reconnected and routed again,
+and no released cell moves. No port changes, so each marker-ECO set has the die, ports,
+pins and pin order of its base and takes the same slot. Only these two sets carry the fix.
+Release 1.1's three sets do not, and a top that takes one of them keeps release 1.1's rule
+("Depth unit"). A top in the installed kit has only the frozen set.
+
+A depth unit that leaves returned-marker bits 41:38 zero matches no marker of the
+marker-ECO sets while the generation is not zero. The engine then drops every update
+after a reset, and the next clear never flips, so a top moves to a marker-ECO set only
+with a depth unit that copies the generation.
+
 What the top must take from the views:
 
 ===========================  ======================  ======================  ======================  =============
@@ -104,6 +134,8 @@ cfg_clk insertion delay      232.7 ps                238.6 ps                251
 core_clk skew                38.0 ps                 36.9 ps                 34.3 ps                 80 ps
 static IR drop, own share    1.45% VDD, 1.43% VSS    1.49% VDD, 1.48% VSS    1.76% VDD, 1.37% VSS    3% per rail
 ===========================  ======================  ======================  ======================  =============
+
+The table does not hold the marker-ECO sets yet. Their figures come with their runs.
 
 * The two clock ports must arrive together, and the top balances each against the
   insertion delay above. The ECO figures come from the ECO's own extraction with the

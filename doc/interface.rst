@@ -5,6 +5,11 @@ This note specifies what is seen at the ports and registers of ``orache_rast``, 
 rasterizer of one raster engine. It is written so that a testbench can be built from it
 alone. Internal structure is in the specification (``doc/specification.rst``).
 
+The note holds for release 1.1's three databases (the frozen database, the ECO database
+and the 1.2 GHz grade) and for the two databases of the marker ECO, which revises the
+engine at the depth-update interface. Where the marker-ECO databases behave differently,
+the note says so, and "Marker ECO revision" gives their word fields and matching rule.
+
 Ports
 -----
 
@@ -136,13 +141,14 @@ bits     field     meaning
 =======  ========  ======================================================
 
 A **marker word** has bit 43 set, bit 42 the epoch that is current when it is sent, bits
-45:44 its tag and every other bit zero. It is no stamp: it carries no coverage and is not
-counted in STAMP_COUNT. The engine sends one marker on each stamp port after every epoch
-flip (tags 1, 2, 3, 1, ...) and one on each port when the initialization after a core reset
-starts (tag 0). Every stamp sent on a port before a marker was formed before that marker,
-and every stamp after it under the marker's epoch. The depth unit returns each marker on the
-update port once it has sent every update that stamps taken before the marker on that port
-caused (see "Depth update word").
+45:44 its tag and, in the marker-ECO databases only, bits 49:46 its reset generation
+("Marker ECO revision"). Every other bit is zero. It is no stamp: it carries no coverage
+and is not counted in STAMP_COUNT. The engine sends one marker on each stamp port after
+every epoch flip (tags 1, 2, 3, 1, ...) and one on each port when the initialization after
+a core reset starts (tag 0). Every stamp sent on a port before a marker was formed before
+that marker, and every stamp after it under the marker's epoch. The depth unit returns
+each marker on the update port once it has sent every update that stamps taken before the
+marker on that port caused (see "Depth update word").
 
 For each triangle, the engine sends at most one stamp per 2x2 quad, and only for a quad
 with at least one covered pixel. The coverage field equals the set of covered pixels of the
@@ -178,11 +184,13 @@ bits     field    meaning
 63:38             ignored
 =======  =======  ========================================================
 
-A word with bit 34 set returns a marker: it names the port and tag of the marker and
-nothing else of it is read. It is taken at the same pace as an update, changes no block
-maximum and is counted in neither UPDATE_COUNT nor STALE_COUNT. The engine keeps at most
-one marker per port outstanding; a returned marker whose port and tag do not match an
-outstanding one is ignored.
+A word with bit 34 set returns a marker. It names the port and tag of the marker, and in
+the marker-ECO databases its generation in bits 41:38. Nothing else of it is read. It is
+taken at the same pace as an update, changes no block maximum and is counted in neither
+UPDATE_COUNT nor STALE_COUNT. The engine keeps at most
+one marker per port outstanding. In release 1.1's databases a returned marker whose port
+and tag do not match an outstanding one is ignored. In the marker-ECO databases the
+returned marker must also carry the marker's generation ("Marker ECO revision").
 
 The local block (lbx, lby) of engine e is the target block (4*lbx + e[1:0], 2*lby + e[2]).
 An update with lbx > 59 or lby > 67 is taken and has no effect, and counts in
@@ -190,6 +198,44 @@ UPDATE_COUNT if its epoch is current. ``depth_ready`` is low while the core is i
 during the 256-cycle initialization after it. Otherwise the engine takes an update at most
 every other cycle: ``depth_ready`` is low in the cycle after each transfer, and also three
 cycles after it unless an update was taken two cycles after it.
+
+Marker ECO revision
+-------------------
+
+The marker ECO applies to two databases, release 1.0's ECO database at 1.1 GHz and the
+1.2 GHz grade, each revised. The frozen database gets no ECO and keeps release 1.1's
+behaviour, as do release 1.1's ECO database and grade. In the marker-ECO databases the
+engine keeps a 4-bit **reset generation**. It rises by one, modulo 16, at the first
+core_clk edge after the synchronized core reset ends, in the cycle in which the tag-0
+markers are sent. Only both resets together clear it (see "Resets"), so after a power-on
+reset the first tag-0 markers carry generation 1.
+
+Changed rows of the stamp word, in the marker-ECO databases:
+
+=======  ==========  ======================================================
+bits     field       meaning
+=======  ==========  ======================================================
+49:46    generation  reset generation when the marker leaves its port; zero
+                     in a stamp
+63:50    zero
+=======  ==========  ======================================================
+
+Changed rows of the depth update word, in the marker-ECO databases:
+
+=======  ==========  ======================================================
+bits     field       meaning
+=======  ==========  ======================================================
+41:38    generation  generation of the returned marker, copied from its
+                     stamp bits 49:46; read only when bit 34 is set
+63:42                ignored
+=======  ==========  ======================================================
+
+A returned marker matches only when its port, tag and generation all equal those of the
+marker the engine waits for. Any other return changes nothing and is counted in neither
+UPDATE_COUNT nor STALE_COUNT. A marker of an earlier core reset therefore matches neither
+the tag-0 pair of a later reset nor a later flip marker, whatever order the depth unit
+returns markers in, unless it has been held across 16 core resets or a multiple of 16. No
+port changes, and STALE_COUNT, MARKERS_OUT and the epoch rules keep their meaning.
 
 Hierarchical-Z values
 ---------------------
@@ -343,10 +389,27 @@ values and keeps answering. Counters read zero and STATUS shows CORE_RESET durin
 A command that is pending in the register file when the core reset ends runs after the
 initialization. A command that was running in the core is lost and COMMAND_BUSY falls.
 
+In release 1.1's databases any returned tag-0 marker on the right port ends this wait. A
+tag-0 marker that the depth unit still holds when a second core reset ends is taken for
+the new one, so updates formed before that reset are folded into the cleared maxima. A
+flip marker of a clear before the reset, returned after the first clear that follows it,
+likewise ends the wait for that clear's markers early, since the tags restart at the
+reset. In the marker-ECO databases a core reset alone keeps the reset generation, which
+rises by one when the initialization starts, and only the tag-0 markers of the new
+generation end the wait.
+
 **cfg_rst_n alone.** The register file returns to its reset values and the AXI ready and
 valid outputs are low during the reset. The core keeps working on its own copy of the
 configuration, and no reset value reaches it. A command that the core had already started
-runs to its end. A command written but not yet started by the core is lost.
+runs to its end. A command written but not yet started by the core is lost. In the
+marker-ECO databases the reset generation keeps its value.
+
+**Both resets together.** In release 1.1's databases both resets act as each would alone.
+In the marker-ECO databases a core_clk edge at which both resets are asserted, each
+synchronized to core_clk, clears the reset generation. This is the block's power-on reset,
+and both ports must be low together for at least three core_clk cycles. The first tag-0
+markers after it carry generation 1. The depth unit must be reset then, since its markers
+could otherwise match those of the cleared generation.
 
 **First access after a reset.** A triangle or update offered in the first cycle after
 core_rst_n is released is held off by the low ready. An AXI request offered in the first
@@ -371,7 +434,11 @@ a clear against updates                                updates are folded until 
                                                        from the flip to the end of the write
 a clear against an outstanding marker                  the flip waits until both markers have returned
 a clear against stamps and markers on the ports        the flip waits until the ports are empty
-updates against the marker wait after a core reset     dropped until both tag-0 markers have returned
+updates against the marker wait after a core reset,    dropped until both tag-0 markers have returned
+release 1.1's databases
+updates against the marker wait after a core reset,    dropped until both tag-0 markers of the current
+marker-ECO databases                                   generation have returned; other returns change
+                                                       nothing
 a register write against a running command             the register changes; the command keeps its copy
 a clear against triangles                              intake stops; triangles in flight finish first
 an AXI read of a counter as it counts                  value just before the accepting cfg_clk edge

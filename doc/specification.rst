@@ -259,8 +259,10 @@ marker in its take stage; when port and tag match an outstanding flag, the flag 
 flip of a CLEAR waits until both flags are down. After a core reset the core also drops
 every update until both tag-0 markers have returned. An epoch-flip marker takes the
 next tag of 1, 2, 3, so a marker of an earlier clear that outlived a reset never matches
-the tag-0 pair. A clear owed to an engine change writes 0xFFFF instead of the clear value;
-with CLEAR in the same command it is the one clear and writes the clear value. It shows a running command to the register file as
+the tag-0 pair. In the two marker-ECO databases a return must also carry the current
+reset generation ("Marker ECO"). A clear owed to an engine change writes 0xFFFF instead
+of the clear value; with CLEAR in the same command it is the one clear and writes the
+clear value. It shows a running command to the register file as
 well, so that COMMAND_BUSY stays set after a cfg reset until a command the core had already
 taken has finished, and a new command cannot be acknowledged by the old one. The register file raises a request level with the
 command bits, the core takes the command when it sees the request without its own
@@ -425,6 +427,76 @@ Synthesis runs at the grade's period, the layout stages read the updated kit, an
 routed database goes through the same repair rounds as the late kit update's ECO until
 no end is short of the flow's margins. The grade has its own design description
 (``design_1200.json``), constraints and sign-off configuration.
+
+Marker ECO
+~~~~~~~~~~
+
+The marker ECO is a revision of the engine at the depth-update interface. It is applied to
+two databases only, release 1.0's ECO database at 1.1 GHz and the 1.2 GHz grade. Each
+marker-ECO database is a new one beside its base, which stays as released. The frozen
+database of the installed kit gets no ECO and keeps release 1.1's behaviour, and with it
+release 1.1's rule for the top (integration notes, "Depth unit").
+
+In release 1.1 a returned marker matches on its port and tag alone. A tag-0 marker that
+the depth unit still holds when a second core reset ends is therefore taken for the new
+one, and updates formed before that reset are folded into the freshly cleared maxima. If
+the depth buffer was cleared with the later reset, a maximum can then be nearer than the
+farthest depth in its block, and covered, visible quads are dropped. A flip marker of a
+clear before a core reset does the same when it is returned after the first clear that
+follows the reset. The tags restart at the reset and the depth unit may return markers out
+of order, so the old marker ends the wait for that clear's markers early.
+
+The revision adds a 4-bit reset generation to the core control:
+
+=============================================  ==============================================
+event                                          reset generation
+=============================================  ==============================================
+initialization after a core reset starts       rises by one, modulo 16, at the first core_clk
+                                               edge after the synchronized core reset ends,
+                                               in the cycle in which the tag-0 markers are sent
+core reset alone                               kept during the reset
+cfg reset alone                                kept
+both resets asserted at one core_clk edge,     cleared
+each synchronized to core_clk
+=============================================  ==============================================
+
+A cfg_rst_n synchronizer of its own, two flops on core_clk, gives the core control the cfg
+reset for this. Both resets together are the block's power-on reset, and both ports must
+be low together for at least three core_clk cycles. After a power-on reset the first tag-0
+markers carry generation 1.
+
+Every marker word carries the current generation in stamp bits 49:46. Every core reset
+empties the stamp queues, so each marker that leaves a stamp port belongs to the current
+generation, and the port adds the generation to the word as it leaves. The depth unit
+copies the four bits into bits 41:38 of the returned-marker word. The update port's take
+stage adds a 4-bit compare to its tag compare, and a flop there holds whether the returned
+marker's generation equals the current one. A return matches only when its port, tag and
+generation all equal those of the marker the core waits for. Any other return changes
+nothing and is counted in neither UPDATE_COUNT nor STALE_COUNT.
+
+A marker of an earlier core reset then matches neither the new tag-0 pair nor a later flip
+marker, whatever order the depth unit returns markers in. The remaining limit is a marker
+held across 16 core resets, or a multiple of 16, with no power-on reset between. A
+depth unit that is reset with the engine's core stays correct, since the markers it loses
+belong to an earlier generation and are no longer waited for. Release 1.1's rule to space
+core resets is removed. The top must still have the depth unit copy the generation bits,
+return every marker of the current generation, and reset the depth unit whenever both of
+the engine's resets are asserted together. No port changes, and STALE_COUNT, MARKERS_OUT
+and the epoch rules keep their meaning.
+
+The ECO adds seven flops. Four hold the generation, one at the update port's take stage
+holds the generation match, and two form the new synchronizer. They are full-scan flops
+like every other.
+
+The RTL change is a patch that ``make`` applies to a copy of the released RTL, which stays
+as it is. The ECO netlist of each of the two databases is its routed netlist with the
+change's cells added and the changed nets reconnected, and it is proved equal to the
+patched RTL and to that RTL's own synthesis. The new cells go into free sites near their
+logic and no released cell moves. Each new flop is stitched into the nearest scan chain,
+the changed nets are routed again, and ECO rounds repair timing in both modes. Each
+database has its own sign-off configuration, ``orache_rast_marker`` at 1.1 GHz and
+``orache_rast_1200_marker`` at 1.2 GHz. The cells added and the slack are recorded with
+the ECO's runs.
 
 Placement
 ~~~~~~~~~
