@@ -1,8 +1,6 @@
-# RELEASE 1.0
-# What the frozen and the ECO configuration share and the 1.2 GHz grade does not: the design
-# description at 0.909 / 1.818 ns, the constraints of both modes and the shift-mode budgets
-# of the functional ports at release 1.0's functional figures.
-design = "design.json"
+# 1.1 GHZ LEVEL
+# What the configurations at 0.909 / 1.818 ns share: the constraints of both modes and the
+# shift-mode budgets of the functional ports at release 1.0's functional figures.
 
 # MODES
 

@@ -1,4 +1,6 @@
-include = ["signoff/orache_rast.limits.toml", "signoff/orache_rast.common.toml", "signoff/orache_rast.release.toml"]
+include = ["signoff/orache_rast.limits.toml", "signoff/orache_rast.common.toml", "signoff/orache_rast.released.toml",
+           "signoff/orache_rast.release.toml"]
+design = "design.json"
 
 [files]
 synth = "build/flow/synth/orache_rast.v"

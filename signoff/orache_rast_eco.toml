@@ -1,4 +1,6 @@
-include = ["signoff/orache_rast.limits.toml", "signoff/orache_rast.common.toml", "signoff/orache_rast.release.toml"]
+include = ["signoff/orache_rast.limits.toml", "signoff/orache_rast.common.toml", "signoff/orache_rast.released.toml",
+           "signoff/orache_rast.release.toml", "signoff/orache_rast.kit.toml"]
+design = "design.json"
 
 # The ECO database by default; -D layout=build/flow/final times the frozen database at the
 # updated kit
@@ -9,28 +11,6 @@ layout = "build/eco/final"
 synth = "build/flow/final/orache_rast.v"
 def = "$layout/orache_rast.def"
 gds = "$layout/orache_rast.gds"
-
-# UPDATED KIT
-# The Liberty of each corner without the banned cells, and the extraction rules with the
-# higher wire capacitance on M1 to M7; the macros keep their typical views.
-
-[[corner]]
-name = "SS"
-role = "slow"
-lib = ["build/kit/lib/*_SS_*.lib"]
-rcx = "build/kit/rules"
-
-[[corner]]
-name = "TT"
-role = "typical"
-lib = ["build/kit/lib/*_TT_*.lib"]
-rcx = "build/kit/rules"
-
-[[corner]]
-name = "FF"
-role = "fast"
-lib = ["build/kit/lib/*_FF_*.lib"]
-rcx = "build/kit/rules"
 
 # SCAN
 # The frozen routed netlist, which equivalence takes as its reference, already holds the
