@@ -25,7 +25,7 @@ include scripts/checks.mk
 include flow/kit.mk
 
 .PHONY: all synth floorplan place picture check-floorplan check-floorplan-bad check-address-map probe-throughput equivalence early bench ci clean FORCE
-.PHONY: cts route final gds picture-final timing equivalence-final signoff handoff worst-paths check-handoff-sdc-bad check-model-bad
+.PHONY: cts route final gds picture-final timing equivalence-final signoff handoff worst-paths check-handoff-sdc-bad check-model-bad marker-bench
 .DELETE_ON_ERROR:
 
 all: place
@@ -421,6 +421,10 @@ probe-throughput:
 bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
+# The same checks on the marker ECO's patched RTL and bench
+marker-bench: marker-src
+	$(SIGNOFF) run signoff/$(DESIGN)_marker.toml --only lock,design,bench,mutants,coverage --out build/signoff/marker_bench
+
 # WHOLE SIGN-OFF
 # Release 1.0's frozen layout through the whole sign-off command, then its own checks beside
 # the late kit update's ECO and its sign-off, then the 1.2 GHz grade's sign-off and own
@@ -463,6 +467,7 @@ ECO_LIBS_fast := $(addprefix $(KIT)/lib/,$(subst _SS_,_FF_,$(KIT_LIB_NAMES))) $(
 $(eval $(call handoff_views,eco,ECO))
 
 include flow/grade.mk
+include flow/marker.mk
 
 # SLACK BY END GROUP
 # A routed database by end group at the slow and fast corner in both modes, each in a

@@ -15,6 +15,8 @@ CLOCK_SPEF    ?= $(call fresh_spef,SS)
 POWER_SPEF    ?= $(call fresh_spef,TT)
 TREE_DEF      ?= $(firstword $(wildcard $(FINAL_DEF) $(BUILD)/route/routed.def $(BUILD)/cts/cts.def) $(BUILD)/place/placed.def)
 CHAIN_REPORT  ?= $(BUILD)/global/chains.rpt
+PLACED_DEF    ?= $(BUILD)/place/placed.def
+RESET_RTL     ?= rtl
 
 .PHONY: checks check-slvt check-utilization check-clock-tree check-idle-power check-scan-shift
 .PHONY: check-reset-xstate check-banned check-own-bad
@@ -29,7 +31,7 @@ check-slvt:
 # UTILIZATION
 # Judged at placement, only reported on the final layout
 check-utilization:
-	tclsh scripts/check_utilization.tcl $(BUILD)/place/placed.def place
+	tclsh scripts/check_utilization.tcl $(PLACED_DEF) place
 	$(if $(wildcard $(FINAL_DEF)),tclsh scripts/check_utilization.tcl $(FINAL_DEF) final)
 
 # CLOCK TREE
@@ -114,7 +116,7 @@ $(if $(value four_state_sim),,@echo "FAIL  reset x-state: four_state_sim is not 
 endef
 
 check-reset-xstate:
-	$(call reset_xstate,rtl,$(CHECKS)/reset_xstate)
+	$(call reset_xstate,$(RESET_RTL),$(CHECKS)/reset_xstate)
 
 # BANNED CELLS
 check-banned:

@@ -23,6 +23,7 @@ step() {
 }
 
 step sign-off-bench make bench
+step marker-bench make marker-bench
 step address-map make check-address-map
 step synthesis make synth
 step placement make place

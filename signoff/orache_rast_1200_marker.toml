@@ -1,0 +1,30 @@
+include = ["signoff/orache_rast_1200.limits.toml", "signoff/orache_rast.common.toml", "signoff/orache_rast.marker.toml",
+           "signoff/orache_rast_1200.level.toml", "signoff/orache_rast.kit.toml"]
+
+# MARKER ECO AT 1.2 GHZ
+# The 1.2 GHz grade with the reset generation added by a functional ECO. The design
+# description names the patched copy of the RTL and bench that make writes to build/marker/src,
+# and the equivalence reference is that RTL's own synthesis in the updated kit at 0.833 ns.
+design = "design_1200_marker.json"
+
+[files]
+synth = "build/marker_1200/flow/synth/orache_rast.v"
+def = "build/marker_1200/eco/final/orache_rast.def"
+gds = "build/marker_1200/eco/final/orache_rast.gds"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the reference is the patched RTL's synthesis, which has no scan; the ECO stitches its new flops into the released chains"
+
+# BASE DATABASE
+# Released cells keep their places. The cells listed were left without a load by the change
+# and removed: the return match's old cone, now copied with the generation compare.
+
+[frozen]
+start = "build/grade/eco/final/orache_rast.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "a functional ECO on the grade's final database: cells are added, sized and buffered, released cells stay where they are"
