@@ -250,7 +250,18 @@ power from the routed netlist running the workload at 0.833 ns with the typical 
 
 Hold margin in the two extractions. The flow's own extraction leaves no end under the
 12 ps margin at FF (Q2). The sign-off command's extraction of the same database, timed one
-corner a session by end group, gives a worst hold of +9.9 ps at FF and 62 ends between
-+9.9 and +12 ps (40 in evaluator 0, 16 in evaluator 1, 3 in tile queue 0, 2 in the intake,
-1 in the register file), in both modes alike. Every end meets hold. The difference comes
-from the two extractions, which the repair rounds do not see.
+corner a session by end group with the project's constraints, gives a worst hold of
++9.9 ps at FF and 62 ends between +9.9 and +12 ps (40 in evaluator 0, 16 in evaluator 1,
+3 in tile queue 0, 2 in the intake, 1 in the register file), in both modes alike. Every
+end meets hold. The difference comes from the two extractions, which the repair rounds do
+not see.
+
+Correction. The +9.9 ps above is the worst hold of the end-group sessions, not the
+sign-off's worst. The sign-off's +8.7 ps (K7G, R7) is at FF in both modes on the input
+path from ``tri_data[257]`` to ``u_intake.skid_tri[257]$_DFFE_PP_/D``. The end-group
+session, which reads the same constraints and extraction in the layout tool with the fast
+corner alone, gives that end +14.2 ps. The 5.5 ps lie in the input's reference arrival
+at FF, which the two sessions set differently; we did not trace it further. The run
+table's and the README's +8.7 ps stand, and the sentence above holds for register and
+macro ends only. The marker ECO's rounds time on sign-off's extraction
+(``marker_eco.rst``).
