@@ -31,12 +31,12 @@ MARKER_KIT_VARS = FLOW_KIT=$(KIT) \
   SYNTH_LIBS="$(addprefix $(KIT)/lib/,$(KIT_LIB_NAMES)) $(MACRO_LIBS)" \
   SYNTH_DONT_USE="$(SYNTH_DONT_USE) $$(tr -s "\n" " " < $(KIT)/dont_use.txt)"
 MARKER_VARS = $(MARKER_KIT_VARS) BUILD=$(MARKER)/flow DESIGN_JSON=design_marker.json \
-  MARKER_LEVEL=marker MARKER_BASE=$(ECO_FINAL) MARKER_BASE_CHAINS=build/flow/global/chains.rpt \
+  MARKER_LEVEL=marker MARKER_CONFIG=$(DESIGN)_marker MARKER_BASE=$(ECO_FINAL) MARKER_BASE_CHAINS=build/flow/global/chains.rpt \
   MARKER_PLACED=build/flow/place/placed.def CHECKS=build/checks_marker \
   PARASITICS=build/signoff/$(DESIGN)_marker/parasitics
 MARKER_1200_VARS = $(MARKER_KIT_VARS) BUILD=build/marker_1200/flow DESIGN_JSON=design_1200_marker.json \
   SDC_FUNC=constraints/$(GRADE)_func.sdc SDC_SHIFT=constraints/$(GRADE)_shift.sdc \
-  MARKER_LEVEL=marker_1200 MARKER_BASE=$(GRADE_FINAL) MARKER_BASE_CHAINS=build/grade/global/chains.rpt \
+  MARKER_LEVEL=marker_1200 MARKER_CONFIG=$(GRADE)_marker MARKER_BASE=$(GRADE_FINAL) MARKER_BASE_CHAINS=build/grade/global/chains.rpt \
   MARKER_PLACED=build/grade/place/placed.def CHECKS=build/checks_marker_1200 \
   PARASITICS=build/signoff/$(GRADE)_marker/parasitics
 
@@ -119,6 +119,7 @@ $(MARKER_DIR)round_$(1)/func_repair/extract/$(DESIGN).spef: $(MARKER_DIR)round_$
 	$$(call marker_extract,$(MARKER_DIR)round_$(1)/func_repair/eco.def,$$(@D))
 
 $(MARKER_DIR)round_$(1)/shift_repair/eco.odb: $(MARKER_DIR)round_$(1)/func_repair/extract/$(DESIGN).spef
+	@mkdir -p $$(@D)
 	$$(call layout,flow/marker_repair.tcl,$$(@D),FLOW_DB=$(MARKER_DIR)round_$(1)/func_repair/eco.odb \
 	  FLOW_SDC=$(SDC_SHIFT) FLOW_SPEF=$$< ECO_KIT=$(KIT))
 	cat $$(@D)/eco.rpt
@@ -227,5 +228,78 @@ checks-marker: kit
 	  PLACED_DEF=$(MARKER_PLACED) RESET_RTL=$(MARKER_SRC)/rtl || status=1; \
 	tclsh scripts/check_banned_cells.tcl $(MARKER_FINAL).v || status=1; \
 	tclsh scripts/check_banned_cells.tcl $(MARKER_FINAL).def || status=1; \
+	tclsh scripts/check_eco_changes.tcl signoff/$(MARKER_CONFIG).toml $(MARKER_DIR)edit/changes.txt \
+	  $(foreach round,$(shell seq 1 $(MARKER_ROUND)),$(MARKER_DIR)round_$(round)/func_repair/changes.txt \
+	  $(MARKER_DIR)round_$(round)/shift_repair/changes.txt) || status=1; \
 	exit $$status
+endif
+
+# HAND-OFF VIEWS
+# One set for each marker-ECO database, in the updated kit with its level's constraints
+MARKER_SET_DB := $(MARKER)/eco/final/$(DESIGN).odb
+MARKER_SET_DEF := $(MARKER)/eco/final/$(DESIGN).def
+MARKER_SET_GDS := $(MARKER)/eco/final/$(DESIGN).gds
+MARKER_SET_NETLIST := $(MARKER)/eco/final/$(DESIGN).v
+MARKER_SET_TECH_LEF := $(ECO_TECH_LEF)
+MARKER_SET_RULES := $(ECO_RULES)
+MARKER_SET_LIBS_slow := $(ECO_LIBS_slow)
+MARKER_SET_LIBS_typical := $(ECO_LIBS_typical)
+MARKER_SET_LIBS_fast := $(ECO_LIBS_fast)
+$(eval $(call handoff_views,marker,MARKER_SET))
+
+MARKER_1200_SET_DB := build/marker_1200/eco/final/$(DESIGN).odb
+MARKER_1200_SET_DEF := build/marker_1200/eco/final/$(DESIGN).def
+MARKER_1200_SET_GDS := build/marker_1200/eco/final/$(DESIGN).gds
+MARKER_1200_SET_NETLIST := build/marker_1200/eco/final/$(DESIGN).v
+MARKER_1200_SET_SDC_func := constraints/$(GRADE)_func.sdc
+MARKER_1200_SET_SDC_shift := constraints/$(GRADE)_shift.sdc
+MARKER_1200_SET_TECH_LEF := $(ECO_TECH_LEF)
+MARKER_1200_SET_RULES := $(ECO_RULES)
+MARKER_1200_SET_LIBS_slow := $(ECO_LIBS_slow)
+MARKER_1200_SET_LIBS_typical := $(ECO_LIBS_typical)
+MARKER_1200_SET_LIBS_fast := $(ECO_LIBS_fast)
+$(eval $(call handoff_views,marker_1200,MARKER_1200_SET))
+
+handoff: handoff-marker handoff-marker_1200 model-check-marker model-check-marker_1200
+
+# Outside a level's own make, its final database comes from its ECO rounds
+ifeq ($(MARKER_LEVEL),)
+$(MARKER_SET_DB) $(MARKER_SET_GDS): kit marker-src
+	$(MAKE) --no-print-directory marker-eco $(MARKER_VARS)
+
+$(MARKER_1200_SET_DB) $(MARKER_1200_SET_GDS): kit marker-src
+	$(MAKE) --no-print-directory marker-eco $(MARKER_1200_VARS)
+endif
+
+# MARKER-ECO SIGN-OFF
+# The sign-off command on a level's marker configuration and, beside it, the project's own
+# checks on its final layout; both run even if one fails. MARKER_SIGNOFF_FLAGS=--record
+# writes the two levels' figures alone.
+MARKER_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+.PHONY: signoff-marker signoff-marker_1200
+
+signoff-marker: $(MARKER_SET_GDS)
+	@status=0; \
+	$(MAKE) --no-print-directory marker-checks-marker > build/checks_marker.log 2>&1 & checks=$$!; \
+	$(SIGNOFF) run signoff/$(DESIGN)_marker.toml $(MARKER_SIGNOFF_FLAGS) || status=1; \
+	wait $$checks || status=1; \
+	cat build/checks_marker.log; \
+	exit $$status
+
+signoff-marker_1200: $(MARKER_1200_SET_GDS)
+	@status=0; \
+	$(MAKE) --no-print-directory marker_1200-checks-marker > build/checks_marker_1200.log 2>&1 & checks=$$!; \
+	$(SIGNOFF) run signoff/$(GRADE)_marker.toml $(MARKER_SIGNOFF_FLAGS) || status=1; \
+	wait $$checks || status=1; \
+	cat build/checks_marker_1200.log; \
+	exit $$status
+
+# PICTURE
+# The final layout, and a second image with the macros and the change's own cells alone
+ifneq ($(MARKER_LEVEL),)
+marker-picture: $(MARKER_DIR)eco/final/picture.png
+
+$(MARKER_DIR)eco/final/picture.png: $(MARKER_FINAL).def $(MARKER_DIR)edit/changes.txt flow/picture_final.tcl flow/picture_marker.tcl
+	grep "^added " $(MARKER_DIR)edit/changes.txt > $(MARKER_DIR)eco/final/added.txt
+	FLOW_CELLS=$(MARKER_DIR)eco/final/added.txt $(call picture_with,flow/picture_marker.tcl,$<,$@)
 endif

@@ -151,6 +151,7 @@ check-own-bad: $(CHECKS)/models/kit_cells.v
 	$(call must_fail,scan_unstitched,tclsh scripts/check_scan_shift.tcl $(CHECK_NETLIST) \
 	  $(CHECKS)/bad/no_chains.rpt $< $(CHECKS)/bad/scan_unstitched)
 	$(call must_fail,banned,tclsh scripts/check_banned_cells.tcl tests/cases/banned_cells.def)
+	$(call must_fail,eco_changes,tclsh scripts/check_eco_changes.tcl signoff/$(DESIGN)_marker.toml tests/cases/eco_changes_unlisted.txt)
 	@rm -rf $(CHECKS)/bad/rtl && cp -r rtl $(CHECKS)/bad/rtl
 	patch -s -p1 -d $(CHECKS)/bad < tests/cases/reset_xstate_unreset_bvalid.patch
 	@printf '%s\n' $(call RESET_SOURCES,$(CHECKS)/bad/rtl) > $(CHECKS)/bad/reset_files.f

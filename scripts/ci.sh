@@ -24,6 +24,7 @@ step() {
 
 step sign-off-bench make bench
 step marker-bench make marker-bench
+step marker-released-rtl make marker-released
 step address-map make check-address-map
 step synthesis make synth
 step placement make place

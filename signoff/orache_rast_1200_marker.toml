@@ -27,4 +27,26 @@ reason = "the reference is the patched RTL's synthesis, which has no scan; the E
 [frozen]
 start = "build/grade/eco/final/orache_rast.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "a functional ECO on the grade's final database: cells are added, sized and buffered, released cells stay where they are"
+except = ["_089978_", "_089979_", "_089980_", "_089981_", "_089982_", "_089983_", "_089984_", "_089985_", "_089986_", "_089987_", "_089988_", "_090817_", "_090818_", "rebuffer11181", "rebuffer6332", "rebuffer8371", "rebuffer8374"]
+reason = "a functional ECO on the grade's final database: cells are added, sized and buffered, released cells stay where they are, and the cells under except lost every load to the change and were removed"
+
+# ECO FIGURES
+# No released cell moves, and only the cells named under except go; the cells and nets that
+# the ECO added, resized and routed again are recorded.
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 17
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "nets_rerouted"

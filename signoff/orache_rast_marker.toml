@@ -27,4 +27,26 @@ reason = "the reference is the patched RTL's synthesis, which has no scan; the E
 [frozen]
 start = "build/eco/final/orache_rast.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "a functional ECO on release 1.0's ECO database: cells are added, sized and buffered, released cells stay where they are"
+except = ["_089396_", "_089397_", "_089398_", "_089399_", "_089400_", "_089401_", "_089402_", "_089403_", "_089404_", "_089405_", "_090170_", "_090171_", "rebuffer1026", "rebuffer1031", "rebuffer8503", "rebuffer959"]
+reason = "a functional ECO on release 1.0's ECO database: cells are added, sized and buffered, released cells stay where they are, and the cells under except lost every load to the change and were removed"
+
+# ECO FIGURES
+# No released cell moves, and only the cells named under except go; the cells and nets that
+# the ECO added, resized and routed again are recorded.
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 16
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "nets_rerouted"
