@@ -421,8 +421,9 @@ probe-throughput:
 bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
-# The same checks on the marker ECO's patched RTL and bench
-marker-bench: marker-src
+# The same checks on the marker ECO's patched RTL and bench, whose configuration names the
+# updated kit's corners
+marker-bench: kit marker-src
 	$(SIGNOFF) run signoff/$(DESIGN)_marker.toml --only lock,design,bench,mutants,coverage --out build/signoff/marker_bench
 
 # WHOLE SIGN-OFF
