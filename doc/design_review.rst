@@ -132,3 +132,7 @@ M6    high      A flip marker of a clear before a core reset, returned     The r
                 It ends the wait for that clear's markers early.           resets.
 ====  ========  =========================================================  ========================================================  ===============================================
 
+
+In the patched bench, M1 is covered by ``marker_depth_reset``, M5 by ``marker_edges`` and
+M6 by ``marker_flips``, and the fault itself by ``marker_resets`` and ``marker_held``
+(``runs/marker_eco.rst``). Test (c) of M2 is part of the released ``marker`` run.

@@ -135,7 +135,9 @@ core_clk skew                38.0 ps                 36.9 ps                 34.
 static IR drop, own share    1.45% VDD, 1.43% VSS    1.49% VDD, 1.48% VSS    1.76% VDD, 1.37% VSS    3% per rail
 ===========================  ======================  ======================  ======================  =============
 
-The table does not hold the marker-ECO sets yet. Their figures come with their runs.
+The table does not hold the marker-ECO sets. Their sign-off figures are in
+``runs/marker_eco.rst``, and their model checks passed with every port within 0.76 ps
+(1.1 GHz) and 0.61 ps (1.2 GHz) of the block (run H8).
 
 * The two clock ports must arrive together, and the top balances each against the
   insertion delay above. The ECO figures come from the ECO's own extraction with the
@@ -174,8 +176,9 @@ Note the following on every set:
   loses the reconvergence credit it had against it, at most that register's spread
   between early and late arrival: 41.7 ps on ``scan_out[4]`` in the frozen set and
   29.1 ps on ``axi_rdata[28]`` in the ECO set (run H4, ``runs/release.rst``), and
-  36.9 ps on ``axi_rdata[11]`` in the grade's set (run H7). The plain files are the more
-  pessimistic ones.
+  36.9 ps on ``axi_rdata[11]`` in the grade's set (run H7), 32.4 ps on ``scan_out[7]``
+  in the 1.1 GHz marker-ECO set and 37.1 ps on ``axi_rdata[10]`` in the 1.2 GHz one (run
+  H8). The plain files are the more pessimistic ones.
 * The abstract blocks every layer over the whole die and carries no antenna values, so
   the top's antenna check cannot see the nets that cross the block's edge.
 

@@ -69,6 +69,17 @@ H7     hand-off views of K7, three  n/a         n/a       n/a        n/a        
        sets, model checks
 R7     release bars, grade part of  62,999      +21.0     0          +8.7 (FF)   n/a         0      9,853.6     ``release.rst``
        K7
+MR1    patched bench, released RTL  n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``marker_eco.rst``
+MB1    bench, mutants, coverage,    n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``marker_eco.rst``
+       patched copy
+X1     grade final in sign-off's    62,999      +18.1     0          +9.9 (FF)   n/a         n/a    9,853.6     ``marker_eco.rst``
+       extraction, layout tool
+M0     marker ECO netlist, 1.1 GHz  61,495      +15.9     0          -10.5 (FF)  0 edges     0      9,705.2     ``marker_eco.rst``
+M1     marker ECO 1.1 GHz, round 1  61,556      +15.9     0          +12.1 (FF)  0 edges     0      9,710.5     ``marker_eco.rst``
+N0     marker ECO netlist, 1.2 GHz  63,042      +18.1     0          -4.3 (FF)   0 edges     0      9,859.6     ``marker_eco.rst``
+N1     marker ECO 1.2 GHz, round 1  63,130      +18.1     0          +12.1 (FF)  0 edges     0      9,866.4     ``marker_eco.rst``
+H8     hand-off views, M1 and N1,   n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``marker_eco.rst``
+       model checks
 =====  ===========================  ==========  ========  =========  ==========  ==========  =====  ==========  ========================================
 
 From C1 on, slack is the worst over the slow, typical and fast corners and both modes, in
@@ -91,3 +102,11 @@ E runs are the ECO's rounds on the frozen routed database of ``46438e4`` in the 
 timed in the ECO's own extraction with the updated rules; U runs are the sign-off command's
 timing of the same databases with the ECO configuration. Their DRC count is the router's
 own, and an incremental global route reports no overflow.
+
+MR1 runs the patched bench's fault tests on the released RTL, and MB1 the sign-off
+command's bench, mutant and coverage checks on the patched copy. X1 times the grade's
+final database of K7 in the layout tool with four extractions, of which the table gives
+sign-off's (``marker_eco.rst``). M and N runs are the marker ECO at 1.1 and 1.2 GHz on the
+working build of commits ``0f03229`` to ``bae8f4d``, whose ECO stages are those of the
+later commits, timed in OpenROAD's extraction as sign-off extracts. H8 wrote their
+hand-off views.
