@@ -12,6 +12,7 @@ MARKER_COPIED  := $(sort $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv model/*.sv)
 
 # PATCHED COPY
 marker-src: $(MARKER_SRC)/patched
+	@echo "patched copy in $(MARKER_SRC)"
 
 $(MARKER_SRC)/inputs.sha: FORCE
 	$(call stamp,$(MARKER_COPIED) $(MARKER_PATCHES))
@@ -40,6 +41,8 @@ MARKER_1200_VARS = $(MARKER_KIT_VARS) BUILD=build/marker_1200/flow DESIGN_JSON=d
   MARKER_PLACED=build/grade/place/placed.def CHECKS=build/checks_marker_1200 \
   PARASITICS=build/signoff/$(GRADE)_marker/parasitics
 
+# Every target of this file has a recipe, since a target without one would take this
+# pattern's.
 marker-%: kit marker-src
 	$(MAKE) --no-print-directory $* $(MARKER_VARS)
 
@@ -171,6 +174,7 @@ MARKER_ROUND ?= $(word 2,$(shell cat $(MARKER_DIR)eco/final/round.txt 2>/dev/nul
 marker_round_db = $(MARKER_DIR)round_$(MARKER_ROUND)/$(if $(filter 0,$(MARKER_ROUND)),../edit,shift_repair)
 
 marker-eco-final: $(MARKER_FINAL).gds
+	@echo "final marker-ECO database: $(MARKER_FINAL).odb ($$(cat $(MARKER_DIR)eco/final/round.txt))"
 
 $(MARKER_DIR)eco/final/inputs.sha: FORCE
 	@test -n "$(MARKER_ROUND)" || { echo "marker-eco-final: MARKER_ROUND is not set"; exit 1; }
@@ -298,6 +302,7 @@ signoff-marker_1200: $(MARKER_1200_SET_GDS)
 # The final layout, and a second image with the macros and the change's own cells alone
 ifneq ($(MARKER_LEVEL),)
 marker-picture: $(MARKER_DIR)eco/final/picture.png
+	@echo "pictures in $(MARKER_DIR)eco/final"
 
 $(MARKER_DIR)eco/final/picture.png: $(MARKER_FINAL).def $(MARKER_DIR)edit/changes.txt flow/picture_final.tcl flow/picture_marker.tcl
 	grep "^added " $(MARKER_DIR)edit/changes.txt > $(MARKER_DIR)eco/final/added.txt
