@@ -58,7 +58,7 @@ ifneq ($(MARKER_LEVEL),)
 MARKER_DIR   := build/$(MARKER_LEVEL)/
 MARKER_LIBS   = $(addprefix $(KIT)/lib/,$(KIT_LIB_NAMES)) $(MACRO_LIBS)
 
-$(MARKER_DIR)cones/inputs.sha: FORCE
+$(MARKER_DIR)cones/inputs.sha: $(BUILD)/synth/$(DESIGN).v FORCE
 	$(call stamp,eco/marker/points.txt flow/marker_cones.py $(BUILD)/synth/$(DESIGN).v $(MARKER_BASE).v $(MARKER_LIBS))
 
 $(MARKER_DIR)cones/cones.tcl: $(MARKER_DIR)cones/inputs.sha
