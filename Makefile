@@ -33,11 +33,13 @@ all: place
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates: each stamp holds
 # the checksums of the stage's files and settings and is rewritten only when they differ.
+# Two makes that run side by side may stamp the same stage, so each writes its own
+# temporary file.
 # $(call stamp,FILES,SETTINGS)
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs changed: $@"; fi
 endef
 
 # SYNTHESIS
