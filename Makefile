@@ -429,30 +429,27 @@ marker-bench: kit marker-src
 	$(SIGNOFF) run signoff/$(DESIGN)_marker.toml --only lock,design,bench,mutants,coverage --out build/signoff/marker_bench
 
 # WHOLE SIGN-OFF
-# Release 1.0's frozen layout through the whole sign-off command and then its own checks,
-# beside the flows of the 1.2 GHz grade, the late kit update's ECO and the two marker ECOs,
-# one after another. Then the ECO's and the grade's sign-offs side by side, and last the
-# two marker ECOs' sign-offs side by side, each sign-off with the project's own checks
-# beside it. Two sign-offs with their checks take about 33 GB, so no more run at once.
-# Every part runs even if one before it fails, and any failure fails the target.
-# SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
+# Release 1.0's frozen layout through the whole sign-off command, beside the flows of the
+# 1.2 GHz grade, the late kit update's ECO and the two marker ECOs, one after another.
+# Then the sign-offs of the ECO, the grade and the two marker ECOs, one at a time, each
+# with the project's own checks beside it, and the frozen layout's own checks beside the
+# ECO's sign-off. Two sign-offs with their own checks ran the machine's 47 GB out, so no
+# two run at once. Every part runs even if one before it fails, and any failure fails
+# the target. SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
 	{ $(MAKE) grade-eco && $(MAKE) eco && $(MAKE) $(MARKER_SET_GDS) && $(MAKE) $(MARKER_1200_SET_GDS); } \
 	  > build/eco_flows.log 2>&1 & flows=$$!; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks > build/checks.log 2>&1 || status=1; \
-	cat build/checks.log; \
 	wait $$flows || { status=1; tail -20 build/eco_flows.log; }; \
-	$(MAKE) signoff-eco > build/signoff_eco.log 2>&1 & eco=$$!; \
-	$(MAKE) signoff-grade > build/signoff_grade.log 2>&1 & grade=$$!; \
-	wait $$eco || status=1; cat build/signoff_eco.log; \
-	wait $$grade || status=1; cat build/signoff_grade.log; \
-	$(MAKE) signoff-marker > build/signoff_marker.log 2>&1 & marker=$$!; \
-	$(MAKE) signoff-marker_1200 > build/signoff_marker_1200.log 2>&1 & marker_1200=$$!; \
-	wait $$marker || status=1; cat build/signoff_marker.log; \
-	wait $$marker_1200 || status=1; cat build/signoff_marker_1200.log; \
+	$(MAKE) checks > build/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) signoff-eco || status=1; \
+	wait $$checks || status=1; \
+	cat build/checks.log; \
+	$(MAKE) signoff-grade || status=1; \
+	$(MAKE) signoff-marker || status=1; \
+	$(MAKE) signoff-marker_1200 || status=1; \
 	exit $$status
 
 ci:
