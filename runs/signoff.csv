@@ -62,3 +62,24 @@ orache_rast_eco,setup_slack_ns,0.016548
 orache_rast_eco,synth_cells,61330
 orache_rast_eco,timed_endpoints,54710
 orache_rast_eco,wire_length_um,438281
+orache_rast_marker,bench_cycles,23290
+orache_rast_marker,bench_idle_end_ns,21171.1
+orache_rast_marker,bench_idle_start_ns,19353.1
+orache_rast_marker,bench_load_end_ns,17182.6
+orache_rast_marker,bench_load_start_ns,2653.1
+orache_rast_marker,bench_peak_stamps_per_cycle,2
+orache_rast_marker,bench_tile_evaluations_per_cycle,2
+orache_rast_marker,cell_area_um2,9710.45
+orache_rast_marker,core_area_um2,28422.3
+orache_rast_marker,core_aspect,1.2
+orache_rast_marker,die_area_um2,29903.6
+orache_rast_marker,excepted_endpoints,12
+orache_rast_marker,exceptions,10
+orache_rast_marker,hold_slack_ns,0.011779
+orache_rast_marker,max_delays_ns,12.727
+orache_rast_marker,period_ns,0.909
+orache_rast_marker,power_mw,100.495
+orache_rast_marker,setup_slack_ns,0.016544
+orache_rast_marker,synth_cells,50349
+orache_rast_marker,timed_endpoints,54754
+orache_rast_marker,wire_length_um,440667

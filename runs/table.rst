@@ -80,6 +80,14 @@ N0     marker ECO netlist, 1.2 GHz  63,042      +18.1     0          -4.3 (FF)  
 N1     marker ECO 1.2 GHz, round 1  63,130      +18.1     0          +12.1 (FF)  0 edges     0      9,866.4     ``marker_eco.rst``
 H8     hand-off views, M1 and N1,   n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``marker_eco.rst``
        model checks
+K8     clean rebuild, ae28a0a,      61,330 /    +20.9 /   0          +6.2 /      n/a         0      9,689.1 /   ``marker_eco.rst``
+       frozen and ECO parts         61,450      +16.5                +9.8 (FF)                      9,699.1
+K8M    sign-off of the 1.1 GHz      61,556      +16.5     0          +11.8 (FF)  n/a         0      9,710.5     ``marker_eco.rst``
+       marker ECO on K8's build
+K8N    partial sign-off of the      63,130      +21.1     0          +10.4 (FF)  n/a         n/r    9,866.4     ``marker_eco.rst``
+       1.2 GHz marker ECO, K8
+N1S    whole sign-off of N1,        63,130      n/r       n/r        n/r         n/a         n/r    9,866.4     ``marker_eco.rst``
+       stopped out of memory
 =====  ===========================  ==========  ========  =========  ==========  ==========  =====  ==========  ========================================
 
 From C1 on, slack is the worst over the slow, typical and fast corners and both modes, in

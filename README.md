@@ -8,7 +8,8 @@ the engine's blocks or behind the 16-bit hierarchical-Z value of their 16x16 blo
 dropped on the way down, and a direct-mapped combine cache folds the depth unit's reports
 into those values. The block is SystemVerilog, implemented flat on ASAP7 with 12 SRAM
 macros: at 1.1 GHz (release 1.0, with its late kit update) and, as a faster speed grade in
-the updated kit, at 1.2 GHz.
+the updated kit, at 1.2 GHz. The marker ECO revises the two databases of the updated kit so
+that every marker word carries a reset generation.
 
 ![routed layout](runs/layout.png)
 
@@ -34,6 +35,34 @@ change records and documents, the grade's row in `runs/signoff.csv` that K7 reco
 the default database of `make grade-end-groups`, which `make signoff` does not run
 (`runs/release.rst`, "Release 1.1"). The grade's routed layout is `runs/layout_1200.png`.
 
+**Marker ECO** (release 1.2 is not declared). The marker ECO adds a 4-bit reset
+generation to every marker word of release 1.0's ECO database at 1.1 GHz and of the
+1.2 GHz grade, so that a marker of an earlier core reset no longer ends the engine's wait
+for the current one (`doc/specification.rst`, "Marker ECO"; `runs/marker_eco.rst`). The
+released RTL, bench and scripts are unchanged; the change is a patch to a copy, and each
+ECO netlist is its base's routed netlist with the change's cells added, proved equal to
+the patched RTL and its synthesis. Run K8, `make signoff MARKER_SIGNOFF_FLAGS=--record` from a clean
+checkout of commit `ae28a0a`, rebuilt release 1.1's three databases byte for byte as K7
+built them, passed the frozen and ECO databases' whole sign-offs again with the record
+check (SIGNOFF PASS, 29 and 30 checks) and their own checks, and built both marker-ECO
+databases, byte for byte as the working build's M1 and N1. The 1.1 GHz marker-ECO
+database is **signed off**: run K8M on K8's build gave SIGNOFF PASS on
+`signoff/orache_rast_marker.toml` (29 checks, `frozen`, `equiv` and `rtl` included), and
+every own check passed on it (M1). The patched bench's new tests fail on the released RTL
+(MR1) and pass on the patched one, and `make handoff` wrote and model-checked both new view
+sets (H8). Open: the 1.2 GHz marker-ECO database has no whole sign-off, since each run of it
+beside another sign-off ran out of memory or was stopped to keep memory free. Its lock,
+size, design, structure, placement, bench, coverage, grid, crossings, frozen, equiv, rtl,
+slack, electrical and corners checks passed (runs N1S and K8N, setup +21.1 ps and
+hold +10.4 ps), and its own checks passed (N1); macros, routing, clocks, sdc,
+constrained, exceptions, goals, drc, lvs, gatesim, mutants, power and ir have not run to
+the end on it. K8's grade sign-off did not start, and
+its two marker sign-offs side by side ran out of memory. Both are faults of `make signoff`
+that commits `a3f463d` and `8111e61` correct, so no clean run has yet passed all five
+configurations. `signoff run --release` has not been run on either marker configuration,
+so release 1.2 is not declared. The figures of this paragraph come from commit `ae28a0a`;
+the later commits change `make signoff`, records and documents.
+
 Release 1.0 is the design that commit `66dc743` builds (runs K4, R4, R4E, H4 and K5 in
 `runs/release.rst`): the frozen database for the installed kit and its late kit update's
 ECO database for the updated kit. The kit update bans the xp33 cells and the SLVT clock
@@ -47,35 +76,39 @@ The 1.2 GHz grade is the same RTL, macros, die and pins, synthesized at 0.833 ns
 updated kit, placed and routed by the released flow and closed by two post-route repair
 rounds that leave no end under the flow's margins in the flow's own extraction
 (`runs/speed_grade.rst`, `doc/specification.rst`, "Speed grade 1.2 GHz"). Its worst paths
-met without a change to the RTL, so no patch exists and CI runs the same design and bench
-checks for both grades. `make ci` passes on clean checkouts of commit `348ce7d`, the
-last one that changes a file the build reads (8 of 8 steps, 14 min 36 s beside R7), and
-of `2f9dec3` (10 min 16 s alone).
+met without a change to the RTL, so the grade needs no patch of its own and CI runs the same design and bench
+checks for both grades. `make ci` passes on clean checkouts of commit `348ce7d` (8 of 8 steps, 14 min 36 s beside
+R7) and of `2f9dec3` (10 min 16 s alone), and with the marker ECO's steps on a clean
+checkout of `ae28a0a` (10 of 10 steps, 19 min 26 s beside run K8), the last commit that
+changes a file that CI reads.
 
-| target | limit | frozen design | run | ECO at the updated kit | run | 1.2 GHz grade, updated kit | run |
-|---|---|---|---|---|---|---|---|
-| tile evaluations per cycle, sustained, 64-pixel triangles | at least 2.0 | 2.000 | bench `test=workload`, K4 | 2.000 | K4E | 2.000 | bench `test=workload`, K7G |
-| stamps per cycle, peak | at least 2.0 | 2.000 | bench `test=peak`, K4 | 2.000 | K4E | 2.000 | bench `test=peak`, K7G |
-| synthesized cells, the specification's rule (planned about 50,000) | at most 75,000 | 50,274 | K4 | 50,274 (the ECO adds 120 buffers to the routed 61,330) | K4E | 50,575 (62,999 routed) | K7G |
-| setup slack, worst corner, 5% OCV, both modes | at least 0 | +20.9 ps | K4 | +16.5 ps | K4E | +21.0 ps | K7G |
-| hold slack at FF and SS, both modes | at least 0 | +6.2 ps | K4 | +9.8 ps | K4E | +8.7 ps | K7G |
-| SLVT share of cells | at most 35% | 8.5% routed, 11.5% synthesized | own check, K4 | 8.5% | own check, K4E | 10.1% routed, 13.4% synthesized | own check, K7G |
-| idle standard-cell power over full load | at most 15% | 7.4% (1.69 of 22.95 mW) | own check, K4 | 7.3% (1.72 of 23.46 mW) | own check, K4E | 7.4% (1.92 of 25.90 mW at 0.833 ns) | own check, K7G |
-| insertion delay core_clk / cfg_clk | 350 / 420 ps | 232.4 / 232.7 ps | own check, K4 | 239.2 / 238.6 ps | own check, K4E | 237.9 / 251.2 ps | own check, K7G |
-| clock skew core_clk / cfg_clk | at most 80 ps | 38.0 / 4.4 ps | own check, K4 | 36.9 / 5.0 ps | own check, K4E | 34.3 / 3.0 ps | own check, K7G |
-| static IR drop per rail | at most 3% | 1.45% VDD, 1.43% VSS | K4 | 1.49% VDD, 1.48% VSS | K4E | 1.76% VDD, 1.37% VSS (SRAMs at 2.73 / 5.45 mW) | K7G |
-| utilization at floorplan | 54% | 53.7% (54.9% placed) | own check, K4 | unchanged (56.9% routed) | own check, K4E | 53.9% (55.2% placed, same outline) | own check, K7G |
-| DRC, LVS | no marker | 0 markers, LVS clean | K4 | 0 markers, LVS clean | K4E | 0 markers, LVS clean | K7G |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 19 (29 / 18 by the design's bench alone) | K4 | 30 / 19 | K4E | 30 / 19 (29 / 18 by the design's bench alone) | K7G |
-| line and branch coverage | 90% | 100% / 100% | K4 | 100% / 100% | K4E | 100% / 100% | K7G |
-| scan shift through all eight chains | every bit | 2,053 bits, 0 wrong (final netlist) | own check, K4 | 2,053 bits, 0 wrong | own check, K4E | 2,053 bits, 0 wrong | own check, K7G |
-| control outputs known after reset, four-state | none unknown | none in 400 cycles | own check, K4 | none in 400 cycles | own check, K4E | none in 400 cycles | own check, K7G |
-| banned cells of the kit update | none | 0 instances | own check on the K3 netlist, same as K4 | 0 in the netlist and the DEF | own check, K4E | 0 in the netlist and the DEF | own check, K7G |
-| netlist equal to the frozen routed netlist | proved | n/a | n/a | proved, every register and output | K4E | n/a (its own synthesis; the routed netlist proved equal to it) | K7G |
-| outline, pins, macros and cell places unchanged | no change | n/a | n/a | no change, 0 cells moved or removed | K4E | die, ports, pins and pin order of the frozen database; own placement | K7G |
+| target | limit | frozen design | run | ECO at the updated kit | run | 1.2 GHz grade, updated kit | run | marker ECO, 1.1 GHz | run | marker ECO, 1.2 GHz | run |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| tile evaluations per cycle, sustained, 64-pixel triangles | at least 2.0 | 2.000 | bench `test=workload`, K4 | 2.000 | K4E | 2.000 | bench `test=workload`, K7G | 2.000 | K8M | 2.000 | bench, N1S |
+| stamps per cycle, peak | at least 2.0 | 2.000 | bench `test=peak`, K4 | 2.000 | K4E | 2.000 | bench `test=peak`, K7G | 2.000 | K8M | 2.000 | bench, N1S |
+| synthesized cells, the specification's rule (planned about 50,000) | at most 75,000 | 50,274 | K4 | 50,274 (the ECO adds 120 buffers to the routed 61,330) | K4E | 50,575 (62,999 routed) | K7G | 50,349 (61,556 routed) | K8M | 50,099 (63,130 routed) | N1 |
+| setup slack, worst corner, 5% OCV, both modes | at least 0 | +20.9 ps | K4 | +16.5 ps | K4E | +21.0 ps | K7G | +16.5 ps | K8M | +21.1 ps | K8N |
+| hold slack at FF and SS, both modes | at least 0 | +6.2 ps | K4 | +9.8 ps | K4E | +8.7 ps | K7G | +11.8 ps | K8M | +10.4 ps | K8N |
+| SLVT share of cells | at most 35% | 8.5% routed, 11.5% synthesized | own check, K4 | 8.5% | own check, K4E | 10.1% routed, 13.4% synthesized | own check, K7G | 8.5% routed, 11.5% synthesized | own check, M1 | 10.1% routed, 9.7% synthesized | own check, N1 |
+| idle standard-cell power over full load | at most 15% | 7.4% (1.69 of 22.95 mW) | own check, K4 | 7.3% (1.72 of 23.46 mW) | own check, K4E | 7.4% (1.92 of 25.90 mW at 0.833 ns) | own check, K7G | 7.4% (1.72 of 23.30 mW) | own check, M1 | 7.5% (1.92 of 25.63 mW at 0.833 ns) | own check, N1 |
+| insertion delay core_clk / cfg_clk | 350 / 420 ps | 232.4 / 232.7 ps | own check, K4 | 239.2 / 238.6 ps | own check, K4E | 237.9 / 251.2 ps | own check, K7G | 240.2 / 236.6 ps | own check, M1 | 237.6 / 248.8 ps | own check, N1 |
+| clock skew core_clk / cfg_clk | at most 80 ps | 38.0 / 4.4 ps | own check, K4 | 36.9 / 5.0 ps | own check, K4E | 34.3 / 3.0 ps | own check, K7G | 39.3 / 4.6 ps | own check, M1 | 38.0 / 3.1 ps | own check, N1 |
+| static IR drop per rail | at most 3% | 1.45% VDD, 1.43% VSS | K4 | 1.49% VDD, 1.48% VSS | K4E | 1.76% VDD, 1.37% VSS (SRAMs at 2.73 / 5.45 mW) | K7G | 1.49% VDD, 1.48% VSS | K8M | not run | n/a |
+| utilization at floorplan | 54% | 53.7% (54.9% placed) | own check, K4 | unchanged (56.9% routed) | own check, K4E | 53.9% (55.2% placed, same outline) | own check, K7G | unchanged (56.9% routed) | own check, M1 | unchanged (57.5% routed) | own check, N1 |
+| DRC, LVS | no marker | 0 markers, LVS clean | K4 | 0 markers, LVS clean | K4E | 0 markers, LVS clean | K7G | 0 markers, LVS clean | K8M | not run | n/a |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 19 (29 / 18 by the design's bench alone) | K4 | 30 / 19 | K4E | 30 / 19 (29 / 18 by the design's bench alone) | K7G | 30 / 19 on the patched RTL | K8M, MB1 | 30 / 19, the same RTL and bench | MB1 |
+| line and branch coverage | 90% | 100% / 100% | K4 | 100% / 100% | K4E | 100% / 100% | K7G | 100% / 100% | K8M | 100% / 100% | N1S |
+| scan shift through all eight chains | every bit | 2,053 bits, 0 wrong (final netlist) | own check, K4 | 2,053 bits, 0 wrong | own check, K4E | 2,053 bits, 0 wrong | own check, K7G | 2,070 bits, 0 wrong, 7 new flops stitched | own check, M1 | 2,070 bits, 0 wrong | own check, N1 |
+| control outputs known after reset, four-state | none unknown | none in 400 cycles | own check, K4 | none in 400 cycles | own check, K4E | none in 400 cycles | own check, K7G | none in 400 cycles (patched RTL) | own check, M1 | none in 400 cycles | own check, N1 |
+| banned cells of the kit update | none | 0 instances | own check on the K3 netlist, same as K4 | 0 in the netlist and the DEF | own check, K4E | 0 in the netlist and the DEF | own check, K7G | 0 in the netlist and the DEF | own check, M1 | 0 in the netlist and the DEF | own check, N1 |
+| netlist equal to the frozen routed netlist | proved | n/a | n/a | proved, every register and output | K4E | n/a (its own synthesis; the routed netlist proved equal to it) | K7G | n/a (a function change; proved equal to the patched RTL's synthesis and the RTL) | K8M | proved equal to the patched RTL's synthesis and the RTL | K8N |
+| outline, pins, macros and cell places unchanged | no change | n/a | n/a | no change, 0 cells moved or removed | K4E | die, ports, pins and pin order of the frozen database; own placement | K7G | no change to the ECO database's; 0 cells moved, 16 removed as excepted | K8M | no change to the grade's; 0 cells moved, 17 removed as excepted | K8N |
 
 Runs are named in `runs/table.rst`; K4E is the ECO part of run K4 and K7G the grade's part
-of run K7. The frozen design's own clock-tree and idle-power checks read the sign-off run's
+of run K7. K8M and K8N are the marker ECOs' sign-offs on K8's build, M1 and N1 the same
+databases on the working build, where their own checks ran, N1S the 1.2 GHz level's first
+sign-off there, stopped when the machine ran out of memory, and MB1 the function checks
+on the patched copy (`runs/marker_eco.rst`). The frozen design's own clock-tree and idle-power checks read the sign-off run's
 extracted parasitics (slow and typical corner), and the ECO's and the grade's read their
 last repair round's extraction with the updated rules, which are the ones their sign-off
 extracts with. Release 1.0's own-check figures above are K4's. K7 gave the same ones but
@@ -101,12 +134,17 @@ Known weaknesses, none of them a failing check:
   design's bench alone, 29 of 30 and 18 of 20, still above both bars (R4, R4E, R7).
 * The sign-off's rtl check compares 273 of 40,948 points by 64 random runs of 20,000
   cycles rather than by proof (K4, K7G).
-* A marker that the depth unit still holds when a second core reset ends can be taken for
-  the new one (`doc/integration.rst`, "Depth unit").
+* In release 1.1's three databases, a tag-0 marker that the depth unit still holds when a
+  second core reset ends can be taken for the new one, and a flip marker of a clear before
+  a core reset can end the wait of the first clear after it (`doc/integration.rst`,
+  "Depth unit"). The two marker-ECO databases fix both.
+* In the marker-ECO databases a marker held across exactly 16 core resets, or a multiple of
+  16, matches again. No directed test holds one that long (`runs/marker_eco.rst`).
 * Depth bank 1's clock arrives 28.5 ps after the register mean (K3). It does not set the
   skew, and the trim only delays early macros.
-* The ECO repairs hold in functional mode only. Its shift-mode ends were the same ones and
-  none is left short, but shift mode is not repaired on its own (`runs/eco.rst`).
+* Release 1.1's ECO repairs hold in functional mode only. Its shift-mode ends were the same
+  ones and none is left short, but shift mode is not repaired on its own (`runs/eco.rst`).
+  The marker ECO's rounds repair hold in both modes.
 * The hand-off SDC files lose reconvergence credit on outputs against the sign-off's own
   constraints, up to 41.7 ps in the frozen set, 29.1 ps in the ECO set and 36.9 ps in the
   grade's set (runs H4 and H7, `doc/integration.rst`, "Hand-off views").
@@ -120,7 +158,9 @@ Known weaknesses, none of them a failing check:
   (`doc/integration.rst`, "Model check").
 * The grade meets the flow's 12 ps hold margin at FF on every end in the flow's own
   extraction, but in the sign-off's extraction 62 ends lie between +9.9 and +12 ps; all
-  meet hold (`runs/speed_grade.rst`, "K7").
+  meet hold (`runs/speed_grade.rst`, "K7"). The layout tool's extraction is not the
+  sign-off's, so the marker ECO's rounds extract in OpenROAD, whose extraction gives the
+  sign-off's figures (`runs/marker_eco.rst`, run X1).
 * The grade's repair rounds, like the ECO's, repair hold in functional mode only; its
   shift-mode hold ends were the same ones.
 * The kit comparison's extraction still runs in OpenROAD, since the layout tool's
@@ -133,26 +173,33 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks, the
-address-map check, synthesis, the flow through placement with scan stitching, the
+It runs the sign-off command's lock, design, bench, mutant and coverage checks on the
+released RTL and on the marker ECO's patched copy, the patched bench's fault tests on the
+released RTL (which must fail), the address-map check, synthesis, the flow through placement with scan stitching, the
 equivalence of the placed netlist with the RTL, the early sign-off of the placed layout
 and the floorplan check, and ends with a count of passed and failed steps.
 
 `make signoff` builds the frozen design from a clean checkout to GDS and runs its whole
-sign-off, then its own checks (`make checks`) beside the late kit update: the updated kit
-(`make kit`), the ECO rounds on a copy of the frozen database (`make eco`), the ECO's
-whole sign-off (`signoff/orache_rast_eco.toml`) and its own checks (`make checks-eco`).
-Beside the first sign-off it builds the 1.2 GHz grade (`make grade-eco`, in
-`build/grade`), and last runs the grade's whole sign-off (`signoff/orache_rast_1200.toml`)
-beside its own checks (`make checks-grade`). `make signoff SIGNOFF_FLAGS=--record` writes
-every run's figures to `runs/signoff.csv`, and `GRADE_SIGNOFF_FLAGS=--record` the grade's
-alone. `make grade-TARGET` runs any flow target for the grade.
+sign-off and then its own checks (`make checks`). Beside that sign-off it builds, one after
+another, the 1.2 GHz grade (`make grade-eco`, in `build/grade`), the late kit update's ECO
+on a copy of the frozen database (`make kit`, `make eco`) and the two marker ECOs (in
+`build/marker` and `build/marker_1200`). It then runs the whole sign-offs of the ECO, the grade and the two
+marker ECOs one at a time (`signoff/orache_rast_eco.toml`, `signoff/orache_rast_1200.toml`,
+`signoff/orache_rast_marker.toml`, `signoff/orache_rast_1200_marker.toml`), each beside its
+own checks, since two side by side ran the machine out of memory. `make signoff
+SIGNOFF_FLAGS=--record` writes every run's figures to `runs/signoff.csv`,
+`GRADE_SIGNOFF_FLAGS=--record` the grade's alone and `MARKER_SIGNOFF_FLAGS=--record` the
+marker ECOs'. `make grade-TARGET` runs any flow target for the grade, and
+`make marker-TARGET` and `make marker_1200-TARGET` any target for a marker ECO level
+(`marker-eco`, `checks-marker`, `marker-picture`). `make marker-src` writes the patched
+copy, `make marker-bench` runs the sign-off command's function checks on it and
+`make marker-released` runs its fault tests on the released RTL.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`,
 `make timing`, `make bench`, `make equivalence`, `make early`, `make check-floorplan`,
 `make worst-paths` (the worst paths by class at the sign-off run's extraction),
-`make handoff` (views of the frozen, the ECO and the grade's database for chip
-integration, each with its model check), `make check-model-bad` (the model check on a
+`make handoff` (views of the frozen, the ECO, the grade's and the two marker-ECO
+databases for chip integration, each with its model check), `make check-model-bad` (the model check on a
 model it must reject), `make end-groups` and `make grade-end-groups` (slack by macro
 group, unit and interface),
 `make check-handoff-sdc-bad` (the read-back check of the hand-off SDC on files it must
@@ -173,9 +220,10 @@ from the flow installation (`$FLOW_HOME/platforms/asap7`). Results go under `bui
 | `rtl/` | RTL, one module per file; `rtl/macros/` holds the simulation models of the macros and the clock-gate cell |
 | `tb/`, `model/` | top-level testbench and the reference model it checks against |
 | `constraints/` | SDC per mode (func, shift) of release 1.0 and of the 1.2 GHz grade |
-| `flow/` | floorplan, macros, pins, power grid, scan, placement, clock tree, routing, final and hand-off scripts; the kit update, the ECO rounds, the grade's targets and the model check |
+| `flow/` | floorplan, macros, pins, power grid, scan, placement, clock tree, routing, final and hand-off scripts; the kit update, the ECO rounds, the grade's targets, the marker ECO's stages and the model check |
 | `tools/` | tool-specific make include, synthesis script and tool notes |
-| `signoff/` | sign-off configurations of the frozen design, the ECO and the 1.2 GHz grade, their shared parts, locked limits and open items |
+| `eco/marker/` | the marker ECO's patches to the RTL and to the bench and model, and the list of the registers and outputs it changes |
+| `signoff/` | sign-off configurations of the frozen design, the ECO, the 1.2 GHz grade and the two marker ECOs, their shared parts, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and the layout pictures |
 | `scripts/`, `tests/` | the project's own checks and their test inputs |
