@@ -78,9 +78,10 @@ rounds that leave no end under the flow's margins in the flow's own extraction
 (`runs/speed_grade.rst`, `doc/specification.rst`, "Speed grade 1.2 GHz"). Its worst paths
 met without a change to the RTL, so the grade needs no patch of its own and CI runs the same design and bench
 checks for both grades. `make ci` passes on clean checkouts of commit `348ce7d` (8 of 8 steps, 14 min 36 s beside
-R7) and of `2f9dec3` (10 min 16 s alone), and with the marker ECO's steps on a clean
-checkout of `ae28a0a` (10 of 10 steps, 19 min 26 s beside run K8), the last commit that
-changes a file that CI reads.
+R7) and of `2f9dec3` (10 min 16 s alone), and with the marker ECO's steps on clean
+checkouts of `ae28a0a` (10 of 10 steps, 19 min 26 s beside run K8) and of `8111e61`, the
+last commit that changes a file that CI reads (10 of 10 steps, 15 min 59 s beside run
+K8N).
 
 | target | limit | frozen design | run | ECO at the updated kit | run | 1.2 GHz grade, updated kit | run | marker ECO, 1.1 GHz | run | marker ECO, 1.2 GHz | run |
 |---|---|---|---|---|---|---|---|---|---|---|---|
