@@ -278,8 +278,10 @@ endif
 # MARKER-ECO SIGN-OFF
 # The sign-off command on a level's marker configuration and, beside it, the project's own
 # checks on its final layout; both run even if one fails. MARKER_SIGNOFF_FLAGS=--record
-# writes the two levels' figures alone.
+# writes the two levels' figures alone; MARKER_1200_SIGNOFF_FLAGS sets the 1.2 GHz level's
+# flags apart (for instance --release on one level and --record on the other).
 MARKER_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+MARKER_1200_SIGNOFF_FLAGS ?= $(MARKER_SIGNOFF_FLAGS)
 .PHONY: signoff-marker signoff-marker_1200
 
 signoff-marker: $(MARKER_SET_GDS)
@@ -293,7 +295,7 @@ signoff-marker: $(MARKER_SET_GDS)
 signoff-marker_1200: $(MARKER_1200_SET_GDS)
 	@status=0; \
 	$(MAKE) --no-print-directory marker_1200-checks-marker > build/checks_marker_1200.log 2>&1 & checks=$$!; \
-	$(SIGNOFF) run signoff/$(GRADE)_marker.toml $(MARKER_SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/$(GRADE)_marker.toml $(MARKER_1200_SIGNOFF_FLAGS) || status=1; \
 	wait $$checks || status=1; \
 	cat build/checks_marker_1200.log; \
 	exit $$status
