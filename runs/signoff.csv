@@ -41,6 +41,27 @@ orache_rast_1200,setup_slack_ns,0.021032
 orache_rast_1200,synth_cells,50575
 orache_rast_1200,timed_endpoints,54710
 orache_rast_1200,wire_length_um,441389
+orache_rast_1200_marker,bench_cycles,23290
+orache_rast_1200_marker,bench_idle_end_ns,19401
+orache_rast_1200_marker,bench_idle_start_ns,17735
+orache_rast_1200_marker,bench_load_end_ns,15745.9
+orache_rast_1200_marker,bench_load_start_ns,2431.3
+orache_rast_1200_marker,bench_peak_stamps_per_cycle,2
+orache_rast_1200_marker,bench_tile_evaluations_per_cycle,2
+orache_rast_1200_marker,cell_area_um2,9866.39
+orache_rast_1200_marker,core_area_um2,28422.3
+orache_rast_1200_marker,core_aspect,1.2
+orache_rast_1200_marker,die_area_um2,29903.6
+orache_rast_1200_marker,excepted_endpoints,12
+orache_rast_1200_marker,exceptions,10
+orache_rast_1200_marker,hold_slack_ns,0.010385
+orache_rast_1200_marker,max_delays_ns,12.499
+orache_rast_1200_marker,period_ns,0.833
+orache_rast_1200_marker,power_mw,109.763
+orache_rast_1200_marker,setup_slack_ns,0.021063
+orache_rast_1200_marker,synth_cells,50099
+orache_rast_1200_marker,timed_endpoints,54754
+orache_rast_1200_marker,wire_length_um,443874
 orache_rast_eco,bench_cycles,23290
 orache_rast_eco,bench_idle_end_ns,21171.1
 orache_rast_eco,bench_idle_start_ns,19353.1
