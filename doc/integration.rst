@@ -137,7 +137,7 @@ static IR drop, own share    1.45% VDD, 1.43% VSS    1.49% VDD, 1.48% VSS    1.7
 
 The table does not hold the marker-ECO sets. Their sign-off figures are in
 ``runs/marker_eco.rst``, and their model checks passed with every port within 0.76 ps
-(1.1 GHz) and 0.61 ps (1.2 GHz) of the block (run H8).
+(1.1 GHz) and 0.61 ps (1.2 GHz) of the block (runs H8 and H10).
 
 * The two clock ports must arrive together, and the top balances each against the
   insertion delay above. The ECO figures come from the ECO's own extraction with the
@@ -231,7 +231,9 @@ largest difference -0.61 ps (``scan_out[7]``, setup at the slow corner) and no m
 more than 0.007 ps above the block's. No model slack of the release sets is more than
 0.011 ps above the block's. The reset inputs' latency-free
 bounds were compared first as written, which failed both sets at those two ports only, as
-above.
+above. Run H10 wrote all five sets on the build of the clean-checkout run K10, which
+release 1.2 rests on, and every model check and SDC read-back gave the figures above and
+those of run H8.
 
 The models' clock-to-output arcs carry no derate. Without the SDC's 5% late and early
 derates on the model cell, the outputs of the frozen set come out 19 to 32 ps optimistic

@@ -220,3 +220,75 @@ With the release bars the mutant check counts the design's own bench alone, whic
 29 of 30 mutants over all modules and 18 of 20 in control logic, as for release 1.0; the
 survivors are the same three. With K7's three sign-offs, R4 and R4E on release 1.0's
 unchanged databases, and H7, release 1.1 is declared on commit ``3f93d96``.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's three databases unchanged and the two marker-ECO databases
+(``marker_eco.rst``), as commit ``99da581`` builds them. Run K10 built all five from a
+clean checkout with ``make signoff MARKER_SIGNOFF_FLAGS=--release
+MARKER_1200_SIGNOFF_FLAGS=--record`` in 2 h 44 min, one sign-off at a time:
+
+=======================  ===========================================  ======================
+configuration            sign-off                                     sign-off time
+=======================  ===========================================  ======================
+frozen                   SIGNOFF PASS, 29 checks, record 23 of 23     27 min
+ECO                      SIGNOFF PASS, 30 checks, record 23 of 23     35 min
+1.2 GHz grade            SIGNOFF PASS, 30 checks, record 23 of 23     36 min
+1.1 GHz marker ECO       SIGNOFF PASS, 30 checks with the release     24 min
+(K10M)                   bars, record 23 of 23 against K8M's row
+1.2 GHz marker ECO       SIGNOFF PASS, 29 checks, row written         32 min
+(K10N)
+=======================  ===========================================  ======================
+
+Every own check passed on all five databases, with the figures of ``marker_eco.rst``
+("Clean runs K9 and K10"). The flows of the grade, the ECO and the two marker ECOs ran
+beside the frozen sign-off and had ended before it did.
+
+Run R10N: release bars, 1.2 GHz marker ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/orache_rast_1200_marker.toml --release --out
+build/signoff/release_marker_1200`` on K10's build, with the figures that K10N wrote, took
+27 minutes. Excerpt (times in seconds from its start; file paths shortened)::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  coverage     3 of 3 items passed, 173 s
+  PASS  slack        36 of 36 items passed, 315 s
+  PASS  mutants      2 of 2 items passed, 327 s
+        note: survivor 9 (all): orache_depth_store.sv:57: u_core_ctrl.clear_start stuck at 1 ...
+        note: survivor 98 (control): orache_core_ctrl.sv:126: '~command_ack' stuck at 1 ...
+        note: survivor 107 (control): orache_tile_queue.sv:174: u_queue0.top_from_ram stuck at 1 ...
+  PASS  frozen       6 of 6 items passed, 339 s
+  PASS  lvs          7 of 7 items passed, 481 s
+  PASS  gatesim      24 of 24 items passed, 934 s
+  PASS  equiv        6 of 6 items passed, 975 s
+  PASS  drc          3 of 3 items passed, 985 s
+  PASS  ir           2 of 2 items passed, 1180 s
+  PASS  rtl          7 of 7 items passed, 1266 s
+  PASS  sdc          21 of 21 items passed, 1604 s
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS orache_rast_1200_marker: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+By the design's own bench alone the mutant check catches 29 of 30 (96.7%) over all modules
+and 18 of 20 (90%) in control logic, as on the 1.1 GHz level (K10M), and line and branch
+coverage are 100%. The record check matched all 23 figures with K10N's row (setup
++21.1 ps, hold +10.4 ps, 109.76 mW, 9,866.4 um2 of cells).
+
+On K10's build, ``make handoff THREADS=4`` wrote all five view sets (run H10, 7 min 26 s)
+beside the ECO sign-off: 10 of 10 SDC read-backs and 5 of 5 model checks passed, with the
+largest differences of H7 and H8 (``doc/integration.rst``, "Model check"). With K10's five
+sign-offs, R10N and H10, release 1.2 is declared on commit ``99da581``. It ships five
+databases: release 1.1's frozen, ECO and grade databases unchanged, and the two marker-ECO
+databases, which alone carry the marker fix and need a depth unit that copies the
+generation (``doc/integration.rst``, "Hand-off views").
+
+Not run or not checked for release 1.2:
+
+- K10's databases were not compared byte for byte with K7's and K8's: the checksums that
+  K9 had matched were lost with K9's build when the machine was shut down. The record
+  checks matched every recorded figure, and ``marker_eco.rst`` now keeps K10's checksums.
+- The 1.1 GHz level's release bars ran inside the clean run K10; the 1.2 GHz level's ran
+  after it on the same build (R10N).
+- No top was built on the views, as for release 1.1.

@@ -88,6 +88,22 @@ K8N    partial sign-off of the      63,130      +21.1     0          +10.4 (FF) 
        1.2 GHz marker ECO, K8
 N1S    whole sign-off of N1,        63,130      n/r       n/r        n/r         n/a         n/r    9,866.4     ``marker_eco.rst``
        stopped out of memory
+K9     clean rebuild, 99da581,      61,330 /    +20.9 /   0          +6.2 /      n/a         0      9,689.1 /   ``marker_eco.rst``
+       frozen, ECO, grade; cut      61,450 /    +16.5 /              +9.8 /                         9,699.1 /
+       off by a shutdown            62,999      +21.0                +8.7 (FF)                      9,853.6
+H9     hand-off views of K9, five   n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``marker_eco.rst``
+       sets, model checks
+K10    clean rebuild, 99da581, all  61,330 /    +20.9 /   0          +6.2 /      n/a         0      9,689.1 /   ``marker_eco.rst``
+       five sign-offs; frozen,      61,450 /    +16.5 /              +9.8 /                         9,699.1 /
+       ECO and grade parts          62,999      +21.0                +8.7 (FF)                      9,853.6
+K10M   1.1 GHz marker ECO in K10,   61,556      +16.5     0          +11.8 (FF)  n/a         0      9,710.5     ``marker_eco.rst``
+       release bars
+K10N   1.2 GHz marker ECO in K10,   63,130      +21.1     0          +10.4 (FF)  n/a         0      9,866.4     ``marker_eco.rst``
+       row recorded
+R10N   release bars, 1.2 GHz        63,130      +21.1     0          +10.4 (FF)  n/a         0      9,866.4     ``marker_eco.rst``
+       marker ECO on K10's build
+H10    hand-off views of K10, five  n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``marker_eco.rst``
+       sets, model checks
 =====  ===========================  ==========  ========  =========  ==========  ==========  =====  ==========  ========================================
 
 From C1 on, slack is the worst over the slow, typical and fast corners and both modes, in
@@ -118,3 +134,10 @@ sign-off's (``marker_eco.rst``). M and N runs are the marker ECO at 1.1 and 1.2 
 working build of commits ``0f03229`` to ``bae8f4d``, whose ECO stages are those of the
 later commits, timed in OpenROAD's extraction as sign-off extracts. H8 wrote their
 hand-off views.
+
+K9 and K10 are ``make signoff MARKER_SIGNOFF_FLAGS=--release
+MARKER_1200_SIGNOFF_FLAGS=--record`` from clean checkouts of commit ``99da581``. K9 was cut
+off in its fourth sign-off when the machine was shut down, which also emptied its build
+folder; K10 ran all five. K10M and K10N are K10's two marker-ECO sign-offs, R10N the
+release bars on the 1.2 GHz marker ECO after K10, and H9 and H10 the hand-off views of
+each run's build.

@@ -20,48 +20,38 @@ not drawn.
 
 ## Status
 
-**Release 1.1** is declared: release 1.0's two databases unchanged, and the 1.2 GHz speed
-grade, which is **signed off**. Run K7, `make signoff GRADE_SIGNOFF_FLAGS=--record` from a
-clean checkout of commit `3f93d96`, rebuilt release 1.0's frozen and ECO databases
-byte for byte as K4 built them, and both passed their whole sign-off again with the record
-check (SIGNOFF PASS, 29 and 30 checks). It then built the grade from the released RTL at
-0.833 ns in the updated kit and signed it off with `signoff/orache_rast_1200.toml`
-(SIGNOFF PASS, 29 checks, `frozen` included, which holds die, ports, pins and
-pin order to release 1.0's frozen database), and every own check passed on all three
-databases. The sign-off command's release bars passed on the grade's configuration on K7's
-build (run R7: SIGNOFF PASS, 30 checks, the record included), and `make handoff`
-wrote and model-checked all three view sets (run H7). The commits after `3f93d96`
-change records and documents, the grade's row in `runs/signoff.csv` that K7 recorded, and
-the default database of `make grade-end-groups`, which `make signoff` does not run
-(`runs/release.rst`, "Release 1.1"). The grade's routed layout is `runs/layout_1200.png`.
+**Release 1.2** is declared on commit `99da581`: release 1.1's three databases unchanged
+and the two marker-ECO databases, all five **signed off**. Run K10,
+`make signoff MARKER_SIGNOFF_FLAGS=--release MARKER_1200_SIGNOFF_FLAGS=--record` from a
+clean checkout of `99da581`, built all five databases and gave SIGNOFF PASS on all five
+configurations in 2 h 44 min: the frozen, ECO and grade configurations with the record
+check against K7's figures (29, 30 and 30 checks), the 1.1 GHz marker ECO with the sign-off
+command's release bars and the record check against K8M's row (K10M, 30 checks), and
+the 1.2 GHz marker ECO with its row written (K10N, 29 checks). Every own check passed
+on all five. `signoff run signoff/orache_rast_1200_marker.toml --release` on K10's build,
+against the row K10N wrote, then gave SIGNOFF PASS (run R10N, 30 checks), and
+`make handoff` on K10's build wrote all five view sets and passed their ten SDC read-backs
+and five model checks (run H10). The 1.1 GHz level's release bars ran inside K10, after
+the frozen, ECO and grade sign-offs had passed, and the 1.2 GHz level's after K10 had
+ended. The commits after `99da581` change records and documents and add the row that K10N
+wrote to `runs/signoff.csv` (`runs/release.rst`, "Release 1.2"). An earlier clean run of
+the same commit, K9, passed the frozen, ECO and grade sign-offs and wrote the five view sets
+(H9) before the machine was shut down in its 1.1 GHz marker sign-off.
 
-**Marker ECO** (release 1.2 is not declared). The marker ECO adds a 4-bit reset
-generation to every marker word of release 1.0's ECO database at 1.1 GHz and of the
-1.2 GHz grade, so that a marker of an earlier core reset no longer ends the engine's wait
-for the current one (`doc/specification.rst`, "Marker ECO"; `runs/marker_eco.rst`). The
-released RTL, bench and scripts are unchanged; the change is a patch to a copy, and each
-ECO netlist is its base's routed netlist with the change's cells added, proved equal to
-the patched RTL and its synthesis. Run K8, `make signoff MARKER_SIGNOFF_FLAGS=--record` from a clean
-checkout of commit `ae28a0a`, rebuilt release 1.1's three databases byte for byte as K7
-built them, passed the frozen and ECO databases' whole sign-offs again with the record
-check (SIGNOFF PASS, 29 and 30 checks) and their own checks, and built both marker-ECO
-databases, byte for byte as the working build's M1 and N1. The 1.1 GHz marker-ECO
-database is **signed off**: run K8M on K8's build gave SIGNOFF PASS on
-`signoff/orache_rast_marker.toml` (29 checks, `frozen`, `equiv` and `rtl` included), and
-every own check passed on it (M1). The patched bench's new tests fail on the released RTL
-(MR1) and pass on the patched one, and `make handoff` wrote and model-checked both new view
-sets (H8). Open: the 1.2 GHz marker-ECO database has no whole sign-off, since each run of it
-beside another sign-off ran out of memory or was stopped to keep memory free. Its lock,
-size, design, structure, placement, bench, coverage, grid, crossings, frozen, equiv, rtl,
-slack, electrical and corners checks passed (runs N1S and K8N, setup +21.1 ps and
-hold +10.4 ps), and its own checks passed (N1); macros, routing, clocks, sdc,
-constrained, exceptions, goals, drc, lvs, gatesim, mutants, power and ir have not run to
-the end on it. K8's grade sign-off did not start, and
-its two marker sign-offs side by side ran out of memory. Both are faults of `make signoff`
-that commits `a3f463d` and `8111e61` correct, so no clean run has yet passed all five
-configurations. `signoff run --release` has not been run on either marker configuration,
-so release 1.2 is not declared. The figures of this paragraph come from commit `ae28a0a`;
-the later commits change `make signoff`, records and documents.
+The marker ECO adds a 4-bit reset generation to every marker word of release 1.0's ECO
+database at 1.1 GHz and of the 1.2 GHz grade, so that a marker of an earlier core reset no
+longer ends the engine's wait for the current one (`doc/specification.rst`, "Marker ECO";
+`runs/marker_eco.rst`). Only the two marker-ECO view sets carry the fix, and they need a
+depth unit that copies marker bits 49:46 into returned-marker bits 41:38
+(`doc/integration.rst`, "Hand-off views"). The released RTL, bench and scripts are
+unchanged; the change is a patch to a copy, and each ECO netlist is its base's routed
+netlist with the change's cells added, proved equal to the patched RTL and its synthesis.
+The patched bench's new tests fail on the released RTL (MR1) and pass on the patched one
+(MB1). `runs/marker_eco.png` draws the cells that the ECO added to the 1.1 GHz database.
+
+Release 1.1 (commit `3f93d96`, runs K7, R7 and H7 in `runs/release.rst`) is release 1.0's
+two databases unchanged and the 1.2 GHz speed grade, whose routed layout is
+`runs/layout_1200.png`.
 
 Release 1.0 is the design that commit `66dc743` builds (runs K4, R4, R4E, H4 and K5 in
 `runs/release.rst`): the frozen database for the installed kit and its late kit update's
@@ -79,37 +69,37 @@ rounds that leave no end under the flow's margins in the flow's own extraction
 met without a change to the RTL, so the grade needs no patch of its own and CI runs the same design and bench
 checks for both grades. `make ci` passes on clean checkouts of commit `348ce7d` (8 of 8 steps, 14 min 36 s beside
 R7) and of `2f9dec3` (10 min 16 s alone), and with the marker ECO's steps on clean
-checkouts of `ae28a0a` (10 of 10 steps, 19 min 26 s beside run K8) and of `8111e61`, the
-last commit that changes a file that CI reads (10 of 10 steps, 15 min 59 s beside run
-K8N).
+checkouts of `ae28a0a` (10 of 10 steps, 19 min 26 s beside run K8), of `8111e61`
+(10 of 10 steps, 15 min 59 s beside run K8N) and of `99da581`, the last commit that changes
+a file that CI reads (10 of 10 steps, 14 min 28 s beside K10's grade sign-off).
 
 | target | limit | frozen design | run | ECO at the updated kit | run | 1.2 GHz grade, updated kit | run | marker ECO, 1.1 GHz | run | marker ECO, 1.2 GHz | run |
 |---|---|---|---|---|---|---|---|---|---|---|---|
-| tile evaluations per cycle, sustained, 64-pixel triangles | at least 2.0 | 2.000 | bench `test=workload`, K4 | 2.000 | K4E | 2.000 | bench `test=workload`, K7G | 2.000 | K8M | 2.000 | bench, N1S |
-| stamps per cycle, peak | at least 2.0 | 2.000 | bench `test=peak`, K4 | 2.000 | K4E | 2.000 | bench `test=peak`, K7G | 2.000 | K8M | 2.000 | bench, N1S |
-| synthesized cells, the specification's rule (planned about 50,000) | at most 75,000 | 50,274 | K4 | 50,274 (the ECO adds 120 buffers to the routed 61,330) | K4E | 50,575 (62,999 routed) | K7G | 50,349 (61,556 routed) | K8M | 50,099 (63,130 routed) | N1 |
-| setup slack, worst corner, 5% OCV, both modes | at least 0 | +20.9 ps | K4 | +16.5 ps | K4E | +21.0 ps | K7G | +16.5 ps | K8M | +21.1 ps | K8N |
-| hold slack at FF and SS, both modes | at least 0 | +6.2 ps | K4 | +9.8 ps | K4E | +8.7 ps | K7G | +11.8 ps | K8M | +10.4 ps | K8N |
-| SLVT share of cells | at most 35% | 8.5% routed, 11.5% synthesized | own check, K4 | 8.5% | own check, K4E | 10.1% routed, 13.4% synthesized | own check, K7G | 8.5% routed, 11.5% synthesized | own check, M1 | 10.1% routed, 9.7% synthesized | own check, N1 |
-| idle standard-cell power over full load | at most 15% | 7.4% (1.69 of 22.95 mW) | own check, K4 | 7.3% (1.72 of 23.46 mW) | own check, K4E | 7.4% (1.92 of 25.90 mW at 0.833 ns) | own check, K7G | 7.4% (1.72 of 23.30 mW) | own check, M1 | 7.5% (1.92 of 25.63 mW at 0.833 ns) | own check, N1 |
-| insertion delay core_clk / cfg_clk | 350 / 420 ps | 232.4 / 232.7 ps | own check, K4 | 239.2 / 238.6 ps | own check, K4E | 237.9 / 251.2 ps | own check, K7G | 240.2 / 236.6 ps | own check, M1 | 237.6 / 248.8 ps | own check, N1 |
-| clock skew core_clk / cfg_clk | at most 80 ps | 38.0 / 4.4 ps | own check, K4 | 36.9 / 5.0 ps | own check, K4E | 34.3 / 3.0 ps | own check, K7G | 39.3 / 4.6 ps | own check, M1 | 38.0 / 3.1 ps | own check, N1 |
-| static IR drop per rail | at most 3% | 1.45% VDD, 1.43% VSS | K4 | 1.49% VDD, 1.48% VSS | K4E | 1.76% VDD, 1.37% VSS (SRAMs at 2.73 / 5.45 mW) | K7G | 1.49% VDD, 1.48% VSS | K8M | not run | n/a |
-| utilization at floorplan | 54% | 53.7% (54.9% placed) | own check, K4 | unchanged (56.9% routed) | own check, K4E | 53.9% (55.2% placed, same outline) | own check, K7G | unchanged (56.9% routed) | own check, M1 | unchanged (57.5% routed) | own check, N1 |
-| DRC, LVS | no marker | 0 markers, LVS clean | K4 | 0 markers, LVS clean | K4E | 0 markers, LVS clean | K7G | 0 markers, LVS clean | K8M | not run | n/a |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 19 (29 / 18 by the design's bench alone) | K4 | 30 / 19 | K4E | 30 / 19 (29 / 18 by the design's bench alone) | K7G | 30 / 19 on the patched RTL | K8M, MB1 | 30 / 19, the same RTL and bench | MB1 |
-| line and branch coverage | 90% | 100% / 100% | K4 | 100% / 100% | K4E | 100% / 100% | K7G | 100% / 100% | K8M | 100% / 100% | N1S |
-| scan shift through all eight chains | every bit | 2,053 bits, 0 wrong (final netlist) | own check, K4 | 2,053 bits, 0 wrong | own check, K4E | 2,053 bits, 0 wrong | own check, K7G | 2,070 bits, 0 wrong, 7 new flops stitched | own check, M1 | 2,070 bits, 0 wrong | own check, N1 |
-| control outputs known after reset, four-state | none unknown | none in 400 cycles | own check, K4 | none in 400 cycles | own check, K4E | none in 400 cycles | own check, K7G | none in 400 cycles (patched RTL) | own check, M1 | none in 400 cycles | own check, N1 |
-| banned cells of the kit update | none | 0 instances | own check on the K3 netlist, same as K4 | 0 in the netlist and the DEF | own check, K4E | 0 in the netlist and the DEF | own check, K7G | 0 in the netlist and the DEF | own check, M1 | 0 in the netlist and the DEF | own check, N1 |
-| netlist equal to the frozen routed netlist | proved | n/a | n/a | proved, every register and output | K4E | n/a (its own synthesis; the routed netlist proved equal to it) | K7G | n/a (a function change; proved equal to the patched RTL's synthesis and the RTL) | K8M | proved equal to the patched RTL's synthesis and the RTL | K8N |
-| outline, pins, macros and cell places unchanged | no change | n/a | n/a | no change, 0 cells moved or removed | K4E | die, ports, pins and pin order of the frozen database; own placement | K7G | no change to the ECO database's; 0 cells moved, 16 removed as excepted | K8M | no change to the grade's; 0 cells moved, 17 removed as excepted | K8N |
+| tile evaluations per cycle, sustained, 64-pixel triangles | at least 2.0 | 2.000 | bench `test=workload`, K4 | 2.000 | K4E | 2.000 | bench `test=workload`, K7G | 2.000 | K8M, K10M | 2.000 | bench, K10N |
+| stamps per cycle, peak | at least 2.0 | 2.000 | bench `test=peak`, K4 | 2.000 | K4E | 2.000 | bench `test=peak`, K7G | 2.000 | K8M, K10M | 2.000 | bench, K10N |
+| synthesized cells, the specification's rule (planned about 50,000) | at most 75,000 | 50,274 | K4 | 50,274 (the ECO adds 120 buffers to the routed 61,330) | K4E | 50,575 (62,999 routed) | K7G | 50,349 (61,556 routed) | K8M, K10M | 50,099 (63,130 routed) | K10N |
+| setup slack, worst corner, 5% OCV, both modes | at least 0 | +20.9 ps | K4 | +16.5 ps | K4E | +21.0 ps | K7G | +16.5 ps | K8M, K10M | +21.1 ps | K10N |
+| hold slack at FF and SS, both modes | at least 0 | +6.2 ps | K4 | +9.8 ps | K4E | +8.7 ps | K7G | +11.8 ps | K8M, K10M | +10.4 ps | K10N |
+| SLVT share of cells | at most 35% | 8.5% routed, 11.5% synthesized | own check, K4 | 8.5% | own check, K4E | 10.1% routed, 13.4% synthesized | own check, K7G | 8.5% routed, 11.5% synthesized | own check, M1, K10 | 10.1% routed, 9.7% synthesized | own check, N1, K10 |
+| idle standard-cell power over full load | at most 15% | 7.4% (1.69 of 22.95 mW) | own check, K4 | 7.3% (1.72 of 23.46 mW) | own check, K4E | 7.4% (1.92 of 25.90 mW at 0.833 ns) | own check, K7G | 7.4% (1.72 of 23.30 mW) | own check, M1, K10 | 7.5% (1.92 of 25.63 mW at 0.833 ns) | own check, N1, K10 |
+| insertion delay core_clk / cfg_clk | 350 / 420 ps | 232.4 / 232.7 ps | own check, K4 | 239.2 / 238.6 ps | own check, K4E | 237.9 / 251.2 ps | own check, K7G | 240.2 / 236.6 ps | own check, M1, K10 | 237.6 / 248.8 ps | own check, N1, K10 |
+| clock skew core_clk / cfg_clk | at most 80 ps | 38.0 / 4.4 ps | own check, K4 | 36.9 / 5.0 ps | own check, K4E | 34.3 / 3.0 ps | own check, K7G | 39.3 / 4.6 ps | own check, M1, K10 | 38.0 / 3.1 ps | own check, N1, K10 |
+| static IR drop per rail | at most 3% | 1.45% VDD, 1.43% VSS | K4 | 1.49% VDD, 1.48% VSS | K4E | 1.76% VDD, 1.37% VSS (SRAMs at 2.73 / 5.45 mW) | K7G | 1.49% VDD, 1.48% VSS | K8M, K10M | 1.76% VDD, 1.37% VSS | K10N |
+| utilization at floorplan | 54% | 53.7% (54.9% placed) | own check, K4 | unchanged (56.9% routed) | own check, K4E | 53.9% (55.2% placed, same outline) | own check, K7G | unchanged (56.9% routed) | own check, M1, K10 | unchanged (57.5% routed) | own check, N1, K10 |
+| DRC, LVS | no marker | 0 markers, LVS clean | K4 | 0 markers, LVS clean | K4E | 0 markers, LVS clean | K7G | 0 markers, LVS clean | K8M, K10M | 0 markers, LVS clean | K10N |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 19 (29 / 18 by the design's bench alone) | K4 | 30 / 19 | K4E | 30 / 19 (29 / 18 by the design's bench alone) | K7G | 30 / 19 on the patched RTL (29 / 18 by the design's bench alone) | K8M, K10M | 30 / 19 on the patched RTL (29 / 18 by the design's bench alone) | K10N, R10N |
+| line and branch coverage | 90% | 100% / 100% | K4 | 100% / 100% | K4E | 100% / 100% | K7G | 100% / 100% | K8M, K10M | 100% / 100% | K10N |
+| scan shift through all eight chains | every bit | 2,053 bits, 0 wrong (final netlist) | own check, K4 | 2,053 bits, 0 wrong | own check, K4E | 2,053 bits, 0 wrong | own check, K7G | 2,070 bits, 0 wrong, 7 new flops stitched | own check, M1, K10 | 2,070 bits, 0 wrong | own check, N1, K10 |
+| control outputs known after reset, four-state | none unknown | none in 400 cycles | own check, K4 | none in 400 cycles | own check, K4E | none in 400 cycles | own check, K7G | none in 400 cycles (patched RTL) | own check, M1, K10 | none in 400 cycles | own check, N1, K10 |
+| banned cells of the kit update | none | 0 instances | own check on the K3 netlist, same as K4 | 0 in the netlist and the DEF | own check, K4E | 0 in the netlist and the DEF | own check, K7G | 0 in the netlist and the DEF | own check, M1, K10 | 0 in the netlist and the DEF | own check, N1, K10 |
+| netlist equal to the frozen routed netlist | proved | n/a | n/a | proved, every register and output | K4E | n/a (its own synthesis; the routed netlist proved equal to it) | K7G | n/a (a function change; proved equal to the patched RTL's synthesis and the RTL) | K8M, K10M | proved equal to the patched RTL's synthesis and the RTL | K10N |
+| outline, pins, macros and cell places unchanged | no change | n/a | n/a | no change, 0 cells moved or removed | K4E | die, ports, pins and pin order of the frozen database; own placement | K7G | no change to the ECO database's; 0 cells moved, 16 removed as excepted | K8M, K10M | no change to the grade's; 0 cells moved, 17 removed as excepted | K10N |
 
 Runs are named in `runs/table.rst`; K4E is the ECO part of run K4 and K7G the grade's part
-of run K7. K8M and K8N are the marker ECOs' sign-offs on K8's build, M1 and N1 the same
-databases on the working build, where their own checks ran, N1S the 1.2 GHz level's first
-sign-off there, stopped when the machine ran out of memory, and MB1 the function checks
-on the patched copy (`runs/marker_eco.rst`). The frozen design's own clock-tree and idle-power checks read the sign-off run's
+of run K7. K10M and K10N are the two marker levels' sign-offs in the clean run K10, whose
+own checks gave the figures of M1 and N1, the same databases on the working build; R10N is
+the 1.2 GHz level's release bars on K10's build, K8M the 1.1 GHz level's first sign-off,
+and MB1 the function checks on the patched copy (`runs/marker_eco.rst`). The frozen design's own clock-tree and idle-power checks read the sign-off run's
 extracted parasitics (slow and typical corner), and the ECO's and the grade's read their
 last repair round's extraction with the updated rules, which are the ones their sign-off
 extracts with. Release 1.0's own-check figures above are K4's. K7 gave the same ones but
@@ -134,7 +124,12 @@ Known weaknesses, none of them a failing check:
   inside the design and therefore counts as an extra bench. A release counts by the
   design's bench alone, 29 of 30 and 18 of 20, still above both bars (R4, R4E, R7).
 * The sign-off's rtl check compares 273 of 40,948 points by 64 random runs of 20,000
-  cycles rather than by proof (K4, K7G).
+  cycles rather than by proof (K4, K7G), and 273 and 272 of 40,969 on the marker ECOs
+  (K10M, K10N).
+* Run K10's databases were not compared byte for byte with K7's and K8's, whose checksums
+  were lost with an earlier build; its record checks matched every recorded figure of four
+  levels with K7's and K8M's rows, and its checksums are now kept in `runs/marker_eco.rst`.
+  K9, on the same commit, had matched K7's and K8's databases byte for byte.
 * In release 1.1's three databases, a tag-0 marker that the depth unit still holds when a
   second core reset ends can be taken for the new one, and a flip marker of a clear before
   a core reset can end the wait of the first clear after it (`doc/integration.rst`,
@@ -147,10 +142,12 @@ Known weaknesses, none of them a failing check:
   ones and none is left short, but shift mode is not repaired on its own (`runs/eco.rst`).
   The marker ECO's rounds repair hold in both modes.
 * The hand-off SDC files lose reconvergence credit on outputs against the sign-off's own
-  constraints, up to 41.7 ps in the frozen set, 29.1 ps in the ECO set and 36.9 ps in the
-  grade's set (runs H4 and H7, `doc/integration.rst`, "Hand-off views").
+  constraints, up to 41.7 ps in the frozen set, 29.1 ps in the ECO set, 36.9 ps in the
+  grade's set and 32.4 and 37.1 ps in the two marker-ECO sets (runs H4, H7, H8 and H10,
+  `doc/integration.rst`, "Hand-off views").
 * No top was built on the hand-off views. Each SDC was read back on its own database, and
-  the model check timed each Liberty model in a wrapper against its database (run H7),
+  the model check timed each Liberty model in a wrapper against its database (runs H7
+  and H10),
   but no LEF, GDS or SPEF was read in a top.
 * The Liberty models cannot carry the reset inputs' latency-free bounds, which gain the
   clock insertion delay on a model (up to 231 ps), and their clock-to-output arcs carry no
@@ -190,7 +187,9 @@ marker ECOs one at a time (`signoff/orache_rast_eco.toml`, `signoff/orache_rast_
 own checks, since two side by side ran the machine out of memory. `make signoff
 SIGNOFF_FLAGS=--record` writes every run's figures to `runs/signoff.csv`,
 `GRADE_SIGNOFF_FLAGS=--record` the grade's alone and `MARKER_SIGNOFF_FLAGS=--record` the
-marker ECOs'. `make grade-TARGET` runs any flow target for the grade, and
+marker ECOs'. `MARKER_1200_SIGNOFF_FLAGS` sets the 1.2 GHz marker ECO's flags apart from the
+1.1 GHz one's, so that one run can apply the release bars to one level and record the other
+(run K10, 2 h 44 min from a clean checkout). `make grade-TARGET` runs any flow target for the grade, and
 `make marker-TARGET` and `make marker_1200-TARGET` any target for a marker ECO level
 (`marker-eco`, `checks-marker`, `marker-picture`). `make marker-src` writes the patched
 copy, `make marker-bench` runs the sign-off command's function checks on it and
