@@ -71,7 +71,8 @@ checks for both grades. `make ci` passes on clean checkouts of commit `348ce7d` 
 R7) and of `2f9dec3` (10 min 16 s alone), and with the marker ECO's steps on clean
 checkouts of `ae28a0a` (10 of 10 steps, 19 min 26 s beside run K8), of `8111e61`
 (10 of 10 steps, 15 min 59 s beside run K8N) and of `99da581`, the last commit that changes
-a file that CI reads (10 of 10 steps, 14 min 28 s beside K10's grade sign-off).
+a file that CI reads (10 of 10 steps, 14 min 28 s beside K10's grade sign-off), and again
+on `9142fb6`, which declares release 1.2 (10 of 10 steps, 9 min 33 s alone).
 
 | target | limit | frozen design | run | ECO at the updated kit | run | 1.2 GHz grade, updated kit | run | marker ECO, 1.1 GHz | run | marker ECO, 1.2 GHz | run |
 |---|---|---|---|---|---|---|---|---|---|---|---|
