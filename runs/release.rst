@@ -1,3 +1,7 @@
+========
+Releases
+========
+
 Release 1.0
 ===========
 
@@ -9,6 +13,14 @@ sign-off (SIGNOFF PASS, 28 checks), then the updated kit, the ECO and its sign-o
 configurations (runs R4 and R4E), and ``make handoff`` wrote both view sets (run H4). The
 commits after ``66dc743`` change records and documents only; no file that the build reads
 was changed, other than the figures that K4 recorded in ``runs/signoff.csv``.
+
+Release 1.0 has two databases: the frozen database for the installed kit, and the ECO
+database of the kit's late update. The update bans the xp33 cells and the SLVT clock gates
+and raises wire capacitance by 12% on M1 to M7 (``kit_update.rst``). The frozen outline is
+a die of 189.00 x 158.22 um (29,903.6 um2) and a core of 184.68 x 153.90 um
+(28,422.3 um2), drawn at 53.7% (the specification, "RTL freeze"). The ECO keeps the
+outline, pins, pin order, macros, logic and every frozen cell's place, and adds 120 hold
+buffers and upsizes 42 (K4E, ``eco.rst``).
 
 Run R4: release bars, frozen configuration
 ------------------------------------------
@@ -153,7 +165,7 @@ Not run
   itself, not its abstracts.
 
 Release 1.1
------------
+===========
 
 Release 1.1 is release 1.0's two databases unchanged and the 1.2 GHz speed grade
 (``speed_grade.rst``), as commit ``3f93d96`` builds them. Run K7 built all three from a
@@ -189,7 +201,7 @@ six SDC read-backs passed, and the model check passed on every set (``doc/integr
 "Model check"). ``make check-model-bad`` rejected the shifted model.
 
 Run R7: release bars, grade configuration
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+-----------------------------------------
 
 ``signoff run signoff/orache_rast_1200.toml --release --out build/signoff/release_grade``
 on the build of K7, with the grade's figures that K7 recorded, took 47 minutes. Excerpt
@@ -221,8 +233,25 @@ With the release bars the mutant check counts the design's own bench alone, whic
 survivors are the same three. With K7's three sign-offs, R4 and R4E on release 1.0's
 unchanged databases, and H7, release 1.1 is declared on commit ``3f93d96``.
 
+The grade is the same RTL, macros, die and pins as release 1.0, synthesized at 0.833 ns in
+the updated kit, placed and routed by the released flow and closed by two post-route
+repair rounds that leave no end under the flow's margins in the flow's own extraction
+(``speed_grade.rst``). Its worst paths met without a change to the RTL, so the grade needs
+no patch of its own, and CI runs the same design and bench checks for both grades. Its
+routed layout is drawn in ``layout_1200.png``.
+
 Release 1.2
------------
+===========
+
+The marker ECO adds a 4-bit reset generation to every marker word of release 1.0's ECO
+database at 1.1 GHz and of the 1.2 GHz grade, so that a marker of an earlier core reset no
+longer ends the engine's wait for the current one. The depth unit must copy marker bits
+49:46 into returned-marker bits 41:38. The released RTL, bench and scripts are unchanged.
+The change is a patch to a copy, and each ECO netlist is its base's routed netlist with the
+change's cells added, proved equal to the patched RTL and its synthesis. The patched
+bench's new tests fail on the released RTL (MR1) and pass on the patched one (MB1), and
+``marker_eco.png`` draws the cells that the ECO added to the 1.1 GHz database
+(``marker_eco.rst``).
 
 Release 1.2 is release 1.1's three databases unchanged and the two marker-ECO databases
 (``marker_eco.rst``), as commit ``99da581`` builds them. Run K10 built all five from a
@@ -246,7 +275,7 @@ Every own check passed on all five databases, with the figures of ``marker_eco.r
 beside the frozen sign-off and had ended before it did.
 
 Run R10N: release bars, 1.2 GHz marker ECO
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+------------------------------------------
 
 ``signoff run signoff/orache_rast_1200_marker.toml --release --out
 build/signoff/release_marker_1200`` on K10's build, with the figures that K10N wrote, took
@@ -284,6 +313,14 @@ databases: release 1.1's frozen, ECO and grade databases unchanged, and the two 
 databases, which alone carry the marker fix and need a depth unit that copies the
 generation (``doc/integration.rst``, "Hand-off views").
 
+An earlier clean run of the same commit, K9, passed the frozen, ECO and grade sign-offs and
+wrote the five view sets (H9) before the machine was shut down in its 1.1 GHz marker
+sign-off (``marker_eco.rst``, "Clean runs K9 and K10"). K9 had matched K7's and K8's
+databases byte for byte. The commits after ``99da581`` up to the declaration ``9142fb6``
+change records and documents and add the row that K10N wrote to ``runs/signoff.csv``. The
+lock of the compact derivative's limits (``6b661a7``) came after the declaration, and none
+of the five configurations reads it.
+
 Not run or not checked for release 1.2:
 
 - K10's databases were not compared byte for byte with K7's and K8's: the checksums that
@@ -292,3 +329,191 @@ Not run or not checked for release 1.2:
 - The 1.1 GHz level's release bars ran inside the clean run K10; the 1.2 GHz level's ran
   after it on the same build (R10N).
 - No top was built on the views, as for release 1.1.
+
+Release 1.3
+===========
+
+Release 1.3 is to be release 1.2's five databases unchanged and the compact derivative,
+which keeps release 1.0's clocks (1.1 GHz), port budgets and targets in a die of at most
+24,500 um2 at a core aspect of 1.2:1 (commit ``6b661a7``). It stays open until the
+derivative's sign-off from a clean checkout passes. No run of the derivative is recorded
+here yet.
+
+CI on clean checkouts
+=====================
+
+``make ci`` passed on each of these clean checkouts. A run beside a sign-off shares the
+machine with it and takes longer. The steps rose from 8 to 10 when CI took on the marker
+ECO's checks. "last change" marks the commit that was, when the run was made, the last one
+to change a file that the build or CI reads.
+
+=============  ===============================================  ========  ===========  ====================
+commit         what the commit is                               steps     time         beside
+=============  ===============================================  ========  ===========  ====================
+``9bb7870``    declares release 1.0 (empty home folder)         8 of 8    12 min 16 s  K5
+``348ce7d``    K7's record of the grade, last change            8 of 8    14 min 36 s  R7
+``2f9dec3``    declares release 1.1                             n/r       10 min 16 s  nothing
+``ae28a0a``    marker cone stage after its synthesis, last      10 of 10  19 min 26 s  K8
+               change
+``8111e61``    one sign-off at a time, last change              10 of 10  15 min 59 s  K8N
+``99da581``    the 1.2 GHz marker level's own flags, last       10 of 10  14 min 28 s  K10's grade
+               change                                                                  sign-off
+``9142fb6``    declares release 1.2                             10 of 10  9 min 33 s   nothing
+=============  ===============================================  ========  ===========  ====================
+
+The step count of the ``2f9dec3`` run was not recorded (n/r).
+
+Targets in detail
+=================
+
+The README's targets table gives one figure a cell. The cells below add what lies behind
+each figure and the run that gave it. K4E is the ECO part of run K4 and K7G the grade's
+part of run K7. K10M and K10N are the two marker levels' sign-offs in the clean run K10,
+whose own checks gave the figures of M1 and N1, the same databases on the working build.
+R10N is the 1.2 GHz level's release bars on K10's build, and K8M the 1.1 GHz level's first
+sign-off (``marker_eco.rst``). Every database keeps the frozen die of 189.00 x 158.22 um
+(29,903.6 um2), as the last row shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - frozen
+     - ECO at the updated kit
+     - 1.2 GHz grade
+     - marker ECO, 1.1 GHz
+     - marker ECO, 1.2 GHz
+   * - tile evaluations per cycle, sustained, 64-pixel triangles
+     - 2.000, bench ``test=workload``, K4
+     - 2.000, K4E
+     - 2.000, bench ``test=workload``, K7G
+     - 2.000, K8M, K10M
+     - 2.000, bench, K10N
+   * - stamps per cycle, peak
+     - 2.000, bench ``test=peak``, K4
+     - 2.000, K4E
+     - 2.000, bench ``test=peak``, K7G
+     - 2.000, K8M, K10M
+     - 2.000, bench, K10N
+   * - synthesized cells, the specification's rule (planned about 50,000)
+     - 50,274, K4
+     - 50,274, the ECO adding 120 buffers to the routed 61,330, K4E
+     - 50,575 (62,999 routed), K7G
+     - 50,349 (61,556 routed), K8M, K10M
+     - 50,099 (63,130 routed), K10N
+   * - setup slack, worst corner, 5% OCV, both modes
+     - +20.9 ps, K4
+     - +16.5 ps, K4E
+     - +21.0 ps, K7G
+     - +16.5 ps, K8M, K10M
+     - +21.1 ps, K10N
+   * - hold slack at FF and SS, both modes
+     - +6.2 ps, K4
+     - +9.8 ps, K4E
+     - +8.7 ps, K7G
+     - +11.8 ps, K8M, K10M
+     - +10.4 ps, K10N
+   * - SLVT share of cells
+     - 8.5% routed, 11.5% synthesized, own check, K4
+     - 8.5%, own check, K4E
+     - 10.1% routed, 13.4% synthesized, own check, K7G
+     - 8.5% routed, 11.5% synthesized, own check, M1, K10
+     - 10.1% routed, 9.7% synthesized, own check, N1, K10
+   * - idle standard-cell power over full load
+     - 7.4% (1.69 of 22.95 mW), own check, K4
+     - 7.3% (1.72 of 23.46 mW), own check, K4E
+     - 7.4% (1.92 of 25.90 mW at 0.833 ns), own check, K7G
+     - 7.4% (1.72 of 23.30 mW), own check, M1, K10
+     - 7.5% (1.92 of 25.63 mW at 0.833 ns), own check, N1, K10
+   * - insertion delay core_clk / cfg_clk
+     - 232.4 / 232.7 ps, own check, K4
+     - 239.2 / 238.6 ps, own check, K4E
+     - 237.9 / 251.2 ps, own check, K7G
+     - 240.2 / 236.6 ps, own check, M1, K10
+     - 237.6 / 248.8 ps, own check, N1, K10
+   * - clock skew core_clk / cfg_clk
+     - 38.0 / 4.4 ps, own check, K4
+     - 36.9 / 5.0 ps, own check, K4E
+     - 34.3 / 3.0 ps, own check, K7G
+     - 39.3 / 4.6 ps, own check, M1, K10
+     - 38.0 / 3.1 ps, own check, N1, K10
+   * - static IR drop per rail
+     - 1.45% VDD, 1.43% VSS, K4
+     - 1.49% VDD, 1.48% VSS, K4E
+     - 1.76% VDD, 1.37% VSS with the SRAMs at 2.73 / 5.45 mW, K7G
+     - 1.49% VDD, 1.48% VSS, K8M, K10M
+     - 1.76% VDD, 1.37% VSS, K10N
+   * - utilization at floorplan
+     - 53.7% (54.9% placed), own check, K4
+     - unchanged (56.9% routed), own check, K4E
+     - 53.9% (55.2% placed, same outline), own check, K7G
+     - unchanged (56.9% routed), own check, M1, K10
+     - unchanged (57.5% routed), own check, N1, K10
+   * - DRC, LVS
+     - 0 markers, LVS clean, K4
+     - 0 markers, LVS clean, K4E
+     - 0 markers, LVS clean, K7G
+     - 0 markers, LVS clean, K8M, K10M
+     - 0 markers, LVS clean, K10N
+   * - mutants caught, all / control
+     - 30 / 19 (29 / 18 by the design's bench alone), K4
+     - 30 / 19, K4E
+     - 30 / 19 (29 / 18 by the design's bench alone), K7G
+     - 30 / 19 on the patched RTL (29 / 18 by the design's bench alone), K8M, K10M
+     - 30 / 19 on the patched RTL (29 / 18 by the design's bench alone), K10N, R10N
+   * - line and branch coverage
+     - 100% / 100%, K4
+     - 100% / 100%, K4E
+     - 100% / 100%, K7G
+     - 100% / 100%, K8M, K10M
+     - 100% / 100%, K10N
+   * - scan shift through all eight chains
+     - 2,053 bits, 0 wrong (final netlist), own check, K4
+     - 2,053 bits, 0 wrong, own check, K4E
+     - 2,053 bits, 0 wrong, own check, K7G
+     - 2,070 bits, 0 wrong, 7 new flops stitched, own check, M1, K10
+     - 2,070 bits, 0 wrong, own check, N1, K10
+   * - control outputs known after reset, four-state
+     - none unknown in 400 cycles, own check, K4
+     - none in 400 cycles, own check, K4E
+     - none in 400 cycles, own check, K7G
+     - none in 400 cycles (patched RTL), own check, M1, K10
+     - none in 400 cycles, own check, N1, K10
+   * - banned cells of the kit update
+     - 0 instances, own check on the K3 netlist, the same as K4's
+     - 0 in the netlist and the DEF, own check, K4E
+     - 0 in the netlist and the DEF, own check, K7G
+     - 0 in the netlist and the DEF, own check, M1, K10
+     - 0 in the netlist and the DEF, own check, N1, K10
+   * - netlist equal to its reference
+     - n/a
+     - proved equal to the frozen routed netlist at every register and output, K4E
+     - its own synthesis, the routed netlist proved equal to it, K7G
+     - a function change, proved equal to the patched RTL's synthesis and the RTL, K8M,
+       K10M
+     - proved equal to the patched RTL's synthesis and the RTL, K10N
+   * - outline, pins, macros and cell places
+     - n/a
+     - no change, 0 cells moved or removed, K4E
+     - die, ports, pins and pin order of the frozen database, own placement, K7G
+     - no change to the ECO database's, 0 cells moved, 16 removed as excepted, K8M, K10M
+     - no change to the grade's, 0 cells moved, 17 removed as excepted, K10N
+
+Release 1.0's own-check figures are K4's. K7 gave the same ones except for the clock-tree
+and idle-power checks, which moved by a tenth when they came to run in the layout tool
+(section "Release 1.1").
+
+The frozen design's own clock-tree and idle-power checks read the sign-off run's extracted
+parasitics (slow and typical corner). The ECO's and the grade's read their last repair
+round's extraction with the updated rules, which are the ones their sign-off extracts with.
+The clock-tree check counts the SRAM clock pins with the registers. The registers alone
+spread by 35.1 ps (C4, ``clock_skew.rst``), and the grade's by 34.3 ps (K7G).
+
+The idle-power figure takes its activity from the routed netlist running the bench's
+workload run at the level's own period, over its loaded and idle windows, at the typical
+corner with the macros left out. Figures that rest on the SRAM macros' typical-only Liberty
+views carry the 10% derate and are estimates for those paths.
+
+The locked size setting (``cells = 100000``) is the size check's ceiling at twice the
+planned 50,000 cells. The specification's own size rule, at most 75,000 synthesized cells,
+is the one that the targets hold.
