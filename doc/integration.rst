@@ -169,6 +169,12 @@ Note the following on every set:
   fast corner, so there the input hold budgets are optimistic and the output ones
   pessimistic by the difference, and the fast Liberty model carries that corner's
   figures.
+* The boundary's hold margin at FF is the sign-off's, which counts each port budget from
+  the register nearest the registers' mean arrival with the extraction read. For the
+  grade that is +8.7 ps on ``tri_data[257]``, counted from an early FF arrival of
+  130.1 ps (``runs/speed_grade.rst``, run B1). A top that times the plain SDC at FF sees
+  the slow corner's latency in the budget instead, +94.7 ps on the same end, and must
+  take the sign-off's figure.
 * Each SDC file is read back on the routed database in a session of its own and gives no
   warning. Its worst setup and hold slack at the slow corner match those of the project's
   constraints within a picosecond, and every input keeps its slack.

@@ -14,7 +14,10 @@ foreach lib [concat [lmap lib $slow_libs { string map [list _SS_ _${tag}_] $lib 
 }
 read_db $::env(FLOW_DB)
 
+# The extraction goes in before the constraints, as in sign-off. Each port budget picks its
+# reference register by clock arrival while the file is read, and on the bare database the
+# grade's pick came out 5.8 ps after the registers' mean at FF.
+read_spef $::env(FLOW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(FLOW_SPEF)

@@ -261,7 +261,101 @@ sign-off's worst. The sign-off's +8.7 ps (K7G, R7) is at FF in both modes on the
 path from ``tri_data[257]`` to ``u_intake.skid_tri[257]$_DFFE_PP_/D``. The end-group
 session, which reads the same constraints and extraction in the layout tool with the fast
 corner alone, gives that end +14.2 ps. The 5.5 ps lie in the input's reference arrival
-at FF, which the two sessions set differently; we did not trace it further. The run
+at FF, which the two sessions set differently (traced in run B1 below). The run
 table's and the README's +8.7 ps stand, and the sentence above holds for register and
 macro ends only. The marker ECO's rounds time on sign-off's extraction
 (``marker_eco.rst``).
+
+The input's reference arrival at FF (run B1)
+--------------------------------------------
+
+The grade's sign-off meets hold at FF by +8.7 ps on ``tri_data[257]`` to
+``u_intake.skid_tri[257]$_DFFE_PP_/D``, and the end-group session gave the same end
++14.2 ps. We traced the 5.5 ps to the register that the input budget counts from. Every
+port budget of the grade's constraints takes its reference pin from ``at_mean_arrival``,
+which picks the register nearest the registers' mean clock arrival while the constraints
+are read. Sign-off reads the extraction first. The end-group session
+(``flow/corner_session.tcl``, which ``flow/worst_paths.tcl`` shares) read the constraints
+on the bare database and the extraction after them. Without wires the mean core_clk
+arrival at FF is 88.4 ps, and the register picked there
+(``u_eval1.g_slot[5].u_slot.slopes[119]``) arrives 5.8 ps after the true mean once the
+extraction is in:
+
+::
+
+  constraints read: core_clk mean 88.4322, reference u_eval1.g_slot[5].u_slot.slopes[119]$_DFF_P_/CLK early 80.6520 late 96.3259, midway +0.0567 from the mean
+  extraction read: core_clk mean 141.4143, reference u_eval1.g_slot[5].u_slot.slopes[119]$_DFF_P_/CLK early 135.9010 late 158.5138, midway +5.7931 from the mean
+
+In run B1 we timed the end in the router's timer on the grade's final database of run K10 with
+sign-off's ``FF.spef`` and the grade's functional constraints, one fast-corner session
+each:
+
+==========================================  ====================================  =========  ========
+set-up                                      reference register                    early ps   hold ps
+==========================================  ====================================  =========  ========
+constraints, then extraction (end groups)   ``u_eval1...slopes[119]``             135.90     +14.19
+extraction, then constraints                ``u_queue0.top_register[58]``         129.59     +7.88
+constraints first, sign-off's register      ``u_eval0.u_pipe.s2_y[2]``            130.15     +8.44
+extraction first, sign-off's register       ``u_eval0.u_pipe.s2_y[2]``            130.15     +8.44
+sign-off, run K10 (``timing/func/FF``)      ``u_eval0.u_pipe.s2_y[2]``            130.10     +8.73
+==========================================  ====================================  =========  ========
+
+The order alone moves the end by 6.3 ps, and with the register fixed it moves nothing,
+so the pick is the whole cause. The router's copy of the helper picks another register
+at the mean whose early arrival is 0.56 ps earlier, hence +7.88 ps, and the last 0.3 ps
+to sign-off's +8.73 ps is the two timers' delay calculation on the same path. Everything
+else on the path is the same in both set-ups:
+
+- the driving cell ``BUFx2_ASAP7_75t_L`` comes from the FF library alone, 0.9 ps on the
+  port in both
+- no load on the path, hold uncertainty 8 ps, derates 0.95 and 1.05
+- the capture clock arrives at 154.1 ps through the FF views of the same buffers
+- the same ``FF.spef``, and no reconvergence credit against the reference pin
+
+The end-group and worst-path sessions now read the extraction first
+(``flow/corner_session.tcl``). No layout stage reads that file, so no database or view
+changes. With the extraction read first the end groups
+at FF move only where a port starts or ends the path:
+
+==========================  ================  ================  ========
+hold at FF, func            end groups as     extraction first  sign-off
+                            recorded above                      (K10)
+==========================  ================  ================  ========
+worst                       +9.9 ps           +7.9 ps           +8.7 ps
+ends under 12 ps            62                156               112
+of them from input ports    1                 95                50
+==========================  ================  ================  ========
+
+Shift mode gives the same table. The register ends under the margin stay at 61 (62 at
+sign-off). Many ``tri_*`` ends lie within a picosecond of the margin, so the router's
+earlier register and its own delay calculation put 45 more port ends under it than
+sign-off finds. At SS no group comes near its margin. The port groups move by up to
+4.4 ps, and ``tri_ready``'s setup by 11.7 ps (+122.2 to +110.5 ps), since an output keeps
+the reconvergence credit it shares with its reference register, and that changes with
+the register.
+
+The hand-off SDC picks its registers as sign-off does, since ``flow/freeze_sdc.tcl`` reads
+the slow SPEF and times it before the constraints. It does so at the slow corner only and
+writes the pick as a number, so ``tri_data``'s minimum input delay is 216.4 ps, the slow
+early arrival at ``u_intake.plan_offset[75]``. Timed at FF with that file, the end holds
+by +94.7 ps with sign-off's extraction and by +102.2 ps in the model check, and 86.2 ps
+of that is slow-corner latency, as the integration notes warn ("Hand-off views"). The
+boundary's hold margin at FF is sign-off's +8.7 ps, counted from the early FF arrival of
+sign-off's reference register at the registers' mean (130.1 ps). The Liberty views are
+not affected:
+
+- each model is written in a session of its own corner, and the fast model's late
+  clock-to-output at ``tri_ready`` (0 ps clock slew, smallest load) is 288.5 ps against
+  288.2 ps flat at FF with the set's fast SPEF and no derates (slow model 528.1 ps)
+- the models are written from a copy of the constraints without ``set_driving_cell``
+- no hand-off SDC names a library in its ``set_driving_cell`` lines
+- ``flow/handoff.tcl`` also reads the constraints before extracting, but a model carries
+  no port delay, and the fast model written with sign-off's register fixed is byte for
+  byte the released one
+
+Not checked. The ECO rounds (``flow/eco_setup.tcl``) read the constraints on the bare
+database as well, with three corners in one session. On the grade's final database with
+the last round's extraction their pick sits 2.2 ps after the mean at FF, and the end
+shows +13.5 ps there against +11.0 ps with the extraction read first. We did not run the
+rounds again. Port paths in the worst-path report of the frozen design came from the same
+session and were not timed again.
