@@ -121,8 +121,8 @@ tail -5 $(3)/run.log
 endef
 
 # EARLY SIGN-OFF
-# $(call early,DEF,OUT)
-early = $(SIGNOFF) run signoff/$(DESIGN).toml --early $(1) --out $(2)
+# $(call early,DEF,OUT[,CONFIGURATION])
+early = $(SIGNOFF) run signoff/$(or $(3),$(DESIGN)).toml --early $(1) --out $(2)
 
 comma := ,
 space := $(subst ,, )
