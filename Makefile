@@ -14,17 +14,20 @@ SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
 # the stages' stamps; release 1.0 leaves it empty.
 FLOW_KIT ?=
 FLOW_KIT_FILES = $(if $(FLOW_KIT),$(addprefix $(FLOW_KIT)/,kit.rpt rules setRC.tcl dont_use.txt tech.lef) $(sort $(wildcard $(FLOW_KIT)/lib/*.lib)))
-FLOW_LIB  := flow/settings.tcl flow/setup.tcl $(FLOW_KIT_FILES)
+FLOW_LIB  := flow/settings.tcl flow/setup.tcl $(FLOW_KIT_FILES) $(FLOW_LEVEL)
 
 # With FLOW_PINS_DEF set, the floorplan copies its pins from that DEF instead of placing them
 FLOW_PINS_DEF ?=
-CORNER_LIB := flow/settings.tcl flow/corners.tcl $(FLOW_KIT_FILES)
+
+# With FLOW_LEVEL set, every stage also reads that level's own settings after flow/settings.tcl
+FLOW_LEVEL ?=
+CORNER_LIB := flow/settings.tcl flow/corners.tcl $(FLOW_KIT_FILES) $(FLOW_LEVEL)
 
 include tools/tools.mk
 include scripts/checks.mk
 include flow/kit.mk
 
-.PHONY: all synth floorplan place picture check-floorplan check-floorplan-bad check-address-map probe-throughput equivalence early bench ci clean FORCE
+.PHONY: all synth floorplan place picture check-floorplan check-floorplan-bad check-floorplan-bad-compact check-address-map probe-throughput equivalence early bench ci clean FORCE
 .PHONY: cts route final gds picture-final timing equivalence-final signoff handoff worst-paths check-handoff-sdc-bad check-model-bad marker-bench
 .DELETE_ON_ERROR:
 
@@ -81,7 +84,7 @@ $(BUILD)/grid/grid.odb: $(BUILD)/grid/inputs.sha
 place: $(BUILD)/place/placed.rpt $(BUILD)/place/placed.png $(BUILD)/place/$(DESIGN)_shift.rpt
 
 $(BUILD)/global/inputs.sha: $(BUILD)/grid/grid.odb FORCE
-	$(call stamp,$(BUILD)/grid/grid.odb $(SDC_FUNC) $(FLOW_LIB) flow/place_global.tcl flow/scan_stitch.tcl)
+	$(call stamp,$(BUILD)/grid/grid.odb $(SDC_FUNC) $(FLOW_LIB) flow/place_global.tcl flow/scan_stitch.tcl flow/spare_gates.tcl)
 
 $(BUILD)/global/global.odb: $(BUILD)/global/inputs.sha
 	$(call layout,flow/place_global.tcl,$(@D),FLOW_DB=$(BUILD)/grid/grid.odb)
@@ -382,6 +385,16 @@ check-floorplan-bad:
 	  echo "check_floorplan rejected the bad floorplan, as it must"; \
 	fi
 
+# With the compact derivative's band of 64 to 72%, the check must reject a floorplan at
+# 54.5%, which release 1.0's band takes.
+check-floorplan-bad-compact:
+	@if FLOW_LEVEL=flow/compact.tcl tclsh scripts/check_floorplan.tcl tests/cases/utilization_compact.def \
+	  tests/cases/utilization_compact.def | grep "^FAIL  utilization at floorplan"; then \
+	  echo "check_floorplan rejected the floorplan outside the compact band, as it must"; \
+	else \
+	  echo "check_floorplan passed a floorplan outside the compact band"; exit 1; \
+	fi
+
 equivalence: $(BUILD)/place/placed.odb
 	$(call equivalence,$(BUILD)/place/placed.v,$(BUILD)/synth/stages,$(BUILD)/equivalence)
 
@@ -389,8 +402,10 @@ equivalence: $(BUILD)/place/placed.odb
 equivalence-final: $(FINAL).odb
 	$(call equivalence,$(FINAL).v,$(BUILD)/synth/stages,$(BUILD)/equivalence_final)
 
+# A level with a configuration of its own names it in EARLY_CONFIG
+EARLY_CONFIG ?= $(DESIGN)
 early: $(BUILD)/place/placed.odb
-	$(call early,$(BUILD)/place/placed.def,$(BUILD)/early)
+	$(call early,$(BUILD)/place/placed.def,$(BUILD)/early,$(EARLY_CONFIG))
 
 # ADDRESS MAP
 # Every one of the 4,080 blocks on its own lane and no word past 254, then the first plan's
@@ -430,19 +445,22 @@ marker-bench: kit marker-src
 
 # WHOLE SIGN-OFF
 # Release 1.0's frozen layout through the whole sign-off command, beside the flows of the
-# 1.2 GHz grade, the late kit update's ECO and the two marker ECOs, one after another.
-# Then the sign-offs of the ECO, the grade and the two marker ECOs, one at a time, each
-# with the project's own checks beside it, and the frozen layout's own checks beside the
-# ECO's sign-off. Two sign-offs with their own checks ran the machine's 47 GB out, so no
-# two run at once. Every part runs even if one before it fails, and any failure fails
-# the target. SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
+# 1.2 GHz grade, the late kit update's ECO, the two marker ECOs and the compact derivative,
+# one after another. Then the sign-offs of the ECO, the grade, the two marker ECOs and the
+# derivative, one at a time, each with the project's own checks beside it, and the frozen
+# layout's own checks beside the ECO's sign-off. Two sign-offs with their own checks ran
+# the machine's 47 GB out, so no two run at once. Release 1.2's five databases must come
+# out byte for byte as run K10 built them (runs/release_1_2.md5). Every part runs even if
+# one before it fails, and any failure fails the target. SIGNOFF_FLAGS=--record writes
+# each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
-	{ $(MAKE) grade-eco && $(MAKE) eco && $(MAKE) $(MARKER_SET_GDS) && $(MAKE) $(MARKER_1200_SET_GDS); } \
-	  > build/eco_flows.log 2>&1 & flows=$$!; \
+	{ $(MAKE) grade-eco && $(MAKE) eco && $(MAKE) $(MARKER_SET_GDS) && $(MAKE) $(MARKER_1200_SET_GDS) \
+	  && $(MAKE) $(COMPACT_SET_GDS); } > build/eco_flows.log 2>&1 & flows=$$!; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	wait $$flows || { status=1; tail -20 build/eco_flows.log; }; \
+	md5sum -c runs/release_1_2.md5 || status=1; \
 	$(MAKE) checks > build/checks.log 2>&1 & checks=$$!; \
 	$(MAKE) signoff-eco || status=1; \
 	wait $$checks || status=1; \
@@ -450,6 +468,7 @@ signoff: final
 	$(MAKE) signoff-grade || status=1; \
 	$(MAKE) signoff-marker || status=1; \
 	$(MAKE) signoff-marker_1200 || status=1; \
+	$(MAKE) signoff-compact || status=1; \
 	exit $$status
 
 ci:
@@ -476,6 +495,7 @@ $(eval $(call handoff_views,eco,ECO))
 
 include flow/grade.mk
 include flow/marker.mk
+include flow/compact.mk
 
 # SLACK BY END GROUP
 # A routed database by end group at the slow and fast corner in both modes, each in a

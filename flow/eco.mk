@@ -6,7 +6,7 @@
 ECO            := build/eco
 ECO_MAX_ROUNDS ?= 3
 ECO_FINAL      := $(ECO)/final/$(DESIGN)
-ECO_SESSION    := flow/settings.tcl flow/eco_setup.tcl
+ECO_SESSION    := flow/settings.tcl flow/eco_setup.tcl $(FLOW_LEVEL)
 ECO_KIT_FILES   = $(KIT)/kit.rpt $(KIT)/lib/*.lib $(KIT)/rules $(KIT)/setRC.tcl $(KIT)/dont_use.txt $(KIT)/tech.lef
 
 .PHONY: eco eco-round eco-final signoff-eco checks-eco

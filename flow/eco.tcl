@@ -87,6 +87,8 @@ for {set pass 1} {1} {incr pass} {
   set db [ord::get_db]
   foreach inst $displaced {
     lassign [dict get $start_cells [$inst getName]] master x y orient
+    # A cell kept back in an earlier round is dont_touch and can be displaced again
+    $inst setDoNotTouch 0
     $inst swapMaster [$db findMaster $master]
     $inst setOrient $orient
     $inst setLocation $x $y

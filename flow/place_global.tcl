@@ -13,5 +13,10 @@ if {$scan_stitch} {
   source [file join [file dirname [info script]] scan_stitch.tcl]
 }
 
+# SPARE GATES
+if {[llength $spare_cells]} {
+  source [file join [file dirname [info script]] spare_gates.tcl]
+}
+
 write_db $out/global.odb
 write_def $out/global.def

@@ -35,6 +35,8 @@ set core_aspect 1.2                     ;# width over height
 set core_margin 2.16                    ;# die edge to core, eight rows
 set die_width 189.0
 set die_height 158.22
+set utilization_band {50.0 58.0}        ;# percent, the specification's 54 % +- 4
+set utilization_stages {floorplan place} ;# judged against the band here, reported later
 
 # MACROS
 set macro_halo 2.16                     ;# keep-out ring, no rows inside
@@ -142,6 +144,10 @@ set scan_enable_slew_margin 15          ;# percent of the slew limit, on the sca
 # FILL
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
+# SPARE GATES
+# None in the released levels
+set spare_cells {}
+
 # UPDATED KIT
 # With FLOW_KIT set (the 1.2 GHz grade), every stage reads the late kit update under that
 # folder: its Liberty of each corner, whose banned cells join the dont-use list, and its
@@ -164,4 +170,11 @@ if {[info exists ::env(FLOW_KIT)] && $::env(FLOW_KIT) ne ""} {
   close $file
   if {![llength $banned]} { error "settings: $flow_kit/dont_use.txt names no banned cell" }
   lappend dont_use {*}$banned
+}
+
+# LEVEL
+# A level with its own outline, density or spare gates sets them in a file of its own,
+# read last
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) ne ""} {
+  source $::env(FLOW_LEVEL)
 }

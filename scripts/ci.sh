@@ -32,6 +32,11 @@ step equivalence make equivalence
 step early-sign-off make early
 step floorplan make check-floorplan
 step floorplan-bad-input make check-floorplan-bad
+step compact-synthesis make compact-synth
+step compact-placement make compact-place
+step compact-early-sign-off make compact-early
+step compact-floorplan make compact-check-floorplan
+step compact-floorplan-bad-input make check-floorplan-bad-compact
 
 if [ -n "$failures" ]; then
   echo "failed:$failures"
