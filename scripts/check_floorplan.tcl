@@ -122,9 +122,20 @@ dict for {name component} [dict get $floorplan components] {
   lassign [dict get $sizes $master] width height
   set area [expr {$area + $width * $height}]
 }
-set utilization [expr {$area / $core_area}]
-set text [format "utilization at floorplan %.1f %% (target %.0f %% +- 3)" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
-if {abs($utilization - $core_utilization) > 0.03} { fail $text } else { pass $text }
+set utilization [expr {100 * $area / $core_area}]
+if {![info exists utilization_band] || ![info exists utilization_stages]} {
+  fail "utilization: no utilization_band or utilization_stages in the settings"
+} else {
+  lassign $utilization_band low high
+  set text [format "utilization at floorplan %.1f %% (band %.1f to %.1f %%)" $utilization $low $high]
+  if {"floorplan" ni $utilization_stages} {
+    pass "$text, reported only"
+  } elseif {$utilization < $low || $utilization > $high} {
+    fail $text
+  } else {
+    pass $text
+  }
+}
 
 # MACROS
 lassign [dict get $placed die] x0 y0 x1 y1

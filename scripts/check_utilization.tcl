@@ -1,6 +1,6 @@
 # Standard cells and macros over the core, taps and fill left out; the core is the box
-# of the rows. At floorplan and placement the figure must stay within 4 points of the
-# specification's 54 % starting utilization; later stages only report it.
+# of the rows. The level's settings give the band and the stages that must meet it
+# (utilization_band, utilization_stages), and the other stages only report the figure.
 if {[llength $argv] != 2 || [lindex $argv 1] ni {floorplan place cts route final}} {
   puts stderr "usage: tclsh scripts/check_utilization.tcl DEF floorplan|place|cts|route|final"
   exit 2
@@ -8,11 +8,18 @@ if {[llength $argv] != 2 || [lindex $argv 1] ni {floorplan place cts route final
 lassign $argv def_path stage
 source [file join [file dirname [info script]] read_cells.tcl]
 source [file join [file dirname [info script]] .. flow settings.tcl]
-set band {50.0 58.0}
 
 proc fail {text} {
   puts "FAIL  utilization: $text"
   exit 1
+}
+
+foreach name {utilization_band utilization_stages} {
+  if {![info exists $name]} { fail "no $name in the settings" }
+}
+lassign $utilization_band low high
+if {![string is double -strict $low] || ![string is double -strict $high] || $low >= $high} {
+  fail "utilization_band is not a range: $utilization_band"
 }
 
 # CELL SIZES
@@ -67,11 +74,10 @@ puts [format "      core %.1f um2, standard cells %.1f um2, macros %.1f um2, tap
   $core_area [dict get $area standard] [dict get $area macro] [dict get $area tap]]
 puts [format "FIGURE utilization_pct %.1f" $utilization]
 set text [format "utilization at %s %.1f %%" $stage $utilization]
-if {$stage ni {floorplan place}} {
-  puts "PASS  $text (reported only after placement)"
+if {$stage ni $utilization_stages} {
+  puts "PASS  $text (reported only, judged at [join $utilization_stages {, }])"
   exit 0
 }
-lassign $band low high
 if {$utilization < $low || $utilization > $high} {
   fail [format "%s, outside %.0f to %.0f %%" $text $low $high]
 }

@@ -19,7 +19,7 @@ PLACED_DEF    ?= $(BUILD)/place/placed.def
 RESET_RTL     ?= rtl
 
 .PHONY: checks check-slvt check-utilization check-clock-tree check-idle-power check-scan-shift
-.PHONY: check-reset-xstate check-banned check-own-bad
+.PHONY: check-reset-xstate check-banned check-spare-gates check-own-bad
 
 checks: check-slvt check-utilization check-clock-tree check-idle-power check-scan-shift check-reset-xstate
 
@@ -122,9 +122,16 @@ check-reset-xstate:
 check-banned:
 	tclsh scripts/check_banned_cells.tcl $(CHECK_NETLIST)
 
+# SPARE GATES
+# By region of the core; the prefix, tie cell and grid come from the level's settings
+check-spare-gates:
+	tclsh scripts/check_spare_gates.tcl $(CHECK_DEF)
+
 # BAD INPUTS
 # Each check must reject its bad input in tests/cases/ with its own FAIL line; a crash or
-# a silent exit is no catch.
+# a silent exit is no catch. Where a case fails other parts of its check as well (the
+# floorplan check on a case without macros or scan), only the FAIL line of the part under
+# test counts.
 # $(call must_fail,NAME,COMMAND)
 define must_fail
 @echo "=== $(1)"
@@ -141,6 +148,12 @@ check-own-bad: $(CHECKS)/models/kit_cells.v
 	@mkdir -p $(CHECKS)/bad
 	$(call must_fail,slvt,tclsh scripts/check_slvt_share.tcl tests/cases/slvt_heavy.v)
 	$(call must_fail,utilization,tclsh scripts/check_utilization.tcl tests/cases/utilization_sparse.def place)
+	$(call must_fail,utilization_compact,FLOW_LEVEL=flow/compact.tcl tclsh scripts/check_utilization.tcl \
+	  tests/cases/utilization_compact.def route)
+	$(call must_fail,floorplan_compact,FLOW_LEVEL=flow/compact.tcl tclsh scripts/check_floorplan.tcl \
+	  tests/cases/utilization_compact.def tests/cases/utilization_compact.def | grep "^FAIL  utilization at floorplan" && exit 1)
+	$(call must_fail,spare_gates,FLOW_LEVEL=flow/compact.tcl tclsh scripts/check_spare_gates.tcl tests/cases/spare_gates_gap.def \
+	  | grep "^FAIL  spare gates: .* without a spare gate" && exit 1)
 	$(call must_fail,clock_tree,CLOCK_TREE_DEF=tests/cases/clock_no_tree.def CLOCK_TREE_SDC=tests/cases/clock_no_tree.sdc \
 	  $(LAYOUT_SCRIPT) scripts/check_clock_tree.tcl)
 	$(call must_fail,idle_power,IDLE_POWER_DEF=tests/cases/clock_no_tree.def IDLE_POWER_SDC=tests/cases/clock_no_tree.sdc \
