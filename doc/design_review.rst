@@ -136,3 +136,45 @@ M6    high      A flip marker of a clear before a core reset, returned     The r
 In the patched bench, M1 is covered by ``marker_depth_reset``, M5 by ``marker_edges`` and
 M6 by ``marker_flips``, and the fault itself by ``marker_resets`` and ``marker_held``
 (``runs/marker_eco.rst``). Test (c) of M2 is part of the released ``marker`` run.
+
+Compact derivative review
+-------------------------
+
+The plan for the compact derivative (specification, "Compact derivative") was reviewed as
+first written, against the requirements, the rest of the plan and release 1.0's
+floorplan, pin, grid and clock figures, and its budgets were computed again. The area
+arithmetic, the macro fit, the pin counts, the IR estimate and the clock tree's reach
+held. C1 to C4 changed the plan. The failing cases use the plan's estimates, and the
+specification gives the figures measured since.
+
+====  ========  =========================================================  ========================================================  ===============================================
+ID    severity  failing case                                               fix                                                       covered by
+====  ========  =========================================================  ========================================================  ===============================================
+C1    medium    Release 1.0's utilization band would fail every run of     The derivative's own target replaces 54% for this level,  Both checks on the derivative, and
+                the derivative. With 15,411.8 um2 of cells, spare gates    a band of 64 to 72% judged at floorplan, placement,       ``make check-own-bad``, in which each fails on
+                and macros in a core of about 23,157 um2, the floorplan    clock tree, routing and the final database. Both checks   a DEF at 54.5% under the derivative's settings
+                stands at 66.6%, placement at about 68.0% and routing at   read the band and its stages from each level's settings,  (``tests/cases/utilization_compact.def``).
+                about 70.5%. The utilization check and the floorplan       and the released levels keep 50 to 58% at floorplan and
+                check held every level to 50 to 58%, drawn from the        placement.
+                requirement's 54%, so both fail on the first trial.
+C2    medium    Release 1.0's placement density leaves no room at the      The derivative's global placement targets a density of    The placement trials' records of density,
+                derivative's fill. The rows left beside the macros and     0.74, set in the level's settings                         overflow and timing (``runs/compact.rst``).
+                their rings hold about 14,400 um2, and the cells fill      (``flow/compact.tcl``), and its placement trials are
+                61.3% of them when global placement starts and 64.2%       judged at that figure.
+                after repair with the spare gates, against a target
+                density of 0.62. The placer stops or raises the density
+                itself, and the settings no longer describe the run.
+C3    low       "About 66%" and "66.5%" both round over the die ceiling.   The die is fixed in the level's settings                  The sign-off's ``die_area_um2`` (at most
+                The floorplan rounds the core sides up to whole pairs of   (``flow/compact.tcl``) at the largest 1.2:1 outline on    24,500) and ``core_aspect`` (1.19 to 1.21)
+                rows. At 66.5% the core is 167.40 x 139.32 um and the die  the floorplan's grid under the ceiling, 171.18 x          goals.
+                171.72 x 143.64 um = 24,666 um2, over 24,500 um2. Only an  143.10 um, and utilization follows from the netlist.
+                input of at least 66.7% gives 171.18 x 143.10 um =
+                24,495.9 um2.
+C4    low       The named congestion levers gain no rows. The four         Two levers that gain rows are set out before the first    The trials' congestion maps and global-route
+                crossbar channels share about 64.6 um and the two bands    trial: 1.08 um rings on the channel sides where pin       overflow, in ``runs/compact.rst`` and the run
+                about 40.8 um whatever the bank pitch, and nine of the     access allows (about 400 um2), and a second bank          table.
+                twelve macros sit flush with the core edge, where their    arrangement in facing pairs with two channels of twice
+                rings lie in the margin and free no rows. Net of rings a   the width, used only if the crossbar channels and the
+                crossbar channel narrows from 16.3 to 11.8 um and a band   bands both overflow. The first trial's global route had
+                from 23.6 to 16.1 um, with the same logic in them.         no overflow, so neither is applied.
+====  ========  =========================================================  ========================================================  ===============================================

@@ -498,6 +498,133 @@ database has its own sign-off configuration, ``orache_rast_marker`` at 1.1 GHz a
 ``orache_rast_1200_marker`` at 1.2 GHz. The cells added and the slack are recorded with
 the ECO's runs.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative is the engine in a smaller outline. The GPU carries eight engines,
+so area taken out of one block is taken out eight times. The derivative has release 1.2's
+function, the released RTL with the marker ECO's patch on a copy, and is built in the
+updated kit only. It is a new implementation from that RTL, not an ECO, and the five
+released databases keep building as they are. The level is ``orache_rast_compact``.
+``make compact-synth``, ``make compact-place``, ``make compact-eco`` and so on run the
+common flow in ``build/compact`` with the patched RTL's design description and the
+level's settings (``flow/compact.tcl``), which every stage reads after the common ones.
+The routed database closes in the repair rounds of the late kit update, and the
+equivalence reference is the level's synthesis of the patched RTL.
+
+Clocks, port budgets, uncertainty and OCV are release 1.0's. The port budgets are the
+1.1 GHz column of the table under "Speed grade 1.2 GHz", the insertion delay and skew
+limits are those under "Clock tree", and IR drop is computed with the SRAM powers under
+"Power grid". Every other target of release 1.0 stays as well. Of the targets, only the
+outline and the starting utilization change.
+
+Outline. The die must not exceed 24,500 um2, 18% below release 1.0's 29,903.6 um2, at
+1.2:1. The floorplan rounds the core height up to whole pairs of rows (0.54 um), makes the
+width 1.2 times the height rounded up to whole pairs, and adds the 2.16 um margin all
+round. A core 257 pairs high is 309 pairs wide (308.4 rounded up), which gives the die
+below. At 258 pairs the core is 167.40 x 139.32 um and the die 171.72 x 143.64 um
+(24,666.2 um2), over the ceiling. The derivative therefore sets its die in its settings
+and lets utilization follow from the netlist, so that a larger netlist cannot round the
+outline over the ceiling.
+
+=======  ====================  ===========
+item     size (um)             area (um2)
+=======  ====================  ===========
+die      171.18 x 143.10       24,495.9
+core     166.86 x 138.78       23,156.8
+=======  ====================  ===========
+
+The core's aspect is 1.202.
+
+Utilization is counted as in "Floorplan", standard cells and macros over the core area with
+the taps left out. The first trial of the derivative gives these figures (reports under
+``build/compact``):
+
+=========  ==============================================  ==========  ===========
+stage      report and netlist                              cells       utilization
+                                                           (um2)
+=========  ==============================================  ==========  ===========
+floorplan  ``floorplan/outline.rpt``, scan-inserted        8,806.9     66.0%
+           netlist, before the spare gates
+placement  ``place/placed.rpt``, after placement repair,   9,228.5     67.8%
+           with the spare gates
+=========  ==============================================  ==========  ===========
+
+The requirement's 54% was release 1.0's starting point. The derivative has its own band
+of 64 to 72% in its place, which the utilization check and the floorplan check apply to
+this level at the floorplan, placement, clock tree, routing and the final database. The
+released levels keep 50 to 58% at floorplan and placement. From placement to the final
+database the 1.1 GHz marker-ECO database gained 2.0 points of a 28,422.3 um2 core (run
+K10). The same 570 um2 come to 2.5 points of the derivative's core, which puts its final
+database near 70%.
+
+Placement density. The rows left for standard cells beside the macros and their rings
+hold 14,373.9 um2, against 19,634.3 um2 in release 1.0 (rows of each floorplan DEF). The
+cells fill 61.3% of them at the floorplan and 64.2% when placed, against 44.8% at release
+1.0's floorplan. Release 1.0's target density of 0.62 would leave the placer no room, so
+the derivative's global placement targets 0.74, and its placement trials are judged at
+that figure.
+
+Macros. The arrangement is release 1.0's ("Placement"), computed by the same script from
+the new core, which runs from x = 2.16 to 169.02 um and from y = 2.16 to 140.94 um. Every
+macro keeps its 2.16 um ring. The middle line lies at y = 71.55 um, and the banks
+(16.72 x 42.0 um) stand on it from y = 50.55 to 92.55 um. The crossbar channels start at
+the ring of the triangle store (33.25 x 46.8 um), x = 37.57 um, and share what the four
+banks leave, (169.02 - 37.57 - 4 x 16.72) / 4 = 16.14 um each. The queue macros
+(8.36 x 28.0 um) sit flush with the north and south edges, which leaves
+140.94 - 28.0 - 92.55 = 20.39 um for the north band and 50.55 - 30.16 = 20.39 um for the
+south band. Each queue macro keeps its 12 um channel.
+
+==================================  ===========  ==========  ==========================
+space                               release 1.0  derivative  derivative, net of rings
+==================================  ===========  ==========  ==========================
+crossbar channel, each of four      20.60 um     16.14 um    11.82 um between two banks
+band, queue macros to banks         27.95 um     20.39 um    16.07 um
+queue channel, each of six          12.0 um      12.0 um     7.68 um between two macros
+==================================  ===========  ==========  ==========================
+
+The script rounds the positions down to whole M4 tracks in y and to eight sites in x, so
+the built channels are 16.00 um (first) and 16.11 um wide, the bands 20.35 um (north) and
+20.38 um (south), and the last bank ends 0.24 um short of the east edge.
+
+Two levers gain rows if the first trials show congestion in these channels. Moving rows
+between channels gains nothing, because the crossbar channels share 64.6 um and the bands
+40.8 um whatever the bank pitch, and nine of the twelve macros sit flush with the core
+edge, where their rings lie in the margin. The first lever is a 1.08 um ring on the
+channel sides of the banks and queue macros where pin access allows, which frees about
+400 um2. The second is a bank arrangement in facing pairs, which is held in reserve:
+
+* bank 0 in MY and bank 1 in R0 share one channel, and bank 2 in MY and bank 3 in R0 share
+  another, so the crossbar has two channels of twice the width (about 32.3 um);
+* the backs of banks 1 and 2, which carry no pins, abut.
+
+It is used only if the crossbar channels and the queue bands both overflow. The first
+trial's global route had no overflow (``groute/groute.rpt``), so the released arrangement
+and rings stand, and neither lever is in the flow scripts.
+
+Pins. Every port keeps its side and its place in the order along its edge, so the top's
+buses keep their order. The floorplan reads release 1.0's pins with their layers and
+shapes, scales each position along its edge with the edge (by 0.906 on the north and south
+edges and 0.904 on the west and east edges), and moves it to the next free track of its
+layer. Pins on one layer stay at least two tracks apart, and no pin passes the one before
+it. The sign-off configuration holds ports and pin order against release 1.0's ECO
+database in its [frozen] table.
+
+Power grid. The grid keeps release 1.0's layers, widths and pitches ("Power grid"), and
+the 5.4 um mesh still crosses each register file with straps of both nets. The sign-off
+computes the static IR drop again for the denser block, with release 1.0's SRAM powers.
+
+Spare gates. About 1% of the logic instances are added as spare gates for later
+metal-only changes. They stand in groups of six (INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1
+and AOI22x1, all RVT) with one tie-low cell that drives every input of the group, and
+their outputs are left open. The groups are placed on a regular grid over the rows, clear
+of the macro rings, right after global placement and scan stitching. The gates and their
+tie nets are dont_touch, so that repair neither resizes nor removes them, and every name
+begins with ``spare_``. They count in the utilization. The spare-gate check counts them
+by region of the core and fails on a region with standard-cell rows that holds none. No
+spare flop is placed, since a spare flop needs a clock from the tree and adds to the idle
+power.
+
 Placement
 ~~~~~~~~~
 
