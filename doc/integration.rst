@@ -82,23 +82,25 @@ Physical
 Hand-off views
 --------------
 
-``make handoff`` writes five sets of views for the top, each with a Liberty timing model
+``make handoff`` writes six sets of views for the top, each with a Liberty timing model
 and a SPEF for the slow, typical and fast corners, the LEF abstract, the final netlist,
 DEF and GDS, and the constraints of both modes as plain SDC:
 
-==============================  ==========================  ====================================
-set                             database                    kit of its models and parasitics
-==============================  ==========================  ====================================
-``build/handoff/frozen/``       frozen routed database      installed ASAP7 kit
-``build/handoff/eco/``          ECO database of the late    updated kit: no xp33 cells or SLVT
-                                kit update                  clock gates, 12% more wire
-                                                            capacitance on M1 to M7
-``build/handoff/grade/``        1.2 GHz grade               updated kit
-``build/handoff/marker/``       marker ECO of the ECO       updated kit
+==============================  ============================  ====================================
+set                             database                      kit of its models and parasitics
+==============================  ============================  ====================================
+``build/handoff/frozen/``       frozen routed database        installed ASAP7 kit
+``build/handoff/eco/``          ECO database of the late      updated kit: no xp33 cells or SLVT
+                                kit update                    clock gates, 12% more wire
+                                                              capacitance on M1 to M7
+``build/handoff/grade/``        1.2 GHz grade                 updated kit
+``build/handoff/marker/``       marker ECO of the ECO         updated kit
                                 database, 1.1 GHz
-``build/handoff/marker_1200/``  marker ECO of the 1.2 GHz   updated kit
+``build/handoff/marker_1200/``  marker ECO of the 1.2 GHz     updated kit
                                 grade
-==============================  ==========================  ====================================
+``build/handoff/compact/``      compact derivative,           updated kit
+                                ``build/compact/eco/final``
+==============================  ============================  ====================================
 
 Release 1.0 is the frozen and the ECO set, at 1.1 GHz. The grade's set is the same engine
 at 1.2 GHz, built again from the same RTL in the updated kit, so its netlist and placement
@@ -115,14 +117,24 @@ The two marker-ECO sets are release 1.0's ECO database and the grade, each revis
 marker ECO (specification, "Marker ECO"). Each netlist is its base's routed netlist with
 the change's cells added in free sites and the changed nets reconnected and routed again,
 and no released cell moves. No port changes, so each marker-ECO set has the die, ports,
-pins and pin order of its base and takes the same slot. Only these two sets carry the fix.
-Release 1.1's three sets do not, and a top that takes one of them keeps release 1.1's rule
-("Depth unit"). A top in the installed kit has only the frozen set.
+pins and pin order of its base and takes the same slot. Of release 1.2's five sets, only
+these two carry the fix. Release 1.1's three sets do not, and a top that takes one of them
+keeps release 1.1's rule ("Depth unit"). A top in the installed kit has only the frozen
+set.
 
 A depth unit that leaves returned-marker bits 41:38 zero matches no marker of the
 marker-ECO sets while the generation is not zero. The engine then drops every update
 after a reset, and the next clear never flips, so a top moves to a marker-ECO set only
 with a depth unit that copies the generation.
+
+The compact set is the compact derivative (specification, "Compact derivative"), the same
+engine and function as the 1.1 GHz marker-ECO set at the same clocks. It was built again
+from the patched RTL in the updated kit, with a netlist and placement of its own, in a die
+18% smaller. A top therefore gives it a slot of its own. The ports and port names are
+release 1.0's, and every pin is on the same edge and in the same order along that edge as
+in release 1.0 ("Compact derivative" below). The set carries the marker fix. The depth
+unit has the duties it has with the marker-ECO sets ("Depth unit"), and the power-on reset
+of those sets ("Clocks and resets") applies as well.
 
 What the top must take from the views:
 
@@ -137,7 +149,8 @@ static IR drop, own share    1.45% VDD, 1.43% VSS    1.49% VDD, 1.48% VSS    1.7
 
 The table does not hold the marker-ECO sets. Their sign-off figures are in
 ``runs/marker_eco.rst``, and their model checks passed with every port within 0.76 ps
-(1.1 GHz) and 0.61 ps (1.2 GHz) of the block (runs H8 and H10).
+(1.1 GHz) and 0.61 ps (1.2 GHz) of the block (runs H8 and H10). Nor does it hold the compact
+set, whose clock, IR-drop and model-check figures are not yet recorded in these notes.
 
 * The two clock ports must arrive together, and the top balances each against the
   insertion delay above. The ECO figures come from the ECO's own extraction with the
@@ -245,3 +258,77 @@ The models' clock-to-output arcs carry no derate. Without the SDC's 5% late and 
 derates on the model cell, the outputs of the frozen set come out 19 to 32 ps optimistic
 in setup and 17 to 30 ps in hold at the slow corner, so the top must derate the model as
 the block was derated.
+
+Compact derivative
+------------------
+
+The figures in this section were read from the final database of the derivative
+(``build/compact/eco/final/orache_rast.def``), and release 1.0's from the final DEF of its
+ECO database (``build/eco/final/orache_rast.def``).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+Positions are those of each pin's centre, with x counted from the die's west edge and y
+from its south edge.
+
+=====================  ====  =======================  =======================
+item                   pins  release 1.0              compact derivative
+=====================  ====  =======================  =======================
+die                          189.00 x 158.22 um       171.18 x 143.10 um
+die area                     29,903.6 um2             24,495.9 um2
+core                         184.68 x 153.90 um       166.86 x 138.78 um
+core margin                  2.16 um                  2.16 um
+west, ``tri_*``        450   y = 79.12 to 153.32      y = 71.68 to 138.78
+west, ``depth_*``      66    y = 4.04 to 79.06        y = 3.66 to 71.63
+east, ``stamp0_*``     66    y = 79.12 to 106.00      y = 71.58 to 95.92
+east, ``stamp1_*``     66    y = 21.80 to 79.06       y = 19.74 to 71.50
+south, ``axi_*``       112   x = 4.04 to 94.48        x = 3.71 to 85.88
+south, ``cfg_clk``     1     x = 90.83                x = 82.38
+north, ``core_clk``    1     x = 94.38                x = 85.50
+north, resets          2     x = 91.12 to 98.41       x = 82.57 to 89.15
+north, ``scan_*``      17    x = 102.54 to 180.97     x = 92.89 to 163.93
+=====================  ====  =======================  =======================
+
+Every one of the 781 signal pins keeps its layer, its edge and its place in the order along
+that edge. The west and east pins are on M4 and M6 (horizontal), the south and north pins
+on M5 and M7 (vertical), as in release 1.0. Each pin lies at its release 1.0 position
+scaled with its edge (by 0.904 along the west and east edges and 0.906 along the south and
+north edges), or up to 0.86 um further along on the next free track of its layer. The
+supply pins are the M9 straps, as on every set.
+
+Spare gates
+~~~~~~~~~~~
+
+The derivative carries spare gates for metal-only changes. The final database of the
+derivative holds 700 instances named ``spare_*`` in 100 groups. A group has six gates
+(INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1 and AOI22x1, all RVT), named ``spare_<group>_0`` to
+``spare_<group>_5`` in that order, and one TIELOx1 (``spare_<group>_tie``). The tie cell
+drives every input of its group on the net ``spare_<group>_low``, and the gates' outputs
+are left open. The 600 gates are 0.97% of the standard-cell instances.
+
+The groups stand on a grid of 11 lines by 14 columns over the core, at the points that
+fall on free rows clear of the macro rings. The three lines through the bank band hold
+three or four groups each, and the others 11 or 12. Later placement steps moved the gates
+a little, and every group still lies within 3.24 x 1.35 um. The spare-gate check cuts the
+core into 4 x 4 regions. The 15 regions in which rows cover at least 40% hold 20 to 61
+gates each, and the region over the triangle store, where rows cover 15%, holds 10.
+
+A metal-only change uses them as follows:
+
+* The gate is taken from the group nearest the logic it joins.
+* Its inputs are disconnected from the group's tie net and connected to the new signals,
+  and its output is connected to the net it drives.
+* The changed nets are routed again in the metal layers only. The base layers are kept,
+  and no cell moves.
+* The other gates of the group stay on the tie net.
+* The spare-gate check and the sign-off run again on the changed database.
+
+The gates and the tie nets are dont_touch, so that no repair step resized, buffered or
+removed them, and all 700 instances and 100 tie nets still carry the mark in the final
+database (``orache_rast.odb``). Because the database refuses to connect a pin of a
+dont_touch instance or to a dont_touch net, the change lifts the mark on the chosen gate
+and its tie net first and sets it again on the tie net afterwards.
+
+No spare flop is placed. A change that needs a new register cannot be made in the metal
+layers alone.
