@@ -62,6 +62,27 @@ orache_rast_1200_marker,setup_slack_ns,0.021063
 orache_rast_1200_marker,synth_cells,50099
 orache_rast_1200_marker,timed_endpoints,54754
 orache_rast_1200_marker,wire_length_um,443874
+orache_rast_compact,bench_cycles,23290
+orache_rast_compact,bench_idle_end_ns,21171.1
+orache_rast_compact,bench_idle_start_ns,19353.1
+orache_rast_compact,bench_load_end_ns,17182.6
+orache_rast_compact,bench_load_start_ns,2653.1
+orache_rast_compact,bench_peak_stamps_per_cycle,2
+orache_rast_compact,bench_tile_evaluations_per_cycle,2
+orache_rast_compact,cell_area_um2,9772.25
+orache_rast_compact,core_area_um2,23156.8
+orache_rast_compact,core_aspect,1.20233
+orache_rast_compact,die_area_um2,24495.9
+orache_rast_compact,excepted_endpoints,12
+orache_rast_compact,exceptions,10
+orache_rast_compact,hold_slack_ns,0.009642
+orache_rast_compact,max_delays_ns,12.727
+orache_rast_compact,period_ns,0.909
+orache_rast_compact,power_mw,100.554
+orache_rast_compact,setup_slack_ns,0.024027
+orache_rast_compact,synth_cells,50349
+orache_rast_compact,timed_endpoints,54754
+orache_rast_compact,wire_length_um,417631
 orache_rast_eco,bench_cycles,23290
 orache_rast_eco,bench_idle_end_ns,21171.1
 orache_rast_eco,bench_idle_start_ns,19353.1
