@@ -104,6 +104,17 @@ R10N   release bars, 1.2 GHz        63,130      +21.1     0          +10.4 (FF) 
        marker ECO on K10's build
 H10    hand-off views of K10, five  n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``marker_eco.rst``
        sets, model checks
+B1     boundary hold of the grade   n/a         n/a       n/a        +8.7 (FF)   n/a         n/a    n/a         ``speed_grade.rst``
+       traced at FF, K10's build
+D1     compact derivative, place    56,169      -10.0     -24.4      +12.6 (SS)  1 edge      n/a    9,228.5     ``compact.rst``
+       at density 0.74
+D1     global route after the tree  n/r         +9.8      0          +8.4        0 edges     n/a    n/r         ``compact.rst``
+D1E    derivative's repair rounds,  62,351      n/r       0          n/r         n/a         0      9,772.2     ``compact.rst``
+       round 3 final
+D1S    derivative's sign-off, row   62,351      +24.0     0          +9.6 (FF)   n/a         0      9,772.2     ``compact.rst``
+       recorded
+CI12   make ci, 15 steps, clean     n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``release.rst``
+       clone of bed63cc
 =====  ===========================  ==========  ========  =========  ==========  ==========  =====  ==========  ========================================
 
 From C1 on, slack is the worst over the slow, typical and fast corners and both modes, in
@@ -141,3 +152,9 @@ off in its fourth sign-off when the machine was shut down, which also emptied it
 folder; K10 ran all five. K10M and K10N are K10's two marker-ECO sign-offs, R10N the
 release bars on the 1.2 GHz marker ECO after K10, and H9 and H10 the hand-off views of
 each run's build.
+
+B1 times the grade's final database of K10 at FF with the sign-off run's extraction, one
+set-up a session (``speed_grade.rst``). D runs are the compact derivative on the working
+build of commit ``a4c4385`` (D1 its only placement and routing trial, D1E its repair
+rounds, D1S its sign-off with ``--record``, whose row commit ``2a68ec7`` holds). CI12 is
+``.ci/run`` with an empty home folder on a clean clone of ``bed63cc``, beside D1S.
