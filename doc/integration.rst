@@ -149,8 +149,12 @@ static IR drop, own share    1.45% VDD, 1.43% VSS    1.49% VDD, 1.48% VSS    1.7
 
 The table does not hold the marker-ECO sets. Their sign-off figures are in
 ``runs/marker_eco.rst``, and their model checks passed with every port within 0.76 ps
-(1.1 GHz) and 0.61 ps (1.2 GHz) of the block (runs H8 and H10). Nor does it hold the compact
-set, whose clock, IR-drop and model-check figures are not yet recorded in these notes.
+(1.1 GHz) and 0.61 ps (1.2 GHz) of the block (runs H8 and H10). The compact set's figures
+at the slow corner (run D1S, ``runs/compact.rst``) are 237.6 ps of insertion delay on
+core_clk and 242.6 ps on cfg_clk, 30.3 ps of core_clk skew and 2.20% VDD and 1.87% VSS of
+static IR drop. The smaller die carries the same grid and power over less area, so its
+drop is the highest of the six sets. Its model check passed with every port within
+0.71 ps of the block.
 
 * The two clock ports must arrive together, and the top balances each against the
   insertion delay above. The ECO figures come from the ECO's own extraction with the

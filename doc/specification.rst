@@ -537,8 +537,7 @@ core     166.86 x 138.78       23,156.8
 The core's aspect is 1.202.
 
 Utilization is counted as in "Floorplan", standard cells and macros over the core area with
-the taps left out. The first trial of the derivative gives these figures (reports under
-``build/compact``):
+the taps left out. The derivative's trial D1 gives these figures (``runs/compact.rst``):
 
 =========  ==============================================  ==========  ===========
 stage      report and netlist                              cells       utilization
@@ -548,15 +547,14 @@ floorplan  ``floorplan/outline.rpt``, scan-inserted        8,806.9     66.0%
            netlist, before the spare gates
 placement  ``place/placed.rpt``, after placement repair,   9,228.5     67.8%
            with the spare gates
+final      the final DEF after the repair rounds           9,772.2     70.1%
 =========  ==============================================  ==========  ===========
 
 The requirement's 54% was release 1.0's starting point. The derivative has its own band
 of 64 to 72% in its place, which the utilization check and the floorplan check apply to
 this level at the floorplan, placement, clock tree, routing and the final database. The
-released levels keep 50 to 58% at floorplan and placement. From placement to the final
-database the 1.1 GHz marker-ECO database gained 2.0 points of a 28,422.3 um2 core (run
-K10). The same 570 um2 come to 2.5 points of the derivative's core, which puts its final
-database near 70%.
+released levels keep 50 to 58% at floorplan and placement. The tree, the repairs and the
+routing rounds added 544 um2, 2.3 points of the smaller core.
 
 Placement density. The rows left for standard cells beside the macros and their rings
 hold 14,373.9 um2, against 19,634.3 um2 in release 1.0 (rows of each floorplan DEF). The
@@ -612,7 +610,8 @@ database in its [frozen] table.
 
 Power grid. The grid keeps release 1.0's layers, widths and pitches ("Power grid"), and
 the 5.4 um mesh still crosses each register file with straps of both nets. The sign-off
-computes the static IR drop again for the denser block, with release 1.0's SRAM powers.
+computes the static IR drop again for the denser block, with release 1.0's SRAM powers:
+2.20% on VDD and 1.87% on VSS (run D1S), against 1.49% and 1.48% in release 1.0's die.
 
 Spare gates. About 1% of the logic instances are added as spare gates for later
 metal-only changes. They stand in groups of six (INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1
