@@ -31,38 +31,40 @@ runs of every release, from 1.0 (`66dc743`) and 1.1 (`3f93d96`) on, and every CI
 recorded in `runs/` ("Releases"), and the run table `runs/table.rst` lists all runs. No
 item stands open in `signoff/pending`.
 
-The compact derivative, being built now, keeps release 1.0's clocks (1.1 GHz), port
-budgets and targets in a die of at most 24,500 um2 with a 1.2:1 core. Release 1.3, which is
-release 1.2's five databases unchanged and the compact derivative, is open until its
-clean-checkout sign-off passes.
+The compact derivative is release 1.2's function at release 1.0's clocks (1.1 GHz), port
+budgets and targets in a die of 171.18 x 143.10 um, 24,495.9 um2 against the ceiling of
+24,500 um2 (`runs/compact.rst`). On the working build of `a4c4385` its sign-off D1S gave
+SIGNOFF PASS with every own check passing, and recorded its figures. Release 1.3, which is
+release 1.2's five databases unchanged and the compact derivative, stays open until a
+clean-checkout `make signoff` passes all six and the release bars pass on the derivative.
 
 ## Targets
 
 | target | limit | frozen | ECO | 1.2 GHz grade | marker, 1.1 GHz | marker, 1.2 GHz | compact |
 |---|---|---|---|---|---|---|---|
-| die area, um2 | at most 24,500 (compact) | 29,903.6 | 29,903.6 | 29,903.6 | 29,903.6 | 29,903.6 | open |
-| tile evaluations per cycle, sustained, 64-pixel triangles | at least 2.0 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | open |
-| stamps per cycle, peak | at least 2.0 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | open |
-| synthesized cells | at most 75,000 | 50,274 | 50,274 | 50,575 | 50,349 | 50,099 | open |
-| setup slack, worst corner, 5% OCV, both modes | at least 0 | +20.9 ps | +16.5 ps | +21.0 ps | +16.5 ps | +21.1 ps | open |
-| hold slack at FF and SS, both modes | at least 0 | +6.2 ps | +9.8 ps | +8.7 ps | +11.8 ps | +10.4 ps | open |
-| SLVT share of routed cells | at most 35% | 8.5% | 8.5% | 10.1% | 8.5% | 10.1% | open |
-| idle over full-load cell power | at most 15% | 7.4% | 7.3% | 7.4% | 7.4% | 7.5% | open |
-| insertion delay core_clk / cfg_clk, ps | 350 / 420 | 232.4 / 232.7 | 239.2 / 238.6 | 237.9 / 251.2 | 240.2 / 236.6 | 237.6 / 248.8 | open |
-| clock skew core_clk / cfg_clk, ps | at most 80 | 38.0 / 4.4 | 36.9 / 5.0 | 34.3 / 3.0 | 39.3 / 4.6 | 38.0 / 3.1 | open |
-| static IR drop VDD / VSS | at most 3% | 1.45 / 1.43% | 1.49 / 1.48% | 1.76 / 1.37% | 1.49 / 1.48% | 1.76 / 1.37% | open |
-| utilization at floorplan | 54% | 53.7% | unchanged | 53.9% | unchanged | unchanged | open |
-| DRC markers, LVS | none, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | open |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 19 | 30 / 19 | 30 / 19 | 30 / 19 | 30 / 19 | open |
-| line / branch coverage | 90% | 100 / 100% | 100 / 100% | 100 / 100% | 100 / 100% | 100 / 100% | open |
-| scan shift, eight chains, bits wrong | none | 0 of 2,053 | 0 of 2,053 | 0 of 2,053 | 0 of 2,070 | 0 of 2,070 | open |
-| control outputs unknown after reset | none | none | none | none | none | none | open |
-| banned cells of the kit update | none | 0 | 0 | 0 | 0 | 0 | open |
-| netlist equal to its reference | proved | n/a | proved | proved | proved | proved | open |
-| outline, pins, macros, cell places | no change | n/a | kept | own placement | kept | kept | open |
+| die area, um2 | at most 24,500 (compact) | 29,903.6 | 29,903.6 | 29,903.6 | 29,903.6 | 29,903.6 | 24,495.9 (171.18 x 143.10 um) |
+| tile evaluations per cycle, sustained, 64-pixel triangles | at least 2.0 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 |
+| stamps per cycle, peak | at least 2.0 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 |
+| synthesized cells | at most 75,000 | 50,274 | 50,274 | 50,575 | 50,349 | 50,099 | 50,349 |
+| setup slack, worst corner, 5% OCV, both modes | at least 0 | +20.9 ps | +16.5 ps | +21.0 ps | +16.5 ps | +21.1 ps | +24.0 ps |
+| hold slack at FF and SS, both modes | at least 0 | +6.2 ps | +9.8 ps | +8.7 ps | +11.8 ps | +10.4 ps | +9.6 ps |
+| SLVT share of routed cells | at most 35% | 8.5% | 8.5% | 10.1% | 8.5% | 10.1% | 7.1% |
+| idle over full-load cell power | at most 15% | 7.4% | 7.3% | 7.4% | 7.4% | 7.5% | 7.3% |
+| insertion delay core_clk / cfg_clk, ps | 350 / 420 | 232.4 / 232.7 | 239.2 / 238.6 | 237.9 / 251.2 | 240.2 / 236.6 | 237.6 / 248.8 | 237.6 / 242.6 |
+| clock skew core_clk / cfg_clk, ps | at most 80 | 38.0 / 4.4 | 36.9 / 5.0 | 34.3 / 3.0 | 39.3 / 4.6 | 38.0 / 3.1 | 30.3 / 3.2 |
+| static IR drop VDD / VSS | at most 3% | 1.45 / 1.43% | 1.49 / 1.48% | 1.76 / 1.37% | 1.49 / 1.48% | 1.76 / 1.37% | 2.20 / 1.87% |
+| utilization at floorplan | 54% (compact: own band) | 53.7% | unchanged | 53.9% | unchanged | unchanged | 66.0% (70.1% routed; band 64 to 72%) |
+| DRC markers, LVS | none, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 19 | 30 / 19 | 30 / 19 | 30 / 19 | 30 / 19 | 30 / 19 |
+| line / branch coverage | 90% | 100 / 100% | 100 / 100% | 100 / 100% | 100 / 100% | 100 / 100% | 100 / 100% |
+| scan shift, eight chains, bits wrong | none | 0 of 2,053 | 0 of 2,053 | 0 of 2,053 | 0 of 2,070 | 0 of 2,070 | 0 of 2,054 |
+| control outputs unknown after reset | none | none | none | none | none | none | none |
+| banned cells of the kit update | none | 0 | 0 | 0 | 0 | 0 | 0 |
+| netlist equal to its reference | proved | n/a | proved | proved | proved | proved | proved |
+| outline, pins, macros, cell places | no change | n/a | kept | own placement | kept | kept | own outline; ports, edges and pin order kept |
 
-Figures are from runs K4 (frozen), K4E (ECO), K7G (grade), K8M and K10M (1.1 GHz marker)
-and K10N (1.2 GHz marker). The released databases keep the frozen die of 189.00 x 158.22 um.
+Figures are from runs K4 (frozen), K4E (ECO), K7G (grade), K8M and K10M (1.1 GHz marker),
+K10N (1.2 GHz marker) and D1S (compact, `runs/compact.rst`). The released databases keep the frozen die of 189.00 x 158.22 um.
 By the design's bench alone, as a release counts, 29 of 30 and 18 of 20 mutants are caught.
 Each cell's run and details, and each netlist's reference, are in "Releases", "Targets in
 detail".
@@ -109,15 +111,19 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, mutant and coverage checks on the
 released RTL and the marker ECO's patched copy, the patched bench's fault tests on the
 released RTL (which must fail), the address-map check, synthesis, placement with scan
-stitching, the placed netlist's equivalence, the early sign-off and the floorplan check.
-It ends with a count of passed and failed steps.
+stitching, the placed netlist's equivalence, the early sign-off and the floorplan check,
+then the compact derivative's synthesis, placement, early sign-off and floorplan checks.
+It ends with a count of passed and failed steps. CI leaves out the clock tree, routing,
+the repair rounds and the whole sign-offs, which `make signoff` runs.
 
-`make signoff` builds the five databases from a clean checkout to GDS and runs their whole
+`make signoff` builds the six databases from a clean checkout to GDS, checks that release
+1.2's five come out byte for byte as before (`runs/release_1_2.md5`), and runs their whole
 sign-offs one at a time, each beside its own checks, since two at once ran the machine out
-of memory. `SIGNOFF_FLAGS`, `GRADE_SIGNOFF_FLAGS`, `MARKER_SIGNOFF_FLAGS` and
-`MARKER_1200_SIGNOFF_FLAGS` pass `--record` or `--release` to a level's sign-off.
-`make grade-TARGET`, `make marker-TARGET` and `make marker_1200-TARGET` run a target for
-one level, and `make handoff` writes and checks the views of all five. The `check-*-bad`
+of memory. `SIGNOFF_FLAGS`, `GRADE_SIGNOFF_FLAGS`, `MARKER_SIGNOFF_FLAGS`,
+`MARKER_1200_SIGNOFF_FLAGS` and `COMPACT_SIGNOFF_FLAGS` pass `--record` or `--release` to
+a level's sign-off. `make grade-TARGET`, `make marker-TARGET`, `make marker_1200-TARGET`
+and `make compact-TARGET` run a target for one level, and `make handoff` writes and checks
+the views of all six. The `check-*-bad`
 targets run a check on an input it must reject.
 
 The project needs the installed sign-off command `signoff`, and only its SIGNOFF PASS
@@ -131,7 +137,7 @@ and results go under `build/`.
 |---|---|
 | `rtl/`, `tb/`, `model/` | RTL and macro models, testbench, reference model |
 | `constraints/` | SDC per mode and grade |
-| `flow/` | layout, kit update, ECO and model-check scripts |
+| `flow/` | layout, kit update, ECO and model-check scripts, level settings |
 | `eco/marker/` | the marker ECO's patches and points |
 | `signoff/` | sign-off configurations, limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
