@@ -256,7 +256,11 @@ more than 0.007 ps above the block's. No model slack of the release sets is more
 bounds were compared first as written, which failed both sets at those two ports only, as
 above. Run H10 wrote all five sets on the build of the clean-checkout run K10, which
 release 1.2 rests on, and every model check and SDC read-back gave the figures above and
-those of run H8.
+those of run H8. Run H11 wrote all six sets on the build of the clean-checkout run K11.
+The five sets of release 1.2 came out byte for byte as H10 wrote them, the GDS files
+aside, whose library and structure dates differ and nothing else. The compact set's model
+check passed with its largest difference -0.71 ps (``scan_out[5]``, setup at the typical
+corner), and both of its plain SDC files read back clean.
 
 The models' clock-to-output arcs carry no derate. Without the SDC's 5% late and early
 derates on the model cell, the outputs of the frozen set come out 19 to 32 ps optimistic

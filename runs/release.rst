@@ -344,7 +344,7 @@ CI on clean checkouts
 
 ``make ci`` passed on each of these clean checkouts. A run beside a sign-off shares the
 machine with it and takes longer. The steps rose from 8 to 10 when CI took on the marker
-ECO's checks. "last change" marks the commit that was, when the run was made, the last one
+ECO's checks, and to 15 with the compact derivative's. "last change" marks the commit that was, when the run was made, the last one
 to change a file that the build or CI reads.
 
 =============  ===============================================  ========  ===========  ====================
@@ -359,6 +359,7 @@ commit         what the commit is                               steps     time  
 ``99da581``    the 1.2 GHz marker level's own flags, last       10 of 10  14 min 28 s  K10's grade
                change                                                                  sign-off
 ``9142fb6``    declares release 1.2                             10 of 10  9 min 33 s   nothing
+``bed63cc``    compact derivative's steps in CI (run CI12)      15 of 15  17 min 39 s  D1S
 =============  ===============================================  ========  ===========  ====================
 
 The step count of the ``2f9dec3`` run was not recorded (n/r).
