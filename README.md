@@ -99,6 +99,13 @@ None of these is a failing check.
 * The grade meets the flow's 12 ps hold margin at FF in the flow's extraction, but 62 ends
   lie between +9.9 and +12 ps in the sign-off's (K7), all meeting hold. The marker ECOs
   extract as the sign-off does (X1).
+* The repair rounds of the ECO, the grade and the compact derivative read the constraints
+  before the extraction, so their port budgets count from a register picked on the bare
+  database, up to 2.2 ps off the mean at FF (run B1). The sign-off's own figures stand.
+* The compact derivative's second bank arrangement (banks in facing pairs) is described in
+  the specification but not scripted, since its trial D1 had no overflow. The spare-gate
+  check does not judge the region beside the triangle store, whose rows cover 15% of it
+  (10 gates stand there).
 * The kit comparison still extracts in OpenROAD, since the layout tool's extraction takes
   no net without a pin and the probe wires have none.
 
