@@ -333,11 +333,51 @@ Not run or not checked for release 1.2:
 Release 1.3
 ===========
 
-Release 1.3 is to be release 1.2's five databases unchanged and the compact derivative,
-which keeps release 1.0's clocks (1.1 GHz), port budgets and targets in a die of at most
-24,500 um2 at a core aspect of 1.2:1 (commit ``6b661a7``). It stays open until the
-derivative's sign-off from a clean checkout passes. No run of the derivative is recorded
-here yet.
+Release 1.3 is the design that commit ``2a68ec7`` builds: release 1.2's five databases
+unchanged and the compact derivative (``compact.rst``). Run K11 built it from a clean
+checkout with ``make signoff COMPACT_SIGNOFF_FLAGS=--release`` in 2 h 44 min (status 0).
+The commits after ``2a68ec7`` change records and documents only.
+
+* The five databases of release 1.2 came out byte for byte as run K10 built them: the
+  target's checksum step passed on all ten DEFs and netlists of ``runs/release_1_2.md5``.
+* Every sign-off gave SIGNOFF PASS, with every own check passing beside it: frozen
+  29 checks, ECO 30, grade 30, 1.1 GHz marker ECO 30, 1.2 GHz marker ECO 30, and the
+  compact derivative 30 with the release bars (run K11D).
+* The derivative's database is the one that run D1S signed off and recorded (the same DEF,
+  netlist and database checksums), so K11D's record check compared it with D1S's row.
+* Run H11, ``make handoff THREADS=4`` on K11's build beside its ECO sign-off (7 min 16 s),
+  wrote all six view sets: 12 of 12 SDC read-backs and 6 of 6 model checks passed. The
+  five sets of release 1.2 are byte for byte H10's, the GDS files aside, which differ in
+  their library and structure dates alone.
+
+Run K11D: release bars, compact derivative
+------------------------------------------
+
+Excerpt (times in seconds from the start of the run; file paths shortened)::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  bench        16 of 16 items passed, 78 s
+  PASS  coverage     3 of 3 items passed, 180 s
+  PASS  slack        36 of 36 items passed, 287 s
+  PASS  frozen       2 of 2 items passed, 299 s
+  PASS  mutants      2 of 2 items passed, 315 s
+        note: survivor 9 (all): orache_depth_store.sv:57: u_core_ctrl.clear_start stuck at 1 ...
+        note: survivor 98 (control): orache_core_ctrl.sv:126: '~command_ack' stuck at 1 ...
+        note: survivor 107 (control): orache_tile_queue.sv:174: u_queue0.top_from_ram stuck at 1 ...
+  PASS  lvs          7 of 7 items passed, 446 s
+  PASS  equiv        6 of 6 items passed, 984 s
+  PASS  drc          3 of 3 items passed, 989 s
+  PASS  ir           2 of 2 items passed, 1234 s
+  PASS  rtl          7 of 7 items passed, 1305 s
+        note: not a full proof: 274 of 40969 compare points rest on 20000 random cycles ...
+  PASS  clocks       16 of 16 items passed, 1433 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS orache_rast_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+With the release bars the mutant check counts the design's own bench alone: 29 of 30 over
+all modules and 18 of 20 in control logic, the same survivors as the marker ECOs. Coverage
+is 100% of 891 lines and 340 branches.
 
 CI on clean checkouts
 =====================
@@ -360,6 +400,8 @@ commit         what the commit is                               steps     time  
                change                                                                  sign-off
 ``9142fb6``    declares release 1.2                             10 of 10  9 min 33 s   nothing
 ``bed63cc``    compact derivative's steps in CI (run CI12)      15 of 15  17 min 39 s  D1S
+``4018a31``    README after the derivative's records (CI13)     15 of 15  21 min 30 s  K11's ECO and
+                                                                                       grade sign-offs
 =============  ===============================================  ========  ===========  ====================
 
 The step count of the ``2f9dec3`` run was not recorded (n/r).

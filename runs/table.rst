@@ -115,6 +115,15 @@ D1S    derivative's sign-off, row   62,351      +24.0     0          +9.6 (FF)  
        recorded
 CI12   make ci, 15 steps, clean     n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``release.rst``
        clone of bed63cc
+K11    clean rebuild, 2a68ec7, all  n/a         n/a       n/a        n/a         n/a         0      n/a         ``release.rst``
+       six sign-offs, release 1.2
+       unchanged from K10
+K11D   compact derivative in K11,   62,351      +24.0     0          +9.6 (FF)   n/a         0      9,772.2     ``release.rst``
+       release bars
+H11    hand-off views of K11, six   n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``release.rst``
+       sets, model checks
+CI13   make ci, 15 steps, clean     n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``release.rst``
+       clone of 4018a31
 =====  ===========================  ==========  ========  =========  ==========  ==========  =====  ==========  ========================================
 
 From C1 on, slack is the worst over the slow, typical and fast corners and both modes, in
@@ -157,4 +166,7 @@ B1 times the grade's final database of K10 at FF with the sign-off run's extract
 set-up a session (``speed_grade.rst``). D runs are the compact derivative on the working
 build of commit ``a4c4385`` (D1 its only placement and routing trial, D1E its repair
 rounds, D1S its sign-off with ``--record``, whose row commit ``2a68ec7`` holds). CI12 is
-``.ci/run`` with an empty home folder on a clean clone of ``bed63cc``, beside D1S.
+``.ci/run`` with an empty home folder on a clean clone of ``bed63cc``, beside D1S. K11 is
+``make signoff COMPACT_SIGNOFF_FLAGS=--release`` from a clean checkout of ``2a68ec7``, K11D its
+sign-off of the derivative, H11 the hand-off views of its build, and CI13 ``.ci/run`` on a
+clean clone of ``4018a31`` beside K11.

@@ -7,7 +7,8 @@ visible in its own eighth of a 3840x2160 target. Quadrants outside an edge, the 
 the engine's blocks, or behind the 16-bit hierarchical-Z value of their 16x16 block, are
 dropped on the way down, and a direct-mapped combine cache folds the depth unit's reports
 into those values. The block is SystemVerilog, implemented flat on ASAP7 with 12 SRAM
-macros at 1.1 GHz and, as a faster grade in the kit's late update, at 1.2 GHz.
+macros at 1.1 GHz and, as a faster grade in the kit's late update, at 1.2 GHz, and as a
+derivative in an outline 18% smaller.
 
 ![routed layout](runs/layout.png)
 
@@ -18,25 +19,22 @@ south edges.
 
 ## Status
 
-Release 1.2 is declared on commit `99da581`. It ships five signed-off databases, release
-1.1's three unchanged (the frozen design, its ECO for the updated kit and the 1.2 GHz grade)
-and the marker ECOs of the ECO and of the grade. Only these two add the 4-bit reset
-generation to every marker word, and they need a depth unit that copies marker bits 49:46
-into returned-marker bits 41:38 (integration notes, "Hand-off views").
+Release 1.3 is declared on commit `2a68ec7`. It ships six signed-off databases: release
+1.2's five unchanged (the frozen design, its ECO for the updated kit, the 1.2 GHz grade
+and the marker ECOs of the ECO and of the grade) and the compact derivative. The
+derivative is release 1.2's function at release 1.0's clocks (1.1 GHz), port budgets and
+targets in a die of 171.18 x 143.10 um, 24,495.9 um2 against a ceiling of 24,500 um2
+(`runs/compact.rst`). The marker ECOs and the derivative add a 4-bit reset generation to
+every marker word, and need a depth unit that copies marker bits 49:46 into
+returned-marker bits 41:38 (integration notes, "Hand-off views").
 
-The clean-checkout run K10 signed off all five with every own check passing. On its build,
-R10N passed the release bars on the 1.2 GHz marker ECO and H10 wrote and checked every view
-set. `make ci` passes on a clean checkout of `9142fb6`, which declares the release. The
-runs of every release, from 1.0 (`66dc743`) and 1.1 (`3f93d96`) on, and every CI run are
-recorded in `runs/` ("Releases"), and the run table `runs/table.rst` lists all runs. No
-item stands open in `signoff/pending`.
-
-The compact derivative is release 1.2's function at release 1.0's clocks (1.1 GHz), port
-budgets and targets in a die of 171.18 x 143.10 um, 24,495.9 um2 against the ceiling of
-24,500 um2 (`runs/compact.rst`). On the working build of `a4c4385` its sign-off D1S gave
-SIGNOFF PASS with every own check passing, and recorded its figures. Release 1.3, which is
-release 1.2's five databases unchanged and the compact derivative, stays open until a
-clean-checkout `make signoff` passes all six and the release bars pass on the derivative.
+The clean-checkout run K11 built all six in 2 h 44 min. Release 1.2's five came out byte
+for byte as run K10 built them, and every sign-off gave SIGNOFF PASS with every own check
+passing, the derivative's with the release bars against the figures that its run D1S
+recorded (K11D). On K11's build, H11 wrote and checked all six view sets. `make ci`
+passes on a clean checkout (`runs/release.rst`, "CI on clean checkouts"). The runs of
+every release and every CI run are recorded in `runs/` ("Releases"), and the run table
+`runs/table.rst` lists all runs. No item stands open in `signoff/pending`.
 
 ## Targets
 
@@ -64,7 +62,7 @@ clean-checkout `make signoff` passes all six and the release bars pass on the de
 | outline, pins, macros, cell places | no change | n/a | kept | own placement | kept | kept | own outline; ports, edges and pin order kept |
 
 Figures are from runs K4 (frozen), K4E (ECO), K7G (grade), K8M and K10M (1.1 GHz marker),
-K10N (1.2 GHz marker) and D1S (compact, `runs/compact.rst`). The released databases keep the frozen die of 189.00 x 158.22 um.
+K10N (1.2 GHz marker), and D1S and K11D (compact, `runs/compact.rst`). The released databases keep the frozen die of 189.00 x 158.22 um.
 By the design's bench alone, as a release counts, 29 of 30 and 18 of 20 mutants are caught.
 Each cell's run and details, and each netlist's reference, are in "Releases", "Targets in
 detail".
