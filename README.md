@@ -75,9 +75,10 @@ None of these is a failing check.
   Mutants 9 and 106 (clock-gate enables held on) are caught only by the clock-gate
   testbench, which reaches inside the design and so counts as an extra bench (R4, R4E, R7).
 * The sign-off's rtl check leaves 273 of 40,948 compare points to random runs rather than
-  proof (K4, K7G), and 273 and 272 of 40,969 on the marker ECOs (K10M, K10N).
+  proof (K4, K7G), 273 and 272 of 40,969 on the marker ECOs (K10M, K10N), and 274 of
+  40,969 on the compact derivative (K11D).
 * K10's databases were not compared byte for byte with K7's and K8's, whose checksums were
-  lost, but its record checks matched every figure.
+  lost, but its record checks matched every figure. K11's matched K10's byte for byte.
 * Release 1.1's three databases keep the two marker faults across a core reset
   (integration notes, "Depth unit"), which the marker ECOs fix.
 * In the marker-ECO databases a marker held across 16 core resets, or a multiple of 16,
