@@ -124,6 +124,8 @@ H11    hand-off views of K11, six   n/a         n/a       n/a        n/a        
        sets, model checks
 CI13   make ci, 15 steps, clean     n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``release.rst``
        clone of 4018a31
+CI14   make ci alone, 15 steps,     n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``release.rst``
+       clean clone of 4018a31
 =====  ===========================  ==========  ========  =========  ==========  ==========  =====  ==========  ========================================
 
 From C1 on, slack is the worst over the slow, typical and fast corners and both modes, in
@@ -168,5 +170,5 @@ build of commit ``a4c4385`` (D1 its only placement and routing trial, D1E its re
 rounds, D1S its sign-off with ``--record``, whose row commit ``2a68ec7`` holds). CI12 is
 ``.ci/run`` with an empty home folder on a clean clone of ``bed63cc``, beside D1S. K11 is
 ``make signoff COMPACT_SIGNOFF_FLAGS=--release`` from a clean checkout of ``2a68ec7``, K11D its
-sign-off of the derivative, H11 the hand-off views of its build, and CI13 ``.ci/run`` on a
-clean clone of ``4018a31`` beside K11.
+sign-off of the derivative, H11 the hand-off views of its build, and CI13 and CI14 ``.ci/run`` on a
+clean clone of ``4018a31``, beside K11 and alone.
