@@ -157,6 +157,16 @@ setup).
 What failed or went unchecked
 -----------------------------
 
+* The derivative's repair rounds are the late kit update's rounds (``flow/eco.mk``). They
+  time in the layout tool's own extraction and repair hold in functional mode only, where
+  the plan asked for rounds timed in the sign-off's extraction with hold repaired in both
+  modes, as the marker ECOs' rounds do. Every end meets hold in both modes at every corner
+  at sign-off, but in the sign-off's extraction 80 register ends at FF lie between +9.8 and
+  +12 ps, under the flow's 12 ps margin (45 in evaluator 0, 29 in evaluator 1, 4 in the
+  register file, 1 in the combine cache, 1 in core control; ``make compact-end-groups``
+  on D1S's extraction). The rounds were not changed, since the release rests on the
+  database that K11 rebuilt.
+
 * The repair rounds read the constraints before the extraction (``flow/eco_setup.tcl``), so
   their port budgets count from a register picked on the bare database (run B1 in
   ``speed_grade.rst``). The derivative's rounds left 2 ends short of the 12 ps margin in

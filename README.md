@@ -102,6 +102,10 @@ None of these is a failing check.
 * The repair rounds of the ECO, the grade and the compact derivative read the constraints
   before the extraction, so their port budgets count from a register picked on the bare
   database, up to 2.2 ps off the mean at FF (run B1). The sign-off's own figures stand.
+* The compact derivative closed in the kit ECO's repair rounds, in the layout tool's
+  extraction and with hold repaired in functional mode only, not in the sign-off's
+  extraction in both modes. It meets hold everywhere, but 80 register ends at FF lie
+  under the flow's 12 ps margin in the sign-off's extraction (worst +9.8 ps).
 * The compact derivative's second bank arrangement (banks in facing pairs) is described in
   the specification but not scripted, since its trial D1 had no overflow. The spare-gate
   check does not judge the region beside the triangle store, whose rows cover 15% of it
