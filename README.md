@@ -70,48 +70,25 @@ detail".
 
 ## Known weaknesses
 
-None of these is a failing check.
+None of these is a failing check. Each is given in full in `runs/release.rst` ("Known
+weaknesses in detail").
 
-* Mutant 98 cannot be caught, since it changes a term that is always true after a reset.
-  Mutants 9 and 106 (clock-gate enables held on) are caught only by the clock-gate
-  testbench, which reaches inside the design and so counts as an extra bench (R4, R4E, R7).
-* The sign-off's rtl check leaves 273 of 40,948 compare points to random runs rather than
-  proof (K4, K7G), 273 and 272 of 40,969 on the marker ECOs (K10M, K10N), and 274 of
-  40,969 on the compact derivative (K11D).
-* K10's databases were not compared byte for byte with K7's and K8's, whose checksums were
-  lost, but its record checks matched every figure. K11's matched K10's byte for byte.
-* Release 1.1's three databases keep the two marker faults across a core reset
-  (integration notes, "Depth unit"), which the marker ECOs fix.
-* In the marker-ECO databases a marker held across 16 core resets, or a multiple of 16,
-  matches again. No directed test holds one that long.
-* Depth bank 1's clock arrives 28.5 ps after the register mean (K3). It does not set the
-  skew, and the trim only delays early macros.
-* The ECO's and the grade's rounds repair hold in functional mode only. The shift-mode
-  ends were the same ones, and the ECO leaves none short. The marker ECOs repair both.
-* The hand-off SDC files lose reconvergence credit on outputs against the sign-off's
-  constraints, up to 41.7 ps (frozen), 29.1 ps (ECO), 36.9 ps (grade), 32.4 and 37.1 ps
-  (marker ECOs) in runs H4, H7, H8 and H10.
-* No top was built on the hand-off views, so their SDC and models were checked only on
-  their own databases (H7, H10), and no LEF, GDS or SPEF was read in a top.
-* The Liberty models cannot carry the reset inputs' latency-free bounds, which gain the
-  insertion delay (up to 231 ps), and their output arcs carry no derate (integration
-  notes, "Model check").
-* The grade meets the flow's 12 ps hold margin at FF in the flow's extraction, but 62 ends
-  lie between +9.9 and +12 ps in the sign-off's (K7), all meeting hold. The marker ECOs
-  extract as the sign-off does (X1).
-* The repair rounds of the ECO, the grade and the compact derivative read the constraints
-  before the extraction, so their port budgets count from a register picked on the bare
-  database, up to 2.2 ps off the mean at FF (run B1). The sign-off's own figures stand.
-* The compact derivative closed in the kit ECO's repair rounds, in the layout tool's
-  extraction and with hold repaired in functional mode only, not in the sign-off's
-  extraction in both modes. It meets hold everywhere, but 80 register ends at FF lie
-  under the flow's 12 ps margin in the sign-off's extraction (worst +9.8 ps).
-* The compact derivative's second bank arrangement (banks in facing pairs) is described in
-  the specification but not scripted, since its trial D1 had no overflow. The spare-gate
-  check does not judge the region beside the triangle store, whose rows cover 15% of it
-  (10 gates stand there).
-* The kit comparison still extracts in OpenROAD, since the layout tool's extraction takes
-  no net without a pin and the probe wires have none.
+* Mutant 98 is equivalent, and the clock-gate mutants 9 and 106 (107 on the patched RTL)
+  are caught only by the
+  clock-gate testbench, which a release does not count.
+* The rtl check leaves 272 to 274 of about 41,000 compare points to random runs.
+* Release 1.1's three databases keep the two marker faults. In the marker-ECO databases
+  and the derivative, a marker held across 16 core resets matches again, untested.
+* Depth bank 1's clock arrives 28.5 ps after the register mean (K3).
+* The repair rounds of the ECO, the grade and the derivative time in the layout tool's
+  extraction, repair hold in functional mode only and count port budgets from the bare
+  database (B1). In the sign-off's extraction 62 (grade) and 80 (derivative) register
+  ends at FF lie under the flow's 12 ps margin, all meeting hold.
+* The plain SDC files lose up to 41.7 ps of reconvergence credit on outputs, the models
+  carry no reset bounds and no output derate, and no top was built on the views.
+* The derivative's reserve bank arrangement is not scripted, and the spare-gate check does
+  not judge the region beside the triangle store (10 gates).
+* The kit comparison still extracts in OpenROAD.
 
 ## Building and testing
 
