@@ -74,8 +74,7 @@ None of these is a failing check. Each is given in full in `runs/release.rst` ("
 weaknesses in detail").
 
 * Mutant 98 is equivalent, and the clock-gate mutants 9 and 106 (107 on the patched RTL)
-  are caught only by the
-  clock-gate testbench, which a release does not count.
+  are caught only by the clock-gate testbench, which a release does not count.
 * The rtl check leaves 272 to 274 of about 41,000 compare points to random runs.
 * Release 1.1's three databases keep the two marker faults. In the marker-ECO databases
   and the derivative, a marker held across 16 core resets matches again, untested.
