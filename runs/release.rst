@@ -449,6 +449,7 @@ commit         what the commit is                               steps     time  
 ``4018a31``    README after the derivative's records (CI13)     15 of 15  21 min 30 s  K11's ECO and
                                                                                        grade sign-offs
 ``4018a31``    the same commit, alone (CI14)                    15 of 15  15 min 4 s   nothing
+``1aed33f``    records of release 1.3, alone (CI15)             15 of 15  14 min 36 s  nothing
 =============  ===============================================  ========  ===========  ====================
 
 The step count of the ``2f9dec3`` run was not recorded (n/r).

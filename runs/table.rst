@@ -126,6 +126,8 @@ CI13   make ci, 15 steps, clean     n/a         n/a       n/a        n/a        
        clone of 4018a31
 CI14   make ci alone, 15 steps,     n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``release.rst``
        clean clone of 4018a31
+CI15   make ci alone, 15 steps,     n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``release.rst``
+       clean clone of 1aed33f
 =====  ===========================  ==========  ========  =========  ==========  ==========  =====  ==========  ========================================
 
 From C1 on, slack is the worst over the slow, typical and fast corners and both modes, in
@@ -171,4 +173,4 @@ rounds, D1S its sign-off with ``--record``, whose row commit ``2a68ec7`` holds).
 ``.ci/run`` with an empty home folder on a clean clone of ``bed63cc``, beside D1S. K11 is
 ``make signoff COMPACT_SIGNOFF_FLAGS=--release`` from a clean checkout of ``2a68ec7``, K11D its
 sign-off of the derivative, H11 the hand-off views of its build, and CI13 and CI14 ``.ci/run`` on a
-clean clone of ``4018a31``, beside K11 and alone.
+clean clone of ``4018a31``, beside K11 and alone. CI15 ran alone on ``1aed33f``.

@@ -32,8 +32,8 @@ The clean-checkout run K11 built all six in 2 h 44 min. Release 1.2's five came 
 for byte as run K10 built them, and every sign-off gave SIGNOFF PASS with every own check
 passing, the derivative's with the release bars against the figures that its run D1S
 recorded (K11D). On K11's build, H11 wrote and checked all six view sets. `make ci`
-passes on a clean checkout of `4018a31` in 15 min alone (CI14), and the later commits
-change records and documents only. The runs of
+passes on a clean checkout of `1aed33f` in 14 min 36 s alone (CI15), and the later
+commits change records and documents only. The runs of
 every release and every CI run are recorded in `runs/` ("Releases"), and the run table
 `runs/table.rst` lists all runs. No item stands open in `signoff/pending`.
 
