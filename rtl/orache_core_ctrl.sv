@@ -128,7 +128,12 @@ module orache_core_ctrl
           end
         end
 
+        // A clear without APPLY writes the clear value of its own copy, and
+        // leaves the rest of the configuration as it is.
         TAKEN: begin
+          if (~pending_apply) begin
+            core_config.clear_value <= pending_config.clear_value;
+          end
           state <= pending_apply ? APPLY_DRAIN : CLEAR_DRAIN;
         end
 

@@ -19,7 +19,7 @@ diff -ruN a/rtl/orache_combine.sv b/rtl/orache_combine.sv
  );
  
    typedef struct packed {
-@@ -153,6 +155,7 @@
+@@ -155,6 +157,7 @@
      take_marker        <= update.marker;
      marker_return_port <= update.port;
      marker_return_tag  <= update.tag;
@@ -51,7 +51,7 @@ diff -ruN a/rtl/orache_core_ctrl.sv b/rtl/orache_core_ctrl.sv
  
    input  logic                      tri_accepted,
    input  logic                      tri_dropped,
-@@ -186,6 +189,18 @@
+@@ -191,6 +194,18 @@
    assign intake_enable = configured & ((state == READY) | (state == DONE));
    assign update_enable = initialized;
  
@@ -70,7 +70,7 @@ diff -ruN a/rtl/orache_core_ctrl.sv b/rtl/orache_core_ctrl.sv
    // MARKERS
    // One marker per stamp port is out after each send. After a core reset every
    // update is dropped until both tag-0 markers are back, since the depth unit
-@@ -193,7 +208,7 @@
+@@ -198,7 +213,7 @@
    logic       return_match;
    logic [1:0] markers_left;
  
