@@ -46,6 +46,7 @@ module orache_combine
   depth_update_t update;
   logic          accept;
   logic [1:0]    accept_history;
+  logic          ready_reg;
 
   logic                  take_valid;
   logic                  take_marker;
@@ -114,7 +115,7 @@ module orache_combine
   // CLOCK GATE
   orache_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (rst | clear_start | clear_busy | depth_valid | (update_enable ^ depth_ready)
+    .enable      (rst | clear_start | clear_busy | depth_valid | (update_enable ^ ready_reg)
                   | (|accept_history) | take_valid | read_valid | match_valid | fold_valid
                   | write_valid),
     .test_enable (scan_en),
@@ -125,15 +126,16 @@ module orache_combine
   // After an accept in cycle a the port stays closed in a+1 and, unless it
   // took an update in a+2, in a+3. The cache read of the next update then
   // never falls on the cycle of this update's writes.
-  assign update = depth_update_t'(depth_data);
-  assign accept = depth_valid & depth_ready;
+  assign update      = depth_update_t'(depth_data);
+  assign depth_ready = ready_reg & ~rst;
+  assign accept      = depth_valid & depth_ready;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      depth_ready    <= 1'b0;
+      ready_reg      <= 1'b0;
       accept_history <= 2'b00;
     end else begin
-      depth_ready    <= update_enable & ~accept & ~accept_history[1];
+      ready_reg      <= update_enable & ~accept & ~accept_history[1];
       accept_history <= {accept_history[0], accept};
     end
   end

@@ -73,7 +73,9 @@ module orache_intake
   logic advance;
   logic skid_valid_next;
   logic root_room;
+  logic ready_reg;
 
+  assign tri_ready     = ready_reg & ~rst;
   assign accept        = tri_valid & tri_ready;
   assign write_pending = plan_valid & keep & ~plan_written;
   assign write_fire    = write_pending & store_write_ready;
@@ -107,10 +109,10 @@ module orache_intake
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tri_ready   <= 1'b0;
+      ready_reg   <= 1'b0;
       tri_dropped <= 1'b0;
     end else begin
-      tri_ready   <= intake_enable & alloc_valid & root_room & ~skid_valid_next;
+      ready_reg   <= intake_enable & alloc_valid & root_room & ~skid_valid_next;
       tri_dropped <= advance & plan_valid & ~keep;
     end
   end

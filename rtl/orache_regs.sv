@@ -57,6 +57,9 @@ module orache_regs
   logic        data_held;
   logic [31:0] held_data;
   logic [3:0]  held_strobe;
+  logic        awready_reg;
+  logic        wready_reg;
+  logic        bvalid_reg;
 
   logic        address_fire;
   logic        data_fire;
@@ -81,19 +84,25 @@ module orache_regs
   assign write_strobe = data_held ? held_strobe : axi_wstrb;
   assign byte_mask    = {{8{write_strobe[3]}}, {8{write_strobe[2]}}, {8{write_strobe[1]}}, {8{write_strobe[0]}}};
 
+  // The handshake registers are reset one edge after the synchronizer asserts, so the
+  // ports are forced low from that edge on.
+  assign axi_awready = awready_reg & ~rst;
+  assign axi_wready  = wready_reg & ~rst;
+  assign axi_bvalid  = bvalid_reg & ~rst;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       address_held <= 1'b0;
       data_held    <= 1'b0;
-      axi_bvalid   <= 1'b0;
-      axi_awready  <= 1'b0;
-      axi_wready   <= 1'b0;
+      bvalid_reg   <= 1'b0;
+      awready_reg  <= 1'b0;
+      wready_reg   <= 1'b0;
     end else begin
       address_held <= have_address & ~write_now;
       data_held    <= have_data & ~write_now;
-      axi_bvalid   <= response_next;
-      axi_awready  <= ~(have_address & ~write_now) & ~response_next;
-      axi_wready   <= ~(have_data & ~write_now) & ~response_next;
+      bvalid_reg   <= response_next;
+      awready_reg  <= ~(have_address & ~write_now) & ~response_next;
+      wready_reg   <= ~(have_data & ~write_now) & ~response_next;
     end
   end
 
@@ -211,8 +220,12 @@ module orache_regs
   logic        read_fire;
   logic [9:0]  read_word;
   logic [31:0] read_value;
+  logic        arready_reg;
+  logic        rvalid_reg;
 
-  assign read_fire = axi_arvalid & axi_arready;
+  assign axi_arready = arready_reg & ~rst;
+  assign axi_rvalid  = rvalid_reg & ~rst;
+  assign read_fire   = axi_arvalid & axi_arready;
   assign read_word = axi_araddr[11:2];
 
   always_comb begin
@@ -236,13 +249,13 @@ module orache_regs
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      axi_rvalid  <= 1'b0;
-      axi_arready <= 1'b0;
+      rvalid_reg  <= 1'b0;
+      arready_reg <= 1'b0;
       axi_rdata   <= 32'd0;
     end else begin
-      axi_rvalid  <= read_fire | (axi_rvalid & ~axi_rready);
-      axi_arready <= ~(read_fire | (axi_rvalid & ~axi_rready));
-      if (axi_arready) begin
+      rvalid_reg  <= read_fire | (axi_rvalid & ~axi_rready);
+      arready_reg <= ~(read_fire | (axi_rvalid & ~axi_rready));
+      if (arready_reg) begin
         axi_rdata <= read_value;
       end
     end

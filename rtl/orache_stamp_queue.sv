@@ -25,23 +25,29 @@ module orache_stamp_queue (
   logic                       write_buffer;
   logic                       read_buffer;
   logic [7:0][45:0]           buffer_by_pointer;
+  logic                       head_valid;
+
+  // The head is reset one edge after the synchronizer asserts, so the port is forced
+  // empty from that edge on.
+  assign stamp_valid = head_valid && !rst;
+  assign stamp_data  = rst ? 64'd0 : {18'b0, head};
 
   assign buffer_by_pointer = (8 * 46)'(buffer);
   assign pop          = stamp_valid && stamp_ready;
-  assign head_free    = !stamp_valid || pop;
+  assign head_free    = !head_valid || pop;
   assign read_buffer  = head_free && (buffered != 3'd0);
   assign write_head   = write_valid && head_free && (buffered == 3'd0);
   assign write_buffer = write_valid && !write_head;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stamp_valid   <= 1'b0;
+      head_valid    <= 1'b0;
       head          <= '0;
       write_pointer <= '0;
       read_pointer  <= '0;
       buffered      <= '0;
     end else begin
-      stamp_valid <= !head_free || read_buffer || write_head;
+      head_valid  <= !head_free || read_buffer || write_head;
       if (read_buffer) begin
         head <= buffer_by_pointer[read_pointer];
       end else if (write_head) begin
@@ -67,8 +73,7 @@ module orache_stamp_queue (
     end
   end
 
-  assign stamp_data   = {18'b0, head};
-  assign free_entries = 4'(BUFFERED) - 4'(buffered) + 4'(!stamp_valid);
-  assign empty        = !stamp_valid;
+  assign free_entries = 4'(BUFFERED) - 4'(buffered) + 4'(!head_valid);
+  assign empty        = !head_valid;
 
 endmodule
