@@ -515,4 +515,24 @@ module orache_eval
   assign idle        = !busy && stamp_queue_empty && (stack_count == 7'd0);
   assign eval_enable = rst || root_head_valid || busy || !stamp_queue_empty || free_valid || marker_send;
 
+  // STACK BOUND
+  // The check waits for the first synchronized reset, since a random or unknown start
+  // holds any weight before it.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  weight_limit: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    weight_total <= STACK_LIMIT);
+`endif
+
 endmodule

@@ -174,4 +174,30 @@ module orache_tile_queue
   assign queue_enable = rst || root_valid || eval_busy || head_valid || refill_pending || waiting_valid
                      || (stored_roots != 4'd0) || top_valid || top_from_ram;
 
+  // STACK BOUND
+  // The checks wait for the first synchronized reset, since a random or unknown start
+  // holds any count before it.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  stack_overflow: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    !(push_valid && !top_pop && stack_count == 7'(QUEUE_STACK)));
+
+  stack_underflow: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    !(top_pop && !top_valid));
+
+  pop_while_held: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    !(top_pop && top_hold));
+`endif
+
 endmodule
