@@ -79,8 +79,9 @@ set_max_delay -ignore_clock_latency 10000 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # cfg_rst_n is asynchronous at the port and enters only the first stage of its two-flop
-# synchronizer, so its setup is bounded to one shift period instead of a budget.
+# synchronizer on each clock that it reaches. Both clocks shift at one period, so its setup
+# is bounded to one shift period instead of a budget.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports cfg_rst_n]
 
-# Hold on cfg_rst_n is left to the synchronizer, which resolves any arrival time.
+# Hold on cfg_rst_n is left to the synchronizers, which resolve any arrival time.
 set_false_path -hold -from [get_ports cfg_rst_n]

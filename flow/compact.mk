@@ -11,6 +11,7 @@ COMPACT_BUILD := build/compact
 COMPACT_FINAL := $(COMPACT_BUILD)/eco/final/$(DESIGN)
 COMPACT_PINS  := build/flow/floorplan/floorplan.def
 COMPACT_VARS   = $(MARKER_KIT_VARS) BUILD=$(COMPACT_BUILD) DESIGN_JSON=design_marker.json FLOW_LEVEL=flow/compact.tcl \
+  SDC_FUNC=constraints/$(DESIGN)_marker_func.sdc \
   FLOW_PINS_DEF=$(COMPACT_PINS) ECO=$(COMPACT_BUILD)/eco CHECKS=build/checks_compact \
   PARASITICS=build/signoff/$(COMPACT)/parasitics EARLY_CONFIG=$(COMPACT)
 
@@ -48,6 +49,7 @@ COMPACT_SET_DB := $(COMPACT_FINAL).odb
 COMPACT_SET_DEF := $(COMPACT_FINAL).def
 COMPACT_SET_GDS := $(COMPACT_FINAL).gds
 COMPACT_SET_NETLIST := $(COMPACT_FINAL).v
+COMPACT_SET_SDC_func := constraints/$(DESIGN)_marker_func.sdc
 COMPACT_SET_TECH_LEF := $(ECO_TECH_LEF)
 COMPACT_SET_RULES := $(ECO_RULES)
 COMPACT_SET_LIBS_slow := $(ECO_LIBS_slow)

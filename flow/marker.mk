@@ -31,12 +31,12 @@ $(MARKER_SRC)/patched: $(MARKER_SRC)/inputs.sha
 MARKER_KIT_VARS = FLOW_KIT=$(KIT) \
   SYNTH_LIBS="$(addprefix $(KIT)/lib/,$(KIT_LIB_NAMES)) $(MACRO_LIBS)" \
   SYNTH_DONT_USE="$(SYNTH_DONT_USE) $$(tr -s "\n" " " < $(KIT)/dont_use.txt)"
-MARKER_VARS = $(MARKER_KIT_VARS) BUILD=$(MARKER)/flow DESIGN_JSON=design_marker.json \
+MARKER_VARS = $(MARKER_KIT_VARS) BUILD=$(MARKER)/flow DESIGN_JSON=design_marker.json SDC_FUNC=constraints/$(DESIGN)_marker_func.sdc \
   MARKER_LEVEL=marker MARKER_CONFIG=$(DESIGN)_marker MARKER_BASE=$(ECO_FINAL) MARKER_BASE_CHAINS=build/flow/global/chains.rpt \
   MARKER_PLACED=build/flow/place/placed.def CHECKS=build/checks_marker \
   PARASITICS=build/signoff/$(DESIGN)_marker/parasitics
 MARKER_1200_VARS = $(MARKER_KIT_VARS) BUILD=build/marker_1200/flow DESIGN_JSON=design_1200_marker.json \
-  SDC_FUNC=constraints/$(GRADE)_func.sdc SDC_SHIFT=constraints/$(GRADE)_shift.sdc \
+  SDC_FUNC=constraints/$(GRADE)_marker_func.sdc SDC_SHIFT=constraints/$(GRADE)_shift.sdc \
   MARKER_LEVEL=marker_1200 MARKER_CONFIG=$(GRADE)_marker MARKER_BASE=$(GRADE_FINAL) MARKER_BASE_CHAINS=build/grade/global/chains.rpt \
   MARKER_PLACED=build/grade/place/placed.def CHECKS=build/checks_marker_1200 \
   PARASITICS=build/signoff/$(GRADE)_marker/parasitics
@@ -244,6 +244,7 @@ MARKER_SET_DB := $(MARKER)/eco/final/$(DESIGN).odb
 MARKER_SET_DEF := $(MARKER)/eco/final/$(DESIGN).def
 MARKER_SET_GDS := $(MARKER)/eco/final/$(DESIGN).gds
 MARKER_SET_NETLIST := $(MARKER)/eco/final/$(DESIGN).v
+MARKER_SET_SDC_func := constraints/$(DESIGN)_marker_func.sdc
 MARKER_SET_TECH_LEF := $(ECO_TECH_LEF)
 MARKER_SET_RULES := $(ECO_RULES)
 MARKER_SET_LIBS_slow := $(ECO_LIBS_slow)
@@ -255,7 +256,7 @@ MARKER_1200_SET_DB := build/marker_1200/eco/final/$(DESIGN).odb
 MARKER_1200_SET_DEF := build/marker_1200/eco/final/$(DESIGN).def
 MARKER_1200_SET_GDS := build/marker_1200/eco/final/$(DESIGN).gds
 MARKER_1200_SET_NETLIST := build/marker_1200/eco/final/$(DESIGN).v
-MARKER_1200_SET_SDC_func := constraints/$(GRADE)_func.sdc
+MARKER_1200_SET_SDC_func := constraints/$(GRADE)_marker_func.sdc
 MARKER_1200_SET_SDC_shift := constraints/$(GRADE)_shift.sdc
 MARKER_1200_SET_TECH_LEF := $(ECO_TECH_LEF)
 MARKER_1200_SET_RULES := $(ECO_RULES)

@@ -1,6 +1,6 @@
 # Shared by every configuration. The design description, the bench, the modes' constraints,
 # the shift-mode budgets of the functional ports and the ports' allow lists differ per level
-# or per RTL and sit in the files that each configuration includes.
+# or per RTL and sit in each configuration or the files that it includes.
 related_clocks = [["core_clk", "cfg_clk"]]
 
 # MACROS
@@ -23,7 +23,7 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset ports, each through its own two-flop synchronizer"
+reason = "asynchronous reset ports, each into the first stage of a two-flop synchronizer on every clock that it reaches"
 
 
 # STRUCTURE

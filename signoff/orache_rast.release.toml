@@ -1,12 +1,9 @@
 # 1.1 GHZ LEVEL
-# What the configurations at 0.909 / 1.818 ns share: the constraints of both modes and the
-# shift-mode budgets of the functional ports at release 1.0's functional figures.
+# What the configurations at 0.909 / 1.818 ns share: the shift-mode constraints and the
+# shift-mode budgets of the functional ports at release 1.0's functional figures. The
+# functional constraints follow the RTL and sit in each configuration.
 
 # MODES
-
-[[mode]]
-name = "func"
-sdc = ["constraints/orache_rast_func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -7,6 +7,12 @@ synth = "build/flow/synth/orache_rast.v"
 def = "build/flow/final/orache_rast.def"
 gds = "build/flow/final/orache_rast.gds"
 
+# FUNCTIONAL MODE
+
+[[mode]]
+name = "func"
+sdc = ["constraints/orache_rast_func.sdc"]
+
 # SCAN
 
 [[inserted]]

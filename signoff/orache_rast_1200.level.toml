@@ -1,12 +1,9 @@
 # 1.2 GHZ LEVEL
-# What the configurations at 0.833 / 1.666 ns share: the constraints of both modes and the
-# shift-mode budgets of the functional ports at the grade's functional figures.
+# What the configurations at 0.833 / 1.666 ns share: the shift-mode constraints and the
+# shift-mode budgets of the functional ports at the grade's functional figures. The
+# functional constraints follow the RTL and sit in each configuration.
 
 # MODES
-
-[[mode]]
-name = "func"
-sdc = ["constraints/orache_rast_1200_func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -22,6 +22,12 @@ start = "build/flow/final/orache_rast.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade is built again from the released RTL at 0.833 ns, so only the slot that the top gives it is held"
 
+# FUNCTIONAL MODE
+
+[[mode]]
+name = "func"
+sdc = ["constraints/orache_rast_1200_func.sdc"]
+
 # SCAN
 
 [[inserted]]

@@ -12,6 +12,12 @@ synth = "build/marker_1200/flow/synth/orache_rast.v"
 def = "build/marker_1200/eco/final/orache_rast.def"
 gds = "build/marker_1200/eco/final/orache_rast.gds"
 
+# FUNCTIONAL MODE
+
+[[mode]]
+name = "func"
+sdc = ["constraints/orache_rast_1200_marker_func.sdc"]
+
 # SCAN
 
 [[inserted]]

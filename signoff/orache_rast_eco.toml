@@ -12,6 +12,12 @@ synth = "build/flow/final/orache_rast.v"
 def = "$layout/orache_rast.def"
 gds = "$layout/orache_rast.gds"
 
+# FUNCTIONAL MODE
+
+[[mode]]
+name = "func"
+sdc = ["constraints/orache_rast_func.sdc"]
+
 # SCAN
 # The frozen routed netlist, which equivalence takes as its reference, already holds the
 # scan flops and chains; the RTL check still compares in functional mode.

@@ -12,6 +12,12 @@ synth = "build/marker/flow/synth/orache_rast.v"
 def = "build/marker/eco/final/orache_rast.def"
 gds = "build/marker/eco/final/orache_rast.gds"
 
+# FUNCTIONAL MODE
+
+[[mode]]
+name = "func"
+sdc = ["constraints/orache_rast_marker_func.sdc"]
+
 # SCAN
 
 [[inserted]]
