@@ -58,9 +58,11 @@ if {$failures} { exit 1 }
 # ARRIVALS
 # Each sink takes the arrival midway between early and late, as the port budgets do. The
 # SRAM clock pins count with the registers, and each group is also printed alone; clock
-# gates are no sinks.
+# gates are no sinks. The latest sink is judged against the limit, and the mean is printed
+# for the port budgets.
 foreach clock [dict keys $limits] {
   set arrivals {}
+  set latest ""
   set groups [dict create registers {} macros {}]
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
@@ -72,6 +74,10 @@ foreach clock [dict keys $limits] {
       continue
     }
     set arrival [expr {($early + $late) / 2}]
+    if {$latest eq "" || $arrival > $high} {
+      set high $arrival
+      set latest [get_full_name $pin]
+    }
     lappend arrivals $arrival
     set group [expr {[[[ord::get_db] findMaster [get_property $cell ref_name]] isBlock] ? "macros" : "registers"}]
     dict lappend groups $group $arrival
@@ -88,14 +94,13 @@ foreach clock [dict keys $limits] {
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set low [tcl::mathfunc::min {*}$arrivals]
-  set high [tcl::mathfunc::max {*}$arrivals]
   set skew [expr {$high - $low}]
-  puts [format "FIGURE insertion_delay_%s_ps %.1f" $clock $mean]
+  puts [format "FIGURE insertion_delay_%s_ps %.1f" $clock $high]
   puts [format "FIGURE insertion_delay_%s_min_ps %.1f" $clock $low]
-  puts [format "FIGURE insertion_delay_%s_max_ps %.1f" $clock $high]
+  puts [format "FIGURE insertion_delay_%s_mean_ps %.1f" $clock $mean]
   puts [format "FIGURE skew_%s_ps %.1f" $clock $skew]
-  set text [format "%s over %d registers: insertion delay %.1f ps (%.1f to %.1f, limit %.0f), skew %.1f ps (limit %.0f)" \
-    $clock [llength $arrivals] $mean $low $high [dict get $limits $clock] $skew $skew_limit]
-  if {$mean > [dict get $limits $clock] || $skew > $skew_limit} { fail $text } else { puts "PASS  clock tree: $text" }
+  set text [format "%s over %d registers: insertion delay %.1f ps at %s (limit %.0f, earliest %.1f, mean %.1f), skew %.1f ps (limit %.0f)" \
+    $clock [llength $arrivals] $high $latest [dict get $limits $clock] $low $mean $skew $skew_limit]
+  if {$high > [dict get $limits $clock] || $skew > $skew_limit} { fail $text } else { puts "PASS  clock tree: $text" }
 }
 if {$failures} { exit 1 }

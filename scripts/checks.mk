@@ -156,6 +156,9 @@ check-own-bad: $(CHECKS)/models/kit_cells.v
 	  | grep "^FAIL  spare gates: .* without a spare gate" && exit 1)
 	$(call must_fail,clock_tree,CLOCK_TREE_DEF=tests/cases/clock_no_tree.def CLOCK_TREE_SDC=tests/cases/clock_no_tree.sdc \
 	  $(LAYOUT_SCRIPT) scripts/check_clock_tree.tcl)
+	$(call must_fail,clock_tree_late_sink,CLOCK_TREE_DEF=tests/cases/clock_late_sink.def \
+	  CLOCK_TREE_SDC=tests/cases/clock_late_sink.sdc $(LAYOUT_SCRIPT) scripts/check_clock_tree.tcl \
+	  | grep "^FAIL  clock tree: core_clk .* at u_stamp.last_reg/CLK" && exit 1)
 	$(call must_fail,idle_power,IDLE_POWER_DEF=tests/cases/clock_no_tree.def IDLE_POWER_SDC=tests/cases/clock_no_tree.sdc \
 	  IDLE_POWER_LOAD=tests/cases/idle_power_load.saif IDLE_POWER_IDLE=tests/cases/idle_power_busy.saif \
 	  IDLE_POWER_SCOPE=bench/dut $(LAYOUT_SCRIPT) scripts/check_idle_power.tcl)
