@@ -61,8 +61,8 @@
       "+test=workload",
       "+test=peak",
       "+test=ownership,viewport_edge",
-      "+test=clear,marker,engine_change",
-      "+test=resets,command_end",
+      "+test=clear,marker,engine_change,clear_alone",
+      "+test=resets,command_end,core_reset_edge,cfg_reset_edge",
       "+test=backpressure,order_idle,stamp_hold",
       "+test=word_hazard,culling",
       "+test=stress,depth_window,large_slots",

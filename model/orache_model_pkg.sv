@@ -539,14 +539,15 @@ package orache_model_pkg;
     endfunction
 
     // COMMANDS
-    // An engine change clears at 0xFFFF; with CLEAR in the same write it is one clear at the clear value
+    // An engine change clears at 0xFFFF; with CLEAR in the same write it is one clear at the clear value.
+    // A CLEAR without APPLY still writes the clear value copied at its own CONTROL write.
     function void command_written(longint cycle, bit apply, bit clear, core_setup_t registers);
       if (command_pending) apply_command();
       command_pending      = 1;
       command_switch_cycle = cycle + 2;
       command_setup        = apply ? registers : setup;
       command_flips        = (clear || (apply && registers.engine != setup.engine)) ? 1 : 0;
-      command_clear_value  = clear ? command_setup.clear_value : 'hffff;
+      command_clear_value  = clear ? registers.clear_value : 'hffff;
       if (command_flips > 0) begin
         for (int p = 0; p < 2; p++) begin
           marker_t marker;

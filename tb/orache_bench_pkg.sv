@@ -176,6 +176,7 @@ package orache_bench_pkg;
     longint      w_event_cycle;
     longint      ar_event_cycle;
     longint      aw_event_cfg;
+    longint      w_event_cfg;
     longint      ar_event_cfg;
     logic        ar_event_tri_ready;   // tri_ready just before the edge that took the read
     logic [1:0]  b_event_resp;
@@ -214,11 +215,12 @@ package orache_bench_pkg;
     endfunction
 
     // RESET WINDOWS
-    // Outputs are judged from the third edge after a port falls to the third edge after it rises.
+    // Ready and valid outputs are low from the edge at which the synchronized reset asserts, the
+    // second after the port falls, so no transfer happens from the third edge to the third after it rises.
     function bit core_outputs_in_reset(longint cycle);
       if (core_fall_cycle < 0) return 0;
-      if (core_port_low) return cycle >= core_fall_cycle + 4;
-      return cycle >= core_fall_cycle + 4 && cycle <= core_rise_cycle + 3;
+      if (core_port_low) return cycle >= core_fall_cycle + 3;
+      return cycle >= core_fall_cycle + 3 && cycle <= core_rise_cycle + 3;
     endfunction
 
     function bit core_reset_window(longint cycle);
@@ -229,8 +231,8 @@ package orache_bench_pkg;
 
     function bit cfg_outputs_in_reset(longint cycle);
       if (cfg_fall_cycle < 0) return 0;
-      if (cfg_port_low) return cycle >= cfg_fall_cycle + 4;
-      return cycle >= cfg_fall_cycle + 4 && cycle <= cfg_rise_cycle + 3;
+      if (cfg_port_low) return cycle >= cfg_fall_cycle + 3;
+      return cycle >= cfg_fall_cycle + 3 && cycle <= cfg_rise_cycle + 3;
     endfunction
 
     function bit cfg_reset_window(longint cycle);
@@ -3160,6 +3162,305 @@ package orache_bench_pkg;
       check_counters("random", 0);
     endtask
 
+    // TEST: CLEAR ALONE
+    // A flat triangle over one whole owned block, box on the block
+    function bit [447:0] flat_block_triangle(int engine, int lbx, int lby, int depth);
+      bit [447:0] word;
+      int         x;
+      int         y;
+      x    = block_origin_x(engine, lbx);
+      y    = block_origin_y(engine, lby);
+      word = build_triangle(x, y, x + 30, y, x, y + 30, 1, 0, 0, longint'(depth) <<< 16, 0);
+      word[395:384] = 12'(x);
+      word[407:396] = 12'(y);
+      word[419:408] = 12'(x + 15);
+      word[431:420] = 12'(y + 15);
+      return word;
+    endfunction
+
+    // Every quad of the block lies in front of its maximum, so all 64 are sent and nothing is culled
+    task block_in_front(int engine, int lbx, int lby, int depth, string label);
+      bit [447:0]     word;
+      triangle_record record;
+      logic [31:0]    stamps_before;
+      logic [31:0]    culls_before;
+      logic [31:0]    stamps_after;
+      logic [31:0]    culls_after;
+      read_register(REG_STAMP_COUNT, stamps_before);
+      read_register(REG_CULL_COUNT, culls_before);
+      word      = flat_block_triangle(engine, lbx, lby, depth);
+      tri_pause = 0;
+      tri_queue.push_back(word);
+      drain(label);
+      read_register(REG_STAMP_COUNT, stamps_after);
+      read_register(REG_CULL_COUNT, culls_after);
+      record = model.triangles[int'(word[447:432])];
+      $display("%s: %0d of 64 quads sent, STAMP_COUNT rose by %0d, CULL_COUNT by %0d", label, record.stamp_count,
+               stamps_after - stamps_before, culls_after - culls_before);
+      if (record.stamp_count != 64 || stamps_after - stamps_before != 64)
+        fail($sformatf("%s: %0d quads sent and STAMP_COUNT rose by %0d, expected all 64 quads of block (%0d,%0d) in front of the clear value",
+                       label, record.stamp_count, stamps_after - stamps_before, lbx, lby));
+      if (culls_after != culls_before)
+        fail($sformatf("%s: CULL_COUNT rose by %0d for a triangle in front of every block maximum", label,
+                       culls_after - culls_before));
+    endtask
+
+    task test_clear_alone();
+      longint accept_cycle;
+
+      // APPLY and CLEAR at engine 0 write the copied clear value
+      write_register(REG_CLEAR_VALUE, 32'h1000);
+      command(1'b1, 1'b1);
+      core_cycles(20);
+      model.exact_max[block_key(5, 5)] = 16'h1000;
+      lone_walk(flat_block_triangle(0, 5, 5, 16'h2000), 0, "clear alone, behind the clear of APPLY and CLEAR");
+      model.exact_max.delete();
+
+      // CLEAR alone writes its own copy, not the value of the last APPLY
+      write_register(REG_CLEAR_VALUE, 32'h7000);
+      command(1'b0, 1'b1);
+      core_cycles(20);
+      block_in_front(0, 5, 5, 16'h2000, "clear alone at 0x7000");
+      check_counters("clear alone", 1);
+
+      // A register write while the CLEAR runs is left for a later command
+      write_register(REG_CLEAR_VALUE, 32'h5000);
+      start_command(1'b0, 1'b1, accept_cycle);
+      write_register(REG_CLEAR_VALUE, 32'h0800);
+      expect_status(COMMAND_BUSY, 1'b1, "clear alone, register written during it");
+      end_command("clear alone, register written during it");
+      core_cycles(20);
+      block_in_front(0, 7, 3, 16'h4000, "clear alone at 0x5000, 0x0800 written during it");
+
+      // The clear of an engine change writes 0xFFFF whatever CLEAR_VALUE holds
+      configure(1, 32'h0eff_0000, 32'h086f_0000, 32'h0800, 1'b0);
+      core_cycles(20);
+      lone_walk(block_triangle(1, 5, 5, 16'h7800), 1, "clear alone, engine change at CLEAR_VALUE 0x0800");
+
+      // With CLEAR in the same write it is one clear at the copied value
+      configure(2, 32'h0eff_0000, 32'h086f_0000, 32'h3000, 1'b1);
+      core_cycles(20);
+      model.exact_max[block_key(5, 5)] = 16'h3000;
+      lone_walk(flat_block_triangle(2, 5, 5, 16'h3800), 0, "clear alone, engine change with CLEAR at 0x3000");
+      model.exact_max.delete();
+      block_in_front(2, 5, 5, 16'h2800, "clear alone, engine change with CLEAR, in front");
+      check_counters("clear alone, engine changes", 1);
+    endtask
+
+    // TEST: CORE RESET EDGE
+    // core_rst_n falls while triangles, updates and stamps are offered without a gap. From the
+    // third edge after the fall no port may transfer, and stamp data reads zero.
+    task test_core_reset_edge();
+      for (int round = 0; round < 4; round++) begin
+        string  label;
+        int     engine;
+        int     waited;
+        logic   ready_at_sync[4];
+        longint first_closed;
+        label  = $sformatf("core reset edge, round %0d", round);
+        engine = round + 3;
+        configure_full(engine);
+        ready_mode[0] = READY_ALWAYS;
+        ready_mode[1] = READY_ALWAYS;
+        tri_pause     = 0;
+
+        // Every port busy, then the depth port in either phase of its every-other-cycle pace
+        waited = 0;
+        do begin
+          while (tri_queue.size() < 4) tri_queue.push_back(mixed_triangle(40, 20, 40, 0, 0, 16'h0400, 16'h3000));
+          while (depth_queue.size() < 4)
+            push_update(range(0, 59), range(0, last_local_row(engine)), range(0, 15), range(16'h4000, 16'h7000), model.epoch);
+          step_core();
+          waited++;
+          if (waited > 5000) abort_run($sformatf("%s: the ports were never all busy", label));
+        end while (waited < 200 || !(vif.tri_valid === 1'b1 && vif.tri_ready === 1'b1 && vif.depth_valid === 1'b1 &&
+                                     vif.stamp0_valid === 1'b1 && vif.stamp1_valid === 1'b1));
+        repeat (round % 2) step_core();
+
+        step_core();
+        vif.core_rst_n    = 1'b0;
+        core_port_low     = 1;
+        core_fall_cycle   = vif.core_cycle - 1;
+        apply_since_reset = 0;
+        model.core_reset(core_fall_cycle);
+        depth_unit_reset_check();
+        repeat (2) step_core();
+        ready_at_sync = '{vif.tri_ready, vif.depth_ready, vif.stamp0_valid, vif.stamp1_valid};
+        repeat (range(8, 20)) step_core();
+
+        // Transfers seen from the third edge on
+        first_closed = core_fall_cycle + 3;
+        $display("%s: port fell after cycle %0d; after the synchronizer's edge tri_ready %b depth_ready %b stamp valids %b%b; last transfers: triangle %0d, update %0d, stamps %0d and %0d",
+                 label, core_fall_cycle, ready_at_sync[0], ready_at_sync[1], ready_at_sync[3], ready_at_sync[2],
+                 last_take_cycle, last_update_cycle, last_stamp_cycle[0], last_stamp_cycle[1]);
+        if (last_take_cycle >= first_closed)
+          fail($sformatf("%s: triangle taken at cycle %0d, the core reset port fell after cycle %0d", label,
+                         last_take_cycle, core_fall_cycle));
+        if (last_update_cycle >= first_closed)
+          fail($sformatf("%s: update taken at cycle %0d, the core reset port fell after cycle %0d", label,
+                         last_update_cycle, core_fall_cycle));
+        for (int p = 0; p < 2; p++) begin
+          if (last_stamp_cycle[p] >= first_closed)
+            fail($sformatf("%s: port %0d transferred a stamp or marker at cycle %0d, the core reset port fell after cycle %0d",
+                           label, p, last_stamp_cycle[p], core_fall_cycle));
+        end
+
+        // The offers stay; the triangle is taken after the next APPLY
+        step_core();
+        vif.core_rst_n  = 1'b1;
+        core_port_low   = 0;
+        core_rise_cycle = vif.core_cycle - 1;
+        tri_queue.delete();
+        wait_status(UPDATE_READY, 1'b1, 2000, {label, ", initialization"});
+      end
+      configure_full(1);
+      traffic(40, 40, 30, 20, 5, 5, 6);
+      drain("core reset edge");
+      check_counters("core reset edge", 1);
+    endtask
+
+    // TEST: CFG RESET EDGE
+    // An AXI master that cfg_rst_n does not reset offers from just after the synchronizer's edge
+    // and keeps offering across the reset. Kinds: 0 W, 1 AW, 2 AR, 3 B, 4 R.
+    task test_cfg_reset_edge();
+      for (int kind = 0; kind < 5; kind++) begin
+        string  label;
+        string  names[5];
+        longint events_before[5];
+        longint events_during[5];
+        logic   ready_at_sync[5];
+        int     waited;
+        names = '{"W", "AW", "AR", "B", "R"};
+        label = $sformatf("cfg reset edge, %s offered", names[kind]);
+        axi_acquire();
+        step_cfg();
+
+        // A response waiting with its ready low
+        if (kind == 3) begin
+          vif.axi_awvalid = 1'b1;
+          vif.axi_awaddr  = REG_ENGINE;
+          vif.axi_wvalid  = 1'b1;
+          vif.axi_wdata   = 32'h5;
+          vif.axi_wstrb   = 4'hf;
+          waited = 0;
+          while (vif.axi_bvalid !== 1'b1) begin
+            step_cfg();
+            if (aw_event_cfg == vif.cfg_cycle - 1) vif.axi_awvalid = 1'b0;
+            if (w_event_cfg == vif.cfg_cycle - 1) vif.axi_wvalid = 1'b0;
+            if (waited++ > 20) abort_run({label, ": no write response"});
+          end
+          vif.axi_awvalid = 1'b0;
+          vif.axi_wvalid  = 1'b0;
+        end
+        if (kind == 4) begin
+          vif.axi_arvalid = 1'b1;
+          vif.axi_araddr  = REG_ID;
+          waited = 0;
+          while (vif.axi_rvalid !== 1'b1) begin
+            step_cfg();
+            if (ar_event_cfg == vif.cfg_cycle - 1) vif.axi_arvalid = 1'b0;
+            if (waited++ > 20) abort_run({label, ": no read data"});
+          end
+          vif.axi_arvalid = 1'b0;
+        end
+        repeat (2) step_cfg();
+
+        step_cfg();
+        vif.cfg_rst_n  = 1'b0;
+        cfg_port_low   = 1;
+        cfg_fall_cycle = vif.cfg_cycle - 1;
+        shadow_reset();
+        repeat (2) step_cfg();
+        ready_at_sync = '{vif.axi_wready, vif.axi_awready, vif.axi_arready, vif.axi_bvalid, vif.axi_rvalid};
+        events_before = '{w_events, aw_events, ar_events, b_events, r_events};
+        case (kind)
+          0: begin
+            vif.axi_wvalid = 1'b1;
+            vif.axi_wdata  = 32'h3;
+            vif.axi_wstrb  = 4'hf;
+          end
+          1: begin
+            vif.axi_awvalid = 1'b1;
+            vif.axi_awaddr  = REG_ENGINE;
+          end
+          2: begin
+            vif.axi_arvalid = 1'b1;
+            vif.axi_araddr  = REG_ID;
+          end
+          3: vif.axi_bready = 1'b1;
+          default: vif.axi_rready = 1'b1;
+        endcase
+        repeat (range(6, 12)) step_cfg();
+        events_during = '{w_events, aw_events, ar_events, b_events, r_events};
+        $display("%s: port fell after cfg cycle %0d; after the synchronizer's edge %s ready or valid %b; transfers in the reset: W %0d AW %0d AR %0d B %0d R %0d",
+                 label, cfg_fall_cycle, names[kind], ready_at_sync[kind], events_during[0] - events_before[0],
+                 events_during[1] - events_before[1], events_during[2] - events_before[2],
+                 events_during[3] - events_before[3], events_during[4] - events_before[4]);
+        for (int k = 0; k < 5; k++) begin
+          if (events_during[k] != events_before[k])
+            fail($sformatf("%s: %0d %s transfers from cfg cycle %0d on, the cfg reset port fell after cfg cycle %0d", label,
+                           events_during[k] - events_before[k], names[k], cfg_fall_cycle + 3, cfg_fall_cycle));
+        end
+
+        // The request offered across the reset is taken at the fourth edge after the port rises
+        vif.cfg_rst_n  = 1'b1;
+        cfg_port_low   = 0;
+        cfg_rise_cycle = vif.cfg_cycle - 1;
+        vif.axi_bready = 1'b0;
+        vif.axi_rready = 1'b0;
+        if (kind < 3) begin
+          waited = 0;
+          while ((kind == 0 ? w_events : kind == 1 ? aw_events : ar_events) == events_during[kind]) begin
+            step_cfg();
+            if (waited++ > 20) abort_run({label, ": request not taken after the cfg reset"});
+          end
+          if ((kind == 0 ? w_event_cfg : kind == 1 ? aw_event_cfg : ar_event_cfg) != cfg_rise_cycle + 4)
+            fail($sformatf("%s: taken at cfg cycle %0d, port rose after cfg cycle %0d", label,
+                           kind == 0 ? w_event_cfg : kind == 1 ? aw_event_cfg : ar_event_cfg, cfg_rise_cycle));
+          vif.axi_wvalid  = 1'b0;
+          vif.axi_awvalid = 1'b0;
+          vif.axi_arvalid = 1'b0;
+          if (kind == 0) begin
+            vif.axi_awvalid = 1'b1;
+            vif.axi_awaddr  = REG_ENGINE;
+          end
+          if (kind == 1) begin
+            vif.axi_wvalid = 1'b1;
+            vif.axi_wdata  = 32'h3;
+            vif.axi_wstrb  = 4'hf;
+          end
+          waited = 0;
+          while (kind < 2 ? (aw_events == events_during[1] || w_events == events_during[0]) : 0) begin
+            step_cfg();
+            if (aw_events != events_during[1]) vif.axi_awvalid = 1'b0;
+            if (w_events != events_during[0]) vif.axi_wvalid = 1'b0;
+            if (waited++ > 20) abort_run({label, ": the rest of the write not taken"});
+          end
+          vif.axi_awvalid = 1'b0;
+          vif.axi_wvalid  = 1'b0;
+          if (kind < 2) vif.axi_bready = 1'b1;
+          else vif.axi_rready = 1'b1;
+          waited = 0;
+          while ((kind < 2 ? b_events == events_during[3] : r_events == events_during[4])) begin
+            step_cfg();
+            if (waited++ > 20) abort_run({label, ": no response after the cfg reset"});
+          end
+          vif.axi_bready = 1'b0;
+          vif.axi_rready = 1'b0;
+          if (kind < 2) shadow_write(REG_ENGINE, 32'h3, 4'hf);
+          else if (r_event_data !== ID_VALUE) fail($sformatf("%s: read returned 0x%08h", label, r_event_data));
+        end
+        repeat (4) step_cfg();
+        axi_lock = 0;
+        expect_register(REG_ENGINE, kind < 2 ? 3 : 0, label);
+        expect_register(REG_CLEAR_VALUE, 32'hffff, label);
+      end
+      configure_full(2);
+      traffic(20, 40, 30, 20, 0, 10, 4);
+      drain("cfg reset edge");
+      check_counters("cfg reset edge", 1);
+    endtask
+
     // RUN CONTROL
     task finish_run();
       if (run_finished) return;
@@ -3272,12 +3573,12 @@ package orache_bench_pkg;
           end
           if (core_outputs_in_reset(cycle) && valid[p] === 1'b1)
             fail($sformatf("stamp%0d_valid high at cycle %0d during the core reset", p, cycle));
+          if (valid[p] === 1'b0 && data[p] !== 64'd0)
+            fail($sformatf("stamp%0d_data %h not zero while valid is low at cycle %0d", p, data[p], cycle));
           if (!core_reset_window(cycle)) begin
             if (last_valid[p] === 1'b1 && last_ready[p] !== 1'b1 && (valid[p] !== 1'b1 || data[p] !== last_data[p]))
               fail($sformatf("stamp%0d valid or data changed before the transfer at cycle %0d (was %h, now valid %b data %h)",
                              p, cycle, last_data[p], valid[p], data[p]));
-            if (valid[p] === 1'b0 && data[p] !== 64'd0)
-              fail($sformatf("stamp%0d_data %h not zero while valid is low at cycle %0d", p, data[p], cycle));
           end
         end
         last_valid[p] = valid[p];
@@ -3323,6 +3624,7 @@ package orache_bench_pkg;
       if (vif.axi_wvalid === 1'b1 && vif.axi_wready === 1'b1) begin
         w_events++;
         w_event_cycle = vif.core_cycle;
+        w_event_cfg   = cycle;
       end
       if (vif.axi_bvalid === 1'b1 && vif.axi_bready === 1'b1) begin
         b_events++;
@@ -3441,6 +3743,7 @@ package orache_bench_pkg;
       w_event_cycle     = 0;
       ar_event_cycle    = 0;
       aw_event_cfg      = 0;
+      w_event_cfg       = 0;
       ar_event_cfg      = 0;
       ar_event_tri_ready = 0;
       b_event_resp      = 0;
@@ -3530,6 +3833,9 @@ package orache_bench_pkg;
           "large_slots":  test_large_slots();
           "stamp_hold":   test_stamp_hold();
           "command_end":  test_command_end();
+          "clear_alone":  test_clear_alone();
+          "core_reset_edge": test_core_reset_edge();
+          "cfg_reset_edge": test_cfg_reset_edge();
           default:        fail($sformatf("unknown test %s", part));
         endcase
       end

@@ -71,7 +71,7 @@ diff -ruN a/model/orache_model_pkg.sv b/model/orache_model_pkg.sv
          marker_seen[p]    = 0;
          port_epoch[p]     = 0;
          reset_returned[p] = 0;
-@@ -550,8 +563,9 @@
+@@ -551,8 +564,9 @@
        if (command_flips > 0) begin
          for (int p = 0; p < 2; p++) begin
            marker_t marker;
@@ -83,7 +83,7 @@ diff -ruN a/model/orache_model_pkg.sv b/model/orache_model_pkg.sv
            markers_expected[p].push_back(marker);
          end
          next_tag = (next_tag == 3) ? 1 : next_tag + 1;
-@@ -597,18 +611,25 @@
+@@ -598,18 +612,25 @@
      endfunction
  
      // MARKER RETURNED ON THE UPDATE PORT
@@ -112,7 +112,7 @@ diff -ruN a/model/orache_model_pkg.sv b/model/orache_model_pkg.sv
      endfunction
  
      // UPDATE TAKEN
-@@ -738,22 +759,30 @@
+@@ -739,22 +760,30 @@
        marker_t expected;
        string   where;
        where = $sformatf("stamp port %0d cycle %0d marker word 0x%016h", port, cycle, word);
@@ -159,7 +159,7 @@ diff -ruN a/tb/orache_bench_pkg.sv b/tb/orache_bench_pkg.sv
      longint          updates_taken;
      longint          last_status_cycle;
      bit              watch_tri_valid;
-@@ -494,15 +495,16 @@
+@@ -496,15 +497,16 @@
      endtask
  
      // RESETS
@@ -178,7 +178,7 @@ diff -ruN a/tb/orache_bench_pkg.sv b/tb/orache_bench_pkg.sv
        step_cfg();
        vif.core_rst_n      = 1'b1;
        vif.cfg_rst_n       = 1'b1;
-@@ -510,7 +512,7 @@
+@@ -512,7 +514,7 @@
        cfg_port_low    = 0;
        core_rise_cycle = vif.core_cycle - 1;
        cfg_rise_cycle  = vif.cfg_cycle - 1;
@@ -187,7 +187,7 @@ diff -ruN a/tb/orache_bench_pkg.sv b/tb/orache_bench_pkg.sv
        shadow_reset();
        core_cycles(4);
        checks_armed = 1;
-@@ -521,32 +523,50 @@
+@@ -523,32 +525,50 @@
  
      task pulse_core_reset(int cycles);
        step_core();
@@ -256,7 +256,7 @@ diff -ruN a/tb/orache_bench_pkg.sv b/tb/orache_bench_pkg.sv
      endfunction
  
      // TRIANGLE BUILDING
-@@ -905,6 +925,7 @@
+@@ -907,6 +927,7 @@
        word[34]    = 1'b1;
        word[36:35] = marker[45:44];
        word[37]    = port[0];
@@ -264,7 +264,7 @@ diff -ruN a/tb/orache_bench_pkg.sv b/tb/orache_bench_pkg.sv
        if (returns_withheld) begin
          held_returns.push_back(word);
        end else begin
-@@ -1489,7 +1510,6 @@
+@@ -1491,7 +1512,6 @@
            core_fall_cycle   = vif.core_cycle - 1;
            apply_since_reset = 0;
            model.core_reset(core_fall_cycle);
@@ -272,7 +272,7 @@ diff -ruN a/tb/orache_bench_pkg.sv b/tb/orache_bench_pkg.sv
            $display("core reset falls after cycle %0d", core_fall_cycle);
          end
          begin
-@@ -2461,6 +2481,7 @@
+@@ -2463,6 +2483,7 @@
              wrong[34]    = 1'b1;
              wrong[36:35] = 2'(model.marker_out_tag[p] + 1 + (k & 2));
              wrong[37]    = p[0];
@@ -280,7 +280,7 @@ diff -ruN a/tb/orache_bench_pkg.sv b/tb/orache_bench_pkg.sv
              depth_queue.push_back(wrong);
              depth_era.push_back(NO_ERA);
            end
-@@ -2541,6 +2562,362 @@
+@@ -2543,6 +2564,363 @@
        check_counters("engine change behind held markers", 1);
      endtask
  
@@ -494,8 +494,9 @@ diff -ruN a/tb/orache_bench_pkg.sv b/tb/orache_bench_pkg.sv
 +      check_counters("marker queue, clear after", 1);
 +    endtask
 +
-+    // Port 0's tag-0 marker leaves its port, or its return is taken, at an edge from fall + 2 to
-+    // fall + 4 of a second core reset. The synchronized reset reaches the core at fall + 3.
++    // Port 0's tag-0 marker is offered to leave its port, or its return to be taken, at an edge from
++    // fall + 2 to fall + 4 of a second core reset. The synchronized reset asserts at fall + 2, so the
++    // ports are closed from fall + 3 on.
 +    task test_marker_edges();
 +      for (int round = 0; round < 6; round++) begin
 +        bit    return_side;
@@ -527,10 +528,10 @@ diff -ruN a/tb/orache_bench_pkg.sv b/tb/orache_bench_pkg.sv
 +        if (return_side) set_depth_mode(DEPTH_HELD);
 +        repeat (range(0, 20)) step_core();
 +        core_reset_rise();
-+        if (return_side && (offset < 4) != (last_update_cycle == core_fall_cycle + offset))
++        if (return_side && (offset < 3) != (last_update_cycle == core_fall_cycle + offset))
 +          fail($sformatf("%s: last return taken at cycle %0d, reset port fell after cycle %0d", label, last_update_cycle,
 +                         core_fall_cycle));
-+        if (!return_side && (offset < 4) != (last_stamp_cycle[0] == core_fall_cycle + offset))
++        if (!return_side && (offset < 3) != (last_stamp_cycle[0] == core_fall_cycle + offset))
 +          fail($sformatf("%s: port 0 last transferred at cycle %0d, reset port fell after cycle %0d", label,
 +                         last_stamp_cycle[0], core_fall_cycle));
 +
@@ -643,7 +644,15 @@ diff -ruN a/tb/orache_bench_pkg.sv b/tb/orache_bench_pkg.sv
      // TEST: VIEWPORT EDGES AND SHORT BOXES
      function bit [447:0] edge_triangle();
        int         side;
-@@ -3249,6 +3626,11 @@
+@@ -3283,7 +3661,6 @@
+         core_fall_cycle   = vif.core_cycle - 1;
+         apply_since_reset = 0;
+         model.core_reset(core_fall_cycle);
+-        depth_unit_reset_check();
+         repeat (2) step_core();
+         ready_at_sync = '{vif.tri_ready, vif.depth_ready, vif.stamp0_valid, vif.stamp1_valid};
+         repeat (range(8, 20)) step_core();
+@@ -3550,6 +3927,11 @@
            next_depth_data  = '0;
          end
        end
@@ -655,7 +664,7 @@ diff -ruN a/tb/orache_bench_pkg.sv b/tb/orache_bench_pkg.sv
  
        // Stamp ports
        valid[0] = vif.stamp0_valid;
-@@ -3412,6 +3794,7 @@
+@@ -3714,6 +4096,7 @@
        depth_hold        = 0;
        depth_pinned      = 0;
        returns_withheld  = 0;
@@ -663,7 +672,7 @@ diff -ruN a/tb/orache_bench_pkg.sv b/tb/orache_bench_pkg.sv
        last_status_cycle = 0;
        watch_tri_valid   = 0;
        feeding           = 0;
-@@ -3488,8 +3871,11 @@
+@@ -3791,8 +4174,11 @@
      task run();
        string parts[$];
        int    start;
@@ -675,10 +684,10 @@ diff -ruN a/tb/orache_bench_pkg.sv b/tb/orache_bench_pkg.sv
        random_state = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h0000_0100_0000_01b3);
        for (int k = 0; k < test_name.len(); k++) random_state = (random_state ^ longint'(test_name[k])) * 64'h0000_0100_0000_01b3;
        if (random_state == 0) random_state = 1;
-@@ -3530,6 +3916,13 @@
-           "large_slots":  test_large_slots();
-           "stamp_hold":   test_stamp_hold();
-           "command_end":  test_command_end();
+@@ -3836,6 +4222,13 @@
+           "clear_alone":  test_clear_alone();
+           "core_reset_edge": test_core_reset_edge();
+           "cfg_reset_edge": test_cfg_reset_edge();
 +          "marker_resets": test_marker_resets();
 +          "marker_held":  test_marker_held();
 +          "marker_flips": test_marker_flips();
