@@ -27,13 +27,13 @@ stage = "layout"
 reason = "the reference is the patched RTL's synthesis, which has no scan; the ECO stitches its new flops into the released chains"
 
 # BASE DATABASE
-# Released cells keep their places. The cells listed were left without a load by the change
-# and removed: the return match's old cone, now copied with the generation compare.
+# Released cells keep their places. The cells listed lost every load to the change and were
+# removed.
 
 [frozen]
 start = "build/grade/eco/final/orache_rast.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_089978_", "_089979_", "_089980_", "_089981_", "_089982_", "_089983_", "_089984_", "_089985_", "_089986_", "_089987_", "_089988_", "_090817_", "_090818_", "rebuffer11181", "rebuffer6332", "rebuffer8371", "rebuffer8374"]
+except = ["_053299_", "_053300_", "_053301_", "_053302_", "_053303_", "_053304_", "_053305_", "_053306_", "_053308_", "_088496_", "_088497_", "_089313_", "_089441__9981"]
 reason = "a functional ECO on the grade's final database: cells are added, sized and buffered, released cells stay where they are, and the cells under except lost every load to the change and were removed"
 
 # ECO FIGURES
@@ -46,7 +46,7 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 17
+max = 13
 
 [[goal]]
 figure = "cells_added"

@@ -27,13 +27,13 @@ stage = "layout"
 reason = "the reference is the patched RTL's synthesis, which has no scan; the ECO stitches its new flops into the released chains"
 
 # BASE DATABASE
-# Released cells keep their places. The cells listed were left without a load by the change
-# and removed: the return match's old cone, now copied with the generation compare.
+# Released cells keep their places. The cells listed lost every load to the change and were
+# removed.
 
 [frozen]
 start = "build/eco/final/orache_rast.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_089396_", "_089397_", "_089398_", "_089399_", "_089400_", "_089401_", "_089402_", "_089403_", "_089404_", "_089405_", "_090170_", "_090171_", "rebuffer1026", "rebuffer1031", "rebuffer8503", "rebuffer959"]
+except = ["_056568_", "_058019_", "_058020_", "_059251_", "_068307_", "_068308_", "_068309_", "_068310_", "_068311_", "_068312_", "_068313_", "_068323_", "_068324_", "_068325_", "_091207_", "rebuffer7019", "rebuffer923"]
 reason = "a functional ECO on release 1.0's ECO database: cells are added, sized and buffered, released cells stay where they are, and the cells under except lost every load to the change and were removed"
 
 # ECO FIGURES
@@ -46,7 +46,7 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 16
+max = 17
 
 [[goal]]
 figure = "cells_added"
