@@ -36,7 +36,9 @@ R8    medium    Two clock gates in series and a separate macro tree gave   No re
                                                                            320 ps on core_clk.
 R9    medium    Reserving a 16-entry worst case per walk held throughput   Reservation by root level and mask as a weight that       ``test=workload`` (evaluations per cycle) and
                 below two evaluations per cycle.                           falls as the walk proceeds; depth-first walks for root    ``test=stress`` (full-target triangles, no
-                                                                           levels of 6 and above; TRIS_PER_EVAL from both figures.   overflow or deadlock).
+                                                                           levels of 6 and above; TRIS_PER_EVAL from both figures.   overflow or deadlock). The stack assertions
+                                                                                                                                     (specification, "Stack bound") hold in every
+                                                                                                                                     testbench run.
 R10   low       Four block maxima along a row needed 272 words per bank.   A word holds a 2x2 group of blocks; 255 words per bank.   Address-map check over all 4,080 blocks
                                                                                                                                      (``make check-address-map``).
 ====  ========  =========================================================  ========================================================  ===============================================
@@ -62,9 +64,10 @@ S2    high      Stamps of epoch 0 wait in the depth unit through two       Held.
                 reset that returns the epoch to 0 does the same.           the previous markers, and after a core reset updates are  tags, epochs and counts.
                                                                            dropped until the tag-0 markers are back.
 S3    high      After an APPLY from engine 0 to 1, updates for the old     Held in part: the change already ran the clear and        ``test=engine_change``: the review's case, and
-                block (0,0) lower the maximum of the new block (0,0),      flipped the epoch, but wrote the new clear value. It now  APPLY with CLEAR and an engine change.
-                and the clear wrote the new clear value over blocks        writes 0xFFFF, with the markers of S2, and one clear
-                whose depth buffer was never cleared.                      when CLEAR comes in the same command.
+                block (0,0) lower the maximum of the new block (0,0), and  flipped the epoch, but wrote the new clear value. It now  APPLY with CLEAR and an engine change.
+                the clear wrote the new clear value over blocks whose      writes 0xFFFF, with the markers of S2, and one clear, at  ``test=clear_alone``: the engine-change clear
+                depth buffer was never cleared.                            the command's clear value, when CLEAR comes in the same   at 0xFFFF, and APPLY with CLEAR and an engine
+                                                                           command.                                                  change.
 S4    medium    A quad across the viewport's last column is marked         Per-pixel viewport test already in the design. The box    ``test=viewport_edge``: the review's case, odd
                 covered outside the viewport; box clipping is read two     now only selects the root and its children and never      and even viewport edges, boxes shorter than
                 ways.                                                      clips coverage, in the interface and the model.           the coverage.
@@ -75,7 +78,9 @@ S5    medium    A later triangle's stamp overtakes an earlier one's at     Order
 S6    medium    Under continuous triangle traffic an APPLY never takes     The APPLY already held ``tri_ready`` low until it         ``test=apply_traffic``: APPLY with the triangle
                 effect, and register writes during it mix two              finished. Register writes during a command could still    port always valid, and a second VIEWPORT write
                 configurations.                                            reach it before the core took it; the register file now   right after the CONTROL write.
-                                                                           copies the registers at the CONTROL write.
+                                                                           copies the registers at the CONTROL write. Every command  ``test=clear_alone``: CLEAR alone at a new
+                                                                           uses that copy, a CLEAR without APPLY for its clear       clear value, with a register write during the
+                                                                           value.                                                    clear.
 ====  ========  =========================================================  ========================================================  ===============================================
 
 On the RTL before these changes, ``test=marker``, ``test=engine_change`` and
@@ -102,10 +107,10 @@ M1    high      A depth-unit reset left the counts waiting for markers     The c
                 that never come. Core reset A ends and A0 is transferred   return matches on port, tag and generation. Lost markers  depth unit reset with the engine's core, and
                 (count 1). The depth unit is reset with core reset B and   of an earlier generation are not waited for. Only both    with both resets asserted together.
                 loses A0. B0 leaves (count 2) and returns (count 1), so    resets together clear the generation, and the depth unit
-                the wait never ends, every update is dropped, MARKERS_OUT  is reset then.
-                stays set and the next CLEAR never flips. A cfg reset
-                that overlaps reset B for one cycle clears the counts
-                instead, and A0 then ends the wait early.
+                the wait never ends, every update is dropped, MARKERS_OUT  is reset then. The cfg reset reaches the generation
+                stays set and the next CLEAR never flips. A cfg reset      through a synchronizer of its own on core_clk, and
+                that overlaps reset B for one cycle clears the counts      cfg_rst_n is bounded to one core_clk period into its
+                instead, and A0 then ends the wait early.                  first stage.
 M2    high      A stray tag-0 return wrapped the count. Test (c) of the    With the generation, a return that does not match         Test (c) of the released bench's marker run,
                 released bench's marker run returns wrong tags, and at     changes nothing, as in release 1.1.                       run on the patched RTL.
                 its third clear the wrong tag is 0 while both counts are
@@ -122,10 +127,12 @@ M4    medium    The plan left the new flops off the scan chains.           The E
                                                                            reconnecting one scan input, bypasses any removed flop,   chains of each ECO netlist, and the sign-off
                                                                            writes a chain report and repairs hold in shift mode      slack check in shift mode.
                                                                            too.
-M5    medium    The reset edges were never tested. Stamp valids and        Directed runs put a marker transfer, and separately a     Those directed runs in the patched bench.
-                depth_ready fall one edge after the synchronized reset     marker return, at that edge and at the edges either
-                rises, so a marker can still be transferred, or a return   side.
-                taken, at that edge.
+M5    medium    The reset edges were never tested. Stamp valids and        Every ready and valid output is low from the edge at      Those directed runs in the patched bench.
+                depth_ready fell one edge after the synchronized reset     which its domain's synchronized reset asserts, and stamp  ``test=core_reset_edge`` and
+                rose, so a marker could still be transferred, or a return  data is zero with it, so no transfer follows that edge.   ``test=cfg_reset_edge``, with every port
+                taken, at that edge.                                       Directed runs put a marker transfer, and separately a     offered across the reset.
+                                                                           marker return, at that edge and at the edges either
+                                                                           side.
 M6    high      A flip marker of a clear before a core reset, returned     The reset generation, as for M1. The old marker's         The patched bench's directed run that returns a
                 after the first clear that follows the reset, matches      generation differs from the current one, so it matches    flip marker of a clear before a core reset
                 that clear's marker, since the tags restart at the reset.  no later flip marker unless it was held across 16 core    after the first clear that follows it.

@@ -8,11 +8,23 @@ These notes list what the surrounding units and the chip must provide.
 Clocks and resets
 -----------------
 
-* ``cfg_clk`` must be ``core_clk`` divided by two, with its rising edges on rising edges of
-  ``core_clk``. The register file and the core exchange signals without synchronizers, so
-  the two clock ports must arrive with the skew that the block's timing model assumes.
+* In functional mode ``cfg_clk`` must be ``core_clk`` divided by two, with its rising edges
+  on rising edges of ``core_clk``. The register file and the core exchange signals without
+  synchronizers, so the two clock ports must arrive with the skew that the block's timing
+  model assumes.
+* While ``scan_en`` is high, ``cfg_clk`` must pulse with every ``core_clk`` pulse, with the
+  divider bypassed. A chain that holds cfg_clk flops runs from its core_clk flops through a
+  lockup latch into them, and the shift constraints and the shift simulation run both clocks
+  at one period with aligned rising edges. These are chains 3 and 5 in the frozen, ECO and
+  1.1 GHz marker-ECO sets, chain 3 in the grade and the 1.2 GHz marker-ECO set, and chains
+  0, 3 and 5 in the compact set.
 * ``core_rst_n`` and ``cfg_rst_n`` are asynchronous. Each passes through a two-flop
-  synchronizer inside the block, and either can be pulsed alone.
+  synchronizer inside the block, and either can be pulsed alone. The setup of each port into
+  the first stage of its synchronizer is bounded to one period of that synchronizer's clock.
+  In the marker-ECO sets and the compact set ``cfg_rst_n`` also enters a second synchronizer
+  on ``core_clk``, so its bound there is one core_clk period (909 ps at 1.1 GHz, 833 ps at
+  1.2 GHz). Elsewhere it enters only its cfg_clk synchronizer and is bounded to one cfg_clk
+  period.
 * After a core reset the engine needs an APPLY before it takes triangles, and the
   register file keeps its values through that reset, so software only writes CONTROL.
 * The marker-ECO sets need a power-on reset, with both reset ports low together for at
@@ -29,14 +41,20 @@ Set-up unit
   offset and the tie rule are applied before the word reaches the engine.
 * The box must hold every covered pixel. The engine clamps it to the viewport but does
   not grow it, and never clips coverage to it: a scissor goes into the viewport.
-* Every engine sees every triangle. An engine drops a triangle with no owned block in its
-  box at the intake, so the broadcast costs one intake cycle per engine.
+* Every engine sees every triangle. An engine drops a triangle at the intake when none of
+  its root children that meet the clamped box holds an owned block (interface, "Triangle
+  word"), so the broadcast costs one intake cycle per engine. A level-5 root child counts
+  when it holds an owned block anywhere, inside the box or not.
 
 Depth unit
 ----------
 
 * Each update reports one 4x4 region with its farthest depth rounded up, in local block
   coordinates of this engine.
+* The updates of one region must reach the engine in the order in which the depth unit
+  formed them. The engine cannot tell an update's age, and wherever depth can grow, an
+  older, nearer update that arrives after a newer, farther one can complete a combine-cache
+  entry whose maximum is nearer than the depth in the block.
 * The update must carry the epoch bit of the stamps it was computed from. After a clear,
   updates of the old epoch are dropped, so a depth unit that does not copy the bit loses
   culling after every clear.

@@ -17,7 +17,7 @@ Ports
 port             direction  width  clock     use
 ===============  =========  =====  ========  ===========================================
 core_clk         in         1                core clock, 1.1 GHz
-cfg_clk          in         1                register clock, core_clk divided by two
+cfg_clk          in         1                register clock (see "Clocks")
 core_rst_n       in         1      async     core reset, active low
 cfg_rst_n        in         1      async     register file reset, active low
 tri_valid        in         1      core_clk  triangle offered
@@ -50,9 +50,15 @@ engine's ready outputs do not depend on the valid inputs in the same cycle.
 Clocks
 ------
 
-``cfg_clk`` is ``core_clk`` divided by two outside the block, with its rising edges on every
-other rising edge of ``core_clk``. The two clocks are synchronous, and signals between the
-register file and the core cross without synchronizers.
+In functional mode ``cfg_clk`` is ``core_clk`` divided by two outside the block, with its
+rising edges on every other rising edge of ``core_clk``. The two clocks are synchronous, and
+signals between the register file and the core cross without synchronizers.
+
+While ``scan_en`` is high, ``cfg_clk`` must pulse with every ``core_clk`` pulse, with the
+divider bypassed. A chain that holds cfg_clk flops runs from its core_clk flops through a
+lockup latch into them, and shift is timed and simulated with both clocks at one period and
+aligned rising edges. The chains concerned are named in the integration notes ("Clocks and
+resets").
 
 Triangle word
 -------------
@@ -108,9 +114,9 @@ value z at the pixel. Depth grows with distance.
 
 A triangle whose clamped box is empty (x0 > x1 or y0 > y1 after clamping to the viewport)
 is taken and dropped, and counted in DROP_COUNT. So is a triangle none of whose root
-children holds an owned block. A triangle that breaks the 32-bit rule is
-evaluated with wrapping arithmetic. Its stamps are then undefined in coverage, but each
-still lies in an owned block inside the viewport, appears at most once, and the engine
+children that meet the clamped box holds an owned block. A triangle that breaks the 32-bit
+rule is evaluated with wrapping arithmetic. Its stamps are then undefined in coverage, but
+each still lies in an owned block inside the viewport, appears at most once, and the engine
 keeps working on other triangles. A depth that breaks the window rule can wrap at a tile
 corner and cull covered quads; that is why set-up sends such a triangle flat.
 
@@ -195,9 +201,14 @@ returned marker must also carry the marker's generation ("Marker ECO revision").
 The local block (lbx, lby) of engine e is the target block (4*lbx + e[1:0], 2*lby + e[2]).
 An update with lbx > 59 or lby > 67 is taken and has no effect, and counts in
 UPDATE_COUNT if its epoch is current. ``depth_ready`` is low while the core is in reset and
-during the 256-cycle initialization after it. Otherwise the engine takes an update at most
-every other cycle: ``depth_ready`` is low in the cycle after each transfer, and also three
-cycles after it unless an update was taken two cycles after it.
+until the initialization after it has finished ("Resets"). Otherwise the engine takes an
+update at most every other cycle: ``depth_ready`` is low in the cycle after each transfer,
+and also three cycles after it unless an update was taken two cycles after it.
+
+The updates of one region must reach the engine in the order in which the depth unit formed
+them. The engine cannot tell an update's age. Wherever depth can grow, an older, nearer
+update that arrives after a newer, farther one can complete a combine-cache entry whose
+maximum is nearer than the depth in the block.
 
 Marker ECO revision
 -------------------
@@ -244,7 +255,7 @@ Each owned block B holds a 16-bit block maximum. For a verifier, the lower bound
 engine guarantees is defined per region r of B:
 
 * ``R(B, r)`` is the depth of the newest current-epoch update for (B, r) taken at least
-  10 core_clk cycles ago, or the clear value in force if there is none since the last clear;
+  10 core_clk cycles ago, or the value that the last clear wrote if there is none since;
   a current-epoch update here is one that UPDATE_COUNT counted, not one that was dropped;
 * ``Rlow(B, r, t)`` is the smallest of ``R(B, r)`` and the depths of the current-epoch updates
   for (B, r) taken in the last 10 cycles;
@@ -257,8 +268,8 @@ takes the smallest ``Flow`` over that window, or over the whole run when updates
 nearer, has a sound must-send rule.
 
 After a core reset and after every clear, every block maximum equals the value that the
-clear wrote: 0xFFFF after a core reset and after the clear of an engine change, the clear
-value in force after a CLEAR. The engine also lowers a block maximum to the largest depth
+clear wrote: 0xFFFF after a core reset and after the clear of an engine change, and
+CLEAR_VALUE after a CLEAR. The engine also lowers a block maximum to the largest depth
 reported for that block once all 16 regions have reported since the block entered the
 combine cache, so a block that is fully written nearer culls later triangles behind it.
 Two further promises hold when a triangle's walk is the only traffic, with no other
@@ -278,25 +289,29 @@ Beyond these, how much the engine culls is not specified.
 Register map
 ------------
 
-All registers are 32 bits. Addresses not listed read zero and ignore writes. Every response
-is OKAY. ``axi_awprot`` and ``axi_arprot`` are ignored. Write strobes select the bytes written
-to read-write registers.
+All registers are 32 bits. Address bits 1:0 are ignored. Addresses not listed read zero and
+ignore writes, and bits outside the listed fields read zero. Every response is OKAY.
+``axi_awprot`` and ``axi_arprot`` are ignored. Write strobes select the bytes written to
+read-write registers.
 
 =======  ============  ====  ==============  ==================================================
 offset   name          type  reset           fields
 =======  ============  ====  ==============  ==================================================
 0x000    ID            RO    0x52415354      identification value
-0x004    CONTROL       WO    0               bit 0 APPLY, bit 1 CLEAR
+0x004    CONTROL       WO    0               bit 0 APPLY, bit 1 CLEAR, bits 31:2 ignored;
+                                               reads zero
 0x008    STATUS        RO                    see below
 0x00C    ENGINE        RW    0               [2:0] engine index
 0x010    VIEWPORT_X    RW    0x0EFF0000      [11:0] vx0, [27:16] vx1
 0x014    VIEWPORT_Y    RW    0x086F0000      [11:0] vy0, [27:16] vy1
-0x018    CLEAR_VALUE   RW    0x0000FFFF      [15:0] depth written by a clear
+0x018    CLEAR_VALUE   RW    0x0000FFFF      [15:0] depth written by a command with CLEAR,
+                                               taken from that command's copy
 0x020    TRI_COUNT     RO    0               triangles taken
 0x024    DROP_COUNT    RO    0               triangles dropped at the intake
 0x028    EVAL_COUNT    RO    0               tile evaluations, both evaluators
-0x02C    STAMP_COUNT   RO    0               stamps sent, both ports
-0x030    CULL_COUNT    RO    0               quadrants and quads rejected by the depth test
+0x02C    STAMP_COUNT   RO    0               stamps transferred on both ports, markers excluded
+0x030    CULL_COUNT    RO    0               quadrants that pass every other test and fail the
+                                               depth test, and quads with coverage that fail it
 0x034    UPDATE_COUNT  RO    0               current-epoch depth updates taken
 0x038    STALE_COUNT   RO    0               depth updates dropped for an old epoch, a clear or the
                                                marker wait after a core reset
@@ -311,23 +326,30 @@ bit   name            meaning
 1     CONFIGURED      an APPLY has completed since the last core reset
 2     IDLE            no triangle in the intake, the queues or the evaluators, and no
                       stamp or marker waiting in a stamp queue or on a stamp port
-3     CLEAR_BUSY      a CLEAR command (its drain included) or the initialization
-                      after a core reset is running
+3     CLEAR_BUSY      a clear (its drain included) or the initialization after a
+                      core reset is running. With APPLY, in both bits or through an
+                      engine change, it is set from the end of the APPLY part
 4     EPOCH           current clear epoch
 5     CORE_RESET      the core is in reset
 6     UPDATE_READY    the initialization after the last core reset has finished
-7     MARKERS_OUT     a marker has been sent and not yet returned on at least one port
+7     MARKERS_OUT     set one core_clk edge after the epoch flips or the
+                      initialization starts, until both markers have returned
 ====  ==============  =============================================================
 
-STATUS bits 1 to 7 come from core registers and, like the counters, show the state at a
-core_clk edge two or more cycles before the cfg_clk edge that accepts the read. A triangle
-taken in the last two cycles before that edge may not yet have cleared IDLE.
+The register file reads STATUS bits 1 to 7 straight from the core's registers, so a read
+shows the state after the core_clk edge just before the cfg_clk edge that accepts it, and is
+at most one core_clk cycle old. A read accepted one edge after the synchronized core reset
+asserts already shows CORE_RESET. IDLE is registered once more in the core, so a triangle
+taken at the accepting edge or the edge before it may not yet have cleared IDLE.
 
 The counters are 32 bits, wrap, and are cleared only by a core reset. An evaluation is one
 child tile evaluated by an evaluator, quads included. A read returns the value that the
 counter held just before the cfg_clk edge that accepts the read address. Every counter
 counts from registered events, so the value includes every event at a core_clk edge two or
-more cycles before the accepting edge, and no later one.
+more cycles before the accepting edge, and no later one. UPDATE_COUNT and STALE_COUNT judge
+an update in the combine cache's take stage and register the event again in the core
+control, so they include the updates taken three or more cycles before the accepting edge,
+and no later one.
 
 One write and one read are handled at a time. AW and W are taken independently, in either
 order or together, and the B response follows once both are in. ``axi_awready`` and
@@ -344,10 +366,12 @@ CONTROL write, and the command uses only that copy; the core keeps its own confi
 and uses only that. Writes to the four registers after the CONTROL write, while the command
 runs, change the registers for a later command and never reach the running one.
 
-* **APPLY** stops triangle intake, waits until no triangle is in flight, and loads the copy.
-  Since ``tri_ready`` is low meanwhile, the APPLY finishes however busy the triangle port
-  is. An APPLY that changes the engine index then runs a clear that writes 0xFFFF, not the
-  clear value, since every block address then names another block whose depth is unknown.
+* **APPLY** stops triangle intake, waits until no triangle is in flight and both stamp
+  queues and ports are empty, markers included (the tag-0 markers after a core reset, for
+  example), and loads the copy. Since ``tri_ready`` is low meanwhile, the APPLY finishes
+  however busy the triangle port is, once the stamp ports have taken their words. An APPLY
+  that changes the engine index then runs a clear that writes 0xFFFF, not the clear value,
+  since every block address then names another block whose depth is unknown.
 * **CLEAR** stops triangle intake and keeps taking and folding depth updates. Once no
   triangle is in flight, both stamp queues and ports are empty and no marker is
   outstanding, it flips the epoch, sends a marker on each stamp port, writes the clear
@@ -359,35 +383,39 @@ runs, change the registers for a later command and never reach the running one.
 * Both bits together run APPLY and then CLEAR. If the APPLY changes the engine index, one
   clear runs and writes the clear value.
 
-A CONTROL write starts a command only when ``wstrb[0]`` is set. A write to CONTROL while
-COMMAND_BUSY is set is ignored. COMMAND_BUSY rises at the edge that takes the write and
-falls after the command has finished in the core. In a configured engine whose intake is
-empty, it falls no earlier than ``tri_ready`` rises at the end of the command: a STATUS
-read accepted at a cfg_clk edge just before which ``tri_ready`` is still low from the
-command shows COMMAND_BUSY. This also holds when a cfg reset came during the command, so
-that only the core still knows of it. ``tri_ready`` is low from the second
-core_clk edge after the CONTROL write is accepted until the command has finished. A
-triangle taken before that is processed under the old configuration. A CLEAR waits as long
-as the depth unit holds a marker back.
+A CONTROL write starts a command only when ``wstrb[0]`` is set and bit 0 or bit 1 is set,
+so a write with neither bit set starts nothing. A write to CONTROL while COMMAND_BUSY is
+set is ignored. COMMAND_BUSY rises at the edge that takes the write and falls after the
+command has finished in the core. In a configured engine whose intake is empty, it falls no
+earlier than ``tri_ready`` rises at the end of the command: a STATUS read accepted at a
+cfg_clk edge just before which ``tri_ready`` is still low from the command shows
+COMMAND_BUSY. This also holds when a cfg reset came during the command, so that only the
+core still knows of it. ``tri_ready`` is low from the second core_clk edge after the
+CONTROL write is accepted until the command has finished. A triangle taken before that is
+processed under the old configuration. A CLEAR waits as long as the depth unit holds a
+marker back.
 
 Resets
 ------
 
 Each reset port passes through a two-flop synchronizer, so a reset takes effect at the
 second rising edge of its clock after the port falls and ends at the second edge after it
-rises. Outputs reach their reset values one edge later.
+rises. Every ready and valid output of the domain (``tri_ready``, ``depth_ready`` and the
+stamp valids on core_clk, the AXI readies, ``axi_bvalid`` and ``axi_rvalid`` on cfg_clk) is
+low from the edge at which its reset takes effect until the reset ends, and stamp data is
+zero with its valid. A transfer can still complete at that edge, and none completes after
+it. The registers themselves are reset one edge later.
 
 **core_rst_n alone.** The core drops every triangle, queue entry and stamp in flight, sets
 its configuration copy to the reset values of the registers (engine 0, full viewport,
-clear value 0xFFFF) and clears the epoch and the counters. ``tri_ready``, ``depth_ready`` and
-both stamp valids are low during the reset. When it ends, the core sends a marker with tag
-0 on each stamp port, writes 0xFFFF into every block maximum and empties the combine cache,
-which takes 256 cycles, and then raises ``depth_ready``. Until both markers have returned,
-every update taken is dropped and counted in STALE_COUNT, since the depth unit may still
-hold updates formed before the reset under either epoch. ``tri_ready`` stays low until an APPLY completes. The register file keeps its
-values and keeps answering. Counters read zero and STATUS shows CORE_RESET during the reset.
-A command that is pending in the register file when the core reset ends runs after the
-initialization. A command that was running in the core is lost and COMMAND_BUSY falls.
+clear value 0xFFFF) and clears the epoch and the counters. When it ends, the core sends a
+marker with tag 0 on each stamp port, writes 0xFFFF into every block maximum and empties the
+combine cache. ``depth_ready`` is high from the 260th core_clk edge after the edge at which
+the reset ends, so the first update can be taken at the 261st. Until both markers have
+returned, every update taken is dropped and counted in STALE_COUNT, since the depth unit may
+still hold updates formed before the reset under either epoch. ``tri_ready`` stays low until
+an APPLY completes. The register file keeps its values and keeps answering. STATUS shows
+CORE_RESET during the reset, and counters read zero from one edge later.
 
 In release 1.1's databases any returned tag-0 marker on the right port ends this wait. A
 tag-0 marker that the depth unit still holds when a second core reset ends is taken for
@@ -397,6 +425,11 @@ likewise ends the wait for that clear's markers early, since the tags restart at
 reset. In the marker-ECO databases a core reset alone keeps the reset generation, which
 rises by one when the initialization starts, and only the tag-0 markers of the new
 generation end the wait.
+
+The core takes a command at the first core_clk edge after the CONTROL write is accepted, once
+it is out of reset and initialized. A core reset that takes effect at or after that edge,
+before the command has finished, loses the command, and COMMAND_BUSY falls. When the reset
+takes effect before that edge, the command runs after the initialization.
 
 **cfg_rst_n alone.** The register file returns to its reset values and the AXI ready and
 valid outputs are low during the reset. The core keeps working on its own copy of the
@@ -444,18 +477,18 @@ a clear against triangles                              intake stops; triangles i
 an AXI read of a counter as it counts                  value just before the accepting cfg_clk edge
 an AXI read and write of one register at one edge      the read returns the old value
 stamps of different triangles                          order free, see above
-core reset against AXI traffic                         AXI continues; counters read zero during the reset
+core reset against AXI traffic                         AXI continues; counters read zero (see "Resets")
 cfg reset against triangle and update traffic          traffic continues under the core's copy
 =====================================================  ==================================================
 
 Throughput
 ----------
 
-The intake takes up to one triangle per cycle. It sends each triangle to the evaluator
-with fewer roots queued, evaluator 0 on a tie, so a steady stream keeps both stamp ports
-busy. Each evaluator makes up to one tile evaluation per cycle, and each stamp port sends
-up to one stamp per cycle. A walk of one triangle stays on one evaluator, so two
-evaluations per cycle need triangles for both. The measured sustained rate is given in the
+The intake takes up to one triangle per cycle. It chooses the evaluator as the triangle
+enters its last stage, the one with fewer roots queued then (evaluator 0 on a tie), so a
+steady stream keeps both stamp ports busy. Each evaluator makes up to one tile evaluation
+per cycle, and each stamp port sends up to one stamp per cycle. A walk of one triangle stays
+on one evaluator, so two evaluations per cycle need triangles for both. The measured sustained rate is given in the
 README with the run that made it.
 
 Each evaluator queues up to eight stamps and markers for its port. A quad is evaluated
@@ -465,8 +498,10 @@ port held not-ready never loses a stamp. Tiles above quad level do not wait for 
 * with its port held, an evaluator walks on until it reaches a 4x4-pixel tile whose quads
   find the queue full, and stops there;
 * EVAL_COUNT counts the evaluations made up to that point;
-* a stopped evaluator holds its walks, and the intake stops soon after, once that
-  evaluator's root queue is full.
+* a stopped evaluator holds its walks and its root queue fills, and the intake sends later
+  triangles to the other evaluator while that one has fewer roots queued;
+* a triangle chosen for a full root queue, which happens once both are full, holds the
+  intake until that queue has room, even if the other queue drains meanwhile.
 
 For example, once the queue of a held port holds eight stamps, take a triangle whose box
 spans 5 to 8 pixels and lies inside one owned 8x8 tile aligned to 8 pixels. If that

@@ -50,9 +50,9 @@ holds an owned block. A triangle with an empty mask is dropped.
 The root corner values are ``c + a*ox + b*oy`` for the three edges and depth, formed by
 pipelined 32x12 multipliers. The slopes go to the triangle store at the index taken from
 its free list. The root entry (level L+1, origin, mask, corners, triangle ID, store index)
-goes to the root queue of the evaluator with fewer roots queued, evaluator 0 on a tie.
-The intake takes one triangle per cycle while the store has a free index and the chosen
-root queue has room.
+goes to the root queue of the evaluator with fewer roots queued when the entry is formed,
+evaluator 0 on a tie, and holds the intake until that queue has room. The intake takes one
+triangle per cycle while the store has a free index and either root queue has room.
 
 Evaluation
 ----------
@@ -171,9 +171,11 @@ weight of at least one.
 
 A root is started only when a slot is free and the sum of the weights of all walks in the
 evaluator plus the new root's weight ``m * mw(L)`` is at most 56. The stack therefore never
-overflows. The evaluator never waits on the stack, so it cannot deadlock on it: every cycle
-it either evaluates a child of the current entry, takes the top of the stack or a landing
-result, or starts a root.
+overflows. Simulation checks this with four assertions, armed after the first synchronized
+core reset: ``stack_overflow``, ``stack_underflow`` and ``pop_while_held`` in the tile
+queue, and ``weight_limit`` (weight sum at most 56) in the evaluator. The evaluator never
+waits on the stack, so it cannot deadlock on it: every cycle it either evaluates a child of
+the current entry, takes the top of the stack or a landing result, or starts a root.
 
 This bound is tight for small walks but large for big ones (``mw(7) = 128``). Walks with a
 root level L >= 6 are therefore run depth-first. An entry of such a walk is taken from the
@@ -248,8 +250,11 @@ The core control holds the configuration copy, the epoch, the marker state and t
 counters, runs the command handshake with the register file and the initialization after a
 core reset, and decides when the engine is drained. The register file copies ENGINE,
 VIEWPORT_X, VIEWPORT_Y and CLEAR_VALUE into a command copy at the edge that accepts a
-CONTROL write that starts a command, and the core loads its configuration from that copy,
-so later register writes cannot mix into a running command.
+CONTROL write that starts a command, so later register writes cannot mix into a running
+command. An APPLY loads the core's configuration from that copy. A command with CLEAR writes
+the copy's CLEAR_VALUE, and without APPLY it takes only that value from the copy. A clear
+owed to an engine change writes 0xFFFF; with CLEAR in the same command it is the one clear
+and writes the copy's value.
 
 Markers. The core keeps one outstanding flag per stamp port and the tag it waits for. At an
 epoch flip, and when the initialization after a core reset starts, it writes a marker word
@@ -260,12 +265,12 @@ flip of a CLEAR waits until both flags are down. After a core reset the core als
 every update until both tag-0 markers have returned. An epoch-flip marker takes the
 next tag of 1, 2, 3, so a marker of an earlier clear that outlived a reset never matches
 the tag-0 pair. In the two marker-ECO databases a return must also carry the current
-reset generation ("Marker ECO"). A clear owed to an engine change writes 0xFFFF instead
-of the clear value; with CLEAR in the same command it is the one clear and writes the
-clear value. It shows a running command to the register file as
-well, so that COMMAND_BUSY stays set after a cfg reset until a command the core had already
-taken has finished, and a new command cannot be acknowledged by the old one. The register file raises a request level with the
-command bits, the core takes the command when it sees the request without its own
+reset generation ("Marker ECO").
+
+Handshake. The core shows a running command to the register file, so that COMMAND_BUSY
+stays set after a cfg reset until a command the core had already taken has finished, and a
+new command cannot be acknowledged by the old one. The register file raises a request level
+with the command bits, the core takes the command when it sees the request without its own
 acknowledge, raises the acknowledge when the command is done, and drops it once the request
 has fallen. A reset on either side drops its own level, so neither reset can start a
 command on the other side.
