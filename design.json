@@ -61,7 +61,7 @@
       "+test=workload",
       "+test=peak",
       "+test=ownership,viewport_edge",
-      "+test=clear,marker,engine_change,clear_alone",
+      "+test=clear,marker,engine_change,clear_alone,reset_clear_value",
       "+test=resets,command_end,core_reset_edge,cfg_reset_edge",
       "+test=backpressure,order_idle,stamp_hold",
       "+test=word_hazard,culling",

@@ -3247,6 +3247,36 @@ package orache_bench_pkg;
       check_counters("clear alone, engine changes", 1);
     endtask
 
+    // TEST: RESET CLEAR VALUE
+    // The command copy of CLEAR_VALUE outlives a core reset, but the initialization clear after
+    // the reset must still write 0xFFFF, so an APPLY without a clear finds every block maximum far.
+    task test_reset_clear_value();
+      logic [31:0] data;
+
+      // Clear at 0x1000 from the copy of APPLY and CLEAR
+      write_register(REG_CLEAR_VALUE, 32'h1000);
+      command(1'b1, 1'b1);
+      core_cycles(20);
+      model.exact_max[block_key(5, 5)] = 16'h1000;
+      lone_walk(flat_block_triangle(0, 5, 5, 16'h2000), 0, "reset clear value, behind the clear at 0x1000");
+      model.exact_max.delete();
+
+      // Core reset alone, the register file keeps 0x1000
+      pulse_core_reset(16);
+      wait_status(UPDATE_READY, 1'b1, 2000, "reset clear value, initialization");
+      wait_updates_taken(2000);
+      read_status(data);
+      if (data[CONFIGURED] !== 1'b0 || data[COMMAND_BUSY] !== 1'b0)
+        fail($sformatf("reset clear value: STATUS 0x%08h after the core reset", data));
+      expect_register(REG_CLEAR_VALUE, 32'h1000, "reset clear value, CLEAR_VALUE after the core reset");
+
+      // APPLY at the same engine runs no clear
+      command(1'b1, 1'b0);
+      core_cycles(20);
+      block_in_front(0, 5, 5, 16'h2000, "reset clear value, APPLY after the core reset");
+      check_counters("reset clear value", 1);
+    endtask
+
     // TEST: CORE RESET EDGE
     // core_rst_n falls while triangles, updates and stamps are offered without a gap. From the
     // third edge after the fall no port may transfer, and stamp data reads zero.
@@ -3833,6 +3863,7 @@ package orache_bench_pkg;
           "large_slots":  test_large_slots();
           "stamp_hold":   test_stamp_hold();
           "command_end":  test_command_end();
+          "reset_clear_value": test_reset_clear_value();
           "clear_alone":  test_clear_alone();
           "core_reset_edge": test_core_reset_edge();
           "cfg_reset_edge": test_cfg_reset_edge();

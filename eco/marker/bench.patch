@@ -644,7 +644,7 @@ diff -ruN a/tb/orache_bench_pkg.sv b/tb/orache_bench_pkg.sv
      // TEST: VIEWPORT EDGES AND SHORT BOXES
      function bit [447:0] edge_triangle();
        int         side;
-@@ -3283,7 +3661,6 @@
+@@ -3313,7 +3691,6 @@
          core_fall_cycle   = vif.core_cycle - 1;
          apply_since_reset = 0;
          model.core_reset(core_fall_cycle);
@@ -652,7 +652,7 @@ diff -ruN a/tb/orache_bench_pkg.sv b/tb/orache_bench_pkg.sv
          repeat (2) step_core();
          ready_at_sync = '{vif.tri_ready, vif.depth_ready, vif.stamp0_valid, vif.stamp1_valid};
          repeat (range(8, 20)) step_core();
-@@ -3550,6 +3927,11 @@
+@@ -3580,6 +3957,11 @@
            next_depth_data  = '0;
          end
        end
@@ -664,7 +664,7 @@ diff -ruN a/tb/orache_bench_pkg.sv b/tb/orache_bench_pkg.sv
  
        // Stamp ports
        valid[0] = vif.stamp0_valid;
-@@ -3714,6 +4096,7 @@
+@@ -3744,6 +4126,7 @@
        depth_hold        = 0;
        depth_pinned      = 0;
        returns_withheld  = 0;
@@ -672,7 +672,7 @@ diff -ruN a/tb/orache_bench_pkg.sv b/tb/orache_bench_pkg.sv
        last_status_cycle = 0;
        watch_tri_valid   = 0;
        feeding           = 0;
-@@ -3791,8 +4174,11 @@
+@@ -3821,8 +4204,11 @@
      task run();
        string parts[$];
        int    start;
@@ -684,7 +684,7 @@ diff -ruN a/tb/orache_bench_pkg.sv b/tb/orache_bench_pkg.sv
        random_state = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h0000_0100_0000_01b3);
        for (int k = 0; k < test_name.len(); k++) random_state = (random_state ^ longint'(test_name[k])) * 64'h0000_0100_0000_01b3;
        if (random_state == 0) random_state = 1;
-@@ -3836,6 +4222,13 @@
+@@ -3867,6 +4253,13 @@
            "clear_alone":  test_clear_alone();
            "core_reset_edge": test_core_reset_edge();
            "cfg_reset_edge": test_cfg_reset_edge();
