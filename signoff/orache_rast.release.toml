@@ -1,13 +1,7 @@
 # 1.1 GHZ LEVEL
-# What the configurations at 0.909 / 1.818 ns share: the shift-mode constraints and the
-# shift-mode budgets of the functional ports at release 1.0's functional figures. The
-# functional constraints follow the RTL and sit in each configuration.
-
-# MODES
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/orache_rast_shift.sdc"]
+# What the configurations at 0.909 / 1.818 ns share: the shift-mode budgets of the
+# functional ports at release 1.0's functional figures. The modes sit in each configuration,
+# since the functional constraints follow the RTL and the functional mode must come first.
 
 # SHIFT-MODE PORT BUDGETS
 # Functional ports keep their functional budgets while the chains shift, since they still

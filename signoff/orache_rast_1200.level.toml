@@ -1,13 +1,7 @@
 # 1.2 GHZ LEVEL
-# What the configurations at 0.833 / 1.666 ns share: the shift-mode constraints and the
-# shift-mode budgets of the functional ports at the grade's functional figures. The
-# functional constraints follow the RTL and sit in each configuration.
-
-# MODES
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/orache_rast_1200_shift.sdc"]
+# What the configurations at 0.833 / 1.666 ns share: the shift-mode budgets of the
+# functional ports at the grade's functional figures. The modes sit in each configuration,
+# since the functional constraints follow the RTL and the functional mode must come first.
 
 # SHIFT-MODE PORT BUDGETS
 # Functional ports keep the grade's functional budgets while the chains shift, since they

@@ -22,11 +22,16 @@ start = "build/flow/final/orache_rast.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade is built again from the released RTL at 0.833 ns, so only the slot that the top gives it is held"
 
-# FUNCTIONAL MODE
+# MODES
+# The functional mode comes first: sign-off takes the first mode for power and IR drop.
 
 [[mode]]
 name = "func"
 sdc = ["constraints/orache_rast_1200_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/orache_rast_1200_shift.sdc"]
 
 # SCAN
 

@@ -12,11 +12,16 @@ synth = "build/marker_1200/flow/synth/orache_rast.v"
 def = "build/marker_1200/eco/final/orache_rast.def"
 gds = "build/marker_1200/eco/final/orache_rast.gds"
 
-# FUNCTIONAL MODE
+# MODES
+# The functional mode comes first: sign-off takes the first mode for power and IR drop.
 
 [[mode]]
 name = "func"
 sdc = ["constraints/orache_rast_1200_marker_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/orache_rast_1200_shift.sdc"]
 
 # SCAN
 

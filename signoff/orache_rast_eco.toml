@@ -12,11 +12,16 @@ synth = "build/flow/final/orache_rast.v"
 def = "$layout/orache_rast.def"
 gds = "$layout/orache_rast.gds"
 
-# FUNCTIONAL MODE
+# MODES
+# The functional mode comes first: sign-off takes the first mode for power and IR drop.
 
 [[mode]]
 name = "func"
 sdc = ["constraints/orache_rast_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/orache_rast_shift.sdc"]
 
 # SCAN
 # The frozen routed netlist, which equivalence takes as its reference, already holds the

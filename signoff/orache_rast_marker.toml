@@ -12,11 +12,16 @@ synth = "build/marker/flow/synth/orache_rast.v"
 def = "build/marker/eco/final/orache_rast.def"
 gds = "build/marker/eco/final/orache_rast.gds"
 
-# FUNCTIONAL MODE
+# MODES
+# The functional mode comes first: sign-off takes the first mode for power and IR drop.
 
 [[mode]]
 name = "func"
 sdc = ["constraints/orache_rast_marker_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/orache_rast_shift.sdc"]
 
 # SCAN
 
