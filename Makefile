@@ -449,7 +449,8 @@ marker-bench: kit marker-src
 # one after another. Then the sign-offs of the ECO, the grade, the two marker ECOs and the
 # derivative, one at a time, each with the project's own checks beside it, and the frozen
 # layout's own checks beside the ECO's sign-off. Two sign-offs with their own checks ran
-# the machine's 47 GB out, so no two run at once. Every part runs even if one before it
+# the machine's 47 GB out, so no two run at once. The six databases must come out byte for
+# byte as run L1 built them (runs/release_1_4.md5). Every part runs even if one before it
 # fails, and any failure fails the target. SIGNOFF_FLAGS=--record writes each run's
 # figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -459,6 +460,7 @@ signoff: final
 	  && $(MAKE) $(COMPACT_SET_GDS); } > build/eco_flows.log 2>&1 & flows=$$!; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	wait $$flows || { status=1; tail -20 build/eco_flows.log; }; \
+	md5sum -c runs/release_1_4.md5 || status=1; \
 	$(MAKE) checks > build/checks.log 2>&1 & checks=$$!; \
 	$(MAKE) signoff-eco || status=1; \
 	wait $$checks || status=1; \
