@@ -66,7 +66,7 @@ Depth unit
   unit that drops markers stops the next clear and every culling update after a reset.
 * The engine keeps taking updates while a clear waits for the engine to drain. A depth unit
   that stops taking stamps until its updates are taken cannot deadlock the clear.
-* Release 1.1's three sets (frozen, ECO and grade) match a returned marker on port and
+* The frozen, ECO and grade sets match a returned marker on port and
   tag alone. A marker of tag 0 that the depth unit still holds when a second core reset
   of the engine ends cannot be told from the new one, and would end the update wait
   early. A flip marker of a clear before a core reset, returned after the first clear
@@ -135,9 +135,9 @@ The two marker-ECO sets are release 1.0's ECO database and the grade, each revis
 marker ECO (specification, "Marker ECO"). Each netlist is its base's routed netlist with
 the change's cells added in free sites and the changed nets reconnected and routed again,
 and no released cell moves. No port changes, so each marker-ECO set has the die, ports,
-pins and pin order of its base and takes the same slot. Of release 1.2's five sets, only
-these two carry the fix. Release 1.1's three sets do not, and a top that takes one of them
-keeps release 1.1's rule ("Depth unit"). A top in the installed kit has only the frozen
+pins and pin order of its base and takes the same slot. Of the five sets in the frozen
+die, only these two carry the fix. The frozen, ECO and grade sets do not, and a top that
+takes one of them keeps their rule ("Depth unit"). A top in the installed kit has only the frozen
 set.
 
 A depth unit that leaves returned-marker bits 41:38 zero matches no marker of the
@@ -157,25 +157,29 @@ of those sets ("Clocks and resets") applies as well.
 What the top must take from the views:
 
 ===========================  ======================  ======================  ======================  =============
-figure (slow corner)         frozen (K4)             ECO (K4E)               1.2 GHz grade (K7G)     limit
+figure (slow corner)         frozen (L1)             ECO (L1E)               1.2 GHz grade (L1G)     limit
 ===========================  ======================  ======================  ======================  =============
-core_clk insertion delay     232.4 ps                239.2 ps                237.9 ps                350 ps
-cfg_clk insertion delay      232.7 ps                238.6 ps                251.2 ps                420 ps
-core_clk skew                38.0 ps                 36.9 ps                 34.3 ps                 80 ps
-static IR drop, own share    1.45% VDD, 1.43% VSS    1.49% VDD, 1.48% VSS    1.76% VDD, 1.37% VSS    3% per rail
+core_clk latest sink         262.8 ps                272.3 ps                269.5 ps                350 ps
+core_clk mean arrival        233.5 ps                240.6 ps                241.1 ps
+cfg_clk latest sink          238.0 ps                242.7 ps                253.5 ps                420 ps
+cfg_clk mean arrival         236.7 ps                241.3 ps                252.5 ps
+core_clk skew                38.5 ps                 41.4 ps                 39.3 ps                 80 ps
+static IR drop, own share    1.71% VDD, 1.27% VSS    1.71% VDD, 1.28% VSS    2.19% VDD, 1.59% VSS    3% per rail
 ===========================  ======================  ======================  ======================  =============
 
-The table does not hold the marker-ECO sets. Their sign-off figures are in
-``runs/marker_eco.rst``, and their model checks passed with every port within 0.76 ps
-(1.1 GHz) and 0.61 ps (1.2 GHz) of the block (runs H8 and H10). The compact set's figures
-at the slow corner (run D1S, ``runs/compact.rst``) are 237.6 ps of insertion delay on
-core_clk and 242.6 ps on cfg_clk, 30.3 ps of core_clk skew and 2.20% VDD and 1.87% VSS of
-static IR drop. The smaller die carries the same grid and power over less area, so its
-drop is the highest of the six sets. Its model check passed with every port within
-0.71 ps of the block.
+The table does not hold the marker-ECO sets. At the slow corner the 1.1 GHz set's latest
+sinks arrive at 271.8 ps (core_clk) and 242.4 ps (cfg_clk), the 1.2 GHz set's at 272.0 ps
+and 251.5 ps (runs L1M and L1N, ``runs/release.rst``). The 1.2 GHz set's model check
+passed with every port within 0.69 ps of the block. The 1.1 GHz set's, like the frozen
+and ECO sets', is 4.5 ps pessimistic at ``stamp0_ready`` hold, over the check's 2 ps
+tolerance (run H12, ``runs/release.rst``, "Known weaknesses in detail"). The compact
+set's figures at the slow corner (run L1D, ``runs/compact.rst``) are 265.3 ps at the
+latest core_clk sink (mean 238.6 ps) and 242.0 ps at the latest cfg_clk sink (mean
+240.4 ps), 36.3 ps of core_clk skew and 1.77% VDD and 1.78% VSS of static IR drop. Its
+model check passed with every port within 1.04 ps of the block.
 
-* The two clock ports must arrive together, and the top balances each against the
-  insertion delay above. The ECO figures come from the ECO's own extraction with the
+* The two clock ports must arrive together, and the top balances each against the mean
+  arrival above, from which the port budgets count. The ECO figures come from the ECO's own extraction with the
   updated rules.
 * Release 1.0 was closed with these external delays on its ports, as maximum input and
   output delay counted from the registers' mean clock arrival: triangle ports 364 ps,
@@ -205,11 +209,11 @@ Note the following on every set:
   pessimistic by the difference, and the fast Liberty model carries that corner's
   figures.
 * The boundary's hold margin at FF is the sign-off's, which counts each port budget from
-  the register nearest the registers' mean arrival with the extraction read. For the
-  grade that is +8.7 ps on ``tri_data[257]``, counted from an early FF arrival of
-  130.1 ps (``runs/speed_grade.rst``, run B1). A top that times the plain SDC at FF sees
-  the slow corner's latency in the budget instead, +94.7 ps on the same end, and must
-  take the sign-off's figure.
+  the register nearest the registers' mean arrival with the extraction read. For release
+  1.3's grade that was +8.7 ps on ``tri_data[257]``, counted from an early FF arrival of
+  130.1 ps (``runs/speed_grade.rst``, run B1), and the sign-off's worst hold of L1G is
+  +5.9 ps. A top that times the plain SDC at FF sees the slow corner's latency in the
+  budget instead, and must take the sign-off's figure.
 * Each SDC file is read back on the routed database in a session of its own and gives no
   warning. Its worst setup and hold slack at the slow corner match those of the project's
   constraints within a picosecond, and every input keeps its slack.
@@ -279,6 +283,15 @@ The five sets of release 1.2 came out byte for byte as H10 wrote them, the GDS f
 aside, whose library and structure dates differ and nothing else. The compact set's model
 check passed with its largest difference -0.71 ps (``scan_out[5]``, setup at the typical
 corner), and both of its plain SDC files read back clean.
+
+Run H12 wrote the six sets of release 1.4 on the build of the clean-checkout run K12. All
+12 SDC files read back clean. The grade's, the 1.2 GHz marker set's and the compact set's
+model checks pass, with largest differences of -0.70, -0.69 and -1.04 ps. The frozen, ECO
+and 1.1 GHz marker sets, which share the frozen placement, fail at ``stamp0_ready`` hold in
+both modes: the model is pessimistic by 4.49 ps at the slow corner, 2.93 ps at typical and
+2.28 ps at fast. The model's hold constraint there is 139.19 ps at zero slews, while the
+block's worst path from that port gives 134.70 ps. A top that times these models sees that
+much less hold slack at ``stamp0_ready`` than the block has.
 
 The models' clock-to-output arcs carry no derate. Without the SDC's 5% late and early
 derates on the model cell, the outputs of the frozen set come out 19 to 32 ps optimistic

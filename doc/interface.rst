@@ -5,9 +5,9 @@ This note specifies what is seen at the ports and registers of ``orache_rast``, 
 rasterizer of one raster engine. It is written so that a testbench can be built from it
 alone. Internal structure is in the specification (``doc/specification.rst``).
 
-The note holds for release 1.1's three databases (the frozen database, the ECO database
-and the 1.2 GHz grade) and for the two databases of the marker ECO, which revises the
-engine at the depth-update interface. Where the marker-ECO databases behave differently,
+The note holds for the three databases without the marker ECO (the frozen database, the
+ECO database and the 1.2 GHz grade) and for the two databases of the marker ECO, which
+revises the engine at the depth-update interface. Where the marker-ECO databases behave differently,
 the note says so, and "Marker ECO revision" gives their word fields and matching rule.
 
 Ports
@@ -193,9 +193,9 @@ bits     field    meaning
 A word with bit 34 set returns a marker. It names the port and tag of the marker, and in
 the marker-ECO databases its generation in bits 41:38. Nothing else of it is read. It is
 taken at the same pace as an update, changes no block maximum and is counted in neither
-UPDATE_COUNT nor STALE_COUNT. The engine keeps at most
-one marker per port outstanding. In release 1.1's databases a returned marker whose port
-and tag do not match an outstanding one is ignored. In the marker-ECO databases the
+UPDATE_COUNT nor STALE_COUNT. The engine keeps at most one marker per port outstanding.
+In the frozen, ECO and grade databases a returned marker whose port and tag do not match
+an outstanding one is ignored. In the marker-ECO databases the
 returned marker must also carry the marker's generation ("Marker ECO revision").
 
 The local block (lbx, lby) of engine e is the target block (4*lbx + e[1:0], 2*lby + e[2]).
@@ -214,8 +214,8 @@ Marker ECO revision
 -------------------
 
 The marker ECO applies to two databases, release 1.0's ECO database at 1.1 GHz and the
-1.2 GHz grade, each revised. The frozen database gets no ECO and keeps release 1.1's
-behaviour, as do release 1.1's ECO database and grade. In the marker-ECO databases the
+1.2 GHz grade, each revised. The frozen database, the ECO database and the grade keep
+the behaviour without it. In the marker-ECO databases the
 engine keeps a 4-bit **reset generation**. It rises by one, modulo 16, at the first
 core_clk edge after the synchronized core reset ends, in the cycle in which the tag-0
 markers are sent. Only both resets together clear it (see "Resets"), so after a power-on
@@ -417,7 +417,7 @@ still hold updates formed before the reset under either epoch. ``tri_ready`` sta
 an APPLY completes. The register file keeps its values and keeps answering. STATUS shows
 CORE_RESET during the reset, and counters read zero from one edge later.
 
-In release 1.1's databases any returned tag-0 marker on the right port ends this wait. A
+In the frozen, ECO and grade databases any returned tag-0 marker on the right port ends this wait. A
 tag-0 marker that the depth unit still holds when a second core reset ends is taken for
 the new one, so updates formed before that reset are folded into the cleared maxima. A
 flip marker of a clear before the reset, returned after the first clear that follows it,
@@ -437,7 +437,7 @@ configuration, and no reset value reaches it. A command that the core had alread
 runs to its end. A command written but not yet started by the core is lost. In the
 marker-ECO databases the reset generation keeps its value.
 
-**Both resets together.** In release 1.1's databases both resets act as each would alone.
+**Both resets together.** In the frozen, ECO and grade databases both resets act as each would alone.
 In the marker-ECO databases a core_clk edge at which both resets are asserted, each
 synchronized to core_clk, clears the reset generation. This is the block's power-on reset,
 and both ports must be low together for at least three core_clk cycles. The first tag-0
@@ -468,7 +468,7 @@ a clear against updates                                updates are folded until 
 a clear against an outstanding marker                  the flip waits until both markers have returned
 a clear against stamps and markers on the ports        the flip waits until the ports are empty
 updates against the marker wait after a core reset,    dropped until both tag-0 markers have returned
-release 1.1's databases
+frozen, ECO and grade databases
 updates against the marker wait after a core reset,    dropped until both tag-0 markers of the current
 marker-ECO databases                                   generation have returned; other returns change
                                                        nothing

@@ -507,10 +507,10 @@ Compact derivative
 ~~~~~~~~~~~~~~~~~~
 
 The compact derivative is the engine in a smaller outline. The GPU carries eight engines,
-so area taken out of one block is taken out eight times. The derivative has release 1.2's
-function, the released RTL with the marker ECO's patch on a copy, and is built in the
-updated kit only. It is a new implementation from that RTL, not an ECO, and the five
-released databases keep building as they are. The level is ``orache_rast_compact``.
+so area taken out of one block is taken out eight times. The derivative has the marker
+ECOs' function, the released RTL with the marker ECO's patch on a copy, and is built in the
+updated kit only. It is a new implementation from that RTL, not an ECO, and the other
+five databases keep building as they are. The level is ``orache_rast_compact``.
 ``make compact-synth``, ``make compact-place``, ``make compact-eco`` and so on run the
 common flow in ``build/compact`` with the patched RTL's design description and the
 level's settings (``flow/compact.tcl``), which every stage reads after the common ones.
@@ -616,7 +616,7 @@ database in its [frozen] table.
 Power grid. The grid keeps release 1.0's layers, widths and pitches ("Power grid"), and
 the 5.4 um mesh still crosses each register file with straps of both nets. The sign-off
 computes the static IR drop again for the denser block, with release 1.0's SRAM powers:
-2.20% on VDD and 1.87% on VSS (run D1S), against 1.49% and 1.48% in release 1.0's die.
+1.77% on VDD and 1.78% on VSS (run L1D), against 1.71% and 1.28% in the ECO's die (L1E).
 
 Spare gates. About 1% of the logic instances are added as spare gates for later
 metal-only changes. They stand in groups of six (INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1
