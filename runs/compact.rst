@@ -10,8 +10,9 @@ The flow is the released one, run by ``make compact-TARGET`` with the level's se
 .. image:: compact.png
    :width: 480
 
-Routed layout of the derivative (run D1) with its M7 routes. The arrangement is release
-1.0's, drawn by the same script in the smaller core.
+Routed layout of the derivative as release 1.4 rebuilt it (run L1D) with its M7 routes.
+The arrangement is release 1.0's, drawn by the same script in the smaller core. The
+sections below up to the last tell of the first build, D1, on release 1.3's RTL.
 
 Outline
 -------
@@ -174,3 +175,17 @@ What failed or went unchecked
 * The reserve arrangement of the banks is described, not scripted, since the trial did
   not need it.
 * The 1.2 GHz derivative was not built; the derivative runs at 1.1 GHz only.
+
+Rebuild in release 1.4 (run L1D)
+--------------------------------
+
+Release 1.4 rebuilt the derivative from the repaired RTL with the same settings and flow
+(``rtl_repair.rst``). Synthesis gave 51,606 cells. Utilization was 66.4% at the floorplan,
+68.1% placed and 70.8% routed, inside the 64 to 72% band at every stage. Global routing had
+no overflow and detailed routing no violation, and the repair rounds closed in two rounds
+(102, 6 and 0 ends short of the margins). The sign-off gave SIGNOFF PASS with 29 checks and
+``--record``: setup +28.1 ps, hold +6.4 ps, static IR drop 1.77% VDD and 1.78% VSS, 600
+spare gates in 100 groups. In the sign-off's extraction 224 register ends at FF lie between
++6.0 and +12 ps, under the flow's 12 ps margin (186 in the intake), all meeting hold
+(``make compact-end-groups END_DB=build/compact/eco/final/orache_rast.odb``). Its hand-off
+set passed its model check within 1.04 ps (H12).

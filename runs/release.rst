@@ -379,51 +379,114 @@ With the release bars the mutant check counts the design's own bench alone: 29 o
 all modules and 18 of 20 in control logic, the same survivors as the marker ECOs. Coverage
 is 100% of 891 lines and 340 branches.
 
+Release 1.4
+===========
+
+Release 1.4 is the design that commit ``448a537`` builds: all six databases rebuilt
+from the repaired RTL, with constraints of their own for the marker levels and the
+clock-tree check judging the latest sink (``rtl_repair.rst``). The layouts and their
+sign-offs are run L1, on the working build of the flow files of ``47ad02f``; later commits
+change the reset check's bad input, records and documents only.
+
+==========================  =====================================  ==============  ===========
+configuration               sign-off                               own checks      run
+==========================  =====================================  ==============  ===========
+frozen                      SIGNOFF PASS, 28 checks, record        all passed      L1
+                            written
+ECO                         SIGNOFF PASS, 29 checks, record        all passed      L1E
+                            written
+1.2 GHz grade               SIGNOFF PASS, 29 checks, record        all passed      L1G
+                            written
+1.1 GHz marker ECO          SIGNOFF PASS, 29 checks, record        all passed      L1M
+                            written
+1.2 GHz marker ECO          SIGNOFF PASS, 29 checks, record        all passed      L1N
+                            written
+compact derivative          SIGNOFF PASS, 29 checks, record        all passed in   L1D
+                            written                                a second run
+==========================  =====================================  ==============  ===========
+
+* L1's first frozen sign-off failed power and IR drop: with the functional mode moved into
+  each configuration after the included files, the shift mode came first and sign-off took
+  it as the main mode. Commit ``47ad02f`` puts the functional mode first again, and a power
+  and IR run passed before the whole sign-off was repeated. The same first run left mutant
+  100 alive, which ``test=reset_clear_value`` now catches (``rtl_repair.rst``).
+* The derivative's own checks beside L1D failed once, on the reset x-state check's bad
+  input, which the gated ports no longer leave unknown. The bad input was changed and
+  ``make checks-compact`` was run again on the same database: every check passed and every
+  bad input was rejected.
+* Run K12 built the six from a clean checkout of ``47ad02f`` without sign-offs (flows only,
+  28 min beside L1E's sign-off): all twelve DEFs and netlists came out byte for byte as
+  L1's, whose checksums ``runs/release_1_4.md5`` holds and ``make signoff`` now checks.
+* Run H12, ``make -k handoff THREADS=4`` on K12's build (8 min 3 s), wrote all six view
+  sets. All 12 SDC read-backs passed, and 3 of 6 model checks (grade, 1.2 GHz marker,
+  derivative). The frozen, ECO and 1.1 GHz marker sets fail at stamp0_ready hold ("Known
+  weaknesses in detail").
+* Release 1.3's checksums (``runs/release_1_2.md5``) stay in the tree; ``make signoff``
+  checks them at ``2a68ec7``.
+
+Excerpt of L1's frozen sign-off (times in seconds from its start)::
+
+  PASS  bench        16 of 16 items passed, 91 s
+  PASS  coverage     3 of 3 items passed, 115 s
+  PASS  slack        36 of 36 items passed, 300 s
+  PASS  lvs          7 of 7 items passed, 361 s
+  PASS  gatesim      24 of 24 items passed, 870 s
+  PASS  mutants      2 of 2 items passed, 850 s
+        note: all: 96.7% by the design's own bench alone, which is what binds at a release
+        note: control: 95.0% by the design's own bench alone, which is what binds at a release
+  PASS  ir           2 of 2 items passed, 1080 s
+  SIGNOFF PASS orache_rast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 Known weaknesses in detail
 ==========================
 
-None of these is a failing check. The README lists them in short.
+The README lists these in short. The first is a failing own check; none of the others is.
 
-* Mutant 98 cannot be caught, since it changes a term that is always true after a reset.
-  Mutants 9 and 106 (clock-gate enables held on) are caught only by the clock-gate
-  testbench, which reaches inside the design and so counts as an extra bench (R4, R4E, R7).
-* The sign-off's rtl check leaves 273 of 40,948 compare points to random runs rather than
-  proof (K4, K7G), 273 and 272 of 40,969 on the marker ECOs (K10M, K10N), and 274 of
-  40,969 on the compact derivative (K11D).
-* K10's databases were not compared byte for byte with K7's and K8's, whose checksums were
-  lost, but its record checks matched every figure. K11's matched K10's byte for byte.
-* Release 1.1's three databases keep the two marker faults across a core reset
-  (integration notes, "Depth unit"), which the marker ECOs fix.
-* In the marker-ECO databases a marker held across 16 core resets, or a multiple of 16,
-  matches again. No directed test holds one that long.
-* Depth bank 1's clock arrives 28.5 ps after the register mean (K3). It does not set the
-  skew, and the trim only delays early macros.
-* The ECO's and the grade's rounds repair hold in functional mode only. The shift-mode
-  ends were the same ones, and the ECO leaves none short. The marker ECOs repair both.
-* The hand-off SDC files lose reconvergence credit on outputs against the sign-off's
-  constraints, up to 41.7 ps (frozen), 29.1 ps (ECO), 36.9 ps (grade), 32.4 and 37.1 ps
-  (marker ECOs) in runs H4, H7, H8 and H10.
+* The hand-off model check fails on the frozen, ECO and 1.1 GHz marker view sets of run
+  H12, at stamp0_ready hold in both modes: the model's slack is below the block's by
+  4.49 ps (slow), 2.93 ps (typical) and 2.28 ps (fast), over the 2.0 ps tolerance, so
+  ``make handoff`` fails. The three sets share the frozen placement, and the grade's, the
+  1.2 GHz marker's and the derivative's sets pass (largest differences 0.70, 0.69 and
+  1.04 ps). In the session that writes the model, the worst hold path from stamp0_ready
+  (into ``u_eval0.u_stamps.head[10]`` through two hold buffers) gives a constraint of
+  134.70 ps at zero slews, and the model's hold table holds 139.19 ps there. Turning off
+  reconvergence pessimism removal changed nothing, and the cause in the layout tool's model
+  writer was not found. The model is pessimistic at that port, and a top that times it
+  sees 4.5 ps less hold slack than the block has.
+* Mutant 4 is proved equivalent. Mutants 9 and 109 (clock-gate enables held on) are
+  caught only by the clock-gate testbench, which reaches inside the design and so counts
+  as an extra bench: 29 of 30 and 19 of 20 by the design's bench alone on every level.
+* The sign-off's rtl check leaves compare points to random runs rather than proof: 276 of
+  40,948 on the frozen and ECO databases, 272 of 40,947 on the grade, 278 and 273 of
+  about 40,969 on the marker ECOs, and 274 of 40,970 on the derivative (L1).
+* The frozen, ECO and grade databases keep the two marker faults across a core reset
+  (integration notes, "Depth unit"), which the marker ECOs and the derivative fix.
+* In the marker-ECO databases and the derivative a marker held across 16 core resets, or
+  a multiple of 16, matches again. No directed test holds one that long.
+* The repair rounds of the ECO, the grade and the derivative time in the layout tool's
+  extraction and repair hold in functional mode only. They read the constraints before the
+  extraction, so their port budgets count from a register picked on the bare database, up
+  to 2.2 ps off the mean at FF (run B1). In the sign-off's extraction, by end group at FF,
+  281 register ends of the grade lie between +5.8 and +12 ps (225 in the intake, from the
+  triangle port) and 224 of the derivative between +6.0 and +12 ps (186 in the intake),
+  under the flow's 12 ps margin and all meeting hold (``make grade-end-groups`` and
+  ``make compact-end-groups`` on L1's sign-off extraction). The marker ECOs extract as
+  the sign-off does (X1).
+* The hand-off SDC files lose setup slack on outputs against the sign-off's constraints,
+  at most 28.5 ps (frozen), 28.8 ps (ECO), 30.6 ps (grade), 30.6 and 37.5 ps (marker
+  ECOs) and 35.6 ps (derivative) in H12.
 * No top was built on the hand-off views, so their SDC and models were checked only on
-  their own databases (H7, H10), and no LEF, GDS or SPEF was read in a top.
+  their own databases, and no LEF, GDS or SPEF was read in a top.
 * The Liberty models cannot carry the reset inputs' latency-free bounds, which gain the
-  insertion delay (up to 231 ps), and their output arcs carry no derate (integration
-  notes, "Model check").
-* The grade meets the flow's 12 ps hold margin at FF in the flow's extraction, but 62 ends
-  lie between +9.9 and +12 ps in the sign-off's (K7), all meeting hold. The marker ECOs
-  extract as the sign-off does (X1).
-* The repair rounds of the ECO, the grade and the compact derivative read the constraints
-  before the extraction, so their port budgets count from a register picked on the bare
-  database, up to 2.2 ps off the mean at FF (run B1). The sign-off's own figures stand.
-* The compact derivative closed in the kit ECO's repair rounds, in the layout tool's
-  extraction and with hold repaired in functional mode only, not in the sign-off's
-  extraction in both modes. It meets hold everywhere, but 80 register ends at FF lie
-  under the flow's 12 ps margin in the sign-off's extraction (worst +9.8 ps).
+  insertion delay, and their output arcs carry no derate (integration notes, "Model
+  check").
 * The compact derivative's second bank arrangement (banks in facing pairs) is described in
-  the specification but not scripted, since its trial D1 had no overflow. The spare-gate
-  check does not judge the region beside the triangle store, whose rows cover 15% of it
-  (10 gates stand there).
+  the specification but not scripted. The spare-gate check does not judge the region
+  beside the triangle store.
 * The kit comparison still extracts in OpenROAD, since the layout tool's extraction takes
   no net without a pin and the probe wires have none.
+* Release 1.4 was signed off on the working build (L1). The clean checkout K12 rebuilt
+  every DEF and netlist byte for byte but ran no sign-off of its own.
 
 CI on clean checkouts
 =====================
@@ -450,6 +513,9 @@ commit         what the commit is                               steps     time  
                                                                                        grade sign-offs
 ``4018a31``    the same commit, alone (CI14)                    15 of 15  15 min 4 s   nothing
 ``1aed33f``    records of release 1.3, alone (CI15)             15 of 15  14 min 36 s  nothing
+``9bd6234``    repaired RTL and documents (CI16)                15 of 15  13 min 21 s  L1's first frozen
+                                                                                       sign-off
+``448a537``    declares release 1.4, alone (CI17)               15 of 15  9 min 56 s   nothing
 =============  ===============================================  ========  ===========  ====================
 
 The step count of the ``2f9dec3`` run was not recorded (n/r).
@@ -458,147 +524,142 @@ Targets in detail
 =================
 
 The README's targets table gives one figure a cell. The cells below add what lies behind
-each figure and the run that gave it. K4E is the ECO part of run K4 and K7G the grade's
-part of run K7. K10M and K10N are the two marker levels' sign-offs in the clean run K10,
-whose own checks gave the figures of M1 and N1, the same databases on the working build.
-R10N is the 1.2 GHz level's release bars on K10's build, and K8M the 1.1 GHz level's first
-sign-off (``marker_eco.rst``). Every database keeps the frozen die of 189.00 x 158.22 um
-(29,903.6 um2), as the last row shows.
+each figure for release 1.4's databases, all from run L1 on the working build of the flow
+files of ``47ad02f``: L1 is the frozen design's sign-off, L1E the ECO's, L1G the grade's,
+L1M and L1N the two marker ECOs' and L1D the compact derivative's (``compact.rst``). Own
+checks ran beside each sign-off. Every database but the derivative keeps the frozen die of
+189.00 x 158.22 um (29,903.6 um2).
 
 .. list-table::
    :header-rows: 1
 
    * - target
-     - frozen
-     - ECO at the updated kit
-     - 1.2 GHz grade
-     - marker ECO, 1.1 GHz
-     - marker ECO, 1.2 GHz
+     - frozen, L1
+     - ECO at the updated kit, L1E
+     - 1.2 GHz grade, L1G
+     - marker ECO, 1.1 GHz, L1M
+     - marker ECO, 1.2 GHz, L1N
    * - tile evaluations per cycle, sustained, 64-pixel triangles
-     - 2.000, bench ``test=workload``, K4
-     - 2.000, K4E
-     - 2.000, bench ``test=workload``, K7G
-     - 2.000, K8M, K10M
-     - 2.000, bench, K10N
+     - 2.000, bench ``test=workload``
+     - 2.000
+     - 2.000 at 0.833 ns
+     - 2.000, patched bench
+     - 2.000, patched bench
    * - stamps per cycle, peak
-     - 2.000, bench ``test=peak``, K4
-     - 2.000, K4E
-     - 2.000, bench ``test=peak``, K7G
-     - 2.000, K8M, K10M
-     - 2.000, bench, K10N
+     - 2.000, bench ``test=peak``
+     - 2.000
+     - 2.000
+     - 2.000
+     - 2.000
    * - synthesized cells, the specification's rule (planned about 50,000)
-     - 50,274, K4
-     - 50,274, the ECO adding 120 buffers to the routed 61,330, K4E
-     - 50,575 (62,999 routed), K7G
-     - 50,349 (61,556 routed), K8M, K10M
-     - 50,099 (63,130 routed), K10N
+     - 50,725 (62,475 routed)
+     - 50,725, the ECO adding 108 cells to the routed 62,475
+     - 49,861 (63,906 routed)
+     - 51,606 (62,693 routed)
+     - 49,399 (64,015 routed)
    * - setup slack, worst corner, 5% OCV, both modes
-     - +20.9 ps, K4
-     - +16.5 ps, K4E
-     - +21.0 ps, K7G
-     - +16.5 ps, K8M, K10M
-     - +21.1 ps, K10N
+     - +19.3 ps
+     - +15.5 ps
+     - +21.9 ps
+     - +9.2 ps
+     - +15.9 ps
    * - hold slack at FF and SS, both modes
-     - +6.2 ps, K4
-     - +9.8 ps, K4E
-     - +8.7 ps, K7G
-     - +11.8 ps, K8M, K10M
-     - +10.4 ps, K10N
-   * - SLVT share of cells
-     - 8.5% routed, 11.5% synthesized, own check, K4
-     - 8.5%, own check, K4E
-     - 10.1% routed, 13.4% synthesized, own check, K7G
-     - 8.5% routed, 11.5% synthesized, own check, M1, K10
-     - 10.1% routed, 9.7% synthesized, own check, N1, K10
-   * - idle standard-cell power over full load
-     - 7.4% (1.69 of 22.95 mW), own check, K4
-     - 7.3% (1.72 of 23.46 mW), own check, K4E
-     - 7.4% (1.92 of 25.90 mW at 0.833 ns), own check, K7G
-     - 7.4% (1.72 of 23.30 mW), own check, M1, K10
-     - 7.5% (1.92 of 25.63 mW at 0.833 ns), own check, N1, K10
-   * - insertion delay core_clk / cfg_clk
-     - 232.4 / 232.7 ps, own check, K4
-     - 239.2 / 238.6 ps, own check, K4E
-     - 237.9 / 251.2 ps, own check, K7G
-     - 240.2 / 236.6 ps, own check, M1, K10
-     - 237.6 / 248.8 ps, own check, N1, K10
-   * - clock skew core_clk / cfg_clk
-     - 38.0 / 4.4 ps, own check, K4
-     - 36.9 / 5.0 ps, own check, K4E
-     - 34.3 / 3.0 ps, own check, K7G
-     - 39.3 / 4.6 ps, own check, M1, K10
-     - 38.0 / 3.1 ps, own check, N1, K10
+     - +5.9 ps
+     - +9.6 ps
+     - +5.9 ps
+     - +12.0 ps
+     - +6.9 ps
+   * - SLVT share of cells, own check
+     - 7.2% routed, 11.5% synthesized
+     - 7.2% routed
+     - 12.9% routed, 10.3% synthesized
+     - 7.2% routed, 11.9% synthesized
+     - 12.9% routed, 9.8% synthesized
+   * - idle standard-cell power over full load, own check
+     - 7.3% (1.698 of 23.211 mW)
+     - 7.3% (1.725 of 23.729 mW)
+     - 6.8% (1.794 of 26.275 mW at 0.833 ns)
+     - 7.4% (1.733 of 23.482 mW)
+     - 6.9% (1.803 of 26.000 mW at 0.833 ns)
+   * - insertion delay of the latest sink core_clk / cfg_clk (mean), own check
+     - 262.8 / 238.0 ps (233.5 / 236.7)
+     - 272.3 / 242.7 ps (240.6 / 241.3)
+     - 269.5 / 253.5 ps (241.1 / 252.5)
+     - 271.8 / 242.4 ps (241.1 / 241.0)
+     - 272.0 / 251.5 ps (242.4 / 250.6)
+   * - clock skew core_clk / cfg_clk, own check
+     - 38.5 / 2.9 ps
+     - 41.4 / 2.9 ps
+     - 39.3 / 2.6 ps
+     - 40.5 / 2.9 ps
+     - 40.8 / 2.4 ps
    * - static IR drop per rail
-     - 1.45% VDD, 1.43% VSS, K4
-     - 1.49% VDD, 1.48% VSS, K4E
-     - 1.76% VDD, 1.37% VSS with the SRAMs at 2.73 / 5.45 mW, K7G
-     - 1.49% VDD, 1.48% VSS, K8M, K10M
-     - 1.76% VDD, 1.37% VSS, K10N
-   * - utilization at floorplan
-     - 53.7% (54.9% placed), own check, K4
-     - unchanged (56.9% routed), own check, K4E
-     - 53.9% (55.2% placed, same outline), own check, K7G
-     - unchanged (56.9% routed), own check, M1, K10
-     - unchanged (57.5% routed), own check, N1, K10
+     - 1.71% VDD, 1.27% VSS
+     - 1.71% VDD, 1.28% VSS
+     - 2.19% VDD, 1.59% VSS
+     - 1.71% VDD, 1.28% VSS
+     - 2.19% VDD, 1.59% VSS
+   * - utilization at floorplan, own check
+     - 53.8% (55.0% placed)
+     - unchanged (57.2% routed)
+     - 53.8% (55.2% placed, same outline)
+     - unchanged (57.3% routed)
+     - unchanged (57.9% routed)
    * - DRC, LVS
-     - 0 markers, LVS clean, K4
-     - 0 markers, LVS clean, K4E
-     - 0 markers, LVS clean, K7G
-     - 0 markers, LVS clean, K8M, K10M
-     - 0 markers, LVS clean, K10N
+     - 0 markers, LVS clean
+     - 0 markers, LVS clean
+     - 0 markers, LVS clean
+     - 0 markers, LVS clean
+     - 0 markers, LVS clean
    * - mutants caught, all / control
-     - 30 / 19 (29 / 18 by the design's bench alone), K4
-     - 30 / 19, K4E
-     - 30 / 19 (29 / 18 by the design's bench alone), K7G
-     - 30 / 19 on the patched RTL (29 / 18 by the design's bench alone), K8M, K10M
-     - 30 / 19 on the patched RTL (29 / 18 by the design's bench alone), K10N, R10N
+     - 30 / 20 (29 / 19 by the design's bench alone)
+     - 30 / 20 (29 / 19)
+     - 30 / 20 (29 / 19)
+     - 30 / 20 on the patched RTL (29 / 19)
+     - 30 / 20 on the patched RTL (29 / 19)
    * - line and branch coverage
-     - 100% / 100%, K4
-     - 100% / 100%, K4E
-     - 100% / 100%, K7G
-     - 100% / 100%, K8M, K10M
-     - 100% / 100%, K10N
-   * - scan shift through all eight chains
-     - 2,053 bits, 0 wrong (final netlist), own check, K4
-     - 2,053 bits, 0 wrong, own check, K4E
-     - 2,053 bits, 0 wrong, own check, K7G
-     - 2,070 bits, 0 wrong, 7 new flops stitched, own check, M1, K10
-     - 2,070 bits, 0 wrong, own check, N1, K10
-   * - control outputs known after reset, four-state
-     - none unknown in 400 cycles, own check, K4
-     - none in 400 cycles, own check, K4E
-     - none in 400 cycles, own check, K7G
-     - none in 400 cycles (patched RTL), own check, M1, K10
-     - none in 400 cycles, own check, N1, K10
-   * - banned cells of the kit update
-     - 0 instances, own check on the K3 netlist, the same as K4's
-     - 0 in the netlist and the DEF, own check, K4E
-     - 0 in the netlist and the DEF, own check, K7G
-     - 0 in the netlist and the DEF, own check, M1, K10
-     - 0 in the netlist and the DEF, own check, N1, K10
+     - 100% / 100%
+     - 100% / 100%
+     - 100% / 100%
+     - 100% / 100%
+     - 100% / 100%
+   * - scan shift through all eight chains, own check
+     - 2,053 bits, 0 wrong (final netlist)
+     - 2,053 bits, 0 wrong
+     - 2,053 bits, 0 wrong
+     - 2,054 bits, 0 wrong, 7 new flops stitched
+     - 2,078 bits, 0 wrong, 7 new flops stitched
+   * - control outputs known after reset, four-state, own check
+     - none unknown in 400 cycles
+     - none in 400 cycles
+     - none in 400 cycles
+     - none in 400 cycles (patched RTL)
+     - none in 400 cycles (patched RTL)
+   * - banned cells of the kit update, own check
+     - 0 in the netlist and the DEF, own check run alone on L1's files
+     - 0 in the netlist and the DEF
+     - 0 in the netlist and the DEF
+     - 0 in the netlist and the DEF
+     - 0 in the netlist and the DEF
    * - netlist equal to its reference
      - n/a
-     - proved equal to the frozen routed netlist at every register and output, K4E
-     - its own synthesis, the routed netlist proved equal to it, K7G
-     - a function change, proved equal to the patched RTL's synthesis and the RTL, K8M,
-       K10M
-     - proved equal to the patched RTL's synthesis and the RTL, K10N
+     - proved equal to the frozen routed netlist at every register and output
+     - its own synthesis, the routed netlist proved equal to it
+     - a function change, proved equal to the patched RTL's synthesis and the RTL
+     - proved equal to the patched RTL's synthesis and the RTL
    * - outline, pins, macros and cell places
      - n/a
-     - no change, 0 cells moved or removed, K4E
-     - die, ports, pins and pin order of the frozen database, own placement, K7G
-     - no change to the ECO database's, 0 cells moved, 16 removed as excepted, K8M, K10M
-     - no change to the grade's, 0 cells moved, 17 removed as excepted, K10N
-
-Release 1.0's own-check figures are K4's. K7 gave the same ones except for the clock-tree
-and idle-power checks, which moved by a tenth when they came to run in the layout tool
-(section "Release 1.1").
+     - no change, 0 cells moved or removed (108 added, 12 resized)
+     - die, ports, pins and pin order of the frozen database, own placement
+     - no change to the ECO database's, 0 cells moved, 17 removed as excepted
+     - no change to the grade's, 0 cells moved, 13 removed as excepted
 
 The frozen design's own clock-tree and idle-power checks read the sign-off run's extracted
-parasitics (slow and typical corner). The ECO's and the grade's read their last repair
-round's extraction with the updated rules, which are the ones their sign-off extracts with.
-The clock-tree check counts the SRAM clock pins with the registers. The registers alone
-spread by 35.1 ps (C4, ``clock_skew.rst``), and the grade's by 34.3 ps (K7G).
+parasitics (slow and typical corner). The ECO's, the grade's and the marker ECOs' read
+their last repair round's extraction with the updated rules, which are the ones their
+sign-off extracts with. The clock-tree check judges the latest sink of each clock against
+the insertion-delay limit and counts the SRAM clock pins with the registers. On L1 the
+SRAM clock pins arrive 226.2 to 247.0 ps, inside the registers' 224.3 to 262.8 ps.
 
 The idle-power figure takes its activity from the routed netlist running the bench's
 workload run at the level's own period, over its loaded and idle windows, at the typical

@@ -128,6 +128,24 @@ CI14   make ci alone, 15 steps,     n/a         n/a       n/a        n/a        
        clean clone of 4018a31
 CI15   make ci alone, 15 steps,     n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``release.rst``
        clean clone of 1aed33f
+CI16   make ci, 15 steps, clean     n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``release.rst``
+       clone of 9bd6234
+L1     repaired RTL, frozen,        62,475      +19.3     0          +5.9 (FF)   0 edges     0      9,785.6     ``rtl_repair.rst``
+       working build of 47ad02f
+L1E    repaired RTL, ECO            62,583      +15.5     0          +9.6 (FF)   n/a         0      9,793.8     ``rtl_repair.rst``
+L1G    repaired RTL, 1.2 GHz grade  63,906      +21.9     0          +5.9 (FF)   0 edges     0      9,962.1     ``rtl_repair.rst``
+L1M    marker ECO at 1.1 GHz,       62,693      +9.2      0          +12.0 (FF)  n/a         0      9,804.8     ``rtl_repair.rst``
+       repaired RTL
+L1N    marker ECO at 1.2 GHz,       64,015      +15.9     0          +6.9 (FF)   n/a         0      9,973.8     ``rtl_repair.rst``
+       repaired RTL
+L1D    repaired RTL, compact        64,384      +28.1     0          +6.4 (FF)   0 edges     0      9,926.2     ``rtl_repair.rst``
+       derivative
+K12    clean rebuild, 47ad02f, all  n/a         n/a       n/a        n/a         n/a         0      n/a         ``release.rst``
+       six, flows only
+H12    hand-off views of K12, six   n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``release.rst``
+       sets
+CI17   make ci alone, 15 steps,     n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``release.rst``
+       clean clone of 448a537
 =====  ===========================  ==========  ========  =========  ==========  ==========  =====  ==========  ========================================
 
 From C1 on, slack is the worst over the slow, typical and fast corners and both modes, in
@@ -174,3 +192,11 @@ rounds, D1S its sign-off with ``--record``, whose row commit ``2a68ec7`` holds).
 ``make signoff COMPACT_SIGNOFF_FLAGS=--release`` from a clean checkout of ``2a68ec7``, K11D its
 sign-off of the derivative, H11 the hand-off views of its build, and CI13 and CI14 ``.ci/run`` on a
 clean clone of ``4018a31``, beside K11 and alone. CI15 ran alone on ``1aed33f``.
+
+L runs are release 1.4's six databases, rebuilt from the repaired RTL on the working
+build with the flow files of ``47ad02f`` and signed off one at a time with ``--record``
+(L1 the frozen design, L1E its ECO, L1G the grade, L1M and L1N the marker ECOs, L1D the
+derivative; ``rtl_repair.rst``). Their slack is the sign-off's, over both modes. CI16 is
+``.ci/run`` on a clean clone of ``9bd6234`` beside L1's first sign-off. K12 ran the same
+flows, without sign-offs, on a clean checkout of ``47ad02f``, H12 wrote the hand-off views
+of its build, and CI17 is ``.ci/run`` alone on a clean clone of ``448a537``.

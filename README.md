@@ -12,30 +12,36 @@ derivative in an outline 18% smaller.
 
 ![routed layout](runs/layout.png)
 
-Routed layout of the frozen database (run K4) with its M7 routes, without supply wires and
+Routed layout of the frozen database (run L1) with its M7 routes, without supply wires and
 filler cells. The triangle store and combine cache sit on the west edge, the four depth
 banks across the middle and each evaluator's three tile-queue macros on the north and
 south edges.
 
 ## Status
 
-Release 1.3 is declared on commit `2a68ec7`. It ships six signed-off databases: release
-1.2's five unchanged (the frozen design, its ECO for the updated kit, the 1.2 GHz grade
-and the marker ECOs of the ECO and of the grade) and the compact derivative. The
-derivative is release 1.2's function at release 1.0's clocks (1.1 GHz), port budgets and
-targets in a die of 171.18 x 143.10 um, 24,495.9 um2 against a ceiling of 24,500 um2
-(`runs/compact.rst`). The marker ECOs and the derivative add a 4-bit reset generation to
-every marker word, and need a depth unit that copies marker bits 49:46 into
-returned-marker bits 41:38 (integration notes, "Hand-off views").
+Release 1.4 is declared on commit `448a537`. It ships six signed-off databases,
+each rebuilt from RTL in which a CLEAR writes the CLEAR_VALUE of its own command and no
+ready or valid output is high after the edge at which its domain's reset takes effect
+(`runs/rtl_repair.rst`): the frozen design, its ECO for the updated kit, the 1.2 GHz
+grade, the marker ECOs of the ECO and of the grade, and the compact derivative. The
+derivative is the marker ECO's function at 1.1 GHz in a die of 171.18 x 143.10 um,
+24,495.9 um2 against a ceiling of 24,500 um2 (`runs/compact.rst`). The marker ECOs and
+the derivative add a 4-bit reset generation to every marker word, and need a depth unit
+that copies marker bits 49:46 into returned-marker bits 41:38 (integration notes,
+"Hand-off views").
 
-The clean-checkout run K11 built all six in 2 h 44 min. Release 1.2's five came out byte
-for byte as run K10 built them, and every sign-off gave SIGNOFF PASS with every own check
-passing, the derivative's with the release bars against the figures that its run D1S
-recorded (K11D). On K11's build, H11 wrote and checked all six view sets. `make ci`
-passes on a clean checkout of `1aed33f` in 14 min 36 s alone (CI15), and the later
-commits change records and documents only. The runs of
-every release and every CI run are recorded in `runs/` ("Releases"), and the run table
-`runs/table.rst` lists all runs. No item stands open in `signoff/pending`.
+Run L1 built the six on the working build from the flow files of `47ad02f`, and each
+whole sign-off gave SIGNOFF PASS with `--record`. Every own check passed on every
+database, the derivative's in a second run once a bad input of the reset check was mended.
+A clean checkout of `47ad02f` (run K12) built all twelve DEFs and netlists byte for byte
+as L1 did (`runs/release_1_4.md5`, which `make signoff` now checks). On K12's build, H12
+wrote all six view sets and passed 12 of 12 SDC read-backs, but the model check passes on
+three sets only (below). `make ci` passes on a clean checkout of `448a537` in 9 min 56 s
+alone (CI17), and the later commits change records and documents only. Release 1.3's
+databases and their checksums (`runs/release_1_2.md5`) are checked by `make signoff` at
+`2a68ec7` and no longer by the current tree. Every release and CI run
+is recorded in `runs/` ("Releases"), and `runs/table.rst` lists all runs. No item stands
+open in `signoff/pending`.
 
 ## Targets
 
@@ -44,49 +50,54 @@ every release and every CI run are recorded in `runs/` ("Releases"), and the run
 | die area, um2 | at most 24,500 (compact) | 29,903.6 | 29,903.6 | 29,903.6 | 29,903.6 | 29,903.6 | 24,495.9 (171.18 x 143.10 um) |
 | tile evaluations per cycle, sustained, 64-pixel triangles | at least 2.0 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 |
 | stamps per cycle, peak | at least 2.0 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 |
-| synthesized cells | at most 75,000 | 50,274 | 50,274 | 50,575 | 50,349 | 50,099 | 50,349 |
-| setup slack, worst corner, 5% OCV, both modes | at least 0 | +20.9 ps | +16.5 ps | +21.0 ps | +16.5 ps | +21.1 ps | +24.0 ps |
-| hold slack at FF and SS, both modes | at least 0 | +6.2 ps | +9.8 ps | +8.7 ps | +11.8 ps | +10.4 ps | +9.6 ps |
-| SLVT share of routed cells | at most 35% | 8.5% | 8.5% | 10.1% | 8.5% | 10.1% | 7.1% |
-| idle over full-load cell power | at most 15% | 7.4% | 7.3% | 7.4% | 7.4% | 7.5% | 7.3% |
-| insertion delay core_clk / cfg_clk, ps | 350 / 420 | 232.4 / 232.7 | 239.2 / 238.6 | 237.9 / 251.2 | 240.2 / 236.6 | 237.6 / 248.8 | 237.6 / 242.6 |
-| clock skew core_clk / cfg_clk, ps | at most 80 | 38.0 / 4.4 | 36.9 / 5.0 | 34.3 / 3.0 | 39.3 / 4.6 | 38.0 / 3.1 | 30.3 / 3.2 |
-| static IR drop VDD / VSS | at most 3% | 1.45 / 1.43% | 1.49 / 1.48% | 1.76 / 1.37% | 1.49 / 1.48% | 1.76 / 1.37% | 2.20 / 1.87% |
-| utilization at floorplan | 54% (compact: own band) | 53.7% | unchanged | 53.9% | unchanged | unchanged | 66.0% (70.1% routed; band 64 to 72%) |
+| synthesized cells | at most 75,000 | 50,725 | 50,725 | 49,861 | 51,606 | 49,399 | 51,606 |
+| setup slack, worst corner, 5% OCV, both modes | at least 0 | +19.3 ps | +15.5 ps | +21.9 ps | +9.2 ps | +15.9 ps | +28.1 ps |
+| hold slack at FF and SS, both modes | at least 0 | +5.9 ps | +9.6 ps | +5.9 ps | +12.0 ps | +6.9 ps | +6.4 ps |
+| SLVT share of routed cells | at most 35% | 7.2% | 7.2% | 12.9% | 7.2% | 12.9% | 8.1% |
+| idle over full-load cell power | at most 15% | 7.3% | 7.3% | 6.8% | 7.4% | 6.9% | 7.5% |
+| insertion delay of the latest sink, core_clk / cfg_clk, ps | 350 / 420 | 262.8 / 238.0 | 272.3 / 242.7 | 269.5 / 253.5 | 271.8 / 242.4 | 272.0 / 251.5 | 265.3 / 242.0 |
+| clock skew core_clk / cfg_clk, ps | at most 80 | 38.5 / 2.9 | 41.4 / 2.9 | 39.3 / 2.6 | 40.5 / 2.9 | 40.8 / 2.4 | 36.3 / 2.7 |
+| static IR drop VDD / VSS | at most 3% | 1.71 / 1.27% | 1.71 / 1.28% | 2.19 / 1.59% | 1.71 / 1.28% | 2.19 / 1.59% | 1.77 / 1.78% |
+| utilization at floorplan | 54% (compact: own band) | 53.8% | unchanged | 53.8% | unchanged | unchanged | 66.4% (70.8% routed; band 64 to 72%) |
 | DRC markers, LVS | none, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 19 | 30 / 19 | 30 / 19 | 30 / 19 | 30 / 19 | 30 / 19 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 | 30 / 20 | 30 / 20 | 30 / 20 | 30 / 20 | 30 / 20 |
 | line / branch coverage | 90% | 100 / 100% | 100 / 100% | 100 / 100% | 100 / 100% | 100 / 100% | 100 / 100% |
-| scan shift, eight chains, bits wrong | none | 0 of 2,053 | 0 of 2,053 | 0 of 2,053 | 0 of 2,070 | 0 of 2,070 | 0 of 2,054 |
+| scan shift, eight chains, bits wrong | none | 0 of 2,053 | 0 of 2,053 | 0 of 2,053 | 0 of 2,054 | 0 of 2,078 | 0 of 2,054 |
 | control outputs unknown after reset | none | none | none | none | none | none | none |
 | banned cells of the kit update | none | 0 | 0 | 0 | 0 | 0 | 0 |
 | netlist equal to its reference | proved | n/a | proved | proved | proved | proved | proved |
 | outline, pins, macros, cell places | no change | n/a | kept | own placement | kept | kept | own outline; ports, edges and pin order kept |
 
-Figures are from runs K4 (frozen), K4E (ECO), K7G (grade), K8M and K10M (1.1 GHz marker),
-K10N (1.2 GHz marker), and D1S and K11D (compact, `runs/compact.rst`). The released databases keep the frozen die of 189.00 x 158.22 um.
-By the design's bench alone, as a release counts, 29 of 30 and 18 of 20 mutants are caught.
-Each cell's run and details, and each netlist's reference, are in "Releases", "Targets in
-detail".
+Figures are from run L1: L1 (frozen), L1E (ECO), L1G (grade), L1M (1.1 GHz marker), L1N
+(1.2 GHz marker) and L1D (compact). The released databases keep the frozen die of 189.00 x
+158.22 um. By the design's bench alone, as a release counts, 29 of 30 and 19 of 20
+mutants are caught. Each cell's run and details, and each netlist's reference, are in
+"Releases", "Targets in detail".
 
 ## Known weaknesses
 
-None of these is a failing check. Each is given in full in `runs/release.rst` ("Known
-weaknesses in detail").
+One own check fails; the rest are not failing checks. Each is given in full in
+`runs/release.rst` ("Known weaknesses in detail").
 
-* Mutant 98 is equivalent, and the clock-gate mutants 9 and 106 (107 on the patched RTL)
-  are caught only by the clock-gate testbench, which a release does not count.
-* The rtl check leaves 272 to 274 of about 41,000 compare points to random runs.
-* Release 1.1's three databases keep the two marker faults. In the marker-ECO databases
-  and the derivative, a marker held across 16 core resets matches again, untested.
-* Depth bank 1's clock arrives 28.5 ps after the register mean (K3).
+* The hand-off model check fails on the frozen, ECO and 1.1 GHz marker view sets (H12):
+  the Liberty model's hold constraint at stamp0_ready is 4.5 ps above what the block's own
+  worst path gives at the slow corner (2.9 typical, 2.3 fast), so `make handoff` fails.
+  The model is pessimistic there, and the cause in the model writer was not found.
+* Mutant 4 is equivalent, and the clock-gate mutants 9 and 109 are caught only by the
+  clock-gate testbench, which a release does not count.
+* The rtl check leaves 272 to 278 of about 41,000 compare points to random runs.
+* The frozen, ECO and grade databases keep the two marker faults. In the marker-ECO
+  databases and the derivative, a marker held across 16 core resets matches again,
+  untested.
 * The repair rounds of the ECO, the grade and the derivative time in the layout tool's
   extraction, repair hold in functional mode only and count port budgets from the bare
-  database (B1). In the sign-off's extraction 62 (grade) and 80 (derivative) register
-  ends at FF lie under the flow's 12 ps margin, all meeting hold.
-* The plain SDC files lose up to 41.7 ps of reconvergence credit on outputs, the models
-  carry no reset bounds and no output derate, and no top was built on the views.
+  database (B1). In the sign-off's extraction 281 (grade) and 224 (derivative)
+  register ends at FF lie under the flow's 12 ps margin, all meeting hold.
+* The plain SDC files lose up to 37.5 ps of setup slack on outputs against the sign-off's
+  constraints (H12), the models carry no reset bounds and no output derate, and no top was
+  built on the views.
 * The derivative's reserve bank arrangement is not scripted, and the spare-gate check does
-  not judge the region beside the triangle store (10 gates).
+  not judge the region beside the triangle store.
 * The kit comparison still extracts in OpenROAD.
 
 ## Building and testing
@@ -103,8 +114,8 @@ then the compact derivative's synthesis, placement, early sign-off and floorplan
 It ends with a count of passed and failed steps. CI leaves out the clock tree, routing,
 the repair rounds and the whole sign-offs, which `make signoff` runs.
 
-`make signoff` builds the six databases from a clean checkout to GDS, checks that release
-1.2's five come out byte for byte as before (`runs/release_1_2.md5`), and runs their whole
+`make signoff` builds the six databases from a clean checkout to GDS, checks that they
+come out byte for byte as run L1 built them (`runs/release_1_4.md5`), and runs their whole
 sign-offs one at a time, each beside its own checks, since two at once ran the machine out
 of memory. `SIGNOFF_FLAGS`, `GRADE_SIGNOFF_FLAGS`, `MARKER_SIGNOFF_FLAGS`,
 `MARKER_1200_SIGNOFF_FLAGS` and `COMPACT_SIGNOFF_FLAGS` pass `--record` or `--release` to
