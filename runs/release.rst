@@ -449,9 +449,11 @@ The README lists these in short. The first is a failing own check; none of the o
   1.2 GHz marker's and the derivative's sets pass (largest differences 0.70, 0.69 and
   1.04 ps). In the session that writes the model, the worst hold path from stamp0_ready
   (into ``u_eval0.u_stamps.head[10]`` through two hold buffers) gives a constraint of
-  134.70 ps at zero slews, and the model's hold table holds 139.19 ps there. Turning off
-  reconvergence pessimism removal changed nothing, and the cause in the layout tool's model
-  writer was not found. The model is pessimistic at that port, and a top that times it
+  134.70 ps at zero slews, and the model's hold table holds 139.19 ps there. The model
+  matches the timer exactly for stamp0_ready falling (133.35 ps) and for stamp1_ready both
+  ways, and no path that the timer reports from stamp0_ready rising gives 139.19 ps.
+  Turning off reconvergence pessimism removal changed nothing, and the cause in the layout
+  tool's model writer was not found. The model is pessimistic at that port, and a top that times it
   sees 4.5 ps less hold slack than the block has.
 * Mutant 4 is proved equivalent. Mutants 9 and 109 (clock-gate enables held on) are
   caught only by the clock-gate testbench, which reaches inside the design and so counts
