@@ -60,7 +60,7 @@
     "plusargs": [
       "+test=workload",
       "+test=peak",
-      "+test=ownership,viewport_edge",
+      "+test=ownership,viewport_edge,viewport_far",
       "+test=clear,marker,engine_change,clear_alone,reset_clear_value",
       "+test=resets,command_end,core_reset_edge,cfg_reset_edge",
       "+test=backpressure,order_idle,stamp_hold",

@@ -2060,6 +2060,8 @@ package orache_bench_pkg;
       longint      b_start;
       longint      r_start;
       int          waited;
+      logic [11:0] config_address[4];
+      logic [31:0] config_mask[4];
 
       // Reset values
       expect_register(REG_ID, ID_VALUE, "reset");
@@ -2090,10 +2092,31 @@ package orache_bench_pkg;
         expect_register(REG_ENGINE, order, "engine upper strobes");
         axi_write(REG_CLEAR_VALUE, 32'hdead_0000 | (32'h1234 << order), 4'b1111, order, write_cycle);
         expect_register(REG_CLEAR_VALUE, 32'h1234 << order, "clear value width");
+        axi_write(REG_VIEWPORT_X, 32'hffff_ffff, 4'b1111, order, write_cycle);
+        expect_register(REG_VIEWPORT_X, 32'h0fff_0fff, "viewport width");
         axi_write(REG_VIEWPORT_Y, 32'hffff_ffff, 4'b1111, order, write_cycle);
         expect_register(REG_VIEWPORT_Y, 32'h0fff_0fff, "viewport width");
         axi_write(REG_CLEAR_VALUE, 32'h0000_5a5a, 4'b0010, order, write_cycle);
         expect_register(REG_CLEAR_VALUE, shadow_read(REG_CLEAR_VALUE), "clear value strobe");
+      end
+
+      // Every bit of each configuration register set alone and cleared alone: a field
+      // bit that is lost or moved on the way in or out reads back wrong
+      config_address[0] = REG_ENGINE;
+      config_address[1] = REG_VIEWPORT_X;
+      config_address[2] = REG_VIEWPORT_Y;
+      config_address[3] = REG_CLEAR_VALUE;
+      config_mask[0]    = 32'h0000_0007;
+      config_mask[1]    = 32'h0fff_0fff;
+      config_mask[2]    = 32'h0fff_0fff;
+      config_mask[3]    = 32'h0000_ffff;
+      for (int r = 0; r < 4; r++) begin
+        for (int b = 0; b < 32; b++) begin
+          write_register(config_address[r], 32'd1 << b);
+          expect_register(config_address[r], (32'd1 << b) & config_mask[r], $sformatf("bit %0d set alone", b));
+          write_register(config_address[r], ~(32'd1 << b));
+          expect_register(config_address[r], ~(32'd1 << b) & config_mask[r], $sformatf("bit %0d cleared alone", b));
+        end
       end
 
       // Read-only and unmapped addresses ignore writes
@@ -2655,6 +2678,72 @@ package orache_bench_pkg;
       $display("viewport edge: %0d covered pixels outside their boxes sent", outside_stamps);
       if (outside_stamps == 0) fail("viewport edge: no triangle had covered pixels outside its box in a visited root child");
       check_counters("viewport edge", 1);
+    endtask
+
+    // TEST: VIEWPORTS IN THE UPPER COORDINATE RANGE
+    // The other viewport runs keep the first column below 1,202 and the first row below
+    // 602, so the top bit of VX0 and VY0 never reaches the intake or the evaluators.
+    // Here each round's viewport starts at or beyond 2,048 in x, in y or in both, with
+    // triangles over all four edges; a stamp outside the viewport or a missing one fails.
+    task test_viewport_far();
+      int         engine;
+      int         vx0;
+      int         vx1;
+      int         vy0;
+      int         vy1;
+      int         left_cut;
+      int         top_cut;
+
+      for (int round = 0; round < 8; round++) begin
+        engine = random_engine();
+        // Round 0 starts at exactly 2,048 in x; rounds 4 to 7 also start at or beyond
+        // 2,048 in y, up to 2,140 so that eight rows stay below the last row 2,159
+        vx0 = (round == 0) ? 2048 : range(2048, 3800);
+        vx1 = range(vx0 + 8, 3839);
+        if (round < 4) begin
+          vy0 = range(0, 2000);
+        end else begin
+          vy0 = (round == 4) ? 2048 : range(2048, 2140);
+        end
+        vy1 = range(vy0 + 8, 2159);
+        configure(engine, {4'd0, 12'(vx1), 4'd0, 12'(vx0)}, {4'd0, 12'(vy1), 4'd0, 12'(vy0)}, 16'hffff, 1'b0);
+        tri_pause = 0;
+        for (int n = 0; n < 40; n++) begin
+          while (tri_queue.size() >= 8) @(posedge vif.core_clk);
+          tri_queue.push_back(edge_triangle());
+        end
+        drain($sformatf("far viewport round %0d, x %0d..%0d y %0d..%0d", round, vx0, vx1, vy0, vy1));
+      end
+
+      // Count the triangles with covered, owned pixels inside their box but before the
+      // first column or the first row: only the viewport holds those pixels back
+      left_cut = 0;
+      top_cut  = 0;
+      foreach (model.triangles[id]) begin
+        triangle_record record;
+        bit             left;
+        bit             top;
+        record = model.triangles[id];
+        if (record.setup.vx0 < 2048) continue;
+        left = 0;
+        top  = 0;
+        for (int y = record.sent_y0; y <= record.sent_y1 && y <= 2159; y++) begin
+          for (int x = record.sent_x0; x <= record.sent_x1 && x <= 3839; x++) begin
+            if (record.plane(0, x, y) >= 0 && record.plane(1, x, y) >= 0 && record.plane(2, x, y) >= 0
+                && owned(record.setup.engine, x, y)) begin
+              if (x < record.setup.vx0 && y >= record.setup.vy0 && y <= record.setup.vy1) left = 1;
+              if (y < record.setup.vy0 && x >= record.setup.vx0 && x <= record.setup.vx1) top = 1;
+            end
+          end
+        end
+        left_cut += int'(left);
+        top_cut  += int'(top);
+      end
+      $display("far viewport: %0d triangles covered pixels before the first column, %0d before the first row",
+               left_cut, top_cut);
+      if (left_cut == 0) fail("far viewport: no triangle covered a pixel before the first column");
+      if (top_cut == 0) fail("far viewport: no triangle covered a pixel before the first row");
+      check_counters("far viewport", 1);
     endtask
 
     // TEST: STAMP ORDER AND IDLE
@@ -3858,6 +3947,7 @@ package orache_bench_pkg;
           "marker":       test_marker();
           "engine_change": test_engine_change();
           "viewport_edge": test_viewport_edge();
+          "viewport_far": test_viewport_far();
           "order_idle":   test_order_idle();
           "apply_traffic": test_apply_traffic();
           "large_slots":  test_large_slots();
