@@ -27,7 +27,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include flow/kit.mk
 
-.PHONY: all synth floorplan place picture check-floorplan check-floorplan-bad check-floorplan-bad-compact check-address-map probe-throughput equivalence early bench ci clean FORCE
+.PHONY: all synth floorplan place picture check-floorplan check-floorplan-bad check-floorplan-bad-compact check-address-map probe-throughput equivalence early bench bench-life bench-life-bad ci clean FORCE
 .PHONY: cts route final gds picture-final timing equivalence-final signoff handoff worst-paths check-handoff-sdc-bad check-model-bad marker-bench
 .DELETE_ON_ERROR:
 
@@ -437,6 +437,17 @@ probe-throughput:
 # routed layout.
 bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
+
+# The bench built as sign-off builds it and again with the simulator's dead-assignment pass
+# off, which in some class tasks drops counts made in nested loops: every run's log must be
+# the same. The bad input is a small case whose output that pass changes.
+bench-life:
+	scripts/bench_life.sh $(DESIGN_JSON) build/bench_life/$(basename $(DESIGN_JSON))
+
+bench-life-bad:
+	@if scripts/bench_life.sh --case tests/cases/sim_lost_count.sv build/bench_life/bad_case; then \
+	  echo "FAIL  bench-life-bad: the comparison passed a case whose output the pass changes"; exit 1; \
+	else echo "PASS  bench-life-bad: the comparison fails on tests/cases/sim_lost_count.sv"; fi
 
 # The same checks on the marker ECO's patched RTL and bench, whose configuration names the
 # updated kit's corners
