@@ -489,6 +489,15 @@ The README lists these in short. The first is a failing own check; none of the o
   no net without a pin and the probe wires have none.
 * Release 1.4 was signed off on the working build (L1). The clean checkout K12 rebuilt
   every DEF and netlist byte for byte but ran no sign-off of its own.
+* The simulator that sign-off runs the bench in (Verilator 5.046) drops the increments of
+  a count that a class task makes in nested loops and reads only after them; its
+  dead-assignment pass causes it (``bench_gaps.rst``). All 12 runs of the design's bench
+  and of the marker bench give the same logs with that pass off (W1C, ``make
+  bench-life``), so no bench check depends on it. Sign-off's mutant runs were not
+  compared this way, so a mutant that only such a count would catch counts as a survivor.
+* Release 1.4's sign-offs (L1) ran the bench before the two tests of ``bench_gaps.rst``
+  were added. With them, sign-off's bench, coverage and mutant checks were run again on
+  five configurations (W1S), but no whole sign-off was.
 
 CI on clean checkouts
 =====================

@@ -146,6 +146,12 @@ H12    hand-off views of K12, six   n/a         n/a       n/a        n/a        
        sets
 CI17   make ci alone, 15 steps,     n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``release.rst``
        clean clone of 448a537
+W1     bench on an emulated VX0     n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``bench_gaps.rst``
+       fault, 2decd58
+W1S    sign-off's bench checks,     n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``bench_gaps.rst``
+       five configurations
+W1C    bench logs with and without  n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``bench_gaps.rst``
+       dead-assignment pass
 =====  ===========================  ==========  ========  =========  ==========  ==========  =====  ==========  ========================================
 
 From C1 on, slack is the worst over the slow, typical and fast corners and both modes, in
@@ -200,3 +206,8 @@ derivative; ``rtl_repair.rst``). Their slack is the sign-off's, over both modes.
 ``.ci/run`` on a clean clone of ``9bd6234`` beside L1's first sign-off. K12 ran the same
 flows, without sign-offs, on a clean checkout of ``47ad02f``, H12 wrote the hand-off views
 of its build, and CI17 is ``.ci/run`` alone on a clean clone of ``448a537``.
+
+W runs test the bench against faults that had passed it (``bench_gaps.rst``): W1 runs the
+bench on a copy of the RTL with a fault emulated, W1S sign-off's bench, coverage and
+mutant checks on ``2decd58`` with five configurations, and W1C the bench built with and without the
+simulator's dead-assignment pass.

@@ -43,6 +43,16 @@ databases and their checksums (`runs/release_1_2.md5`) are checked by `make sign
 is recorded in `runs/` ("Releases"), and `runs/table.rst` lists all runs. No item stands
 open in `signoff/pending`.
 
+Since the release, the bench has two more tests for a fault that had passed every run, a
+VIEWPORT_X write that kept only 11 bits of VX0 (`runs/bench_gaps.rst`). The register run
+now reads back every bit of each configuration register, set alone and cleared alone.
+The new `viewport_far` test places viewports whose first column, and in four rounds also
+first row, is 2,048 or more. On an emulation of that fault the two runs fail with 35 and
+437 errors (run W1), and both pass on the design. Sign-off's lock, design, bench,
+coverage and mutant checks pass with the new bench on `2decd58` for the frozen design,
+the grade, both marker ECOs and the derivative (W1S). The catch rates are unchanged, and
+the layouts and their sign-offs are L1's.
+
 ## Targets
 
 | target | limit | frozen | ECO | 1.2 GHz grade | marker, 1.1 GHz | marker, 1.2 GHz | compact |
@@ -99,6 +109,14 @@ One own check fails; the rest are not failing checks. Each is given in full in
 * The derivative's reserve bank arrangement is not scripted, and the spare-gate check does
   not judge the region beside the triangle store.
 * The kit comparison still extracts in OpenROAD.
+* The simulator that sign-off runs the bench in (Verilator 5.046) drops a count made in
+  nested loops of a class task and read only after them (`tests/cases/sim_lost_count.sv`).
+  `make bench-life` compares every run's log with that pass off: all 12 runs of the
+  design's bench and of the marker bench match (W1C). Sign-off's mutant runs are not
+  compared this way.
+* L1's sign-offs ran the bench before `viewport_far` and the register run's bit-by-bit
+  reads were added. Only sign-off's bench, coverage and mutant checks have run with them
+  (W1S).
 
 ## Building and testing
 
@@ -121,8 +139,9 @@ of memory. `SIGNOFF_FLAGS`, `GRADE_SIGNOFF_FLAGS`, `MARKER_SIGNOFF_FLAGS`,
 `MARKER_1200_SIGNOFF_FLAGS` and `COMPACT_SIGNOFF_FLAGS` pass `--record` or `--release` to
 a level's sign-off. `make grade-TARGET`, `make marker-TARGET`, `make marker_1200-TARGET`
 and `make compact-TARGET` run a target for one level, and `make handoff` writes and checks
-the views of all six. The `check-*-bad`
-targets run a check on an input it must reject.
+the views of all six. `make bench-life` builds the bench with and without the simulator's
+dead-assignment pass and compares every run's log. The `check-*-bad` targets and
+`make bench-life-bad` run a check on an input it must reject.
 
 The project needs the installed sign-off command `signoff`, and only its SIGNOFF PASS
 counts. The tools that run the other steps, and which step each runs, are described in
