@@ -2683,8 +2683,9 @@ package orache_bench_pkg;
     // TEST: VIEWPORTS IN THE UPPER COORDINATE RANGE
     // The other viewport runs keep the first column below 1,202 and the first row below
     // 602, so the top bit of VX0 and VY0 never reaches the intake or the evaluators.
-    // Here each round's viewport starts at or beyond 2,048 in x, in y or in both, with
-    // triangles over all four edges; a stamp outside the viewport or a missing one fails.
+    // Here each round's viewport starts at or beyond column 2,048, and in four rounds also
+    // at or beyond row 2,048, with triangles over all four edges; a stamp outside the
+    // viewport or a missing one fails.
     task test_viewport_far();
       int         engine;
       int         vx0;

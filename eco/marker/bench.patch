@@ -1,6 +1,6 @@
 diff -ruN a/model/orache_model_pkg.sv b/model/orache_model_pkg.sv
---- a/model/orache_model_pkg.sv	2026-12-22 12:43:00.038429212 +0000
-+++ b/model/orache_model_pkg.sv	2026-12-22 12:43:00.044546507 +0000
+--- a/model/orache_model_pkg.sv	2026-12-22 12:57:33.525271141 +0000
++++ b/model/orache_model_pkg.sv	2026-12-22 12:57:33.534627612 +0000
 @@ -27,6 +27,7 @@
    typedef struct {
      int tag;
@@ -149,8 +149,8 @@ diff -ruN a/model/orache_model_pkg.sv b/model/orache_model_pkg.sv
  
      // MUST-SEND CHECK
 diff -ruN a/tb/orache_bench_pkg.sv b/tb/orache_bench_pkg.sv
---- a/tb/orache_bench_pkg.sv	2026-12-22 12:43:00.036878508 +0000
-+++ b/tb/orache_bench_pkg.sv	2026-12-22 12:43:00.045072552 +0000
+--- a/tb/orache_bench_pkg.sv	2026-12-22 12:57:33.522805333 +0000
++++ b/tb/orache_bench_pkg.sv	2026-12-22 12:57:33.535385261 +0000
 @@ -116,6 +116,7 @@
      bit              depth_pinned;     // a directed test owns the depth port mode
      bit              returns_withheld; // marker returns go to held_returns
@@ -644,7 +644,7 @@ diff -ruN a/tb/orache_bench_pkg.sv b/tb/orache_bench_pkg.sv
      // TEST: VIEWPORT EDGES AND SHORT BOXES
      function bit [447:0] edge_triangle();
        int         side;
-@@ -3402,7 +3780,6 @@
+@@ -3403,7 +3781,6 @@
          core_fall_cycle   = vif.core_cycle - 1;
          apply_since_reset = 0;
          model.core_reset(core_fall_cycle);
@@ -652,7 +652,7 @@ diff -ruN a/tb/orache_bench_pkg.sv b/tb/orache_bench_pkg.sv
          repeat (2) step_core();
          ready_at_sync = '{vif.tri_ready, vif.depth_ready, vif.stamp0_valid, vif.stamp1_valid};
          repeat (range(8, 20)) step_core();
-@@ -3669,6 +4046,11 @@
+@@ -3670,6 +4047,11 @@
            next_depth_data  = '0;
          end
        end
@@ -664,7 +664,7 @@ diff -ruN a/tb/orache_bench_pkg.sv b/tb/orache_bench_pkg.sv
  
        // Stamp ports
        valid[0] = vif.stamp0_valid;
-@@ -3833,6 +4215,7 @@
+@@ -3834,6 +4216,7 @@
        depth_hold        = 0;
        depth_pinned      = 0;
        returns_withheld  = 0;
@@ -672,7 +672,7 @@ diff -ruN a/tb/orache_bench_pkg.sv b/tb/orache_bench_pkg.sv
        last_status_cycle = 0;
        watch_tri_valid   = 0;
        feeding           = 0;
-@@ -3910,8 +4293,11 @@
+@@ -3911,8 +4294,11 @@
      task run();
        string parts[$];
        int    start;
@@ -684,7 +684,7 @@ diff -ruN a/tb/orache_bench_pkg.sv b/tb/orache_bench_pkg.sv
        random_state = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h0000_0100_0000_01b3);
        for (int k = 0; k < test_name.len(); k++) random_state = (random_state ^ longint'(test_name[k])) * 64'h0000_0100_0000_01b3;
        if (random_state == 0) random_state = 1;
-@@ -3957,6 +4343,13 @@
+@@ -3958,6 +4344,13 @@
            "clear_alone":  test_clear_alone();
            "core_reset_edge": test_core_reset_edge();
            "cfg_reset_edge": test_cfg_reset_edge();
