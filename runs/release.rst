@@ -527,6 +527,8 @@ commit         what the commit is                               steps     time  
 ``9bd6234``    repaired RTL and documents (CI16)                15 of 15  13 min 21 s  L1's first frozen
                                                                                        sign-off
 ``448a537``    declares release 1.4, alone (CI17)               15 of 15  9 min 56 s   nothing
+``1710b1f``    the bench's tests of ``bench_gaps.rst``, alone   15 of 15  8 min 30 s   nothing
+               (CI19)
 =============  ===============================================  ========  ===========  ====================
 
 The step count of the ``2f9dec3`` run was not recorded (n/r).

@@ -152,6 +152,8 @@ W1S    sign-off's bench checks,     n/a         n/a       n/a        n/a        
        five configurations
 W1C    bench logs with and without  n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``bench_gaps.rst``
        dead-assignment pass
+CI19   make ci alone, 15 steps,     n/a         n/a       n/a        n/a         n/a         n/a    n/a         ``release.rst``
+       clean clone of 1710b1f
 =====  ===========================  ==========  ========  =========  ==========  ==========  =====  ==========  ========================================
 
 From C1 on, slack is the worst over the slow, typical and fast corners and both modes, in
@@ -210,4 +212,5 @@ of its build, and CI17 is ``.ci/run`` alone on a clean clone of ``448a537``.
 W runs test the bench against faults that had passed it (``bench_gaps.rst``): W1 runs the
 bench on a copy of the RTL with a fault emulated, W1S sign-off's bench, coverage and
 mutant checks on ``2decd58`` with five configurations, and W1C the bench built with and without the
-simulator's dead-assignment pass.
+simulator's dead-assignment pass. CI19 is ``.ci/run`` alone on a clean clone of
+``1710b1f``.

@@ -36,8 +36,8 @@ database, the derivative's in a second run once a bad input of the reset check w
 A clean checkout of `47ad02f` (run K12) built all twelve DEFs and netlists byte for byte
 as L1 did (`runs/release_1_4.md5`, which `make signoff` now checks). On K12's build, H12
 wrote all six view sets and passed 12 of 12 SDC read-backs, but the model check passes on
-three sets only (below). `make ci` passes on a clean checkout of `448a537` in 9 min 56 s
-alone (CI17), and the later commits change records and documents only. Release 1.3's
+three sets only (below). `make ci` passed on a clean checkout of `448a537` in 9 min 56 s
+alone (CI17). Release 1.3's
 databases and their checksums (`runs/release_1_2.md5`) are checked by `make signoff` at
 `2a68ec7` and no longer by the current tree. Every release and CI run
 is recorded in `runs/` ("Releases"), and `runs/table.rst` lists all runs. No item stands
@@ -51,7 +51,8 @@ first row, is 2,048 or more. On an emulation of that fault the two runs fail wit
 437 errors (run W1), and both pass on the design. Sign-off's lock, design, bench,
 coverage and mutant checks pass with the new bench on `2decd58` for the frozen design,
 the grade, both marker ECOs and the derivative (W1S). The catch rates are unchanged, and
-the layouts and their sign-offs are L1's.
+the layouts and their sign-offs are L1's. `make ci` passes on a clean checkout of `1710b1f` in 8 min 30 s
+alone (CI19), and the later commits change records only.
 
 ## Targets
 
